@@ -1,0 +1,77 @@
+# Meknes-LCE lane: limits from the block implementation specification
+kind = "block"
+kit = "asap7"
+cells = 100000                 # ceiling: twice the planned 50,000 placed cells
+
+[limits]
+ir_drop_pct = 3                # static drop per rail
+
+[routing]
+top_layer = "M7"               # signals on M1 to M7
+top_supply_layer = "M9"        # power on M8 and M9
+
+[power]
+macro_mw.fakeram_256x64 = 3.0  # each active SRAM, for IR analysis
+
+# Clocks
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.9375             # 1.066 GHz
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 10.0               # 100 MHz, asynchronous to the core
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0               # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.028]
+
+# Port budgets
+[[timing.port]]
+name = "cache_*"
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "mc_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Throughput and latency, from the testbench's FIGURE lines
+[[goal]]
+figure = "bench_evict_cycles_per_line"
+max = 2.0
+
+[[goal]]
+figure = "bench_fetch_cycles_per_line"
+max = 2.0
+
+[[goal]]
+figure = "bench_hit_latency_cycles"
+max = 8
