@@ -1,0 +1,344 @@
+.. ===========================================================================
+.. units.rst : unit boundaries and internal interfaces
+.. ===========================================================================
+
+=====================================
+Meknes-LCE unit boundaries
+=====================================
+
+1. Conventions
+==============
+
+Every unit of the core domain takes ``clk`` (``core_clk``), ``reset`` (the
+synchronized core reset, active high, synchronous) and ``scan_en`` (the test
+enable of its clock gates). Every register of the core domain is reset through
+``reset`` or is a data register whose contents are qualified by a reset valid
+bit. Wide data registers are clocked through ``lce_clock_gate`` with the
+stage's load condition as enable.
+
+An edge is a rising edge of ``core_clk``, and cycle n is the cycle that
+starts at edge n. A register that loads at edge n drives its output during
+cycle n. A port transfer happens at the edge at which valid and ready are
+both high, and the port register that captures it drives the transfer during
+"the cycle after the transfer".
+
+Line addresses are 27 bits (``addr[26:0]``). The region of a line is
+``addr[26:3]`` and its index in the region is ``addr[2:0]``. The bank pair of
+a line is the XOR of all 27 address bits. The row of a line in its pair is
+``{slot[5:0], addr[2:1]}``.
+
+``DICT_ENTRIES`` (default 8) is a parameter of the top and of every unit that
+needs it. ``INDEX_BITS`` is 2 for up to 4 entries, 3 for up to 8 and 4 for up
+to 16, written as a conditional expression (no system functions in RTL).
+
+2. Units and files
+==================
+
+The table below gives the file of every unit and the helper modules.
+
+==========================  =============================================
+File                        Contents
+==========================  =============================================
+``meknes_lce.v``            top, wiring only, scan ports tied low
+``lce_evict_input.v``       eviction port registers, line assembly, alloc
+``lce_match_array.v``       zero flags and 120 equality bits (1 stage)
+``lce_classifier.v``        tags, dictionary ranks, index values (1 stage)
+``lce_length_scan.v``       code lengths, prefix sum, size, format (1 stage)
+``lce_packer.v``            four-level merge tree (2 stages)
+``lce_compressor.v``        chains the four units above, carries sideband
+``lce_directory.v``         region directory, watermarks, slot states
+``lce_store_ctrl.v``        bank arbiter and write buffer
+``lce_drain.v``             drain engine and its buffer, ``mc_write`` port
+``lce_store.v``             4 banks of 4 SRAM wrappers
+``lce_sram.v``              wrapper of one ``fakeram_256x64``
+``lce_fetch.v``             fetch port, lookup, ``mc_read`` port, tracker
+``lce_return_input.v``      ``mc_return`` port, framing, return checks
+``lce_decompressor.v``      chains the decode units, fill credits
+``lce_header_decode.v``     tags, lengths, prefix sum of the header
+``lce_unpacker.v``          four-level split tree
+``lce_dict_resolve.v``      dictionary selection, zero and raw words
+``lce_fill_buffer.v``       fill line buffer and ``cache_fill`` port
+``lce_ring_node.v``         ring frames on ``ring_clk``, handshake
+``lce_regfile.v``           control, status, counters, sticky errors
+``lce_clock_gate.v``        wrapper of ``ICGx1_ASAP7_75t_R``
+``lce_sync.v``              two-flop synchronizer
+``lce_reset_sync.v``        reset synchronizer with scan bypass
+==========================  =============================================
+
+3. Eviction to store
+====================
+
+3.1 Eviction input
+------------------
+
+A line is two beats. Beat 0 carries the address and words 0 to 7, beat 1
+words 8 to 15 with ``last`` high. The unit counts beats itself; a ``last``
+that disagrees with its count sets the sticky error ``evict_framing`` and is
+otherwise ignored.
+
+``cache_evict_ready`` is a register. It is high for beat 0 only when the unit
+holds an eviction credit and the directory reports ``alloc_ok``, and it is
+always high for beat 1 of a line whose beat 0 was taken. It is low during
+reset and in the cycle after reset ends.
+
+The address of beat 0 is presented to the directory in the cycle after its
+transfer (``alloc_valid``, ``alloc_addr``). The directory returns the slot as
+a register (``alloc_slot``) one edge later. The completed line enters the
+compressor with its address and slot in the cycle after beat 1.
+
+Credits: the unit starts with ``WB_DEPTH`` credits (parameter, default 6),
+spends one on each beat 0 and gets one back on each ``wb_release`` pulse of
+the store controller.
+
+3.2 Compressor
+--------------
+
+``lce_compressor`` is a fixed-latency pipeline that never stalls. It takes
+``in_valid``, ``in_data[511:0]`` (word k at bits 32k+31 to 32k), ``in_addr``
+and ``in_slot``, and after ``COMPRESS_STAGES`` (5) edges gives
+``out_valid``, ``out_data[511:0]`` (the packed line, or the raw line for
+format 0, with every unused bit zero), ``out_format[1:0]``, ``out_addr`` and
+``out_slot``. Stages: match array (1), classifier (1), length scan (1),
+packer (2).
+
+3.3 Store controller and store
+------------------------------
+
+The write buffer is a FIFO of ``WB_DEPTH`` lines fed by the compressor. Every
+cycle the arbiter of each pair grants one access in this order: fetch read,
+then write, then drain. When ``drain_urgent`` is high (slots in use at or
+above the high watermark), the drain wins over the write. A write clears the
+line's pending bit (``wr_done``, ``wr_slot``, ``wr_addr``) and pulses
+``wb_release``. The head of the write buffer only may be written, into the
+pair that its address selects.
+
+``lce_store`` has two pairs. Each pair has ``ce``, ``we``, ``row[7:0]``,
+``wdata[511:0]`` and ``rdata[511:0]``; sector 0 is bank 0 of the pair
+(bits 255:0) and sector 1 is bank 1 (bits 511:256). Each bank is four
+``lce_sram`` wrappers side by side, 64 bits each. Read data appears on
+``rdata`` in the cycle after the edge at which the macro samples its
+address, and must be registered in that cycle.
+
+4. Directory
+============
+
+Slots: 64. Each has a region (24 bits), a state (free, open, closed,
+draining), and for each of its 8 lines a valid bit, a pending bit and a
+format (2 bits).
+
+Allocation (from the eviction input, in the cycle of ``alloc_valid``):
+
+* If an open slot holds the region, the line goes there; otherwise the lowest
+  numbered free slot is opened for the region.
+* The line's valid and pending bits are set in that slot, and its valid bit
+  is cleared in every other slot of the region.
+* A slot whose 8 lines are all valid is closed and queued for the drain in
+  close order.
+* ``alloc_ok`` is a register: at least two slots are free.
+
+Lookup (from the fetch unit, combinational in the same cycle): ``lookup_hit``
+when some slot of the region has the line valid, with ``lookup_slot``,
+``lookup_pending`` and ``lookup_format``. An allocation of the same line in
+the same cycle is seen by the lookup as a pending hit (eviction first).
+
+Write completion (``wr_done``): clears the pending bit and records the format.
+
+Drain side: ``drain_urgent`` is set when the slots in use reach the high
+watermark and held until they fall to the low watermark. ``drain_all`` is set
+by the flush command and by the idle timeout, and held until no slot is in
+use. While either is set the drain takes the oldest closed slot, or, with
+none closed, closes the lowest numbered open slot at or after a rotating
+pointer. The drain gets ``drain_slot`` with its region, valid, pending and
+format bits; it reports each line sent (``drain_line_done``, line index) once
+``mc_write`` has accepted its last beat, which clears that valid bit if it is
+still set. A draining slot with no valid line, no line in the drain's
+buffer and no fetch read held on it (``fetch_hold_valid``,
+``fetch_hold_slot``) is freed.
+
+5. Fetch and fill
+=================
+
+5.1 Fetch unit
+--------------
+
+``cache_fetch_ready`` is a register. A fetch is looked up in the cycle after
+its transfer. A pending hit retries the lookup every cycle. A hit requests a
+store read (``rd_valid``, ``rd_pair``, ``rd_row``, ``rd_id``,
+``rd_format``) and holds its slot until the grant; it needs a fill credit.
+A miss issues ``mc_read`` (registered port) and pushes its id onto the return
+tracker, a FIFO in command order; it needs a free tracker entry.
+
+With no contention, the store read is issued (the macro address register
+loads) at the second edge after the fetch transfer: the lookup runs in cycle
+0, its result is registered at edge 1 and the arbiter grants in cycle 1.
+
+5.2 Return input
+----------------
+
+Returns are framed by ``mc_return_last`` alone. The first beat of a return
+pops the tracker's head id. A return of format 1 has one beat, any other two.
+Checks: tracker empty (beats dropped, error ``return_unexpected``), id
+differs from the tracker's (``return_id``), format 3 (``return_format``),
+wrong beat count (``return_framing``). The line is delivered under the
+tracker's id. For format 3 or a wrong beat count every word is delivered as
+zero. ``mc_return_ready`` is low while no fill credit is held for the line.
+
+5.3 Decompressor and fill
+-------------------------
+
+Entry stage: a store line (fixed latency, priority) or a return line. Stages
+after entry: header decode (1), unpacker (2), dictionary resolve (1), then the
+fill buffer whose head is the ``cache_fill`` output register. A word whose tag
+is 3, and every word after the first such tag, is delivered as zero and sets
+``return_tag``. Bits past the sectors delivered read as zero.
+
+Hit latency: the read register loads two edges after the macro address
+register, the four decode stages follow, and the fill output register loads
+seven edges after the macro address register. The first fill transfer is
+then at the eighth edge.
+
+Fill credits: the fill buffer holds ``FILL_DEPTH`` lines (default 4). A store
+read or a return line takes a credit before it enters, and a line's credit
+returns when its beat 1 is accepted on ``cache_fill``. Beat 0 carries words 0
+to 7, beat 1 words 8 to 15 with ``last`` high.
+
+6. Ring and registers
+=====================
+
+Ring frames are two words on ``ring_clk``. Word 0 is the command
+{``type[1:0]``, ``hops[5:0]``, ``status[1:0]``, reserved, ``addr[7:0]``};
+word 1 is the data. A node forwards a frame with ``hops`` decremented, or
+takes it when ``hops`` is zero on arrival and forwards the response in its
+place. Types: 0 idle (``ring_in_valid`` low), 1 read, 2 write, 3 response.
+
+The ring node passes an access to the core domain by a four-phase
+request and acknowledge through ``lce_sync``; address, write data and read
+data are held stable while the request or acknowledge is high. While the core
+is in reset (its reset synchronized into ``ring_clk``) a taken frame gets an
+error response at once. A ring reset returns the handshake to idle on both
+sides; the core side acts only on a request that it has seen low since its
+own reset.
+
+``lce_regfile`` takes ``req_valid``, ``req_write``, ``req_addr[7:0]``,
+``req_wdata[31:0]`` for one cycle and answers ``req_rdata`` in the next.
+
+7. Clocking, reset and test
+===========================
+
+``lce_clock_gate``: ``clk``, ``enable``, ``reset``, ``test_enable``,
+``gclk``; the cell's ENA is ``enable | reset``, SE is ``test_enable``.
+
+``lce_reset_sync``: ``clk``, ``rst_n`` (port), ``scan_mode``, ``reset``
+(active high). Two flip-flops; while ``scan_mode`` is high the output is the
+port's reset directly.
+
+``lce_sync``: ``clk``, ``d``, ``q``; two flip-flops, parameter ``WIDTH``.
+
+The scan ports ``scan_en``, ``scan_mode``, ``scan_in[16:0]`` are inputs of the
+top; ``scan_out[16:0]`` is tied low in the RTL.
+
+8. Register map
+===============
+
+Registers are addressed by index (``addr[7:0]``) and are 32 bits wide. An
+index not in the table reads zero and answers with status 2 (unmapped).
+
+=====  ===============  ======  ========================================================
+Index  Name             Access  Fields (reset value)
+=====  ===============  ======  ========================================================
+0      ``ID``           RO      ``0x4C430001``
+1      ``CONTROL``      RW      bit 0 ``flush`` (write 1 starts a flush, reads 1 until
+                                the store is empty), bit 1 ``timeout_enable`` (1)
+2      ``WATERMARK``    RW      bits 6:0 ``high`` (48), bits 14:8 ``low`` (16)
+3      ``IDLE_TIMEOUT`` RW      bits 15:0 cycles without an eviction before the store
+                                drains (1024)
+4      ``STATUS``       RO      bit 0 ``empty``, bits 14:8 slots in use, bit 16
+                                ``drain_urgent``, bit 17 ``drain_all``
+5      ``ERRORS``       RW1C    bit 0 ``return_unexpected``, bit 1 ``return_id``, bit 2
+                                ``return_format``, bit 3 ``return_framing``, bit 4
+                                ``return_tag``, bit 5 ``evict_framing``
+6      ``EVICTIONS``    RO      lines accepted on ``cache_evict``
+7      ``FETCHES``      RO      fetches accepted on ``cache_fetch``
+8      ``HITS``         RO      fetches served from the store
+9      ``MISSES``       RO      fetches sent to ``mc_read``
+10     ``DRAINED``      RO      lines accepted on ``mc_write``
+=====  ===============  ======  ========================================================
+
+Counters are 32 bits and wrap. ``empty`` is high when no slot is in use and
+no line is in the eviction input, the compressor, the write buffer or the
+drain buffer.
+
+Ring protocol: the ring master keeps one request on the ring at a time and
+sends the next only after the response to the last has come back. Response
+status: 0 done, 1 core in reset, 2 unmapped index. A read response carries
+the register value in word 1, a write response the written value. Frames of
+type 3 are forwarded unchanged. The node's forward path is two registers, so
+it sees two cycles ahead and starts its own response only when both forward
+registers are empty.
+
+9. Signals between units
+========================
+
+The names below are used at the top for wiring. Widths follow section 1.
+``_valid`` signals are one-cycle requests unless a ready is listed.
+
+Eviction input to directory: ``alloc_valid``, ``alloc_addr[26:0]``; back:
+``alloc_slot[5:0]`` (register, loaded at the edge that ends the
+``alloc_valid`` cycle), ``alloc_ok``.
+
+Eviction input to compressor: ``line_valid``, ``line_data[511:0]``,
+``line_addr[26:0]``, ``line_slot[5:0]``.
+
+Compressor to store controller: ``packed_valid``, ``packed_data[511:0]``,
+``packed_format[1:0]``, ``packed_addr[26:0]``, ``packed_slot[5:0]``.
+
+Store controller to eviction input: ``wb_release``.
+Store controller to directory: ``wr_done``, ``wr_slot[5:0]``,
+``wr_line[2:0]``, ``wr_format[1:0]``.
+
+Fetch unit to directory: ``lookup_valid``, ``lookup_addr[26:0]``; back
+(combinational): ``lookup_hit``, ``lookup_pending``, ``lookup_slot[5:0]``,
+``lookup_format[1:0]``. Also ``fetch_hold_valid``, ``fetch_hold_slot[5:0]``.
+
+Fetch unit to store controller: ``rd_valid``, ``rd_pair``, ``rd_row[7:0]``,
+``rd_id[5:0]``, ``rd_format[1:0]``; back: ``rd_ready`` (grant, the macro
+address register loads at the edge where ``rd_valid`` and ``rd_ready`` are
+both high).
+
+Store controller to decompressor: ``store_line_valid``,
+``store_line_data[511:0]``, ``store_line_id[5:0]``,
+``store_line_format[1:0]`` (the read register, loaded two edges after the
+grant edge).
+
+Fill credits, decompressor to fetch unit and return input:
+``fill_credit_ok`` (at least one credit free, register), with
+``fill_credit_take_store`` (pulse at a store grant) and
+``fill_credit_take_return`` (pulse when a return line is committed). Both
+may pulse in one cycle only if two credits are free; the decompressor
+reports ``fill_credit_two`` for that.
+
+Return input to decompressor: ``return_line_valid``,
+``return_line_data[511:0]``, ``return_line_id[5:0]``,
+``return_line_format[1:0]``, ``return_line_zero`` (deliver all words as zero),
+``return_line_ready`` (low in a cycle in which a store line enters).
+
+Directory to drain: ``drain_start``, ``drain_slot[5:0]``,
+``drain_region[23:0]``, ``drain_valid_bits[7:0]``,
+``drain_pending_bits[7:0]``, ``drain_formats[15:0]`` (the live bits of the
+slot under drain, every cycle); back: ``drain_line_done``,
+``drain_line_index[2:0]``, ``drain_busy`` (a line of the slot is still in the
+drain's buffer or on ``mc_write``).
+
+Drain to store controller: ``dr_valid``, ``dr_pair``, ``dr_row[7:0]``;
+back: ``dr_ready``; data: ``dr_data_valid``, ``dr_data[511:0]`` (the read
+register of the drain, two edges after the grant).
+
+Store controller to store, for pair p in 0 and 1: ``pair_ce[p]``,
+``pair_we[p]``, ``pair_row_p[7:0]``, ``pair_wdata_p[511:0]``,
+``pair_rdata_p[511:0]``.
+
+Register file: ``flush_start`` (pulse), ``timeout_enable``,
+``watermark_high[6:0]``, ``watermark_low[6:0]``, ``idle_timeout[15:0]`` out;
+``status_empty``, ``slots_in_use[6:0]``, ``drain_urgent``, ``drain_all``,
+``error_events[5:0]`` (pulses, bit order of ``ERRORS``), ``event_evict``,
+``event_fetch``, ``event_hit``, ``event_miss``, ``event_drained`` in.
