@@ -60,7 +60,7 @@ File                        Contents
 ``lce_fill_buffer.v``       fill line buffer and ``cache_fill`` port
 ``lce_ring_node.v``         ring frames on ``ring_clk``, handshake
 ``lce_regfile.v``           control, status, counters, sticky errors
-``lce_clock_gate.v``        wrapper of ``ICGx1_ASAP7_75t_R``
+``lce_clock_gate.v``        wrapper of ``ICGx1_ASAP7_75t_L``
 ``lce_sync.v``              two-flop synchronizer
 ``lce_reset_sync.v``        reset synchronizer with scan bypass
 ==========================  =============================================

@@ -1,0 +1,355 @@
+.. ===========================================================================
+.. interface.rst : ports, registers and ordering rules of the lane
+.. ===========================================================================
+
+=============================
+Meknes-LCE interface
+=============================
+
+1. Transfers
+============
+
+Every channel of the core domain is a valid/ready channel on ``core_clk``. A
+transfer happens at a rising edge of ``core_clk`` at which ``valid`` and
+``ready`` are both high. The rules below hold on both sides of every channel.
+
+* A sender that raises ``valid`` keeps it high, with every payload signal
+  unchanged, until the transfer.
+* A receiver may raise and lower ``ready`` at any time, and may make it depend
+  on ``valid``.
+* A channel of several beats marks its final beat with ``last``.
+
+The lane drives every output from a register, and none of its outputs depends
+on an input in the same cycle. The lane never waits for ``ready`` before it
+raises ``valid``. Outside the block the partner may use 375 ps of the cycle
+on the cache channels, 470 ps on the memory controller channels and 5 ns on
+the ring (Meknes-LCE lane specification, section 9).
+
+Line addresses are 27 bits and name 64-byte lines. A line is sixteen 32-bit
+words, word i at bits 32i+31 to 32i of the 512-bit line.
+
+2. Ports
+========
+
+The table below lists every port. The edge is the side of the L outline at
+which the pin is placed. The vertical notch edge faces the notch from the
+north-west arm and the horizontal notch edge faces it from the south-east
+arm.
+
+=========================  =====  ===  ===============  =========  =====================================
+Port                       Width  Dir  Edge             Clock      Meaning
+=========================  =====  ===  ===============  =========  =====================================
+``cache_evict_valid``      1      in   notch, vertical  core_clk   eviction beat offered
+``cache_evict_ready``      1      out  notch, vertical  core_clk   eviction beat taken
+``cache_evict_addr``       27     in   notch, vertical  core_clk   line address (beat 0)
+``cache_evict_last``       1      in   notch, vertical  core_clk   beat 1 of the line
+``cache_evict_data``       256    in   notch, vertical  core_clk   8 words of the line
+``cache_fetch_valid``      1      in   notch, vertical  core_clk   fetch offered
+``cache_fetch_ready``      1      out  notch, vertical  core_clk   fetch taken
+``cache_fetch_addr``       27     in   notch, vertical  core_clk   line address
+``cache_fetch_id``         6      in   notch, vertical  core_clk   fetch id, returned with the fill
+``cache_fill_valid``       1      out  notch, horiz.    core_clk   fill beat offered
+``cache_fill_ready``       1      in   notch, horiz.    core_clk   fill beat taken
+``cache_fill_id``          6      out  notch, horiz.    core_clk   id of the fetch served
+``cache_fill_last``        1      out  notch, horiz.    core_clk   beat 1 of the line
+``cache_fill_data``        256    out  notch, horiz.    core_clk   8 words of the line
+``mc_write_valid``         1      out  south            core_clk   write beat offered
+``mc_write_ready``         1      in   south            core_clk   write beat taken
+``mc_write_addr``          27     out  south            core_clk   line address, every beat
+``mc_write_format``        2      out  south            core_clk   line format, every beat
+``mc_write_last``          1      out  south            core_clk   final beat of the line
+``mc_write_data``          256    out  south            core_clk   one sector of the stored line
+``mc_read_valid``          1      out  south            core_clk   read command offered
+``mc_read_ready``          1      in   south            core_clk   read command taken
+``mc_read_addr``           27     out  south            core_clk   line address
+``mc_read_id``             6      out  south            core_clk   fetch id of the miss
+``mc_return_valid``        1      in   south            core_clk   return beat offered
+``mc_return_ready``        1      out  south            core_clk   return beat taken
+``mc_return_id``           6      in   south            core_clk   id of the read (first beat)
+``mc_return_format``       2      in   south            core_clk   stored format (first beat)
+``mc_return_last``         1      in   south            core_clk   final beat of the return
+``mc_return_data``         256    in   south            core_clk   one sector of the stored line
+``ring_in_valid``          1      in   west             ring_clk   ring word present
+``ring_in_data``           32     in   west             ring_clk   ring word
+``ring_out_valid``         1      out  west             ring_clk   ring word present
+``ring_out_data``          32     out  west             ring_clk   ring word
+``scan_en``                1      in   west             both       scan shift, clock gate test enable
+``scan_mode``              1      in   west             both       test mode, reset synchronizer bypass
+``scan_in``                17     in   west             per chain  chain inputs
+``scan_out``               17     out  west             per chain  chain outputs (low in the RTL)
+``core_clk``               1      in   west             none       core clock
+``core_rst_n``             1      in   west             async      core reset, active low
+``ring_clk``               1      in   west             none       ring clock
+``ring_rst_n``             1      in   west             async      ring reset, active low
+=========================  =====  ===  ===============  =========  =====================================
+
+Scan chains 0 to 15 shift on ``core_clk`` and chain 16 on ``ring_clk``. The
+block has 1,282 signal pins.
+
+3. Lines and beats
+==================
+
+On the cache channels a line is two beats. Beat 0 carries words 0 to 7 and
+beat 1 words 8 to 15, with word k of a beat at bits 32k+31 to 32k of
+``data``. ``last`` is low on beat 0 and high on beat 1.
+
+On the memory controller channels a line is carried as the image stored in
+the lane. Beat 0 is bits 255 to 0 of the image (sector 0) and beat 1 is bits
+511 to 256 (sector 1). The number of beats follows from the format, as the
+table below shows.
+
+======  =====  ===================================================
+Format  Beats  Image
+======  =====  ===================================================
+0       2      the line unchanged, so the beats match the cache's
+1       1      header at bits 31 to 0, payload above, unused bits zero
+2       2      header at bits 31 to 0, payload above, unused bits zero
+3       none   never written, an error on a return
+======  =====  ===================================================
+
+The header, the payload and the dictionary are defined in Meknes-LCE lane
+specification, section 2.
+
+4. Channels
+===========
+
+4.1 Eviction
+------------
+
+A line is accepted as beat 0, which carries the address, and beat 1. The lane
+counts the beats itself. A ``last`` that disagrees with that count sets the
+sticky error ``evict_framing`` and is otherwise ignored. The cache may leave
+cycles between the two beats of a line, and ``cache_evict_ready`` is always
+high for beat 1 once beat 0 has been taken.
+
+``cache_evict_ready`` is high for beat 0 only when a write-buffer credit is
+held (``WB_DEPTH`` = 6) and at least two slots are free. It is therefore low
+when the store is close to full and while the write buffer is full, for
+example while ``mc_write_ready`` is held low.
+
+4.2 Fetch and fill
+------------------
+
+The lane takes at most one fetch every two cycles. Fetches are looked up one
+at a time in the order they are accepted, and ``cache_fetch_ready`` stays low
+while the fetch being looked up waits (rule 2 of section 7, a busy store read
+or ``mc_read`` register, or 64 outstanding misses). A hit is served from the
+store. Its first fill transfer is at the tenth edge after the fetch transfer
+when no other access wants its bank pair and ``cache_fill_ready`` is high. A
+miss is sent to ``mc_read`` with the fetch's address and id.
+
+Each fill is two beats with the same ``cache_fill_id`` on both. Fills of hits
+keep the order of their fetches among themselves, and so do fills of misses.
+A fill of a hit can overtake a fill of an earlier miss. ``cache_fill_id``
+names the fetch that a fill answers.
+
+The fill buffer holds ``FILL_DEPTH`` lines. While ``cache_fill_ready`` is low
+the buffer fills, then store reads stop and ``mc_return_ready`` goes low, and
+the fetch channel stalls behind them. No data is lost or reordered by
+backpressure on any channel.
+
+4.3 Memory controller
+---------------------
+
+The drain sends each line as one burst of 1 or 2 beats as section 3 gives,
+and bursts follow each other without a gap while ``mc_write_ready`` is high.
+``mc_write_addr`` and ``mc_write_format`` are the same on every beat of a
+line.
+
+The lane relies on the memory controller for the rules below.
+
+* It returns reads in the order of the ``mc_read`` commands.
+* A read is ordered after every write to the same line that was accepted
+  before the read command.
+* Writes to one line take effect in the order they were accepted.
+* The format is kept with the line and returned on ``mc_return_format``, and
+  a line never written through a lane returns format 0.
+* A return carries the id of its read and has 1 beat for format 1 and 2 beats
+  otherwise.
+
+The lane samples ``mc_return_id`` and ``mc_return_format`` on the first beat
+of a return only. ``mc_return_ready`` is low while no fill credit is held for
+the return.
+
+5. Registers
+============
+
+The registers are 32 bits wide and are reached over the ring by an 8-bit
+index. Their map, fields and reset values are given in Meknes-LCE unit
+boundaries, section 8. The rules below hold for every access.
+
+* A read of an index outside the map returns zero with status 2, and a write
+  to it changes nothing and answers with status 2.
+* A write to a read-only register changes nothing and answers with status 0.
+* ``ERRORS`` is cleared by writing 1 to a bit. An error event in the same
+  cycle as the clear of its bit leaves the bit set.
+* The counters are 32 bits, wrap, and are cleared by a core reset.
+* Writing 1 to ``CONTROL.flush`` starts a flush. Writing 0 has no effect, and a
+  flush cannot be cancelled. The bit reads 1 until ``STATUS.empty`` is high.
+* ``WATERMARK`` must satisfy low < high <= 63. At most 63 slots can be in
+  use, because an eviction is refused while fewer than two slots are free, so
+  a higher watermark is never reached and only the idle timeout would drain
+  the store.
+
+6. Ring
+=======
+
+A ring frame is two 32-bit words on ``ring_clk``, sent with ``ring_in_valid``
+high on consecutive cycles, command word first. The node pairs the words of
+a frame by counting valid words from its reset, so a frame must never be cut
+short. The command word is laid out as the table below shows, and word 1
+carries the data.
+
+=====  ==========  =========================================================
+Bits   Field       Meaning
+=====  ==========  =========================================================
+31:30  ``type``    1 read, 2 write, 3 response (0 is not sent)
+29:24  ``hops``    nodes still to pass before the target
+23:22  ``status``  0 done, 1 core in reset, 2 unmapped index (responses)
+21:8   reserved    zero
+7:0    ``addr``    register index
+=====  ==========  =========================================================
+
+A node forwards a request whose ``hops`` is not zero with ``hops`` reduced by
+one, and forwards responses unchanged. It takes a request that arrives with
+``hops`` zero and sends a response in its place. The response keeps the
+request's ``addr`` and has ``hops`` zero. Word 1 of a response holds the value
+read, or the written value for a write. A read answered with status 1 or 2
+returns zero. The node forwards every word two ``ring_clk`` cycles after it
+arrives, and sends its own response only when no word is arriving.
+
+The ring master keeps one request on the ring at a time and sends the next
+only after the response to the last has come back. A request that reaches the
+node while it is still busy with an earlier one is dropped without a
+response.
+
+7. Ordering and errors
+======================
+
+Evictions, fetches, the drain and the memory controller can meet on one line
+address or one bank pair. The rules below give the outcome of every such
+case, or state that the order is free. Each line has one live copy in the
+store, and the eviction input claims the line's location when beat 0 is
+accepted (Meknes-LCE lane specification, section 3.3). The model-checking of
+these rules is reported in Meknes-LCE ordering model.
+
+1. An eviction and a fetch of one line transferred at the same edge are taken
+   eviction first. The fetch waits for the store write and returns the
+   evicted data.
+2. A fetch of a line whose eviction has been accepted but not yet written to
+   the store (in the eviction input, the compressor or the write buffer) waits
+   until the store write and returns the new data.
+3. A fetch accepted before an eviction of the same line returns the data
+   that preceded the eviction when it hits in the store, because the slot it
+   reads is held until its read has started. When it misses, its ``mc_read``
+   normally reaches the memory controller first and returns the old data. If
+   ``mc_read_ready`` holds the read until the drain's ``mc_write`` of the new
+   data has been accepted, the memory controller orders the read after that
+   write and the fill carries the new data. The order is then free, and the
+   cache must not depend on which of the two it receives.
+4. Two evictions of one line are written in the order they were accepted. A
+   fetch accepted after the second waits until the second is written and
+   returns its data. The line stays pending until its last accepted eviction
+   is written.
+5. A drain that reaches a pending line waits for its store write and sends
+   the new data. Other lines of the region may be sent first, so the order of
+   lines within a burst is free.
+6. A fetch of a line under drain hits in the store until ``mc_write`` accepts
+   the line's last beat, and then misses. Its read is then ordered after that
+   write by the memory controller, so the fetch returns the drained data in
+   both cases.
+7. An eviction of a line whose slot is being drained goes to the open slot of
+   its region, or opens a new one, and the copy in the draining slot becomes
+   invalid. If that copy is already in the drain's buffer or on ``mc_write``
+   it is still written to DRAM, always before the new copy.
+8. A rewrite of a line of a closed region goes to a new open slot, and the
+   copy in the closed slot becomes invalid. A fetch of the line returns the
+   new copy, a fetch of any other line of the region is served from the
+   closed slot, and the closed slot drains without the rewritten line.
+9. Requests that meet on one bank pair in one cycle are served in the order
+   fetch read, write, drain. While the drain is urgent, from the cycle the
+   slots in use reach the high watermark until they fall to the low
+   watermark, the drain goes ahead of the write and the fetch read stays
+   first. Requests on different pairs proceed in the same cycle. A hit
+   delayed by contention delays its fill by the same number of cycles.
+10. A fetch id may be reused only after the last beat of its fill has been
+    transferred. The lane does not check this. If the cache reuses an id
+    early, each fetch still gets one fill with its own data, but the two
+    fills carry the same id and their order is free, because a hit can
+    overtake a miss.
+11. Returns are framed by ``mc_return_last`` alone, and the first beat of each
+    return takes the oldest entry of the return tracker. A return is
+    delivered as a fill under the tracker's id, and every malformed return is
+    followed by normal framing after its ``last``. The checks are given in the
+    table below.
+12. A flush drains every slot, including the lines of evictions accepted
+    during the flush, so it ends only when evictions pause long enough.
+    ``STATUS.empty`` is high when no slot is in use and no line is in the
+    eviction input, the compressor, the write buffer or the drain's buffer.
+    Fetches and their fills are not part of the empty status.
+
+The return checks of rule 11 are listed below. Each sets its bit in
+``ERRORS``.
+
+=======================  ============================  =========================================
+Case                     Error bit                     Delivered
+=======================  ============================  =========================================
+tracker empty            ``return_unexpected``         nothing, beats dropped up to ``last``
+id differs from tracker  ``return_id``                 the decoded line, tracker's id
+format 3                 ``return_format``             every word zero, tracker's id
+wrong beat count         ``return_framing``            every word zero, tracker's id
+tag 3 in a header        ``return_tag``                words before the first tag 3 decoded,
+                                                       that word and every later word zero
+=======================  ============================  =========================================
+
+Headers are checked for tag 3 on returns of format 1 and 2 only. A return
+whose header describes more payload than its sectors hold is decoded with the
+missing bits read as zero, and sets no error.
+
+8. Resets
+=========
+
+No port accepts a transfer while the logic behind it is in reset. Each reset
+reaches its domain through a two-flop synchronizer, so the domain enters
+reset 2 or 3 edges of its clock after the port falls and leaves it 2 or 3
+edges after the port rises. A reset port must be held low for at least 4
+edges of its clock, with the clock running. The table below gives the state
+of each port while each reset is asserted.
+
+=====================================  ========================  ==================
+Port                                   Core reset                Ring reset
+=====================================  ========================  ==================
+``cache_evict_ready``                  low                       unaffected
+``cache_fetch_ready``                  low                       unaffected
+``mc_return_ready``                    low                       unaffected
+``cache_fill_valid``                   low                       unaffected
+``mc_write_valid``                     low                       unaffected
+``mc_read_valid``                      low                       unaffected
+``ring_out_valid``                     responses with status 1   low
+``ring_in``                            frames taken or passed    ignored
+=====================================  ========================  ==================
+
+The rules below give the outcome of a reset of one domain alone in the middle
+of traffic, and of an access in the first cycle after it.
+
+1. A core reset abandons every transfer in flight, including a line whose
+   beat 0 has been accepted on ``cache_evict`` or ``mc_write``. The cache's
+   and the memory controller's ends are reset in the same cycles. Every line
+   in the lane is lost, outstanding fetches get no fill, and the registers
+   return to their reset values.
+2. In the first cycle after the core reset ends every ``ready`` and every
+   ``valid`` of the lane is low, so no transfer takes place at the edge that
+   ends it. A ``valid`` offered in that cycle is held by its sender and is
+   accepted from the next cycle on, exactly as after power-up. Returns that
+   arrive with no read outstanding are dropped with ``return_unexpected``.
+3. A ring access taken while the core is in reset, or whose handshake with
+   the core was in progress when the core reset began, is answered with
+   status 1. It has no lasting effect, since the core reset restores every
+   register.
+4. A ring reset leaves the core, its traffic, the store and every register
+   unchanged. Frames in the node are lost, and an access in progress may or
+   may not have reached the registers and gets no response.
+5. After a ring reset the node treats the next valid word as the command word
+   of a new frame. A request taken in the first cycle after the reset ends is
+   held until the handshake with the core has returned to idle, and is then
+   carried out and answered as usual.

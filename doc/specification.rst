@@ -1,0 +1,512 @@
+.. ===========================================================================
+.. specification.rst : design, floorplan and budgets of the lane
+.. ===========================================================================
+
+=================================
+Meknes-LCE lane specification
+=================================
+
+1. Design
+=========
+
+Meknes-LCE is one lane of the line compression that sits between the
+system-level cache and DRAM. The chip carries two lanes, one for each 32-bit
+half of the LPDDR5X-8533 interface. The lane runs at 1.066 GHz (937.5 ps),
+which is the data rate over eight, so one 256-bit beat per cycle carries the
+34.1 GB/s of the two x16 channels behind it.
+
+Dirty lines evicted by the cache are compressed one line at a time, written
+into a 32 KB SRAM store and drained to the memory controller in bursts
+grouped by DRAM region. Grouping the writes and shortening them lets the DRAM
+stay longer in its power-down states, which is the purpose of the lane
+(Optimizing Memory Power in Hybrid ARM-FPGA Chips With Lossless Data
+Compression, sections 4 and 6). A line that the cache fetches is served from
+the store while it is still buffered there, and otherwise read from DRAM and
+decompressed. Both directions carry one 64-byte line every two cycles at the
+same time.
+
+Every line is coded on its own, so that any line can be decoded without the
+lines before it. The compressor compares each word with every earlier word of
+the same line in parallel, as the parallel dictionary of the reference design
+does (Optimizing Memory Power in Hybrid ARM-FPGA Chips With Lossless Data
+Compression, section 3), but it keeps no dictionary from one line to the
+next and makes no partial matches.
+
+The design is one flat level, ``meknes_lce``, with 16 ``fakeram_256x64``
+macros and about 50,000 placed cells. The units, their files and the signals
+between them are given in Meknes-LCE unit boundaries. What is seen at the
+ports and registers is specified in Meknes-LCE interface.
+
+The names and operating points below are fixed by the limits of the block.
+
+======================  ==================================================
+Item                    Value
+======================  ==================================================
+Top level               ``meknes_lce``
+Core clock              ``core_clk``, 937.5 ps (``func``), 10 ns (``shift``)
+Ring clock              ``ring_clk``, 10 ns, asynchronous to ``core_clk``
+Resets                  ``core_rst_n``, ``ring_rst_n``, active low
+Modes                   ``func``, ``shift`` (scan shift at 100 MHz)
+Corners                 SS (0.63 V, 100 C), TT, FF of the PDK
+Dictionary size         ``DICT_ENTRIES`` = 8 (4 to 16 allowed)
+Line address            27 bits, 64-byte lines (8 GB per lane)
+======================  ==================================================
+
+2. Line format
+==============
+
+A line is sixteen 32-bit words. Each word is given a 2-bit tag, which is 0 for
+a zero word, 1 for a dictionary index and 2 for a literal. Tag 3 is reserved
+and is never written. The coded line starts with a 32-bit header that holds the
+16 tags, the tag of word i at bits 2i+1 to 2i. The payload follows from bit 32,
+packed from the least significant bit upward in word order. A zero word adds no
+payload, an index adds ``INDEX_BITS`` bits and a literal adds 32 bits.
+``INDEX_BITS`` is 2, 3 or 4 for up to 4, 8 or 16 dictionary entries.
+
+The dictionary of a line is its first ``DICT_ENTRIES`` distinct non-zero
+values, in order of first occurrence. A non-zero word whose value has already
+occurred and is in the dictionary is coded as that entry's index. Every other
+non-zero word is a literal, including the first occurrence of each dictionary
+value. The first occurrence of every dictionary value comes before any literal
+that is not in the dictionary, so the decoder rebuilds the dictionary as the
+first ``DICT_ENTRIES`` literals of the line.
+
+With k literals and i indices the coded size is 32 + 32k + i x ``INDEX_BITS``
+bits. The format follows from that size, as the table below shows.
+
+======  ===============  =======  ==========================================
+Format  Coded size       Sectors  Stored as
+======  ===============  =======  ==========================================
+1       up to 256 bits   1        header and payload, unused bits zero
+2       257 to 512 bits  2        header and payload, unused bits zero
+0       above 512 bits   2        the 512 bits of the line unchanged (raw)
+3       never written    none     an error when it arrives on a return
+======  ===============  =======  ==========================================
+
+With ``DICT_ENTRIES`` = 8 the sizes work out as follows. An all-zero line
+takes 32 bits. Format 1 holds at most 7 literals (7 literals and 9 zero words
+take exactly 256 bits), and a line of 4 values that each occur four times
+takes 32 + 128 + 36 = 196 bits. Format 2 holds up to 15 literals. The largest
+coded line, 16 literals, takes 544 bits, so a line is stored raw only when it
+has 16 literals, or 15 literals and one index (515 bits). The format 0 to 2
+boundaries are the cases that the testbench's formats run must reach.
+
+The memory controller keeps each line's 2-bit format with the line and returns
+it with the data. A line that was never written through a lane reads back as
+format 0.
+
+3. Store organization
+=====================
+
+3.1 Capacity and banks
+----------------------
+
+The store holds 64 region slots. A region is 8 consecutive lines (512 bytes of
+DRAM, address bits 26 to 3), and every line of a slot has a fixed home of two
+32-byte sectors. The size of the store follows from that.
+
+   64 slots x 8 lines x 2 sectors x 32 bytes = 32,768 bytes = 32 KB.
+
+One ``fakeram_256x64`` holds 256 x 64 bits = 2 KB, so the store takes 16
+macros exactly. Four macros side by side form a bank of 256 rows of 256 bits,
+one sector per row. The two banks of a bank pair hold sector 0 and sector 1 of
+a line in the same row, so both sectors are read or written in one cycle. The
+store has two pairs and 1,024 sectors.
+
+The pair of a line is the XOR of all 27 bits of its line address, and its row
+in the pair is {slot[5:0], addr[2:1]} (8 bits, 256 rows). Two lines of a
+region that differ only in address bit 0 have opposite parity, so they share
+a row in different pairs, and the 8 lines of a slot fill 4 rows of each pair
+without collision. Each region always puts 4 of its lines in each pair, which
+lets the drain take the next line from whichever pair is free.
+
+The home of a line is fixed whatever its format, so compression does not
+raise the number of lines held. It shortens the drain instead, because a
+format 1 line leaves in one beat. Scattered evictions, one line per region,
+take one slot each, so the store then holds at most 64 lines (4 KB) and the
+drain starts when it holds 48. Dense evictions hold up to 512 lines (32 KB).
+
+3.2 Pair-cycle budget
+---------------------
+
+Each pair gives one access per cycle, so the store has 4 pair cycles in every
+2 cycles. At full traffic in both directions a line costs one pair cycle for
+its write, one for its drain and one for a fetch hit, which is 3 of the 4.
+The fetch unit takes at most one fetch every two cycles, so a fetch read never
+holds one pair for more than every second cycle, and writes and the drain
+always keep at least half of the cycles of each pair.
+
+In a stream with a stride of 1, 2, 4 or 8 lines, the address bits below the
+stride stay fixed and the bits above it count up by one from line to line.
+The parity of consecutive integers never repeats more than twice in a row, so
+these strides alternate between the pairs with at most 2 consecutive lines on
+one pair. Strides of 3, 5, 6 and 7 lines split
+evenly over a long stream but can put up to 8 consecutive lines on one pair.
+One pair can still carry writes and fetch hits at full rate (one access per
+cycle), and the drain then uses the other pair.
+
+Bank priority is fetch read, then write, then drain. While the drain is urgent
+(section 3.4) the drain goes ahead of the write, and the fetch read stays
+first.
+
+3.3 Directory
+-------------
+
+The directory holds for each slot its region address (24 bits), its state
+(free, open, closed or draining), and for each of its 8 lines a valid bit, a
+pending bit and a 2-bit format. That is 24 + 2 + 8 x 4 = 58 bits a slot and
+64 x 58 = 3,712 bits in all.
+
+An eviction is looked up and allocated when its beat 0 is accepted, since the
+address arrives with it. The line goes into the open slot of its region, or
+into a newly opened free slot. Its valid and pending bits are set, its valid
+bit is cleared in every other slot of the region, and the slot number travels
+with the line through the compressor. Each line therefore has exactly one live
+copy. A slot closes when its 8 lines are valid or when the drain selects it.
+A slot is freed only when no line of it is valid or on its way to
+``mc_write`` and no fetch read of it is outstanding. The rules that follow
+from this for requests that meet on one line are given in Meknes-LCE
+interface, section 7, and the model-checking that supports them in
+Meknes-LCE ordering model.
+
+3.4 Drain
+---------
+
+The drain starts when the slots in use reach the high watermark (48 of 64 at
+reset) and stops when they fall to the low watermark (16). It takes the oldest
+closed region first. The idle timeout (1,024 cycles at reset, about 0.96 us)
+and the flush command drain every slot. The drain reads both sectors of a
+line in one pair cycle into a one-line buffer and sends 1 or 2 beats on
+``mc_write``. Bursts follow each other without a gap.
+
+A raw line costs two ``mc_write`` cycles, the same as its two eviction beats,
+so with raw lines at full rate the drain only keeps pace with the evictions.
+The store level falls only when lines compress or evictions pause. A format 1
+line leaves in one cycle, so compressible traffic drains at up to twice the
+eviction rate. A full store of raw lines drains in 1,024 cycles (about
+0.96 us).
+
+4. Units and pipeline
+=====================
+
+The units and their stage counts are listed in Meknes-LCE unit boundaries,
+section 2. Stage counts are planned figures that the first placed timing will
+correct.
+
+4.1 Eviction path
+-----------------
+
+The eviction input assembles the two beats and allocates the store location
+in the cycle after beat 0. The compressor is a fixed pipeline of 5 stages
+that never stalls, made of the match array (1), the classifier (1), the
+length scan (1) and the packer (2). The match array holds 16 zero detectors
+and the 16 x 15 / 2 = 120 equality comparators of every word against every
+earlier word. The packed line enters a write buffer of ``WB_DEPTH`` (6) lines
+that absorbs bank contention.
+
+Each beat 0 spends a write-buffer credit, and the store write returns it.
+From the credit's use to its return is about 8 cycles with the planned stage
+counts, so 4 credits keep one line every two cycles moving and the other 2
+cover 4 cycles of bank contention. This is an estimate from the planned
+stages.
+
+4.2 Fetch path and latency
+--------------------------
+
+A fetch is looked up in the cycle after its transfer. A hit reads the store
+from the second edge after the transfer, and a miss is sent to ``mc_read``
+and its id pushed onto the return tracker. The latency of a
+buffered line is fixed, because the decompressor cannot stall between the
+store and the fill register. The table below gives the path of a hit with no
+bank contention. Edge n is counted from the edge at which the macro address
+register loads.
+
+====  =============================================  ===========================
+Edge  Register loaded                                Placed in
+====  =============================================  ===========================
+0     macro address register (address at macros)     south-west corner
+1     macro samples its address, data out            macro arm
+2     store read register                            south-west corner
+3     header decode                                  south-west corner
+4, 5  unpacker (two stages of the split tree)        south-west corner
+6     dictionary resolve                             south-east arm, notch edge
+7     ``cache_fill`` output register                 south-east arm, notch edge
+8     first fill transfer, if ``cache_fill_ready``   fill pins, notch edge
+      is high
+====  =============================================  ===========================
+
+A buffered line's first fill beat therefore leaves at the eighth edge, which
+meets the specification's 8-cycle latency limit with no cycle to spare. Seen
+from the ports, the first fill transfer of a hit is 10 edges after the fetch
+transfer. The read data bus of the north-west pair wraps the notch corner to
+reach the read register, and its budget is given in section 9.
+
+The fill buffer takes a credit for every line before it enters the
+decompressor and returns it when beat 1 of its fill is accepted. For a store
+hit that loop runs from the grant to beat 1 at edge 9, and the credit can be
+granted again about one cycle later. At one hit every two cycles, 5 lines are
+then in the loop, so the fill buffer needs at least 5 credits to sustain the
+stated fetch rate on hits.
+
+4.3 Returns
+-----------
+
+Returns from the memory controller are framed by ``mc_return_last`` alone and
+checked against the return tracker for their id and their beat count (1 for
+format 1, 2 otherwise). A malformed return is delivered under the tracker's
+id with the undecodable words set to zero, and a sticky error is set. The
+exact rules are given in Meknes-LCE interface, section 7.
+
+5. Clocks, resets and test
+==========================
+
+5.1 Clocks
+----------
+
+``core_clk`` reaches every register of the core domain through one balanced
+tree with a skew limit of 80 ps. Registers on port paths are balanced as one
+group and arrive within 25 ps of their mean at every corner, which keeps the
+window of the port registers to about 5% of the period. Pipeline registers are
+clocked through ``lce_clock_gate``, a wrapper of a latch-based gate
+(``ICGx1_ASAP7_75t_L``) whose test enable is ``scan_en``. The wrapper ORs the
+domain's synchronized reset into the enable, so every gated register is
+clocked while reset is asserted.
+
+``ring_clk`` clocks only the ring node and its half of the handshake. The two
+clocks are asynchronous. Only the handshake bits cross between them, through
+two-flop synchronizers (``lce_sync``), and the address and data that go with
+them are held stable while the request or the acknowledge is high. The
+interfaces of the wrappers are given in Meknes-LCE unit boundaries,
+section 7.
+
+5.2 Resets
+----------
+
+Each reset port is synchronized in its own domain by ``lce_reset_sync``, two
+flip-flops that assert and release the internal reset on edges of that
+domain's clock. Internal resets are synchronous, because no scan flip-flop of
+the ASAP7 library has an asynchronous reset. Each clock must therefore run
+while its reset is asserted, and a reset port must stay low for at least 4
+edges of its clock. Up to 2 edges pass before the synchronizer captures the
+port, one more before the internal reset is asserted, and one more resets
+every register. While ``scan_mode`` is high the synchronizer is bypassed, so
+the reset is controlled from the port.
+
+A core reset alone resets the whole core domain. ``core_rst_n`` also resets
+the cache's and the memory controller's ends of the channels in the same
+cycles, since it is the reset of the cache slice. Transfers in flight are
+abandoned on both sides, and every line in the lane is lost. The directory
+returns every slot to free, so the SRAM contents are no longer reachable, and
+outstanding fetches get no fill. The registers return to their reset values,
+including the counters and sticky errors. Every ``valid`` and ``ready``
+driven by the lane is low while the core reset is asserted, and no core port
+accepts a transfer until the reset has ended. The ring node keeps running and
+answers every access for the lane with status 1 until the core is out of
+reset. Before a planned core reset, software stops evictions, writes the flush
+command, waits for the empty status and for the fills of outstanding fetches,
+and only then asserts the reset.
+
+A ring reset alone resets the ring node and its half of the handshake. The
+core keeps running, with its traffic, store and registers unchanged. Frames
+held in the node are lost, ``ring_out_valid`` is low during the reset, and
+no frame on ``ring_in`` is taken or forwarded until the reset ends. The
+handshake returns to idle on both sides. An access that was in progress may
+or may not have reached the registers, and it gets no response.
+
+No port accepts a transfer while the logic behind it is in reset. The state of
+each port during and after each reset, and the outcome of an access in the
+first cycle after it, are given in Meknes-LCE interface, section 8.
+
+5.3 Scan
+--------
+
+Every register is on one of 17 scan chains. Chains 0 to 15 are clocked by
+``core_clk`` and chain 16 by ``ring_clk``, so no chain crosses a clock
+domain. With about 13,000 flip-flops in the plan, the core chains are
+about 800 flip-flops long and a load takes about 8 us at 100 MHz. No chain
+ends on the first stage of a synchronizer, so that no scan output is driven
+straight from a flip-flop that samples an asynchronous signal. The SRAM
+macros are not on the chains. The scan ports stand in the RTL with
+``scan_out`` tied low, and the flow replaces the flip-flops with scan
+flip-flops and stitches the chains.
+
+6. Floorplan
+============
+
+6.1 Outline
+-----------
+
+The outline is an L, the bounding box with its north-east quadrant removed.
+The notch holds the cache's tag pipeline, and this block has no rows, no
+placement and no routing in it. The core is sized so that the scan-inserted
+cells, the padding sites that the product rules add beside them, an allowance
+for hold buffers and the macros fill 50% of the L.
+
+The table below is the plan's first estimate of the outline. It will be
+replaced by the floorplan's own figures once the first floorplan and
+placement have run.
+
+.. table:: Outline (first estimate, to be replaced by the floorplan's figures)
+
+   =======================================  ==============  =================
+   Item                                     Value           Source
+   =======================================  ==============  =================
+   Cells, padding and hold allowance        10,000 um2      plan estimate
+   Scan flip-flops within that              4,740 um2       13,000 x 0.365
+   Macros                                   11,236 um2      16 x 16.72 x 42.0
+   Utilization of the L                     50%             target
+   Area of the L                            42,500 um2      21,236 / 0.5
+   Bounding box                             238 x 238 um    (L / 0.75) ^ 0.5
+   Notch (north-east quadrant)              119 x 119 um    a quarter of box
+   Macros in the L                          26%             11,236 / 42,500
+   =======================================  ==============  =================
+
+The scan flip-flop line assumes the x1 scan flip-flop of the library
+(1.35 x 0.27 um). The other 37,000 cells, their padding and the hold buffers
+then share about 5,260 um2, an average of 0.14 um2 a cell.
+
+6.2 Regions
+-----------
+
+Regions follow the data flow from the notch edges, through the compressor and
+the store, to the south edge and back to the notch. The table below places
+each group.
+
+=====================================  ===========================================
+Region                                 Contents
+=====================================  ===========================================
+North-west arm, notch edge             eviction and fetch pins and port registers,
+                                       eviction input, match array, classifier
+North-west arm, north edge             bank pair 0 (8 macros)
+South-west quadrant                    length scan, packer, directory, store
+                                       controller, drain, store read register,
+                                       header decode and unpacker beside the
+                                       notch corner
+South-west quadrant, south edge        ``mc_write`` and ``mc_read`` port registers
+South-west quadrant, west edge         ring node, register file, scan and clock
+                                       pins
+South-east arm, east edge              bank pair 1 (8 macros), centred on the edge
+South-east arm, notch edge             dictionary resolve, fill buffer and
+                                       ``cache_fill`` port registers
+South-east arm, south edge             ``mc_return`` port registers and return
+                                       input
+=====================================  ===========================================
+
+6.3 Macros
+----------
+
+Each ``fakeram_256x64`` is 16.72 x 42.0 um. Its 139 signal pins (clock, chip
+enable, write enable, 8 address bits, 64 data inputs and 64 data outputs) sit
+on its left edge on M4, and it blocks M1 to M4 only, so M5 to M7 pass over it.
+Eight macros in one row would need 8 x 16.72 = 134 um, more than the 119 um
+of an arm. Each arm therefore holds two rows of two mirrored pairs. In a pair
+the left macro is flipped about its vertical axis so that both pin edges face
+a 10 um channel between them. A pair is 2 x 16.72 + 10 = 43.4 um wide, so two
+pairs take 87 um and two rows 84 um. The block of 87 x 84 um (about
+7,300 um2) fills 52% of an arm's 119 um square.
+
+Each channel serves the four macros of one column, which share 11 control
+pins and have 128 data pins each, so about 520 nets leave it. Along its length
+a 10 um channel offers about 277 M3 tracks, 208 M5 tracks and, after the
+reserved tracks, 117 M7 tracks. About 600 tracks for 520 nets is too full to
+route, so the channels are widened where the pins need more tracks, and nets
+also leave over the macros on M5 to M7.
+
+In the north-west arm the macros line the north edge. In the south-east arm
+they are centred on the east edge, which leaves strips of about 17 um along
+the notch edge and the south edge for the fill and return logic. The read
+data of both pairs (512 bits each) runs to the store read register beside the
+notch corner, and the bus from the north-west pair wraps that corner. The
+address, enables and write data of each pair (about 520 nets) come from the
+store controller in the same corner and take the same path the other way.
+
+6.4 Pins
+--------
+
+The pins are placed on the edges below. Their counts follow from the port
+tables in Meknes-LCE interface, section 2.
+
+==================================  ======  =============  ==================
+Edge                                Pins    Edge length    Channels
+==================================  ======  =============  ==================
+Notch, vertical edge                321     119 um         eviction, fetch
+Notch, horizontal edge              265     119 um         fill
+South                               590     238 um         memory controller
+West                                106     238 um         ring, scan, clocks
+==================================  ======  =============  ==================
+
+The cache ports leave 375 ps of the cycle outside the block, so their port
+registers are placed within about 40 um of their pins.
+
+7. Layers, power and product rules
+==================================
+
+Signals route on M1 to M7. Clock trunks, everything above the last buffer
+level of the tree, route on M6 and M7 only. The power grid has rails on M1,
+straps on M8 and M9 and via stacks between them, including stacks onto the
+M4 power pins of the macros.
+
+Three product rules apply on top of the PDK. They are applied by a setup
+script from the installed kit, and each is measured on the routed database by
+a script of the project's own with a limit of zero violations.
+
+* Clock trunks use M6 and M7 only.
+* Every cell with five or more signal pins, scan flip-flops included, has one
+  site (0.054 um) on each side that holds only filler cells.
+* Every fourth M6 and M7 track is reserved for the chip and carries nothing of
+  this block, not even a via landing. The LEF abstract shows those tracks
+  free. At a 64 nm pitch that is about 930 of the 3,720 tracks of each layer
+  across the box.
+
+The padding adds 0.029 um2 beside every padded cell, about 380 um2 for the
+scan flip-flops alone. The reserved tracks take a quarter of the M6 and M7
+capacity that the store read bus, the wide channels and the clock trunks
+need.
+
+8. Power
+========
+
+Static IR drop is limited to 3% per rail (21 mV at 0.70 V, 19 mV at 0.63 V).
+The analysis takes 3 mW for every SRAM, 48 mW for the 16 macros, with the
+logic power taken from the activity of the testbench's workload run. The
+macro figure rests on a typical-only SRAM model and is an estimate.
+
+9. Budgets
+==========
+
+The budgets below are the starting allocation of the specification's
+targets.
+
+==========================  ===================================================
+Item                        Budget
+==========================  ===================================================
+Core period                 937.5 ps at SS, 5% OCV
+Uncertainty                 28 ps setup, 8 ps hold (hold also checked at FF)
+SRAM clock to output        218 ps typical, 240 ps with a 10% derate
+Cache ports                 375 ps outside the block, both directions
+Memory controller ports     470 ps outside the block, both directions
+Ring ports                  5 ns outside on ``ring_clk``
+Skew                        80 ps in the core domain
+Port registers              within 25 ps of their mean, every corner
+Vt mix                      SLVT on at most 32% of instances (about 16,000)
+IR drop                     3% per rail, 3 mW for each SRAM
+Cells                       about 50,000 at ``DICT_ENTRIES`` = 8
+==========================  ===================================================
+
+The store read path is the longest route that has a fixed cycle. From the edge
+at which the macro samples its address, 937.5 - 28 - 240 = 670 ps remain for
+the route from the macro to the store read register and that register's setup,
+before the 5% OCV derate. The memory controller ports leave 440 ps inside the
+block (937.5 - 470 - 28), and the cache ports 535 ps.
+
+The macro inputs have a 50 ps hold time in the typical model. With the 8 ps
+hold uncertainty, each of the 74 inputs of every macro (1,184 in all) may need
+hold delay after its launching register, which is why the area allows for
+hold buffers. These SRAM figures rest on a typical-only model and are
+estimates.
+
+The size is dominated by the equality array (about 5,000 cells), the packer
+and the unpacker (about 8,000 each), the dictionary selection of the
+decompressor (about 6,000) and the directory (about 8,000, with its two
+64-way compares). The plan holds about 13,000 flip-flops. All cell counts are
+estimates until the first synthesis.
