@@ -1,0 +1,23 @@
+// ============================================================================
+// lce_sram.v : wrapper of one 256x64 SRAM macro
+// ============================================================================
+
+module lce_sram (
+    input  wire        clk,
+    input  wire        ce,
+    input  wire        we,
+    input  wire [7:0]  row,
+    input  wire [63:0] wdata,
+    output wire [63:0] rdata
+);
+
+    fakeram_256x64 u_macro (
+        .clk     (clk),
+        .ce_in   (ce),
+        .we_in   (we),
+        .addr_in (row),
+        .wd_in   (wdata),
+        .rd_out  (rdata)
+    );
+
+endmodule
