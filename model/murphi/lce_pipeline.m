@@ -1,0 +1,621 @@
+-- ============================================================================
+-- lce_pipeline.m : cycle model of the store pipeline
+-- ============================================================================
+
+-- Each rule firing is one clock cycle. Every decision of the cycle is taken
+-- from the registers as they stand at its start and applied together at the
+-- closing edge, as in the RTL.
+
+-- ============================================================================
+-- Sizes
+-- ============================================================================
+
+const
+  SLOTS        : 2;
+  REGIONS      : 2;
+  REGION_LINES : 2;
+  LINE_COUNT   : 4;
+  VALUES       : 2;
+  CREDITS      : 2;
+  HIGH_MARK    : 2;
+  LOW_MARK     : 1;
+
+  -- Rule switches. The checked model keeps every one false; the fault runs
+  -- set one at a time to show the counterexample of that rule.
+  FAULT_PENDING_BIT   : false;
+  FAULT_FREE_PENDING  : false;
+  FAULT_HOLD_LOOKUP   : false;
+  FAULT_DRAIN_PENDING : false;
+  FAULT_KEEP_OLD_COPY : false;
+  FAULT_EARLY_CLEAR   : false;
+  FAULT_LOOKUP_FIRST  : false;
+
+-- ============================================================================
+-- Types
+-- ============================================================================
+
+type
+  Slot       : 0 .. SLOTS - 1;
+  Region     : 0 .. REGIONS - 1;
+  Index      : 0 .. REGION_LINES - 1;
+  Walk       : 0 .. REGION_LINES;
+  Line       : 0 .. LINE_COUNT - 1;
+  Choice     : 0 .. LINE_COUNT;
+  Value      : 0 .. VALUES - 1;
+  Pair       : 0 .. 1;
+  Count      : 0 .. CREDITS;
+  InUse      : 0 .. SLOTS;
+  SlotState  : enum { FREE, OPEN, CLOSED, DRAINING };
+  FetchState : enum { F_IDLE, F_LOOKUP, F_WAIT, F_READ, F_MISS };
+
+  -- format stands for the line format: it holds the value of the write that
+  -- completed, so data read under the format of another write is detected
+  SlotEntry : record
+    state   : SlotState;
+    region  : Region;
+    valid   : array [Index] of boolean;
+    pending : array [Index] of boolean;
+    format  : array [Index] of Value;
+  end;
+
+  Write : record
+    slot       : Slot;
+    index      : Index;
+    line       : Line;
+    value      : Value;
+    superseded : boolean;
+  end;
+
+-- ============================================================================
+-- State
+-- ============================================================================
+
+var
+  -- directory
+  slot         : array [Slot] of SlotEntry;
+  close_order  : array [0 .. SLOTS - 1] of Slot;
+  close_count  : InUse;
+  rotate       : Slot;
+  alloc_ok     : boolean;
+  alloc_last   : boolean;
+  drain_urgent : boolean;
+  drain_all    : boolean;
+
+  -- store and write path
+  sram         : array [Slot] of array [Index] of Value;
+  compress     : Write;
+  compress_on  : boolean;
+  wb           : array [0 .. CREDITS - 1] of Write;
+  wb_count     : Count;
+  credits      : Count;
+
+  -- drain
+  drain_on     : boolean;
+  drain_slot   : Slot;
+  drain_walk   : Walk;
+  buffer_on    : boolean;
+  buffer_index : Index;
+  buffer_line  : Line;
+  buffer_value : Value;
+
+  -- fetch unit
+  fetch        : FetchState;
+  fetch_line   : Line;
+  fetch_slot   : Slot;
+  fetch_index  : Index;
+  fetch_format : Value;
+  allowed      : array [Value] of boolean;
+
+  -- memory and ghost history
+  dram         : array [Line] of Value;
+  newest       : array [Line] of Value;
+
+-- ============================================================================
+-- Address functions
+-- ============================================================================
+
+function line_of(r : Region; i : Index) : Line;
+begin
+  return r * REGION_LINES + i;
+end;
+
+function region_of(l : Line) : Region;
+begin
+  return l / REGION_LINES;
+end;
+
+function index_of(l : Line) : Index;
+begin
+  return l % REGION_LINES;
+end;
+
+-- bank pair is the parity of the line address
+function pair_of(l : Line) : Pair;
+begin
+  return (l / 2 + l) % 2;
+end;
+
+function in_use_count() : InUse;
+var n : InUse;
+begin
+  n := 0;
+  for s : Slot do
+    if slot[s].state != FREE then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function holds(s : Slot; l : Line) : boolean;
+begin
+  return slot[s].state != FREE
+       & slot[s].region = region_of(l)
+       & slot[s].valid[index_of(l)];
+end;
+
+function slot_pending(s : Slot) : boolean;
+begin
+  return exists i : Index do slot[s].pending[i] end;
+end;
+
+function slot_valid(s : Slot) : boolean;
+begin
+  return exists i : Index do slot[s].valid[i] end;
+end;
+
+function in_flight(l : Line) : boolean;
+begin
+  return (compress_on & compress.line = l)
+       | (exists k : 0 .. CREDITS - 1 do k < wb_count & wb[k].line = l end);
+end;
+
+function quiet(l : Line) : boolean;
+begin
+  return !(exists s : Slot do holds(s, l) end)
+       & !in_flight(l)
+       & !(buffer_on & buffer_line = l);
+end;
+
+-- ============================================================================
+-- Reset
+-- ============================================================================
+
+startstate "reset"
+begin
+  for s : Slot do
+    slot[s].state := FREE;
+    undefine slot[s].region;
+    for i : Index do
+      slot[s].valid[i] := false;
+      slot[s].pending[i] := false;
+      undefine slot[s].format[i];
+      undefine sram[s][i];
+    end;
+  end;
+  undefine close_order;
+  close_count  := 0;
+  rotate       := 0;
+  alloc_ok     := true;
+  alloc_last   := false;
+  drain_urgent := false;
+  drain_all    := false;
+
+  undefine compress;
+  compress_on  := false;
+  undefine wb;
+  wb_count     := 0;
+  credits      := CREDITS;
+
+  drain_on     := false;
+  undefine drain_slot;
+  undefine drain_walk;
+  buffer_on    := false;
+  undefine buffer_index;
+  undefine buffer_line;
+  undefine buffer_value;
+
+  fetch        := F_IDLE;
+  undefine fetch_line;
+  undefine fetch_slot;
+  undefine fetch_index;
+  undefine fetch_format;
+  undefine allowed;
+
+  for l : Line do
+    dram[l]   := 0;
+    newest[l] := 0;
+  end;
+end;
+
+-- ============================================================================
+-- One clock cycle
+-- ============================================================================
+
+-- evict and lookup: a line, or LINE_COUNT for none. Fetches are made to
+-- region 0 only, since the two regions are symmetric. A stall stands for a
+-- store read of another fetch id taking the pair of the write buffer head.
+ruleset evict : Choice; lookup : Choice; credit : boolean; stall : boolean;
+        mc_ready : boolean; mc_return : boolean; flush : boolean do
+rule "cycle"
+  (evict = LINE_COUNT | (credits > 0 & alloc_ok & !alloc_last))
+  & (lookup = LINE_COUNT | (fetch = F_IDLE & lookup < REGION_LINES))
+  & (!credit | fetch = F_LOOKUP | fetch = F_WAIT)
+  & (!stall | wb_count > 0)
+  & (!mc_ready | buffer_on)
+  & (!mc_return | fetch = F_MISS)
+  & (!flush | !drain_all)
+==>
+var
+  target       : Slot;
+  target_found : boolean;
+  opened       : boolean;
+  closes       : boolean;
+  value        : Value;
+  hit          : boolean;
+  hit_slot     : Slot;
+  hit_pending  : boolean;
+  write_pair   : Pair;
+  drain_pair   : Pair;
+  read_pair    : Pair;
+  read_grant   : boolean;
+  write_grant  : boolean;
+  drain_want   : boolean;
+  drain_grant  : boolean;
+  head         : Write;
+  select_on    : boolean;
+  select_slot  : Slot;
+  free_on      : boolean;
+  free_slot    : Slot;
+  line_done    : boolean;
+  busy         : boolean;
+  fetch_hold   : boolean;
+  in_use       : InUse;
+  looked       : boolean;
+  drain_skip   : boolean;
+begin
+
+  -- allocation target
+  target_found := false;
+  opened := false;
+  if evict != LINE_COUNT then
+    for s : Slot do
+      if !target_found & slot[s].state = OPEN & slot[s].region = region_of(evict) then
+        target := s;
+        target_found := true;
+      end;
+    end;
+    for s : Slot do
+      if !target_found & slot[s].state = FREE then
+        target := s;
+        target_found := true;
+        opened := true;
+      end;
+    end;
+    if !target_found then
+      error "allocation found no slot";
+    end;
+  end;
+
+  -- lookup, eviction first
+  hit := false;
+  hit_pending := false;
+  looked := fetch = F_LOOKUP | lookup != LINE_COUNT;
+  if looked then
+    if lookup != LINE_COUNT then
+      fetch_line := lookup;
+      for v : Value do
+        allowed[v] := false;
+      end;
+      if evict = lookup then
+        allowed[1 - newest[lookup]] := true;
+      else
+        allowed[newest[lookup]] := true;
+      end;
+    end;
+    for s : Slot do
+      if holds(s, fetch_line) then
+        hit := true;
+        hit_slot := s;
+        hit_pending := slot[s].pending[index_of(fetch_line)];
+      end;
+    end;
+    if evict = fetch_line & !FAULT_LOOKUP_FIRST then
+      hit := true;
+      hit_slot := target;
+      hit_pending := true;
+    end;
+  end;
+
+  -- drain request
+  drain_want := drain_on & !buffer_on & drain_walk < REGION_LINES;
+  drain_skip := false;
+  if drain_want then
+    drain_skip := !slot[drain_slot].valid[drain_walk];
+    drain_want := slot[drain_slot].valid[drain_walk]
+                & (FAULT_DRAIN_PENDING | !slot[drain_slot].pending[drain_walk]);
+    drain_pair := pair_of(line_of(slot[drain_slot].region, drain_walk));
+  end;
+
+  -- pair arbiters: fetch read, then write, then drain
+  read_grant := fetch = F_READ;
+  if read_grant then
+    read_pair := pair_of(fetch_line);
+  end;
+  write_grant := wb_count > 0;
+  if write_grant then
+    head := wb[0];
+    write_pair := pair_of(head.line);
+    if stall | (read_grant & read_pair = write_pair) then
+      write_grant := false;
+    end;
+  end;
+  drain_grant := drain_want;
+  if drain_grant then
+    if read_grant & read_pair = drain_pair then
+      drain_grant := false;
+    elsif write_grant & write_pair = drain_pair then
+      if drain_urgent then
+        write_grant := false;
+      else
+        drain_grant := false;
+      end;
+    end;
+  end;
+
+  -- free and drain selection, from the registers of this cycle
+  fetch_hold := fetch = F_READ | fetch = F_WAIT;
+  busy := buffer_on;
+  free_on := drain_on & !busy & !slot_valid(drain_slot)
+           & (FAULT_FREE_PENDING | !slot_pending(drain_slot))
+           & !(fetch_hold & fetch_slot = drain_slot);
+  if free_on then
+    free_slot := drain_slot;
+  end;
+  select_on := false;
+  if !drain_on & (drain_urgent | drain_all) then
+    if close_count > 0 then
+      select_on := true;
+      select_slot := close_order[0];
+    else
+      for step : Slot do
+        if !select_on & slot[(rotate + step) % SLOTS].state = OPEN then
+          select_on := true;
+          select_slot := (rotate + step) % SLOTS;
+        end;
+      end;
+    end;
+  end;
+
+  -- ==== closing edge ====
+
+  -- store write and its completion
+  if write_grant then
+    sram[head.slot][head.index] := head.value;
+    if !slot[head.slot].pending[head.index] then
+      error "write completion for a line that is not pending";
+    end;
+    if !head.superseded then
+      slot[head.slot].pending[head.index] := false;
+    end;
+    slot[head.slot].format[head.index] := head.value;
+    for k : 0 .. CREDITS - 1 do
+      if k + 1 < wb_count then
+        wb[k] := wb[k + 1];
+      else
+        undefine wb[k];
+      end;
+    end;
+    wb_count := wb_count - 1;
+    credits := credits + 1;
+  end;
+
+  -- fetch read from the store
+  if read_grant then
+    if sram[fetch_slot][fetch_index] != fetch_format then
+      error "store read returned data of another write than its format";
+    end;
+    if !allowed[sram[fetch_slot][fetch_index]] then
+      error "store read returned a stale line";
+    end;
+    fetch := F_IDLE;
+    undefine fetch_line;
+    undefine fetch_slot;
+    undefine fetch_index;
+    undefine fetch_format;
+    undefine allowed;
+  end;
+
+  -- return of a miss
+  if mc_return then
+    if !allowed[dram[fetch_line]] then
+      error "memory return delivered a stale line";
+    end;
+    fetch := F_IDLE;
+    undefine fetch_line;
+    undefine allowed;
+  end;
+
+  -- mc_write accepts the buffered line
+  line_done := false;
+  if mc_ready then
+    dram[buffer_line] := buffer_value;
+    line_done := true;
+    if !FAULT_EARLY_CLEAR then
+      slot[drain_slot].valid[buffer_index] := false;
+    end;
+    buffer_on := false;
+    undefine buffer_index;
+    undefine buffer_line;
+    undefine buffer_value;
+  end;
+
+  -- drain read into the buffer
+  if drain_grant then
+    if sram[drain_slot][drain_walk] != slot[drain_slot].format[drain_walk] then
+      error "drain read data of another write than its format";
+    end;
+    buffer_on := true;
+    buffer_index := drain_walk;
+    buffer_line := line_of(slot[drain_slot].region, drain_walk);
+    buffer_value := sram[drain_slot][drain_walk];
+    if FAULT_EARLY_CLEAR then
+      slot[drain_slot].valid[drain_walk] := false;
+    end;
+    drain_walk := drain_walk + 1;
+  elsif drain_skip then
+    drain_walk := drain_walk + 1;
+  end;
+
+  -- free
+  if free_on then
+    slot[free_slot].state := FREE;
+    undefine slot[free_slot].region;
+    for i : Index do
+      undefine slot[free_slot].format[i];
+      if !FAULT_FREE_PENDING then
+        undefine sram[free_slot][i];
+      end;
+    end;
+    drain_on := false;
+    undefine drain_slot;
+    undefine drain_walk;
+  end;
+
+  -- lookup result
+  if looked then
+    if !hit then
+      fetch := F_MISS;
+    elsif hit_pending then
+      fetch := F_LOOKUP;
+    elsif credit then
+      fetch := F_READ;
+    elsif FAULT_HOLD_LOOKUP then
+      fetch := F_WAIT;
+    else
+      fetch := F_LOOKUP;
+    end;
+    if fetch = F_READ | fetch = F_WAIT then
+      fetch_slot := hit_slot;
+      fetch_index := index_of(fetch_line);
+      fetch_format := slot[hit_slot].format[index_of(fetch_line)];
+    end;
+  elsif fetch = F_WAIT & credit then
+    fetch := F_READ;
+  end;
+
+  -- write buffer takes the compressed line
+  if compress_on then
+    wb[wb_count] := compress;
+    wb_count := wb_count + 1;
+    compress_on := false;
+    undefine compress;
+  end;
+
+  -- allocation
+  alloc_last := evict != LINE_COUNT;
+  if evict != LINE_COUNT then
+    value := 1 - newest[evict];
+    newest[evict] := value;
+    if fetch != F_IDLE & fetch_line = evict then
+      allowed[value] := true;
+    end;
+    if !FAULT_PENDING_BIT then
+      for k : 0 .. CREDITS - 1 do
+        if k < wb_count & wb[k].slot = target & wb[k].index = index_of(evict) then
+          wb[k].superseded := true;
+        end;
+      end;
+    end;
+    if opened then
+      slot[target].state := OPEN;
+      slot[target].region := region_of(evict);
+    end;
+    slot[target].valid[index_of(evict)] := true;
+    slot[target].pending[index_of(evict)] := true;
+    if !FAULT_KEEP_OLD_COPY then
+      for s : Slot do
+        if s != target & slot[s].state != FREE & slot[s].region = region_of(evict) then
+          slot[s].valid[index_of(evict)] := false;
+        end;
+      end;
+    end;
+    compress_on := true;
+    compress.slot := target;
+    compress.index := index_of(evict);
+    compress.line := evict;
+    compress.value := value;
+    compress.superseded := false;
+    credits := credits - 1;
+    closes := forall i : Index do slot[target].valid[i] end;
+    if closes & !(select_on & select_slot = target) then
+      slot[target].state := CLOSED;
+      close_order[close_count] := target;
+      close_count := close_count + 1;
+    end;
+  end;
+
+  -- drain start
+  if select_on then
+    if close_count > 0 & close_order[0] = select_slot then
+      for k : 0 .. SLOTS - 1 do
+        if k + 1 < close_count then
+          close_order[k] := close_order[k + 1];
+        else
+          undefine close_order[k];
+        end;
+      end;
+      close_count := close_count - 1;
+    else
+      rotate := (select_slot + 1) % SLOTS;
+    end;
+    slot[select_slot].state := DRAINING;
+    drain_on := true;
+    drain_slot := select_slot;
+    drain_walk := 0;
+  end;
+
+  -- watermarks and flush
+  in_use := in_use_count();
+  if in_use >= HIGH_MARK then
+    drain_urgent := true;
+  elsif in_use <= LOW_MARK then
+    drain_urgent := false;
+  end;
+  if flush then
+    drain_all := true;
+  elsif in_use = 0 then
+    drain_all := false;
+  end;
+  alloc_ok := in_use < SLOTS;
+
+end;
+end;
+
+-- ============================================================================
+-- Properties
+-- ============================================================================
+
+invariant "one live copy of a line"
+  forall l : Line do
+    forall a : Slot do
+      forall b : Slot do
+        (a != b & holds(a, l)) -> !holds(b, l)
+      end
+    end
+  end;
+
+invariant "free slots hold no line"
+  forall s : Slot do
+    slot[s].state = FREE ->
+      forall i : Index do !slot[s].valid[i] & !slot[s].pending[i] end
+  end;
+
+invariant "a line absent from the store is newest in memory"
+  forall l : Line do
+    quiet(l) -> dram[l] = newest[l]
+  end;
+
+liveness "the store can always drain to empty"
+  fetch = F_IDLE & wb_count = 0 & !compress_on & !drain_on
+  & (forall s : Slot do slot[s].state = FREE end);
