@@ -67,7 +67,9 @@ module lce_fetch (
     // which keeps the port and store timing off the lookup path and still
     // gives one fetch every two cycles.
     wire fetch_transfer = cache_fetch_valid & fetch_ready;
-    wire hit_advance    = fetch_valid & lookup_hit & ~lookup_pending & ~read_request;
+    // A hit goes ahead only with a fill credit in hand, so that it never
+    // waits on a lookup that a later write to the same row can overtake.
+    wire hit_advance    = fetch_valid & lookup_hit & ~lookup_pending & ~read_request & fill_credit_ok;
     wire miss_advance   = fetch_valid & ~lookup_hit & ~memory_request & ~tracker_full;
     wire fetch_advance  = hit_advance | miss_advance;
     wire fetch_stay     = fetch_valid & ~fetch_advance;
@@ -146,7 +148,9 @@ module lce_fetch (
     assign rd_format               = read_format;
 
     assign fill_credit_take_store  = read_grant;
-    assign fill_credit_store_wants = rd_valid;
+    // The return input leaves the last credit while a fetch is being looked
+    // up, so that a hit found in this cycle still has it at its grant.
+    assign fill_credit_store_wants = rd_valid | fetch_valid;
 
     // Between the lookup and the grant the slot must not be freed.
     assign fetch_hold_valid        = read_request;

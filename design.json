@@ -1,0 +1,63 @@
+{
+  "top": "meknes_lce",
+  "files": [
+    "rtl/lce_clock_gate.v",
+    "rtl/lce_sync.v",
+    "rtl/lce_reset_sync.v",
+    "rtl/lce_evict_input.v",
+    "rtl/lce_match_array.v",
+    "rtl/lce_classifier.v",
+    "rtl/lce_length_scan.v",
+    "rtl/lce_packer.v",
+    "rtl/lce_compressor.v",
+    "rtl/lce_directory.v",
+    "rtl/lce_store_ctrl.v",
+    "rtl/lce_drain.v",
+    "rtl/lce_sram.v",
+    "rtl/lce_store.v",
+    "rtl/lce_fetch.v",
+    "rtl/lce_return_input.v",
+    "rtl/lce_header_decode.v",
+    "rtl/lce_unpacker.v",
+    "rtl/lce_dict_resolve.v",
+    "rtl/lce_fill_buffer.v",
+    "rtl/lce_decompressor.v",
+    "rtl/lce_regfile.v",
+    "rtl/lce_ring_node.v",
+    "rtl/meknes_lce.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.9375, "target_ns": 0.9375},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "meknes_lce_tb",
+    "files": ["tb/lce_tb_ring_master.sv", "tb/meknes_lce_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=formats +seed=3",
+      "+test=ordering +seed=4",
+      "+test=scatter +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=ring_reset +seed=7",
+      "+test=returns +seed=8",
+      "+test=ring +seed=9",
+      "+test=backpressure +seed=10"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/lce_model.py",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
