@@ -99,7 +99,8 @@ and ``in_slot``, and after ``COMPRESS_STAGES`` (5) edges gives
 ``out_valid``, ``out_data[511:0]`` (the packed line, or the raw line for
 format 0, with every unused bit zero), ``out_format[1:0]``, ``out_addr`` and
 ``out_slot``. Stages: match array (1), classifier (1), length scan (1),
-packer (2).
+packer (2). First occurrences are found in the match array's stage, so that
+the classifier's rank counts start from a register.
 
 3.3 Store controller and store
 ------------------------------
@@ -197,7 +198,10 @@ register, the four decode stages follow, and the fill output register loads
 seven edges after the macro address register. The first fill transfer is
 then at the eighth edge.
 
-Fill credits: the fill buffer holds ``FILL_DEPTH`` lines (default 4). A store
+Fill credits: the fill buffer holds ``FILL_DEPTH`` lines (default 6). A store
+hit holds its credit for about ten cycles, from the grant to the acceptance
+of its beat 1, so five credits are the least that keep one hit every two
+cycles; the sixth covers the registered credit count. A store
 read or a return line takes a credit before it enters, and a line's credit
 returns when its beat 1 is accepted on ``cache_fill``. Beat 0 carries words 0
 to 7, beat 1 words 8 to 15 with ``last`` high.
@@ -205,17 +209,20 @@ to 7, beat 1 words 8 to 15 with ``last`` high.
 6. Ring and registers
 =====================
 
-Ring frames are two words on ``ring_clk``. Word 0 is the command
-{``type[1:0]``, ``hops[5:0]``, ``status[1:0]``, reserved, ``addr[7:0]``};
-word 1 is the data. A node forwards a frame with ``hops`` decremented, or
+Ring frames are two words on ``ring_clk``. Word 0 is the command: type at
+bits 31:30, hops at 29:24, status at 23:22 and the register index at 7:0,
+with bits 21:8 reserved. Word 1 is the data. A node forwards a frame with ``hops`` decremented, or
 takes it when ``hops`` is zero on arrival and forwards the response in its
 place. Types: 0 idle (``ring_in_valid`` low), 1 read, 2 write, 3 response.
 
 The ring node passes an access to the core domain by a four-phase
 request and acknowledge through ``lce_sync``; address, write data and read
-data are held stable while the request or acknowledge is high. While the core
-is in reset (its reset synchronized into ``ring_clk``) a taken frame gets an
-error response at once. A ring reset returns the handshake to idle on both
+data are held stable while the request or acknowledge is high. The core side
+keeps a ready flag that its reset clears and that sets once it has seen the
+request low; the flag, synchronized into ``ring_clk``, tells the ring side
+that the core can answer. A synchronized core reset would miss a reset
+shorter than a ring cycle and leave a request unanswered. While the flag is
+low a taken frame gets an error response at once. A ring reset returns the handshake to idle on both
 sides; the core side acts only on a request that it has seen low since its
 own reset.
 
@@ -313,9 +320,15 @@ grant edge).
 Fill credits, decompressor to fetch unit and return input:
 ``fill_credit_ok`` (at least one credit free, register), with
 ``fill_credit_take_store`` (pulse at a store grant) and
-``fill_credit_take_return`` (pulse when a return line is committed). Both
-may pulse in one cycle only if two credits are free; the decompressor
-reports ``fill_credit_two`` for that.
+``fill_credit_take_return`` (pulse when a return's first beat passes the
+tracker check). Both may pulse in one cycle only if two credits are free;
+the decompressor reports ``fill_credit_two`` for that. The fetch unit shows
+its request as ``fill_credit_store_wants`` (its ``rd_valid``), and the return
+input leaves the last credit to it.
+
+Return tracker, fetch unit to return input: ``tracker_valid`` (not empty),
+``tracker_id[5:0]`` (head), and back ``tracker_pop`` (pulse in the cycle
+after a return's first beat is captured). The tracker holds 64 ids.
 
 Return input to decompressor: ``return_line_valid``,
 ``return_line_data[511:0]``, ``return_line_id[5:0]``,

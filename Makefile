@@ -1,0 +1,125 @@
+# ============================================================================
+# Makefile : build, layout and checks of meknes_lce
+# ============================================================================
+
+include tools/tools.mk
+
+DESIGN     := meknes_lce
+BUILD      := build
+THREADS    ?= 8
+FLOW_HOME  ?= /opt/orfs/flow
+PLATFORM   := $(FLOW_HOME)/platforms/asap7
+LIB_DIR    := $(PLATFORM)/lib/NLDM
+PYTHON     ?= python3
+
+RTL        := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH      := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+SIM_MODELS := tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v
+FUNC_SDC   := constraints/func.sdc
+SHIFT_SDC  := constraints/shift.sdc
+FLOW_TCL   := $(wildcard flow/*.tcl)
+
+SYNTH_DIR  := $(BUILD)/synth
+FLOW_DIR   := $(BUILD)/flow
+STAMPS     := $(BUILD)/stamps
+
+export FLOW_HOME
+export FLOW_BUILD       := $(abspath $(FLOW_DIR))
+export FLOW_NETLIST_DIR := $(abspath $(SYNTH_DIR))
+export FLOW_SDC         := $(abspath $(FUNC_SDC))
+export FLOW_SHIFT_SDC   := $(abspath $(SHIFT_SDC))
+export PLACE_DENSITY    ?= 0.62
+export TMPDIR           := /tmp
+
+.PHONY: all test ci synth floorplan place model sim reset-check checks signoff-ci early equiv clean FORCE
+all: place
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage is redone when the content of its inputs changes, not their dates:
+# each stamp is rewritten only when the sums of its inputs differ.
+define stamp
+$(STAMPS)/$(1).sha: $(3) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@cmp -s $$@.new $$@ || mv $$@.new $$@
+	@rm -f $$@.new
+endef
+
+$(eval $(call stamp,synth,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk))
+$(eval $(call stamp,floorplan,$(SYNTH_DIR)/$(DESIGN).v $(FUNC_SDC) $(FLOW_TCL),$(SYNTH_DIR)/$(DESIGN).v))
+$(eval $(call stamp,place,$(FLOW_DIR)/2_floorplan.odb $(FUNC_SDC) $(FLOW_TCL),$(FLOW_DIR)/2_floorplan.odb))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SYNTH_LIBS := $(LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+              $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+              $(LIB_DIR)/fakeram_256x64.lib
+
+synth: $(SYNTH_DIR)/$(DESIGN).v
+$(SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/synth.sha
+	@mkdir -p $(SYNTH_DIR)
+	SYNTH_LIBS="$(SYNTH_LIBS)" \
+	SYNTH_DONT_USE="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* *ASRHQN* DHL* DLL* *_R" \
+	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=medium \
+	$(SYNTHESIZE) $(DESIGN) $(SYNTH_DIR) $(FUNC_SDC) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -A3 "cells$$" $(SYNTH_DIR)/synth.log | head -4 || true
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+$(FLOW_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	@mkdir -p $(FLOW_DIR)
+	$(PNR) flow/floorplan.tcl > $(FLOW_DIR)/2_floorplan.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/2_floorplan.log; exit 1; }
+
+place: $(FLOW_DIR)/3_place.odb
+$(FLOW_DIR)/3_place.odb: $(STAMPS)/place.sha
+	$(PNR) flow/place.tcl > $(FLOW_DIR)/3_place.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/3_place.log; exit 1; }
+	@grep -A1 "^worst slack\|^tns" $(FLOW_DIR)/3_place.log | head -4 || true
+
+# ----------------------------------------------------------------------------
+# Simulation outside sign-off
+# ----------------------------------------------------------------------------
+# The simulator runs every bench run of design.json in four states.
+sim:
+	$(PYTHON) checks/run_bench.py --simulate "$(SIMULATE) $(SIM_FLAGS)" \
+	    --models "$(SIM_MODELS)" --out $(BUILD)/sim
+
+# Four-state run: no control output is unknown after reset.
+reset-check:
+	$(PYTHON) checks/reset_check.py --simulate "$(SIMULATE) $(SIM_FLAGS)" \
+	    --models "$(SIM_MODELS)" --out $(BUILD)/reset_check
+
+# ----------------------------------------------------------------------------
+# Protocol models
+# ----------------------------------------------------------------------------
+-include model/model.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+signoff-ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff_ci
+
+early: $(FLOW_DIR)/3_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff_early
+
+-include checks/checks.mk
+include tools/equiv.mk
+
+test ci: signoff-ci place check-floorplan check-floorplan-selftest early equiv
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/stamps
+
+FORCE:
