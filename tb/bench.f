@@ -1,0 +1,2 @@
+tb/lce_tb_ring_master.sv
+tb/meknes_lce_tb.sv

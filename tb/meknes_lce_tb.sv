@@ -1,0 +1,1980 @@
+// ============================================================================
+// meknes_lce_tb.sv : self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module meknes_lce_tb;
+
+  // ==========================================================================
+  // Parameters
+  // ==========================================================================
+
+  localparam int    DICT_ENTRIES        = 8;
+  localparam int    INDEX_BITS          = DICT_ENTRIES <= 4 ? 2 : DICT_ENTRIES <= 8 ? 3 : 4;
+  localparam real   RING_PERIOD_NS      = 10.0;
+  localparam int    FETCH_IDS           = 64;
+  localparam int    SLOTS               = 64;
+  localparam int    HIGH_WATERMARK      = 48;
+  localparam int    HIT_LATENCY_LIMIT   = 8;
+  localparam int    RESET_SETTLE_EDGES  = 3;
+  localparam int    RING_RESET_SETTLE   = 2;
+  localparam int    ERROR_PRINT_LIMIT   = 40;
+
+  localparam bit [1:0] TAG_ZERO    = 2'd0;
+  localparam bit [1:0] TAG_INDEX   = 2'd1;
+  localparam bit [1:0] TAG_LITERAL = 2'd2;
+
+  // Register map
+  localparam bit [7:0] REG_ID           = 8'd0;
+  localparam bit [7:0] REG_CONTROL      = 8'd1;
+  localparam bit [7:0] REG_WATERMARK    = 8'd2;
+  localparam bit [7:0] REG_IDLE_TIMEOUT = 8'd3;
+  localparam bit [7:0] REG_STATUS       = 8'd4;
+  localparam bit [7:0] REG_ERRORS       = 8'd5;
+  localparam bit [7:0] REG_EVICTIONS    = 8'd6;
+  localparam bit [7:0] REG_FETCHES      = 8'd7;
+  localparam bit [7:0] REG_HITS         = 8'd8;
+  localparam bit [7:0] REG_MISSES       = 8'd9;
+  localparam bit [7:0] REG_DRAINED      = 8'd10;
+
+  localparam bit [31:0] ID_VALUE               = 32'h4C43_0001;
+  localparam bit [31:0] CONTROL_RESET          = 32'h0000_0002;
+  localparam bit [31:0] WATERMARK_RESET        = 32'h0000_1030;
+  localparam bit [31:0] IDLE_TIMEOUT_RESET     = 32'h0000_0400;
+
+  localparam bit [31:0] ERROR_RETURN_UNEXPECTED = 32'h01;
+  localparam bit [31:0] ERROR_RETURN_ID         = 32'h02;
+  localparam bit [31:0] ERROR_RETURN_FORMAT     = 32'h04;
+  localparam bit [31:0] ERROR_RETURN_FRAMING    = 32'h08;
+  localparam bit [31:0] ERROR_RETURN_TAG        = 32'h10;
+  localparam bit [31:0] ERROR_EVICT_FRAMING     = 32'h20;
+
+  // Ring frame types and status
+  localparam bit [1:0] FRAME_READ     = 2'd1;
+  localparam bit [1:0] FRAME_WRITE    = 2'd2;
+  localparam bit [1:0] FRAME_RESPONSE = 2'd3;
+  localparam bit [1:0] STATUS_DONE     = 2'd0;
+  localparam bit [1:0] STATUS_RESET    = 2'd1;
+  localparam bit [1:0] STATUS_UNMAPPED = 2'd2;
+
+  // Channels of the stall model
+  localparam int CH_EVICT  = 0;
+  localparam int CH_FETCH  = 1;
+  localparam int CH_FILL   = 2;
+  localparam int CH_WRITE  = 3;
+  localparam int CH_READ   = 4;
+  localparam int CH_RETURN = 5;
+  localparam int CHANNELS  = 6;
+
+  // Line kinds of the traffic generator
+  localparam int LINE_SMALL  = 0;
+  localparam int LINE_MEDIUM = 1;
+  localparam int LINE_RAW    = 2;
+
+  // Return faults of the memory controller model
+  localparam int FAULT_FORMAT = 1;
+  localparam int FAULT_SHORT  = 2;
+  localparam int FAULT_LONG   = 3;
+  localparam int FAULT_TAG    = 4;
+  localparam int FAULT_ID     = 5;
+  localparam int TAG_FAULT_WORD = 5;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  real core_period_ns = 0.9375;
+  bit  core_clk       = 1'b0;
+  bit  ring_clk       = 1'b0;
+  bit  core_rst_n     = 1'b0;
+  bit  ring_rst_n     = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #(RING_PERIOD_NS / 4.0);
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  bit          cache_evict_valid = 1'b0;
+  logic        cache_evict_ready;
+  bit  [26:0]  cache_evict_addr  = '0;
+  bit          cache_evict_last  = 1'b0;
+  bit  [255:0] cache_evict_data  = '0;
+
+  bit          cache_fetch_valid = 1'b0;
+  logic        cache_fetch_ready;
+  bit  [26:0]  cache_fetch_addr  = '0;
+  bit  [5:0]   cache_fetch_id    = '0;
+
+  logic        cache_fill_valid;
+  bit          cache_fill_ready  = 1'b0;
+  logic [5:0]  cache_fill_id;
+  logic        cache_fill_last;
+  logic [255:0] cache_fill_data;
+
+  logic        mc_write_valid;
+  bit          mc_write_ready    = 1'b0;
+  logic [26:0] mc_write_addr;
+  logic [1:0]  mc_write_format;
+  logic        mc_write_last;
+  logic [255:0] mc_write_data;
+
+  logic        mc_read_valid;
+  bit          mc_read_ready     = 1'b0;
+  logic [26:0] mc_read_addr;
+  logic [5:0]  mc_read_id;
+
+  bit          mc_return_valid   = 1'b0;
+  logic        mc_return_ready;
+  bit  [5:0]   mc_return_id      = '0;
+  bit  [1:0]   mc_return_format  = '0;
+  bit          mc_return_last    = 1'b0;
+  bit  [255:0] mc_return_data    = '0;
+
+  bit          ring_in_valid;
+  bit  [31:0]  ring_in_data;
+  logic        ring_out_valid;
+  logic [31:0] ring_out_data;
+
+  bit          scan_en           = 1'b0;
+  bit          scan_mode         = 1'b0;
+  bit  [16:0]  scan_in           = '0;
+  logic [16:0] scan_out;
+
+  meknes_lce dut (
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .ring_clk          (ring_clk),
+    .ring_rst_n        (ring_rst_n),
+    .cache_evict_valid (cache_evict_valid),
+    .cache_evict_ready (cache_evict_ready),
+    .cache_evict_addr  (cache_evict_addr),
+    .cache_evict_last  (cache_evict_last),
+    .cache_evict_data  (cache_evict_data),
+    .cache_fetch_valid (cache_fetch_valid),
+    .cache_fetch_ready (cache_fetch_ready),
+    .cache_fetch_addr  (cache_fetch_addr),
+    .cache_fetch_id    (cache_fetch_id),
+    .cache_fill_valid  (cache_fill_valid),
+    .cache_fill_ready  (cache_fill_ready),
+    .cache_fill_id     (cache_fill_id),
+    .cache_fill_last   (cache_fill_last),
+    .cache_fill_data   (cache_fill_data),
+    .mc_write_valid    (mc_write_valid),
+    .mc_write_ready    (mc_write_ready),
+    .mc_write_addr     (mc_write_addr),
+    .mc_write_format   (mc_write_format),
+    .mc_write_last     (mc_write_last),
+    .mc_write_data     (mc_write_data),
+    .mc_read_valid     (mc_read_valid),
+    .mc_read_ready     (mc_read_ready),
+    .mc_read_addr      (mc_read_addr),
+    .mc_read_id        (mc_read_id),
+    .mc_return_valid   (mc_return_valid),
+    .mc_return_ready   (mc_return_ready),
+    .mc_return_id      (mc_return_id),
+    .mc_return_format  (mc_return_format),
+    .mc_return_last    (mc_return_last),
+    .mc_return_data    (mc_return_data),
+    .ring_in_valid     (ring_in_valid),
+    .ring_in_data      (ring_in_data),
+    .ring_out_valid    (ring_out_valid),
+    .ring_out_data     (ring_out_data),
+    .scan_en           (scan_en),
+    .scan_mode         (scan_mode),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  lce_tb_ring_master ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // ==========================================================================
+  // Errors and random numbers
+  // ==========================================================================
+
+  int              error_count   = 0;
+  longint          edge_count    = 0;
+
+  function automatic void report_error(string message);
+    error_count++;
+    if (error_count <= ERROR_PRINT_LIMIT)
+      $display("ERROR: edge %0d (%0t): %s", edge_count, $time, message);
+  endfunction
+
+  // ==========================================================================
+  // Random numbers
+  // ==========================================================================
+
+  // Kept in classes so that every caller shares one copy of the code
+  class random_source;
+    static longint unsigned state = 64'h2545_F491_4F6C_DD1D;
+
+    static function bit [31:0] word();
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state[31:0] ^ state[63:32];
+    endfunction
+
+    static function int below(int limit);
+      return (limit <= 1) ? 0 : int'(word() % limit);
+    endfunction
+
+    static function bit chance(int percent);
+      return below(100) < percent;
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Line format
+  // ==========================================================================
+
+  class line_codec;
+
+    static function void compress(input  bit [511:0] line,
+                                          output bit [1:0]   format,
+                                          output bit [511:0] image);
+      bit [31:0]  dictionary [DICT_ENTRIES];
+      int         dictionary_size;
+      bit [575:0] coded;
+      int         position;
+      bit [31:0]  word;
+      int         match;
+
+      coded           = '0;
+      dictionary_size = 0;
+      position        = 32;
+      for (int k = 0; k < 16; k++) begin
+        word  = line[32*k +: 32];
+        match = -1;
+        for (int entry = 0; entry < dictionary_size; entry++)
+          if (match < 0 && dictionary[entry] == word)
+            match = entry;
+
+        if (word == 0) begin
+          coded[2*k +: 2] = TAG_ZERO;
+        end else if (match >= 0) begin
+          coded[2*k +: 2] = TAG_INDEX;
+          for (int b = 0; b < INDEX_BITS; b++)
+            coded[position + b] = match[b];
+          position += INDEX_BITS;
+        end else begin
+          coded[2*k +: 2]       = TAG_LITERAL;
+          coded[position +: 32] = word;
+          position += 32;
+          if (dictionary_size < DICT_ENTRIES) begin
+            dictionary[dictionary_size] = word;
+            dictionary_size++;
+          end
+        end
+      end
+
+      if (position <= 256) begin
+        format = 2'd1;
+        image  = {256'b0, coded[255:0]};
+      end else if (position <= 512) begin
+        format = 2'd2;
+        image  = coded[511:0];
+      end else begin
+        format = 2'd0;
+        image  = line;
+      end
+    endfunction
+
+    // A tag of 3 zeroes its word and every word after it. Bits past the
+    // sectors of the format read as zero.
+    static function bit [511:0] decompress(input  bit [1:0]   format,
+                                                   input  bit [511:0] image,
+                                                   output bit         tag_error);
+      bit [31:0]   dictionary [DICT_ENTRIES];
+      int          dictionary_size;
+      bit [1023:0] source;
+      bit [511:0]  line;
+      int          position;
+      bit [1:0]    tag;
+      int          index;
+      bit [31:0]   word;
+
+      tag_error = 1'b0;
+      if (format == 2'd0)
+        return image;
+      if (format == 2'd3)
+        return '0;
+
+      source          = {512'b0, (format == 2'd1) ? {256'b0, image[255:0]} : image};
+      line            = '0;
+      dictionary_size = 0;
+      position        = 32;
+      for (int k = 0; k < 16; k++) begin
+        tag = source[2*k +: 2];
+        if (tag == 2'd3)
+          tag_error = 1'b1;
+        word = '0;
+        if (!tag_error) begin
+          if (tag == TAG_INDEX) begin
+            index = 0;
+            for (int b = 0; b < INDEX_BITS; b++)
+              index[b] = source[position + b];
+            position += INDEX_BITS;
+            word = (index < dictionary_size) ? dictionary[index] : '0;
+          end else if (tag == TAG_LITERAL) begin
+            word = source[position +: 32];
+            position += 32;
+            if (dictionary_size < DICT_ENTRIES) begin
+              dictionary[dictionary_size] = word;
+              dictionary_size++;
+            end
+          end
+        end
+        line[32*k +: 32] = word;
+      end
+      return line;
+    endfunction
+
+    static function bit [1:0] format_of(bit [511:0] line);
+      bit [1:0]   format;
+      bit [511:0] image;
+      line_codec::compress(line, format, image);
+      return format;
+    endfunction
+
+    // Line data
+    static function bit [511:0] unwritten(bit [26:0] addr);
+      bit [511:0] line;
+      bit [31:0]  word;
+      for (int k = 0; k < 16; k++) begin
+        word  = {addr, 5'(k)};
+        word ^= word >> 16;
+        word *= 32'h7FEB_352D;
+        word ^= word >> 15;
+        word *= 32'h846C_A68B;
+        word ^= word >> 16;
+        line[32*k +: 32] = word | 32'h1;
+      end
+      return line;
+    endfunction
+
+    static function bit [511:0] random_line(int kind);
+      bit [31:0]  values [16];
+      bit [511:0] line;
+      int         literals;
+
+      for (int k = 0; k < 16; k++)
+        values[k] = random_source::word() | 32'h1;
+      line = '0;
+      case (kind)
+        LINE_SMALL: begin
+          for (int k = 0; k < 16; k++)
+            line[32*k +: 32] = random_source::chance(50) ? 32'h0 : values[random_source::below(3)];
+        end
+        LINE_MEDIUM: begin
+          literals = 8 + random_source::below(6);
+          for (int k = 0; k < 16; k++)
+            line[32*k +: 32] = (k < literals) ? values[k] : random_source::chance(30) ? 32'h0 : values[random_source::below(8)];
+        end
+        LINE_RAW: begin
+          for (int k = 0; k < 16; k++)
+            line[32*k +: 32] = values[k];
+        end
+        default: line = '0;
+      endcase
+      return line;
+    endfunction
+
+  endclass
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+
+  // Newest line accepted on cache_evict, and every version still owed to
+  // memory, per line address
+  bit [511:0] newest        [bit [26:0]];
+  bit [511:0] history       [bit [26:0]][$];
+  int         written_index [bit [26:0]];
+  bit [1:0]   expect_format [bit [26:0]];
+
+  // Memory controller contents
+  bit [1:0]   memory_format [bit [26:0]];
+  bit [511:0] memory_image  [bit [26:0]];
+
+  function automatic bit [511:0] memory_value(bit [26:0] addr);
+    bit tag_error;
+    if (memory_format.exists(addr))
+      return line_codec::decompress(memory_format[addr], memory_image[addr], tag_error);
+    return line_codec::unwritten(addr);
+  endfunction
+
+  function automatic bit [511:0] current_value(bit [26:0] addr);
+    if (newest.exists(addr))
+      return newest[addr];
+    return memory_value(addr);
+  endfunction
+
+  function automatic void check_drained_line(bit [26:0] addr, bit [1:0] format, bit [511:0] image);
+    bit [511:0] value;
+    bit [1:0]   expected_format;
+    bit [511:0] expected_image;
+    bit         tag_error;
+    int         found;
+
+    value = line_codec::decompress(format, image, tag_error);
+    found = -1;
+    if (history.exists(addr))
+      for (int version = written_index[addr]; version < history[addr].size() && found < 0; version++)
+        if (history[addr][version] == value)
+          found = version;
+    if (found < 0) begin
+      report_error($sformatf("mc_write line %h format %0d decodes to %h, which is no eviction still owed to memory",
+                             addr, format, value));
+      return;
+    end
+    written_index[addr] = found;
+
+    line_codec::compress(value, expected_format, expected_image);
+    if (format != expected_format || image != expected_image)
+      report_error($sformatf("mc_write line %h: format %0d image %h, expected format %0d image %h",
+                             addr, format, image, expected_format, expected_image));
+    if (expect_format.exists(addr) && format != expect_format[addr])
+      report_error($sformatf("mc_write line %h: format %0d, the line's coded size gives %0d",
+                             addr, format, expect_format[addr]));
+  endfunction
+
+  // ==========================================================================
+  // Channel model state
+  // ==========================================================================
+
+  typedef struct {
+    bit [26:0]  addr;
+    bit [511:0] data;
+    longint     start_edge;
+    bit         bad_last;
+  } evict_item_t;
+
+  typedef struct {
+    bit [26:0]  addr;
+    longint     start_edge;
+  } fetch_item_t;
+
+  typedef struct {
+    bit [5:0]    id;
+    bit [1:0]    format;
+    int          beats;
+    bit [1023:0] data;
+    longint      ready_edge;
+  } return_item_t;
+
+  int          stall_percent [CHANNELS];
+  int          stall_longest [CHANNELS];
+  int          stall_left    [CHANNELS];
+  int          latency_shortest = 6;
+  int          latency_longest  = 6;
+  bit          write_hold       = 1'b0;
+  bit          read_hold        = 1'b0;
+  bit          models_in_reset  = 1'b1;
+  longint      core_release_edge = 12;
+
+  // Eviction source
+  evict_item_t evict_queue [$];
+  bit          evict_second_beat;
+  longint      evict_beat0_edge;
+  int          evictions_started;
+  int          evictions_accepted;
+
+  // Fetch source and fill sink
+  fetch_item_t fetch_queue [$];
+  bit [5:0]    fetch_next_id;
+  bit          fetch_active    [FETCH_IDS];
+  bit [26:0]   fetch_addr      [FETCH_IDS];
+  bit [511:0]  fetch_expected  [FETCH_IDS];
+  bit          fetch_read_seen [FETCH_IDS];
+  int          fetch_version   [FETCH_IDS];
+  bit          fetch_either    [FETCH_IDS];
+  bit [511:0]  fetch_later     [FETCH_IDS];
+  longint      fetch_edge      [FETCH_IDS];
+  longint      fill_edge       [FETCH_IDS];
+  bit          fill_second     [FETCH_IDS];
+  bit [255:0]  fill_low        [FETCH_IDS];
+  int          fetches_accepted;
+  int          fetches_outstanding;
+  int          fills_done;
+  longint      last_fetch_edge;
+  bit [5:0]    last_fetch_id;
+
+  // Memory controller model
+  bit          write_second;
+  bit [26:0]   write_addr;
+  bit [1:0]    write_format;
+  bit [255:0]  write_low;
+  int          lines_drained;
+  int          evictions_at_first_write;
+  return_item_t return_queue [$];
+  int          return_beat;
+  int          reads_accepted;
+  int          fault_queue [$];
+  int          faults_applied;
+
+  // Workload measurement
+  bit          recording;
+  longint      evict_line_edges [$];
+  longint      fill_line_edges  [$];
+
+  function automatic bit stalled(int channel);
+    if (stall_left[channel] > 0) begin
+      stall_left[channel]--;
+      return 1'b1;
+    end
+    if (stall_longest[channel] > 0 && random_source::chance(stall_percent[channel])) begin
+      stall_left[channel] = random_source::below(stall_longest[channel]);
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void set_stalls(int percent, int longest);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      stall_percent[channel] = percent;
+      stall_longest[channel] = longest;
+      stall_left[channel]    = 0;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Channel models
+  // ==========================================================================
+
+  // Both ends of every channel reset with the core, so anything in flight
+  // is dropped here and the lines that the lane held revert to memory.
+  task automatic clear_channel_models();
+    cache_evict_valid <= 1'b0;
+    cache_fetch_valid <= 1'b0;
+    cache_fill_ready  <= 1'b0;
+    mc_write_ready    <= 1'b0;
+    mc_read_ready     <= 1'b0;
+    mc_return_valid   <= 1'b0;
+
+    evict_queue.delete();
+    fetch_queue.delete();
+    return_queue.delete();
+    fault_queue.delete();
+    newest.delete();
+    history.delete();
+    written_index.delete();
+    for (int id = 0; id < FETCH_IDS; id++) begin
+      fetch_active[id]    = 1'b0;
+      fetch_read_seen[id] = 1'b0;
+      fill_second[id]     = 1'b0;
+    end
+    for (int channel = 0; channel < CHANNELS; channel++)
+      stall_left[channel] = 0;
+    evict_second_beat        = 1'b0;
+    write_second             = 1'b0;
+    return_beat              = 0;
+    evictions_started        = 0;
+    evictions_accepted       = 0;
+    fetches_accepted         = 0;
+    fetches_outstanding      = 0;
+    fills_done               = 0;
+    lines_drained            = 0;
+    reads_accepted           = 0;
+    evictions_at_first_write = -1;
+  endtask
+
+  function automatic int free_fetch_id();
+    for (int step = 0; step < FETCH_IDS; step++)
+      if (!fetch_active[6'(fetch_next_id + step)])
+        return int'(6'(fetch_next_id + step));
+    return -1;
+  endfunction
+
+  task automatic drive_channels(bit evict_taken, bit fetch_taken, bit return_taken);
+    evict_item_t  evict_item;
+    fetch_item_t  fetch_item;
+    return_item_t return_item;
+    int           id;
+
+    // Eviction source
+    if (!cache_evict_valid || evict_taken) begin
+      if (evict_queue.size() > 0 && evict_queue[0].start_edge <= edge_count + 1 && !stalled(CH_EVICT)) begin
+        evict_item = evict_queue[0];
+        cache_evict_valid <= 1'b1;
+        cache_evict_addr  <= evict_item.addr;
+        cache_evict_data  <= evict_second_beat ? evict_item.data[511:256] : evict_item.data[255:0];
+        cache_evict_last  <= evict_second_beat ^ evict_item.bad_last;
+      end else begin
+        cache_evict_valid <= 1'b0;
+      end
+    end
+
+    // Fetch source
+    if (!cache_fetch_valid || fetch_taken) begin
+      id = free_fetch_id();
+      if (fetch_queue.size() > 0 && fetch_queue[0].start_edge <= edge_count + 1 && id >= 0 && !stalled(CH_FETCH)) begin
+        fetch_item = fetch_queue[0];
+        cache_fetch_valid <= 1'b1;
+        cache_fetch_addr  <= fetch_item.addr;
+        cache_fetch_id    <= 6'(id);
+        fetch_next_id      = 6'(id + 1);
+      end else begin
+        cache_fetch_valid <= 1'b0;
+      end
+    end
+
+    // Sinks
+    cache_fill_ready <= !stalled(CH_FILL);
+    mc_write_ready   <= !write_hold && !stalled(CH_WRITE);
+    mc_read_ready    <= !read_hold && !stalled(CH_READ);
+
+    // Return source
+    if (!mc_return_valid || return_taken) begin
+      if (return_queue.size() > 0 && return_queue[0].ready_edge <= edge_count + 1 && !stalled(CH_RETURN)) begin
+        return_item = return_queue[0];
+        mc_return_valid  <= 1'b1;
+        mc_return_id     <= return_item.id;
+        mc_return_format <= return_item.format;
+        mc_return_last   <= (return_beat == return_item.beats - 1);
+        mc_return_data   <= return_item.data[256*return_beat +: 256];
+      end else begin
+        mc_return_valid <= 1'b0;
+      end
+    end
+  endtask
+
+  initial clear_channel_models();
+
+  always @(negedge core_rst_n) begin
+    if (!models_in_reset) begin
+      models_in_reset = 1'b1;
+      clear_channel_models();
+    end
+  end
+
+  always @(posedge core_clk) begin
+    bit           evict_taken;
+    bit           fetch_taken;
+    bit           return_taken;
+    bit [5:0]     id;
+    bit [511:0]   line;
+    return_item_t return_item;
+    int           match;
+    bit           tag_error;
+
+    edge_count++;
+    evict_taken  = 1'b0;
+    fetch_taken  = 1'b0;
+    return_taken = 1'b0;
+
+    if (models_in_reset) begin
+      if (edge_count >= core_release_edge) begin
+        core_rst_n     <= 1'b1;
+        models_in_reset = 1'b0;
+        drive_channels(1'b0, 1'b0, 1'b0);
+      end
+    end else begin
+
+      // Evictions, taken ahead of a fetch in the same cycle
+      if (cache_evict_valid && cache_evict_ready === 1'b1) begin
+        evict_taken = 1'b1;
+        if (evict_queue.size() == 0) begin
+          report_error("eviction transfer with no line in the source");
+        end else if (!evict_second_beat) begin
+          newest[evict_queue[0].addr] = evict_queue[0].data;
+          history[evict_queue[0].addr].push_back(evict_queue[0].data);
+          if (!written_index.exists(evict_queue[0].addr))
+            written_index[evict_queue[0].addr] = 0;
+          evict_beat0_edge  = edge_count;
+          evict_second_beat = 1'b1;
+          evictions_started++;
+        end else begin
+          void'(evict_queue.pop_front());
+          evict_second_beat = 1'b0;
+          evictions_accepted++;
+          if (recording)
+            evict_line_edges.push_back(edge_count);
+        end
+      end
+
+      // Fetches
+      if (cache_fetch_valid && cache_fetch_ready === 1'b1) begin
+        fetch_taken = 1'b1;
+        id          = cache_fetch_id;
+        void'(fetch_queue.pop_front());
+        fetch_active[id]    = 1'b1;
+        fetch_read_seen[id] = 1'b0;
+        fetch_either[id]    = 1'b0;
+        fetch_version[id]   = history.exists(cache_fetch_addr) ? history[cache_fetch_addr].size() : 0;
+        fetch_addr[id]      = cache_fetch_addr;
+        fetch_expected[id]  = current_value(cache_fetch_addr);
+        fetch_edge[id]      = edge_count;
+        fill_second[id]     = 1'b0;
+        last_fetch_edge     = edge_count;
+        last_fetch_id       = id;
+        fetches_accepted++;
+        fetches_outstanding++;
+      end
+
+      // Fills
+      if (cache_fill_valid === 1'b1 && cache_fill_ready) begin
+        id = cache_fill_id;
+        if (!fetch_active[id]) begin
+          report_error($sformatf("cache_fill beat for id %0d with no fetch outstanding", id));
+        end else if (!fill_second[id]) begin
+          if (cache_fill_last !== 1'b0)
+            report_error($sformatf("cache_fill id %0d: last high on beat 0", id));
+          fill_low[id]    = cache_fill_data;
+          fill_edge[id]   = edge_count;
+          fill_second[id] = 1'b1;
+        end else begin
+          if (cache_fill_last !== 1'b1)
+            report_error($sformatf("cache_fill id %0d: last low on beat 1", id));
+          line = {cache_fill_data, fill_low[id]};
+          if (line !== fetch_expected[id] && !(fetch_either[id] && line === fetch_later[id]))
+            report_error($sformatf("cache_fill id %0d line %h (fetched at edge %0d): got %h, expected %h",
+                                   id, fetch_addr[id], fetch_edge[id], line, fetch_expected[id]));
+          fetch_active[id] = 1'b0;
+          fill_second[id]  = 1'b0;
+          fills_done++;
+          fetches_outstanding--;
+          if (recording)
+            fill_line_edges.push_back(edge_count);
+        end
+      end
+
+      // Memory writes, ahead of a read in the same cycle
+      if (mc_write_valid === 1'b1 && mc_write_ready) begin
+        if (evictions_at_first_write < 0)
+          evictions_at_first_write = evictions_started;
+        if (!write_second) begin
+          write_addr   = mc_write_addr;
+          write_format = mc_write_format;
+          write_low    = mc_write_data;
+          if (mc_write_format == 2'd3)
+            report_error($sformatf("mc_write line %h with format 3", mc_write_addr));
+          if (mc_write_format == 2'd1) begin
+            if (mc_write_last !== 1'b1)
+              report_error($sformatf("mc_write line %h format 1: last low on its only beat", mc_write_addr));
+            check_drained_line(write_addr, 2'd1, {256'b0, write_low});
+            memory_format[write_addr] = 2'd1;
+            memory_image[write_addr]  = {256'b0, write_low};
+            lines_drained++;
+          end else begin
+            if (mc_write_last !== 1'b0)
+              report_error($sformatf("mc_write line %h format %0d: last high on beat 0", mc_write_addr, mc_write_format));
+            write_second = 1'b1;
+          end
+        end else begin
+          if (mc_write_last !== 1'b1)
+            report_error($sformatf("mc_write line %h: last low on beat 1", write_addr));
+          if (mc_write_addr !== write_addr || mc_write_format !== write_format)
+            report_error($sformatf("mc_write line %h format %0d: beat 1 carries line %h format %0d",
+                                   write_addr, write_format, mc_write_addr, mc_write_format));
+          check_drained_line(write_addr, write_format, {mc_write_data, write_low});
+          memory_format[write_addr] = write_format;
+          memory_image[write_addr]  = {mc_write_data, write_low};
+          write_second = 1'b0;
+          lines_drained++;
+        end
+      end
+
+      // Memory reads, answered from the contents at acceptance
+      if (mc_read_valid === 1'b1 && mc_read_ready) begin
+        reads_accepted++;
+        return_item.id         = mc_read_id;
+        return_item.format     = memory_format.exists(mc_read_addr) ? memory_format[mc_read_addr] : 2'd0;
+        return_item.data       = {512'b0, memory_format.exists(mc_read_addr) ? memory_image[mc_read_addr] : line_codec::unwritten(mc_read_addr)};
+        return_item.beats      = (return_item.format == 2'd1) ? 1 : 2;
+        return_item.ready_edge = edge_count + latency_shortest + random_source::below(latency_longest - latency_shortest + 1);
+
+        match = -1;
+        for (int fetch = 0; fetch < FETCH_IDS; fetch++)
+          if (fetch_active[fetch] && !fetch_read_seen[fetch] && fetch_addr[fetch] == mc_read_addr)
+            if (match < 0 || fetch_edge[fetch] < fetch_edge[match])
+              match = fetch;
+        if (match < 0) begin
+          report_error($sformatf("mc_read of line %h with no fetch of it outstanding", mc_read_addr));
+        end else begin
+          fetch_read_seen[match] = 1'b1;
+
+          // A miss whose read was held until the drain wrote a newer line
+          // may return either line, so a version evicted after the fetch is
+          // also taken. An older one never is.
+          line = line_codec::decompress(return_item.format, return_item.data[511:0], tag_error);
+          if (line != fetch_expected[match] && history.exists(mc_read_addr))
+            for (int version = fetch_version[match]; version < history[mc_read_addr].size(); version++)
+              if (history[mc_read_addr][version] == line) begin
+                fetch_either[match] = 1'b1;
+                fetch_later[match]  = line;
+              end
+        end
+
+        if (fault_queue.size() > 0) begin
+          faults_applied++;
+          case (fault_queue.pop_front())
+            FAULT_FORMAT: begin
+              return_item.format = 2'd3;
+              return_item.beats  = 2;
+              line = '0;
+            end
+            FAULT_SHORT: begin
+              if (return_item.format == 2'd1)
+                report_error("short return fault needs a two-sector line");
+              return_item.beats = 1;
+              line = '0;
+            end
+            FAULT_LONG: begin
+              return_item.beats = (return_item.format == 2'd1) ? 2 : 3;
+              return_item.data[1023:512] = {line_codec::random_line(LINE_RAW)};
+              line = line_codec::random_line(LINE_RAW);
+              if (return_item.format == 2'd1)
+                return_item.data[511:256] = line[255:0];
+              line = '0;
+            end
+            FAULT_TAG: begin
+              if (return_item.format == 2'd0)
+                report_error("tag fault needs a coded line");
+              return_item.data[2*TAG_FAULT_WORD +: 2] = 2'd3;
+              line = line_codec::decompress(return_item.format, return_item.data[511:0], tag_error);
+            end
+            default: begin
+              return_item.id = mc_read_id ^ 6'h20;
+              line = memory_value(mc_read_addr);
+            end
+          endcase
+          if (match >= 0) begin
+            fetch_expected[match] = line;
+            fetch_either[match]   = 1'b0;
+          end
+        end
+        return_queue.push_back(return_item);
+      end
+
+      // Returns
+      if (mc_return_valid && mc_return_ready === 1'b1) begin
+        return_taken = 1'b1;
+        return_beat++;
+        if (return_beat >= return_queue[0].beats) begin
+          void'(return_queue.pop_front());
+          return_beat = 0;
+        end
+      end
+
+      drive_channels(evict_taken, fetch_taken, return_taken);
+    end
+  end
+
+  // ==========================================================================
+  // Port checks
+  // ==========================================================================
+
+  int     core_reset_edges = 0;
+  int     unknown_outputs  = 0;
+  longint watchdog_edges   = 20000;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_reset_edges++;
+      if (core_reset_edges > RESET_SETTLE_EDGES &&
+          ({cache_evict_ready, cache_fetch_ready, mc_return_ready, cache_fill_valid, mc_write_valid, mc_read_valid} !== 6'b0))
+        report_error($sformatf("core reset held %0d edges: evict_ready %b fetch_ready %b return_ready %b fill_valid %b write_valid %b read_valid %b",
+                               core_reset_edges, cache_evict_ready, cache_fetch_ready, mc_return_ready,
+                               cache_fill_valid, mc_write_valid, mc_read_valid));
+    end else begin
+      core_reset_edges = 0;
+      if ($isunknown({cache_evict_ready, cache_fetch_ready, mc_return_ready, cache_fill_valid, mc_write_valid, mc_read_valid}) ||
+          (cache_fill_valid === 1'b1 && $isunknown({cache_fill_id, cache_fill_last, cache_fill_data})) ||
+          (mc_write_valid === 1'b1 && $isunknown({mc_write_addr, mc_write_format, mc_write_last, mc_write_data})) ||
+          (mc_read_valid === 1'b1 && $isunknown({mc_read_addr, mc_read_id}))) begin
+        unknown_outputs++;
+        report_error($sformatf("unknown output: evict_ready %b fetch_ready %b return_ready %b fill_valid %b write_valid %b read_valid %b",
+                               cache_evict_ready, cache_fetch_ready, mc_return_ready,
+                               cache_fill_valid, mc_write_valid, mc_read_valid));
+      end
+    end
+
+    if (edge_count > watchdog_edges) begin
+      $display("ERROR: watchdog expired at edge %0d", edge_count);
+      $display("BENCH FAIL");
+      $error("watchdog expired");
+      $finish;
+    end
+  end
+
+  // ==========================================================================
+  // Sequence helpers
+  // ==========================================================================
+
+  task automatic wait_edges(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic evict_line(bit [26:0] addr, bit [511:0] data, int delay = 0, bit bad_last = 1'b0);
+    evict_item_t item;
+    item.addr       = addr;
+    item.data       = data;
+    item.start_edge = edge_count + delay;
+    item.bad_last   = bad_last;
+    evict_queue.push_back(item);
+  endtask
+
+  task automatic fetch_line(bit [26:0] addr, int delay = 0);
+    fetch_item_t item;
+    item.addr       = addr;
+    item.start_edge = edge_count + delay;
+    fetch_queue.push_back(item);
+  endtask
+
+  function automatic bit lane_quiet();
+    return fetches_outstanding == 0 && evict_queue.size() == 0 && fetch_queue.size() == 0 && return_queue.size() == 0 &&
+           !evict_second_beat && !write_second && !cache_evict_valid && !cache_fetch_valid;
+  endfunction
+
+  task automatic wait_quiet(string label, int limit = 4000);
+    int waited;
+    waited = 0;
+    while (!lane_quiet() && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!lane_quiet()) begin
+      report_error($sformatf("%s: traffic still outstanding after %0d edges (evictions queued %0d, fetches queued %0d, returns queued %0d)",
+                             label, limit, evict_queue.size(), fetch_queue.size(), return_queue.size()));
+      for (int id = 0; id < FETCH_IDS; id++)
+        if (fetch_active[id])
+          report_error($sformatf("%s: fetch id %0d of line %h from edge %0d never filled",
+                                 label, id, fetch_addr[id], fetch_edge[id]));
+    end
+  endtask
+
+  // The reset is asserted a quarter period after an edge and released at an
+  // edge, so the sources can drive valid in the first cycle after it.
+  task automatic core_reset(int hold_edges);
+    core_release_edge = edge_count + hold_edges + 1;
+    #(core_period_ns / 4.0);
+    core_rst_n = 1'b0;
+    while (models_in_reset || !core_rst_n)
+      @(posedge core_clk);
+  endtask
+
+  // ==========================================================================
+  // Ring access
+  // ==========================================================================
+
+  task automatic ring_access(input  bit [1:0]  kind,
+                             input  bit [5:0]  hops,
+                             input  bit [7:0]  index,
+                             input  bit [31:0] data,
+                             input  bit        now,
+                             output bit [31:0] response_word0,
+                             output bit [31:0] response_word1,
+                             output bit        answered);
+    ring.request_word0   = {kind, hops, 2'b00, 14'b0, index};
+    ring.request_word1   = data;
+    ring.request_now     = now;
+    ring.request_pending = 1'b1;
+    wait (!ring.request_pending);
+    response_word0 = ring.response_first;
+    response_word1 = ring.response_second;
+    answered       = ring.response_answered;
+  endtask
+
+  task automatic register_access(input  bit        write,
+                                 input  bit [7:0]  index,
+                                 input  bit [31:0] data,
+                                 input  bit [1:0]  expected_status,
+                                 output bit [31:0] value);
+    bit [31:0] word0;
+    bit        answered;
+    ring_access(write ? FRAME_WRITE : FRAME_READ, 6'd0, index, data, 1'b0, word0, value, answered);
+    if (!answered)
+      report_error($sformatf("ring %s of register %0d got no response", write ? "write" : "read", index));
+    else if (word0 != {FRAME_RESPONSE, 6'd0, expected_status, 14'b0, index})
+      report_error($sformatf("ring %s of register %0d: response word 0 %h, expected type 3, status %0d and the index",
+                             write ? "write" : "read", index, word0, expected_status));
+    else if (write && value != data)
+      report_error($sformatf("ring write of register %0d: response carries %h, written %h", index, value, data));
+    else if (!write && expected_status != STATUS_DONE && value != 0)
+      report_error($sformatf("ring read of register %0d with status %0d returned %h", index, expected_status, value));
+  endtask
+
+  task automatic register_read(bit [7:0] index, output bit [31:0] value);
+    register_access(1'b0, index, 32'h0, STATUS_DONE, value);
+  endtask
+
+  task automatic register_write(bit [7:0] index, bit [31:0] data);
+    bit [31:0] value;
+    register_access(1'b1, index, data, STATUS_DONE, value);
+  endtask
+
+  task automatic register_check(bit [7:0] index, bit [31:0] expected, bit [31:0] mask, string label);
+    bit [31:0] value;
+    register_read(index, value);
+    if ((value & mask) != (expected & mask))
+      report_error($sformatf("%s: register %0d reads %h, expected %h under mask %h", label, index, value, expected, mask));
+  endtask
+
+  // Flush, then wait for the empty status
+  task automatic flush_store(string label);
+    bit [31:0] status;
+    register_write(REG_CONTROL, 32'h3);
+    for (int poll = 0; poll < 30; poll++) begin
+      register_read(REG_STATUS, status);
+      if (status[0])
+        break;
+    end
+    if (!status[0])
+      report_error($sformatf("%s: store not empty after a flush (STATUS %h)", label, status));
+  endtask
+
+  // ==========================================================================
+  // End of run
+  // ==========================================================================
+
+  task automatic check_memory(string label);
+    bit [26:0] addr;
+    int        lines;
+    lines = 0;
+    if (newest.first(addr)) begin
+      do begin
+        lines++;
+        if (memory_value(addr) != newest[addr])
+          report_error($sformatf("%s: memory holds %h for line %h, newest eviction %h",
+                                 label, memory_value(addr), addr, newest[addr]));
+      end while (newest.next(addr));
+    end
+    $display("%s: %0d lines compared with memory", label, lines);
+  endtask
+
+  task automatic check_counters(string label, bit [31:0] errors_expected = 32'h0);
+    register_check(REG_EVICTIONS, evictions_accepted, 32'hFFFF_FFFF, {label, " EVICTIONS"});
+    register_check(REG_FETCHES, fetches_accepted, 32'hFFFF_FFFF, {label, " FETCHES"});
+    register_check(REG_MISSES, reads_accepted, 32'hFFFF_FFFF, {label, " MISSES"});
+    register_check(REG_HITS, fetches_accepted - reads_accepted, 32'hFFFF_FFFF, {label, " HITS"});
+    register_check(REG_DRAINED, lines_drained, 32'hFFFF_FFFF, {label, " DRAINED"});
+    register_check(REG_ERRORS, errors_expected, 32'h3F, {label, " ERRORS"});
+  endtask
+
+  task automatic finish_run(string label);
+    wait_quiet({label, " end"});
+    flush_store(label);
+    wait_quiet({label, " flush"});
+    check_memory(label);
+    check_counters(label);
+
+    if (ring.stray_frames != 0 || ring.frame_errors != 0 || ring.unknown_outputs != 0)
+      report_error($sformatf("ring: %0d stray frames, %0d broken frames, %0d unknown outputs",
+                             ring.stray_frames, ring.frame_errors, ring.unknown_outputs));
+    $display("%s: %0d evictions, %0d fetches, %0d memory reads, %0d lines drained, %0d edges",
+             label, evictions_accepted, fetches_accepted, reads_accepted, lines_drained, edge_count);
+  endtask
+
+  task automatic end_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+      $error("%0d errors", error_count);
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Random traffic
+  // ==========================================================================
+
+  bit traffic_enable = 1'b0;
+
+  // Lines come from a hot set of 48 regions so that fetches hit, lines are
+  // rewritten and regions close, and fetches also reach cold lines.
+  task automatic random_traffic(int lines, bit [26:0] hot_base);
+    bit [26:0] addr;
+    bit [26:0] recent [$];
+    int        evicted;
+    int        fetched;
+    evicted = 0;
+    fetched = 0;
+    while (traffic_enable && (evicted < lines || fetched < lines)) begin
+      @(posedge core_clk);
+      if (models_in_reset)
+        continue;
+      if (evicted < lines && evict_queue.size() < 3) begin
+        addr = hot_base + 27'(random_source::below(48) * 8 + random_source::below(8));
+        evict_line(addr, line_codec::random_line(random_source::below(3)));
+        recent.push_back(addr);
+        if (recent.size() > 64)
+          void'(recent.pop_front());
+        evicted++;
+      end
+      if (fetched < lines && fetch_queue.size() < 3) begin
+        if (recent.size() > 0 && random_source::chance(60))
+          addr = recent[random_source::below(recent.size())];
+        else if (random_source::chance(50))
+          addr = hot_base + 27'(random_source::below(48 * 8));
+        else
+          addr = 27'(27'h500_0000 + random_source::below(1 << 16));
+        fetch_line(addr);
+        fetched++;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  task automatic run_workload();
+    int        lines;
+    int        window;
+    int        stride;
+    bit [26:0] evicted_addr [$];
+    bit [26:0] addr;
+    real       evict_cycles;
+    real       fetch_cycles;
+
+    lines = 1200;
+    void'($value$plusargs("lines=%d", lines));
+    watchdog_edges   = 8 * lines + 6000;
+    set_stalls(0, 0);
+    latency_shortest = 16;
+    latency_longest  = 16;
+    recording        = 1'b1;
+
+    // Segments of 64 lines at strides 2, 4 and 1, in raw, format 1 and format 2 lines
+    for (int line = 0; line < lines; line++) begin
+      stride = (line / 64) % 3 == 0 ? 2 : (line / 64) % 3 == 1 ? 4 : 1;
+      evicted_addr.push_back(27'(27'h008_0000 + (line / 64) * 512 + (line % 64) * stride));
+    end
+
+    fork
+      begin
+        for (int line = 0; line < lines; line++) begin
+          while (evict_queue.size() >= 4)
+            @(posedge core_clk);
+          evict_line(evicted_addr[line], line_codec::random_line(random_source::below(3)));
+        end
+      end
+      begin
+        for (int line = 0; line < lines; line++) begin
+          while (fetch_queue.size() >= 4)
+            @(posedge core_clk);
+          stride = (line / 64) % 3 == 0 ? 2 : (line / 64) % 3 == 1 ? 4 : 1;
+          case (line % 4)
+            0, 2:    addr = line >= 24 ? evicted_addr[line - 24] : 27'(27'h600_0000 + line * stride);
+            1:       addr = line >= 400 ? evicted_addr[line - 400] : 27'(27'h600_0000 + line * stride);
+            default: addr = 27'(27'h600_0000 + line * stride);
+          endcase
+          fetch_line(addr);
+        end
+      end
+    join
+
+    wait_quiet("workload");
+    recording = 1'b0;
+
+    window = lines / 4;
+    if (evict_line_edges.size() != lines || fill_line_edges.size() != lines) begin
+      report_error($sformatf("workload: %0d evictions and %0d fills recorded of %0d",
+                             evict_line_edges.size(), fill_line_edges.size(), lines));
+    end else begin
+      evict_cycles = real'(evict_line_edges[lines - 1] - evict_line_edges[window]) / real'(lines - 1 - window);
+      fetch_cycles = real'(fill_line_edges[lines - 1] - fill_line_edges[window]) / real'(lines - 1 - window);
+      $display("workload: %0d lines each way, %0d fetches served from memory", lines, reads_accepted);
+      $display("FIGURE evict_cycles_per_line %0.3f", evict_cycles);
+      $display("FIGURE fetch_cycles_per_line %0.3f", fetch_cycles);
+      if (evict_cycles > 2.02 || fetch_cycles > 2.02)
+        report_error($sformatf("workload: %0.3f and %0.3f cycles per line, the lane carries a line every 2 cycles each way",
+                               evict_cycles, fetch_cycles));
+    end
+
+    finish_run("workload");
+  endtask
+
+  // ==========================================================================
+  // Run: latency
+  // ==========================================================================
+
+  task automatic run_latency();
+    bit [26:0] addr;
+    int        reads_before;
+    int        latency;
+    int        worst;
+    int        kinds [4] = '{LINE_RAW, LINE_SMALL, LINE_MEDIUM, LINE_RAW};
+
+    watchdog_edges = 6000;
+    set_stalls(0, 0);
+    worst = 0;
+    for (int variant = 0; variant < 4; variant++) begin
+      addr = 27'(27'h001_2000 + variant * 9);
+      evict_line(addr, line_codec::random_line(kinds[variant]));
+      wait_quiet("latency eviction");
+      wait_edges(30);
+
+      reads_before = reads_accepted;
+      fetch_line(addr, 2);
+      wait_quiet("latency fetch");
+      if (reads_accepted != reads_before)
+        report_error($sformatf("latency: fetch of buffered line %h went to memory", addr));
+      latency = int'(fill_edge[last_fetch_id] - last_fetch_edge) - 2;
+      $display("latency: line %h format %0d, first fill %0d edges after the store read",
+               addr, line_codec::format_of(newest[addr]), latency);
+      if (latency > worst)
+        worst = latency;
+    end
+
+    $display("FIGURE hit_latency_cycles %0d", worst);
+    if (worst > HIT_LATENCY_LIMIT)
+      report_error($sformatf("latency: %0d cycles from store read to first fill, limit %0d", worst, HIT_LATENCY_LIMIT));
+
+    finish_run("latency");
+  endtask
+
+  // ==========================================================================
+  // Run: formats
+  // ==========================================================================
+
+  localparam int        FORMAT_CASES_MAX = 128;
+  localparam int        CASE_FIELDS      = 33;
+  localparam bit [31:0] CASE_ABSENT      = 32'hDEAD_BEEF;
+
+  bit [31:0] case_fields [FORMAT_CASES_MAX * CASE_FIELDS];
+
+  task automatic run_formats();
+    bit [511:0] patterns [$];
+    bit [1:0]   formats  [$];
+    bit [31:0]  values   [16];
+    bit [511:0] line;
+    bit [511:0] image;
+    bit [511:0] coded;
+    bit [1:0]   format;
+    bit [26:0]  addr;
+    int         cases;
+
+    watchdog_edges = 12000;
+    set_stalls(0, 0);
+    for (int k = 0; k < 16; k++)
+      values[k] = random_source::word() | 32'h1;
+
+    // All zero, all equal, all distinct
+    patterns.push_back('0);
+    formats.push_back(2'd1);
+    for (int k = 0; k < 16; k++)
+      line[32*k +: 32] = values[0];
+    patterns.push_back(line);
+    formats.push_back(2'd1);
+    for (int k = 0; k < 16; k++)
+      line[32*k +: 32] = values[k];
+    patterns.push_back(line);
+    formats.push_back(2'd0);
+
+    // One more distinct value than the dictionary holds
+    for (int k = 0; k < 16; k++)
+      line[32*k +: 32] = k <= DICT_ENTRIES ? values[k] : (k % 2 == 1) ? values[DICT_ENTRIES] : values[k % DICT_ENTRIES];
+    patterns.push_back(line);
+    formats.push_back(2'd2);
+    for (int k = 0; k < 16; k++)
+      line[32*k +: 32] = k <= DICT_ENTRIES ? values[k] : '0;
+    patterns.push_back(line);
+    formats.push_back(2'd2);
+
+    // Every dictionary entry used as an index
+    for (int k = 0; k < 16; k++)
+      line[32*k +: 32] = values[k % DICT_ENTRIES];
+    patterns.push_back(line);
+    formats.push_back(line_codec::format_of(line));
+
+    // One-sector boundary: 7 literals and 9 zeros is 256 bits, one index more is 259
+    line = '0;
+    for (int k = 0; k < 7; k++)
+      line[64*k +: 32] = values[k];
+    patterns.push_back(line);
+    formats.push_back(2'd1);
+    line[32*15 +: 32] = values[3];
+    patterns.push_back(line);
+    formats.push_back(2'd2);
+
+    // A literal across the sector boundary (bits 227 to 258)
+    line = '0;
+    line[31:0]  = values[0];
+    line[63:32] = values[0];
+    for (int k = 2; k < 8; k++)
+      line[32*k +: 32] = values[k];
+    patterns.push_back(line);
+    formats.push_back(2'd2);
+
+    // Two-sector boundary: 15 literals and a zero is 512 bits, an index in place of the zero is 515
+    for (int k = 0; k < 16; k++)
+      line[32*k +: 32] = k == 9 ? '0 : values[k];
+    patterns.push_back(line);
+    formats.push_back(2'd2);
+    line[32*9 +: 32] = values[4];
+    patterns.push_back(line);
+    formats.push_back(2'd0);
+
+    // Repeats of a value outside the dictionary stay literals
+    for (int k = 0; k < 16; k++)
+      line[32*k +: 32] = (k < 10) ? values[k] : (k == 10 || k == 12) ? values[9] : values[k % 8];
+    patterns.push_back(line);
+    formats.push_back(2'd2);
+
+    // Cases from the reference model: 16 words, the format, 16 image words
+    for (int field = 0; field < FORMAT_CASES_MAX * CASE_FIELDS; field++)
+      case_fields[field] = CASE_ABSENT;
+    $readmemh("tests/cases/format_cases.hex", case_fields);
+    cases = 0;
+    for (int entry = 0; entry < FORMAT_CASES_MAX; entry++) begin
+      if (case_fields[entry * CASE_FIELDS + 16] == CASE_ABSENT)
+        break;
+      for (int k = 0; k < 16; k++) begin
+        line[32*k +: 32]  = case_fields[entry * CASE_FIELDS + k];
+        image[32*k +: 32] = case_fields[entry * CASE_FIELDS + 17 + k];
+      end
+      line_codec::compress(line, format, coded);
+      if (format != case_fields[entry * CASE_FIELDS + 16] || coded != image)
+        report_error($sformatf("formats: case %0d codes as format %0d image %h in the bench, the case file gives format %0d image %h",
+                               entry, format, coded, case_fields[entry * CASE_FIELDS + 16], image));
+      patterns.push_back(line);
+      formats.push_back(2'(case_fields[entry * CASE_FIELDS + 16]));
+      cases++;
+    end
+    if (cases == 0)
+      report_error("formats: no line read from tests/cases/format_cases.hex");
+    $display("formats: %0d directed lines and %0d lines from the case file", patterns.size() - cases, cases);
+
+    for (int entry = 0; entry < patterns.size(); entry++) begin
+      if (line_codec::format_of(patterns[entry]) != formats[entry])
+        report_error($sformatf("formats: pattern %0d codes as format %0d in the bench, expected %0d",
+                               entry, line_codec::format_of(patterns[entry]), formats[entry]));
+      addr = 27'(27'h030_0000 + entry * 8 + entry % 8);
+      expect_format[addr] = formats[entry];
+      evict_line(addr, patterns[entry]);
+    end
+    wait_quiet("formats evictions");
+    wait_edges(20);
+
+    // Decoded from the store, then from memory
+    for (int entry = 0; entry < patterns.size(); entry++)
+      fetch_line(27'(27'h030_0000 + entry * 8 + entry % 8));
+    wait_quiet("formats hits");
+    flush_store("formats");
+    for (int entry = 0; entry < patterns.size(); entry++)
+      fetch_line(27'(27'h030_0000 + entry * 8 + entry % 8));
+    wait_quiet("formats misses");
+
+    finish_run("formats");
+  endtask
+
+  // ==========================================================================
+  // Run: ordering
+  // ==========================================================================
+
+  task automatic run_ordering();
+    bit [26:0]  addr;
+    bit [26:0]  region_base;
+    longint     start;
+    int         offset_seen [int];
+    int         iteration;
+
+    watchdog_edges = 16000;
+    set_stalls(0, 0);
+
+    // Fetch against an eviction of the same line, from two cycles before
+    // beat 0 to past the store write. A fetch taken with beat 0 sees the
+    // new line.
+    for (int buffered = 0; buffered < 2; buffered++) begin
+      for (int offset = -2; offset <= 14; offset++) begin
+        addr = 27'(27'h040_0000 + (buffered * 32 + offset + 2) * 8 + (offset & 7));
+        if (buffered) begin
+          evict_line(addr, line_codec::random_line(random_source::below(3)));
+          wait_quiet("ordering old copy");
+          wait_edges(12);
+        end
+        wait_quiet("ordering before");
+        start = edge_count + 4;
+        evict_line(addr, line_codec::random_line(random_source::below(3)), 4);
+        fetch_line(addr, 4 + offset);
+        wait_quiet("ordering fetch");
+        offset_seen[int'(last_fetch_edge - evict_beat0_edge)] = 1;
+      end
+    end
+    for (int offset = -2; offset <= 14; offset++)
+      if (!offset_seen.exists(offset))
+        report_error($sformatf("ordering: no fetch taken %0d cycles from beat 0 of its line", offset));
+
+    // Eviction into the oldest slot around the start of its drain at the
+    // high watermark. The core reset before each attempt frees every slot,
+    // so the region of line 0 takes slot 0.
+    iteration = 0;
+    for (int rewrite = 0; rewrite < 2; rewrite++) begin
+      for (int delay = 2; delay < 10; delay++) begin
+        core_reset(6);
+        region_base = 27'(27'h048_0000 + iteration * 1024);
+        for (int line = 0; line < 7; line++)
+          evict_line(region_base + 27'(line), line_codec::random_line(random_source::below(3)));
+        for (int region = 1; region < HIGH_WATERMARK - 1; region++)
+          evict_line(region_base + 27'(region * 8), line_codec::random_line(random_source::below(3)));
+        wait_quiet("ordering watermark fill");
+        start = edge_count + 4;
+        evict_line(region_base + 27'((HIGH_WATERMARK - 1) * 8), line_codec::random_line(random_source::below(3)), 4);
+        evict_line(region_base + (rewrite ? 27'd0 : 27'd7), line_codec::random_line(random_source::below(3)), 4 + delay);
+        wait_quiet("ordering watermark eviction");
+        if (evict_beat0_edge != start + delay)
+          report_error($sformatf("ordering: eviction into the oldest slot taken at edge %0d, planned %0d",
+                                 evict_beat0_edge, start + delay));
+        wait_edges(20);
+        for (int line = 0; line < 8; line++)
+          fetch_line(region_base + 27'(line));
+        wait_quiet("ordering watermark fetch");
+        iteration++;
+      end
+    end
+
+    // Rewrite of every line of a closed region, then a fetch of each
+    core_reset(6);
+    region_base = 27'h050_0000;
+    for (int line = 0; line < 8; line++)
+      evict_line(region_base + 27'(line), line_codec::random_line(random_source::below(3)));
+    wait_quiet("ordering region close");
+    wait_edges(12);
+    for (int line = 0; line < 8; line++)
+      fetch_line(region_base + 27'(line));
+    wait_quiet("ordering closed region fetch");
+
+    evict_line(region_base + 27'd3, line_codec::random_line(random_source::below(3)));
+    wait_quiet("ordering first rewrite");
+    wait_edges(12);
+    for (int line = 0; line < 8; line++)
+      fetch_line(region_base + 27'(line));
+    wait_quiet("ordering split region fetch");
+
+    for (int line = 0; line < 8; line++)
+      if (line != 3)
+        evict_line(region_base + 27'(line), line_codec::random_line(random_source::below(3)));
+    wait_quiet("ordering rewrite");
+    wait_edges(12);
+    for (int line = 0; line < 8; line++)
+      fetch_line(region_base + 27'(line));
+    wait_quiet("ordering rewritten region fetch");
+
+    for (int line = 0; line < 8; line++) begin
+      evict_line(region_base + 27'(line), line_codec::random_line(random_source::below(3)));
+      fetch_line(region_base + 27'(7 - line), 2 * line);
+    end
+    wait_quiet("ordering third copy");
+
+    // A fetch taken while an earlier miss waits for mc_read_ready, then an
+    // eviction of its line. The fetch returns the line that preceded the
+    // eviction, from the store or from memory.
+    for (int buffered = 0; buffered < 2; buffered++) begin
+      addr = 27'(27'h058_0000 + buffered * 8 + 3);
+      if (buffered) begin
+        evict_line(addr, line_codec::random_line(LINE_MEDIUM));
+        wait_quiet("ordering held read old copy");
+        wait_edges(12);
+      end
+      read_hold = 1'b1;
+      fetch_line(27'(27'h05C_0000 + buffered));
+      fetch_line(addr, 2);
+      evict_line(addr, line_codec::random_line(LINE_SMALL), 8);
+      wait_edges(40);
+      read_hold = 1'b0;
+      wait_quiet("ordering held read");
+    end
+
+    // A fetch of a line held on mc_write, then fetches around its last beat
+    addr = 27'h058_0100;
+    evict_line(addr, line_codec::random_line(LINE_RAW));
+    wait_quiet("ordering held write eviction");
+    write_hold = 1'b1;
+    register_write(REG_CONTROL, 32'h3);
+    fetch_line(addr);
+    wait_quiet("ordering held write fetch");
+    for (int fetch = 0; fetch < 8; fetch++)
+      fetch_line(addr);
+    write_hold = 1'b0;
+    wait_quiet("ordering held write release");
+
+    finish_run("ordering");
+  endtask
+
+  // ==========================================================================
+  // Run: scatter
+  // ==========================================================================
+
+  task automatic run_scatter();
+    bit [26:0] addr;
+    bit [26:0] scattered [$];
+
+    watchdog_edges = 8000;
+    set_stalls(0, 0);
+
+    // One line in each region, each region its own set of 512 bytes
+    for (int line = 0; line < 120; line++) begin
+      addr = 27'(27'h060_0000 + line * 8 * 37 + random_source::below(8));
+      scattered.push_back(addr);
+      evict_line(addr, line_codec::random_line(random_source::below(3)));
+    end
+    wait_quiet("scatter");
+
+    if (evictions_at_first_write < 0) begin
+      report_error("scatter: the drain never started");
+    end else begin
+      $display("scatter: %0d lines buffered when the drain started", evictions_at_first_write);
+      if (evictions_at_first_write < HIGH_WATERMARK || evictions_at_first_write > SLOTS)
+        report_error($sformatf("scatter: drain started with %0d lines buffered, expected %0d to %0d",
+                               evictions_at_first_write, HIGH_WATERMARK, SLOTS));
+    end
+
+    set_stalls(10, 8);
+    for (int line = 0; line < 200; line++) begin
+      addr = 27'(27'h070_0000 + line * 8 * 29 + random_source::below(8));
+      scattered.push_back(addr);
+      evict_line(addr, line_codec::random_line(random_source::below(3)));
+      if (line % 2 == 0)
+        fetch_line(scattered[random_source::below(scattered.size())]);
+      while (evict_queue.size() > 4)
+        @(posedge core_clk);
+    end
+    set_stalls(0, 0);
+
+    finish_run("scatter");
+  endtask
+
+  // ==========================================================================
+  // Run: core_reset
+  // ==========================================================================
+
+  task automatic run_core_reset();
+    bit [31:0] word0;
+    bit [31:0] word1;
+    bit        answered;
+    bit [26:0] addr;
+    int        waited;
+    longint    release_edge;
+
+    watchdog_edges = 12000;
+    set_stalls(15, 6);
+    latency_shortest = 8;
+    latency_longest  = 30;
+
+    // Reset with a raw line half written and returns owed
+    traffic_enable = 1'b1;
+    fork
+      random_traffic(100000, 27'h080_0000);
+    join_none
+    wait_edges(300);
+    waited = 0;
+    while (!(write_second && return_queue.size() >= 2) && waited < 4000) begin
+      @(posedge core_clk);
+      #(core_period_ns / 8.0);
+      waited++;
+    end
+    if (!(write_second && return_queue.size() >= 2))
+      report_error("core_reset: no cycle with a write burst open and two returns owed");
+    traffic_enable = 1'b0;
+
+    // Ring frames during the reset get status 1
+    addr = 27'h080_0100;
+    fork
+      core_reset(500);
+      begin
+        wait_edges(60);
+        ring_access(FRAME_READ, 6'd0, REG_ID, 32'h0, 1'b0, word0, word1, answered);
+        if (!answered || word0 != {FRAME_RESPONSE, 6'd0, STATUS_RESET, 14'b0, REG_ID} || word1 != 0)
+          report_error($sformatf("core_reset: ring read during core reset answered %0d with %h, expected status 1",
+                                 answered, word0));
+        if (!models_in_reset)
+          report_error("core_reset: ring access outlasted the core reset");
+        evict_line(addr, line_codec::random_line(LINE_RAW));
+        fetch_line(addr);
+        fetch_line(27'h080_0200);
+      end
+    join
+    release_edge = edge_count;
+    wait_quiet("core_reset first access");
+    if (!(evict_beat0_edge > release_edge - 2 && last_fetch_edge > release_edge - 2))
+      report_error("core_reset: first access not seen after the reset");
+    register_check(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "core_reset ID");
+    register_check(REG_CONTROL, CONTROL_RESET, 32'h3, "core_reset CONTROL");
+    register_check(REG_EVICTIONS, 32'd1, 32'hFFFF_FFFF, "core_reset EVICTIONS");
+
+    // Reset with a return half delivered
+    traffic_enable = 1'b1;
+    fork
+      random_traffic(100000, 27'h088_0000);
+    join_none
+    wait_edges(200);
+    waited = 0;
+    while (!(return_beat == 1 && return_queue.size() > 0 && return_queue[0].beats == 2) && waited < 4000) begin
+      @(posedge core_clk);
+      #(core_period_ns / 8.0);
+      waited++;
+    end
+    if (return_beat != 1)
+      report_error("core_reset: no cycle with a return half delivered");
+    traffic_enable = 1'b0;
+    evict_line(27'h088_0001, line_codec::random_line(LINE_MEDIUM));
+    fetch_line(27'h088_0001);
+    core_reset(10);
+
+    traffic_enable = 1'b1;
+    fork
+      random_traffic(300, 27'h088_0000);
+    join
+    traffic_enable = 1'b0;
+
+    finish_run("core_reset");
+  endtask
+
+  // ==========================================================================
+  // Run: ring_reset
+  // ==========================================================================
+
+  task automatic run_ring_reset();
+    bit [31:0] word0;
+    bit [31:0] word1;
+    bit        answered;
+    int        evictions_before;
+
+    watchdog_edges = 16000;
+    set_stalls(10, 6);
+    latency_shortest = 8;
+    latency_longest  = 24;
+
+    traffic_enable = 1'b1;
+    fork
+      random_traffic(100000, 27'h090_0000);
+    join_none
+
+    register_write(REG_WATERMARK, 32'h0000_0A28);
+    register_check(REG_WATERMARK, 32'h0000_0A28, 32'h7F7F, "ring_reset WATERMARK before");
+
+    // Reset in the middle of a request frame
+    evictions_before = evictions_accepted;
+    fork
+      ring_access(FRAME_READ, 6'd0, REG_ID, 32'h0, 1'b0, word0, word1, answered);
+      begin
+        @(posedge ring_clk);
+        @(posedge ring_clk);
+        #(RING_PERIOD_NS / 4.0);
+        ring_rst_n = 1'b0;
+        repeat (5) @(posedge ring_clk);
+        ring_rst_n <= 1'b1;
+      end
+    join
+    if (answered)
+      report_error($sformatf("ring_reset: an access cut by the ring reset got the response %h %h", word0, word1));
+    repeat (RING_RESET_SETTLE) @(posedge ring_clk);
+    ring_access(FRAME_READ, 6'd0, REG_WATERMARK, 32'h0, 1'b1, word0, word1, answered);
+    if (!answered || word0[31:30] != FRAME_RESPONSE || word0[23:22] != STATUS_DONE || word1[14:0] != 15'h0A28)
+      report_error($sformatf("ring_reset: first read after the ring reset answered %0d with %h %h", answered, word0, word1));
+
+    // Reset while the core side holds the request
+    fork
+      ring_access(FRAME_WRITE, 6'd0, REG_WATERMARK, 32'h0000_1030, 1'b0, word0, word1, answered);
+      begin
+        repeat (5) @(posedge ring_clk);
+        #(RING_PERIOD_NS / 4.0);
+        ring_rst_n = 1'b0;
+        repeat (5) @(posedge ring_clk);
+        ring_rst_n <= 1'b1;
+      end
+    join
+    repeat (RING_RESET_SETTLE) @(posedge ring_clk);
+    ring_access(FRAME_READ, 6'd0, REG_WATERMARK, 32'h0, 1'b1, word0, word1, answered);
+
+    // The cut write may or may not have reached the register
+    if (!answered || word0[23:22] != STATUS_DONE || (word1[14:0] != 15'h0A28 && word1[14:0] != 15'h1030))
+      report_error($sformatf("ring_reset: read after a cut write answered %0d with %h %h", answered, word0, word1));
+    register_write(REG_WATERMARK, WATERMARK_RESET);
+    if (evictions_accepted == evictions_before)
+      report_error("ring_reset: core traffic stopped during the ring resets");
+
+    traffic_enable = 1'b0;
+    finish_run("ring_reset");
+  endtask
+
+  // ==========================================================================
+  // Run: returns
+  // ==========================================================================
+
+  task automatic return_fault(int fault, bit [26:0] addr, bit [31:0] error_bit, string label);
+    fault_queue.push_back(fault);
+    fetch_line(addr);
+    wait_quiet(label);
+    register_check(REG_ERRORS, error_bit, 32'h3F, label);
+    register_write(REG_ERRORS, error_bit);
+    for (int line = 0; line < 3; line++)
+      fetch_line(27'(27'h0A0_0000 + line * 8));
+    wait_quiet({label, " good traffic"});
+  endtask
+
+  task automatic run_returns();
+    bit [26:0]    small_line;
+    bit [26:0]    medium_line;
+    bit [26:0]    raw_line;
+    return_item_t item;
+
+    watchdog_edges = 16000;
+    set_stalls(0, 0);
+    latency_shortest = 6;
+    latency_longest  = 12;
+
+    small_line  = 27'h0A0_0000;
+    medium_line = 27'h0A0_0008;
+    raw_line    = 27'h0A0_0010;
+    evict_line(small_line, line_codec::random_line(LINE_SMALL));
+    evict_line(medium_line, line_codec::random_line(LINE_MEDIUM));
+    evict_line(raw_line, line_codec::random_line(LINE_RAW));
+    wait_quiet("returns setup");
+    flush_store("returns setup");
+    if (memory_format[small_line] != 2'd1 || memory_format[medium_line] != 2'd2 || memory_format[raw_line] != 2'd0)
+      report_error("returns: the three lines were not written as formats 1, 2 and 0");
+
+    return_fault(FAULT_FORMAT, medium_line, ERROR_RETURN_FORMAT, "returns format 3");
+    return_fault(FAULT_SHORT, medium_line, ERROR_RETURN_FRAMING, "returns short format 2");
+    return_fault(FAULT_SHORT, raw_line, ERROR_RETURN_FRAMING, "returns short raw");
+    return_fault(FAULT_LONG, small_line, ERROR_RETURN_FRAMING, "returns long format 1");
+    return_fault(FAULT_LONG, medium_line, ERROR_RETURN_FRAMING, "returns long format 2");
+    return_fault(FAULT_TAG, small_line, ERROR_RETURN_TAG, "returns tag 3 format 1");
+    return_fault(FAULT_TAG, medium_line, ERROR_RETURN_TAG, "returns tag 3 format 2");
+    return_fault(FAULT_ID, raw_line, ERROR_RETURN_ID, "returns wrong id");
+    if (faults_applied != 8)
+      report_error($sformatf("returns: %0d of 8 faults reached a return", faults_applied));
+
+    // A return with no read outstanding is dropped
+    item.id         = 6'd17;
+    item.format     = 2'd0;
+    item.beats      = 2;
+    item.data       = {512'b0, line_codec::random_line(LINE_RAW)};
+    item.ready_edge = edge_count + 2;
+    return_queue.push_back(item);
+    wait_quiet("returns unexpected");
+    register_check(REG_ERRORS, ERROR_RETURN_UNEXPECTED, 32'h3F, "returns unexpected");
+    register_write(REG_ERRORS, ERROR_RETURN_UNEXPECTED);
+
+    // An eviction whose last flags disagree with its beats
+    evict_line(27'h0A0_0018, line_codec::random_line(LINE_MEDIUM), 0, 1'b1);
+    wait_quiet("returns evict framing");
+    wait_edges(12);
+    fetch_line(27'h0A0_0018);
+    wait_quiet("returns evict framing fetch");
+    register_check(REG_ERRORS, ERROR_EVICT_FRAMING, 32'h3F, "returns evict framing");
+    register_write(REG_ERRORS, ERROR_EVICT_FRAMING);
+
+    set_stalls(10, 6);
+    traffic_enable = 1'b1;
+    random_traffic(200, 27'h0A8_0000);
+    traffic_enable = 1'b0;
+
+    finish_run("returns");
+  endtask
+
+  // ==========================================================================
+  // Run: ring
+  // ==========================================================================
+
+  task automatic run_ring();
+    bit [31:0] word0;
+    bit [31:0] word1;
+    bit [31:0] value;
+    bit        answered;
+    int        drained_before;
+
+    watchdog_edges = 20000;
+    set_stalls(0, 0);
+
+    // Reset values
+    register_check(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ring ID");
+    register_check(REG_CONTROL, CONTROL_RESET, 32'h3, "ring CONTROL");
+    register_check(REG_WATERMARK, WATERMARK_RESET, 32'h7F7F, "ring WATERMARK");
+    register_check(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET, 32'hFFFF, "ring IDLE_TIMEOUT");
+    register_check(REG_STATUS, 32'h1, 32'h3_7F01, "ring STATUS");
+    check_counters("ring reset values");
+
+    // Read and write back
+    register_write(REG_WATERMARK, 32'h0000_0C3A);
+    register_check(REG_WATERMARK, 32'h0000_0C3A, 32'h7F7F, "ring WATERMARK written");
+    register_write(REG_IDLE_TIMEOUT, 32'h0000_A5C3);
+    register_check(REG_IDLE_TIMEOUT, 32'h0000_A5C3, 32'hFFFF, "ring IDLE_TIMEOUT written");
+
+    // Writes to read-only registers change nothing
+    register_write(REG_ID, 32'h1234_5678);
+    register_check(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ring ID after a write");
+    register_write(REG_EVICTIONS, 32'h0000_0055);
+    register_check(REG_EVICTIONS, 32'h0, 32'hFFFF_FFFF, "ring EVICTIONS after a write");
+
+    // Idle timeout drains the store
+    register_write(REG_WATERMARK, WATERMARK_RESET);
+    register_write(REG_IDLE_TIMEOUT, 32'd64);
+    for (int line = 0; line < 3; line++)
+      evict_line(27'(27'h0B0_0000 + line * 64), line_codec::random_line(LINE_MEDIUM));
+    wait_quiet("ring timeout");
+    wait_edges(120);
+    if (lines_drained != 3)
+      report_error($sformatf("ring: %0d of 3 lines drained 120 cycles after the idle timeout of 64", lines_drained));
+    register_check(REG_STATUS, 32'h1, 32'h3_7F01, "ring STATUS after timeout");
+
+    // No timeout drain while disabled, then a flush seen in progress
+    register_write(REG_CONTROL, 32'h0);
+    drained_before = lines_drained;
+    for (int line = 0; line < 3; line++)
+      evict_line(27'(27'h0B1_0000 + line * 64), line_codec::random_line(LINE_RAW));
+    wait_quiet("ring timeout disabled");
+    wait_edges(200);
+    if (lines_drained != drained_before)
+      report_error("ring: lines drained with the idle timeout disabled");
+    register_check(REG_STATUS, 32'h0000_0300, 32'h3_7F01, "ring STATUS three slots");
+    write_hold = 1'b1;
+    register_write(REG_CONTROL, 32'h1);
+    register_check(REG_CONTROL, 32'h1, 32'h3, "ring CONTROL flush in progress");
+    register_check(REG_STATUS, 32'h2_0000, 32'h2_0001, "ring STATUS drain_all");
+    write_hold = 1'b0;
+    wait_edges(40);
+    register_check(REG_CONTROL, 32'h0, 32'h3, "ring CONTROL flush done");
+    register_check(REG_STATUS, 32'h1, 32'h3_7F01, "ring STATUS flushed");
+
+    // High watermark sets drain_urgent, the low watermark ends it
+    register_write(REG_CONTROL, CONTROL_RESET);
+    register_write(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET);
+    register_write(REG_WATERMARK, 32'h0000_0204);
+    write_hold = 1'b1;
+    for (int line = 0; line < 4; line++)
+      evict_line(27'(27'h0B2_0000 + line * 64), line_codec::random_line(LINE_SMALL));
+    wait_quiet("ring watermark");
+    register_check(REG_STATUS, 32'h1_0400, 32'h1_7F01, "ring STATUS drain_urgent");
+    write_hold = 1'b0;
+    wait_edges(40);
+    // The drain reads the next slot's line while the last one is on
+    // mc_write, so it may end one slot under the low watermark.
+    register_read(REG_STATUS, value);
+    if (value[16] || value[0] || value[14:8] > 7'd2 || value[14:8] < 7'd1)
+      report_error($sformatf("ring: STATUS %h after the drain from the high watermark of 4 to the low of 2", value));
+    register_write(REG_WATERMARK, WATERMARK_RESET);
+
+    // Sticky errors clear only where a one is written
+    evict_line(27'h0B3_0000, line_codec::random_line(LINE_SMALL), 0, 1'b1);
+    wait_quiet("ring evict framing");
+    register_check(REG_ERRORS, ERROR_EVICT_FRAMING, 32'h3F, "ring ERRORS set");
+    register_write(REG_ERRORS, 32'h1F);
+    register_check(REG_ERRORS, ERROR_EVICT_FRAMING, 32'h3F, "ring ERRORS other bits written");
+    register_write(REG_ERRORS, ERROR_EVICT_FRAMING);
+    register_check(REG_ERRORS, 32'h0, 32'h3F, "ring ERRORS cleared");
+
+    // Counters
+    for (int line = 0; line < 4; line++) begin
+      fetch_line(27'(27'h0B2_0000 + line * 64));
+      fetch_line(27'(27'h0B4_0000 + line * 64));
+    end
+    wait_quiet("ring counters");
+    check_counters("ring counters");
+
+    // Unmapped indices
+    register_access(1'b0, 8'd11, 32'h0, STATUS_UNMAPPED, value);
+    if (value != 0)
+      report_error($sformatf("ring: unmapped index 11 reads %h", value));
+    register_access(1'b0, 8'hFF, 32'h0, STATUS_UNMAPPED, value);
+    if (value != 0)
+      report_error($sformatf("ring: unmapped index 255 reads %h", value));
+    register_access(1'b1, 8'd12, 32'h1234_5678, STATUS_UNMAPPED, value);
+
+    // Forwarding
+    ring_access(FRAME_READ, 6'd3, REG_ID, 32'hCAFE_0001, 1'b0, word0, word1, answered);
+    if (!answered || word0 != {FRAME_READ, 6'd2, 2'b00, 14'b0, REG_ID} || word1 != 32'hCAFE_0001)
+      report_error($sformatf("ring: read with hops 3 forwarded as %0d %h %h", answered, word0, word1));
+    ring_access(FRAME_WRITE, 6'd1, REG_IDLE_TIMEOUT, 32'h0000_0077, 1'b0, word0, word1, answered);
+    if (!answered || word0 != {FRAME_WRITE, 6'd0, 2'b00, 14'b0, REG_IDLE_TIMEOUT} || word1 != 32'h0000_0077)
+      report_error($sformatf("ring: write with hops 1 forwarded as %0d %h %h", answered, word0, word1));
+    register_check(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET, 32'hFFFF, "ring IDLE_TIMEOUT after a forwarded write");
+    ring_access(FRAME_RESPONSE, 6'd0, REG_STATUS, 32'h0BAD_F00D, 1'b0, word0, word1, answered);
+    if (!answered || word0 != {FRAME_RESPONSE, 6'd0, 2'b00, 14'b0, REG_STATUS} || word1 != 32'h0BAD_F00D)
+      report_error($sformatf("ring: response frame forwarded as %0d %h %h", answered, word0, word1));
+
+    finish_run("ring");
+  endtask
+
+  // ==========================================================================
+  // Run: backpressure
+  // ==========================================================================
+
+  task automatic run_backpressure();
+    watchdog_edges = 30000;
+    set_stalls(8, 40);
+    latency_shortest = 4;
+    latency_longest  = 60;
+    traffic_enable   = 1'b1;
+    random_traffic(500, 27'h0C0_0000);
+    traffic_enable   = 1'b0;
+    set_stalls(0, 0);
+    finish_run("backpressure");
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+
+  string test_name   = "workload";
+  int    run_selected = 0;
+
+  initial begin
+    string runs [10] = '{"workload", "latency", "formats", "ordering", "scatter",
+                         "core_reset", "ring_reset", "returns", "ring", "backpressure"};
+    int    seed;
+    int    run;
+
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_source::state = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
+    if (random_source::state == 0)
+      random_source::state = 64'h1;
+    set_stalls(0, 0);
+    faults_applied = 0;
+    recording      = 1'b0;
+
+    repeat (8) @(posedge ring_clk);
+    ring_rst_n <= 1'b1;
+    while (models_in_reset || !core_rst_n)
+      @(posedge core_clk);
+    repeat (RING_RESET_SETTLE + 1) @(posedge ring_clk);
+    $display("run %s, seed %0d, core period %0.4f ns", test_name, seed, core_period_ns);
+
+    run = 0;
+    for (int entry = 0; entry < 10; entry++)
+      if (test_name == runs[entry])
+        run = entry + 1;
+    if (run == 0) begin
+      report_error($sformatf("unknown run %s", test_name));
+      end_run();
+    end
+    run_selected = run;
+  end
+
+  // Each run is its own process, which keeps every compiled process small
+  initial begin wait (run_selected == 1);  run_workload();     end_run(); end
+  initial begin wait (run_selected == 2);  run_latency();      end_run(); end
+  initial begin wait (run_selected == 3);  run_formats();      end_run(); end
+  initial begin wait (run_selected == 4);  run_ordering();     end_run(); end
+  initial begin wait (run_selected == 5);  run_scatter();      end_run(); end
+  initial begin wait (run_selected == 6);  run_core_reset();   end_run(); end
+  initial begin wait (run_selected == 7);  run_ring_reset();   end_run(); end
+  initial begin wait (run_selected == 8);  run_returns();      end_run(); end
+  initial begin wait (run_selected == 9);  run_ring();         end_run(); end
+  initial begin wait (run_selected == 10); run_backpressure(); end_run(); end
+
+endmodule
