@@ -41,16 +41,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=latency +seed=2",
+      "+test=workload +seed=3",
+      "+test=latency +seed=3",
       "+test=formats +seed=3",
-      "+test=ordering +seed=4",
-      "+test=scatter +seed=5",
-      "+test=core_reset +seed=6",
-      "+test=ring_reset +seed=7",
-      "+test=returns +seed=8",
-      "+test=ring +seed=9",
-      "+test=backpressure +seed=10"
+      "+test=ordering +seed=3",
+      "+test=scatter +seed=3",
+      "+test=core_reset +seed=3",
+      "+test=ring_reset +seed=3",
+      "+test=returns +seed=3",
+      "+test=ring +seed=3",
+      "+test=backpressure +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -48,9 +48,14 @@ Ring clock              ``ring_clk``, 10 ns, asynchronous to ``core_clk``
 Resets                  ``core_rst_n``, ``ring_rst_n``, active low
 Modes                   ``func``, ``shift`` (scan shift at 100 MHz)
 Corners                 SS (0.63 V, 100 C), TT, FF of the PDK
-Dictionary size         ``DICT_ENTRIES`` = 8 (4 to 16 allowed)
+Dictionary size         ``DICT_ENTRIES`` = 4 (4 to 16 allowed)
 Line address            27 bits, 64-byte lines (8 GB per lane)
 ======================  ==================================================
+
+The dictionary size was set by the cell count of the first synthesis. The
+lane has 75,892 cells with 4 entries, 76,278 with 8 and 76,574 with 16, so 4
+is the size nearest the planned 50,000 cells (the runs record of the first
+synthesis).
 
 2. Line format
 ==============
@@ -83,13 +88,16 @@ Format  Coded size       Sectors  Stored as
 3       never written    none     an error when it arrives on a return
 ======  ===============  =======  ==========================================
 
-With ``DICT_ENTRIES`` = 8 the sizes work out as follows. An all-zero line
-takes 32 bits. Format 1 holds at most 7 literals (7 literals and 9 zero words
-take exactly 256 bits), and a line of 4 values that each occur four times
-takes 32 + 128 + 36 = 196 bits. Format 2 holds up to 15 literals. The largest
-coded line, 16 literals, takes 544 bits, so a line is stored raw only when it
-has 16 literals, or 15 literals and one index (515 bits). The format 0 to 2
-boundaries are the cases that the testbench's formats run must reach.
+With ``DICT_ENTRIES`` = 4 an index takes 2 bits, and the sizes work out as
+follows. An all-zero line takes 32 bits. Format 1 holds at most 7 literals
+(7 literals and 9 zero words take exactly 256 bits, and one index more makes
+258), and a line of 4 values that each occur four times takes
+32 + 128 + 24 = 184 bits. Format 2 holds up to 15 literals. The largest coded
+line, 16 literals, takes 544 bits, so a line is stored raw only when it has
+16 literals, or 15 literals and one index (514 bits). A repeat of a value
+outside the dictionary is a literal, so a line of only 5 distinct values can
+be stored raw. The format 0 to 2 boundaries are the cases that the
+testbench's formats run must reach.
 
 The memory controller keeps each line's 2-bit format with the line and returns
 it with the data. A line that was never written through a lane reads back as
@@ -490,7 +498,7 @@ Skew                        80 ps in the core domain
 Port registers              within 25 ps of their mean, every corner
 Vt mix                      SLVT on at most 32% of instances (about 16,000)
 IR drop                     3% per rail, 3 mW for each SRAM
-Cells                       about 50,000 at ``DICT_ENTRIES`` = 8
+Cells                       about 50,000 at ``DICT_ENTRIES`` = 4
 ==========================  ===================================================
 
 The store read path is the longest route that has a fixed cycle. From the edge

@@ -27,7 +27,7 @@ Line addresses are 27 bits (``addr[26:0]``). The region of a line is
 a line is the XOR of all 27 address bits. The row of a line in its pair is
 ``{slot[5:0], addr[2:1]}``.
 
-``DICT_ENTRIES`` (default 8) is a parameter of the top and of every unit that
+``DICT_ENTRIES`` (default 4, set by the first synthesis) is a parameter of the top and of every unit that
 needs it. ``INDEX_BITS`` is 2 for up to 4 entries, 3 for up to 8 and 4 for up
 to 16, written as a conditional expression (no system functions in RTL).
 

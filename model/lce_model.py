@@ -52,7 +52,7 @@ def beat_count(line_format):
 # Line format
 # ============================================================================
 
-def compress(words, dict_entries=8):
+def compress(words, dict_entries=4):
     """Return (format, size_bits, image) for a line of 16 words."""
     assert len(words) == WORDS
     width = index_bits(dict_entries)
@@ -85,7 +85,7 @@ def compress(words, dict_entries=8):
     return FORMAT_RAW, LINE_BITS, join_words(words)
 
 
-def decompress(line_format, bits, dict_entries=8, beats=None, errors=None):
+def decompress(line_format, bits, dict_entries=4, beats=None, errors=None):
     """Return the 16 words of a stored or returned line.
 
     beats is the beat count of a memory return, or None for a store read.
@@ -160,7 +160,7 @@ class StoreModel:
     data of the line in its compressed form.
     """
 
-    def __init__(self, dict_entries=8):
+    def __init__(self, dict_entries=4):
         self.dict_entries = dict_entries
         self.buffered = {}
         self.memory = {}
@@ -371,7 +371,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--self-test", action="store_true")
     parser.add_argument("--check", metavar="CASES")
-    parser.add_argument("--dict-entries", type=int, default=8)
+    parser.add_argument("--dict-entries", type=int, default=4)
     parser.add_argument("--count", type=int, default=2000)
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()

@@ -10,7 +10,7 @@ module meknes_lce_tb;
   // Parameters
   // ==========================================================================
 
-  localparam int    DICT_ENTRIES        = 8;
+  localparam int    DICT_ENTRIES        = 4;
   localparam int    INDEX_BITS          = DICT_ENTRIES <= 4 ? 2 : DICT_ENTRIES <= 8 ? 3 : 4;
   localparam real   RING_PERIOD_NS      = 10.0;
   localparam int    FETCH_IDS           = 64;
@@ -386,7 +386,7 @@ module meknes_lce_tb;
         LINE_MEDIUM: begin
           literals = 8 + random_source::below(6);
           for (int k = 0; k < 16; k++)
-            line[32*k +: 32] = (k < literals) ? values[k] : random_source::chance(30) ? 32'h0 : values[random_source::below(8)];
+            line[32*k +: 32] = (k < literals) ? values[k] : random_source::chance(30) ? 32'h0 : values[random_source::below(DICT_ENTRIES)];
         end
         LINE_RAW: begin
           for (int k = 0; k < 16; k++)
@@ -1290,15 +1290,15 @@ module meknes_lce_tb;
     for (int k = 0; k < 16; k++)
       line[32*k +: 32] = k <= DICT_ENTRIES ? values[k] : '0;
     patterns.push_back(line);
-    formats.push_back(2'd2);
+    formats.push_back(32 + 32 * (DICT_ENTRIES + 1) <= 256 ? 2'd1 : 2'd2);
 
     // Every dictionary entry used as an index
     for (int k = 0; k < 16; k++)
       line[32*k +: 32] = values[k % DICT_ENTRIES];
     patterns.push_back(line);
-    formats.push_back(line_codec::format_of(line));
+    formats.push_back(32 + 32 * DICT_ENTRIES + INDEX_BITS * (16 - DICT_ENTRIES) <= 256 ? 2'd1 : 2'd2);
 
-    // One-sector boundary: 7 literals and 9 zeros is 256 bits, one index more is 259
+    // One-sector boundary: 7 literals and 9 zeros is 256 bits, one index more is 258
     line = '0;
     for (int k = 0; k < 7; k++)
       line[64*k +: 32] = values[k];
@@ -1308,7 +1308,7 @@ module meknes_lce_tb;
     patterns.push_back(line);
     formats.push_back(2'd2);
 
-    // A literal across the sector boundary (bits 227 to 258)
+    // A literal across the sector boundary (bits 226 to 257)
     line = '0;
     line[31:0]  = values[0];
     line[63:32] = values[0];
@@ -1317,18 +1317,18 @@ module meknes_lce_tb;
     patterns.push_back(line);
     formats.push_back(2'd2);
 
-    // Two-sector boundary: 15 literals and a zero is 512 bits, an index in place of the zero is 515
+    // Two-sector boundary: 15 literals and a zero is 512 bits, an index in place of the zero is 514
     for (int k = 0; k < 16; k++)
       line[32*k +: 32] = k == 9 ? '0 : values[k];
     patterns.push_back(line);
     formats.push_back(2'd2);
-    line[32*9 +: 32] = values[4];
+    line[32*9 +: 32] = values[3];
     patterns.push_back(line);
     formats.push_back(2'd0);
 
     // Repeats of a value outside the dictionary stay literals
     for (int k = 0; k < 16; k++)
-      line[32*k +: 32] = (k < 10) ? values[k] : (k == 10 || k == 12) ? values[9] : values[k % 8];
+      line[32*k +: 32] = (k < 10) ? values[k] : (k == 10 || k == 12) ? values[9] : values[k % DICT_ENTRIES];
     patterns.push_back(line);
     formats.push_back(2'd2);
 
