@@ -3,7 +3,7 @@
 // ============================================================================
 
 module meknes_lce #(
-    parameter DICT_ENTRIES = 8
+    parameter DICT_ENTRIES = 4
 ) (
     input  wire         core_clk,
     input  wire         core_rst_n,
