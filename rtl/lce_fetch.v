@@ -21,6 +21,15 @@ module lce_fetch (
 
     output wire        fetch_hold_valid,
     output wire [5:0]  fetch_hold_slot,
+    output wire        fetch_hold_write,
+    output wire        fetch_hold_pair,
+    output wire [7:0]  fetch_hold_row,
+
+    input  wire        alloc_valid,
+    input  wire        wr_done,
+    input  wire [5:0]  wr_slot,
+    input  wire [2:0]  wr_line,
+    input  wire [1:0]  wr_format,
 
     output wire        rd_valid,
     output wire        rd_pair,
@@ -53,35 +62,49 @@ module lce_fetch (
 
     reg          fetch_ready;
     reg          fetch_valid;
+    reg          fetch_missed;
     reg  [26:0]  fetch_addr;
     reg  [5:0]   fetch_id;
 
     reg          read_request;
     reg          memory_request;
     wire         tracker_full;
+    wire         read_grant;
 
     wire         fetch_clk;
 
-    // A hit waits for an empty read register and a miss for an empty
-    // mc_read register. Neither looks at this cycle's grant or mc_read_ready,
-    // which keeps the port and store timing off the lookup path and still
-    // gives one fetch every two cycles.
+    // The first lookup decides the fetch, since a later lookup can see an
+    // eviction accepted after the fetch. A hit, pending or not, moves to the
+    // read register at once, and a miss is kept as a miss while it waits for
+    // an empty mc_read register. Neither looks at this cycle's grant or
+    // mc_read_ready, which keeps the port and store timing off the lookup
+    // path and still gives one fetch every two cycles.
     wire fetch_transfer = cache_fetch_valid & fetch_ready;
-    // A hit goes ahead only with a fill credit in hand, so that it never
-    // waits on a lookup that a later write to the same row can overtake.
-    wire hit_advance    = fetch_valid & lookup_hit & ~lookup_pending & ~read_request & fill_credit_ok;
-    wire miss_advance   = fetch_valid & ~lookup_hit & ~memory_request & ~tracker_full;
+    wire fetch_miss     = fetch_missed | ~lookup_hit;
+    wire hit_advance    = fetch_valid & ~fetch_missed & lookup_hit;
+    wire miss_advance   = fetch_valid & fetch_miss & ~memory_request & ~tracker_full;
+    wire miss_wait      = fetch_valid & fetch_miss & ~miss_advance;
     wire fetch_advance  = hit_advance | miss_advance;
     wire fetch_stay     = fetch_valid & ~fetch_advance;
 
+    // A fetch is taken only if the read register is sure to be free at its
+    // lookup. A hit found with a fill credit is granted in the next cycle,
+    // because the return input leaves the last credit while a fetch is
+    // looked up, so only a pending hit or a hit without one closes the port.
+    // The fetch register then keeps its line until the grant.
+    wire read_wait      = (hit_advance & (lookup_pending | ~fill_credit_ok))
+                          | (read_request & ~read_grant);
+
     always @(posedge clk) begin
         if (reset) begin
-            fetch_ready <= 1'b0;
-            fetch_valid <= 1'b0;
+            fetch_ready  <= 1'b0;
+            fetch_valid  <= 1'b0;
+            fetch_missed <= 1'b0;
         end
         else begin
-            fetch_ready <= ~fetch_transfer & ~fetch_stay;
-            fetch_valid <= fetch_transfer | fetch_stay;
+            fetch_ready  <= ~fetch_transfer & ~fetch_stay & ~read_wait;
+            fetch_valid  <= fetch_transfer | fetch_stay;
+            fetch_missed <= miss_wait;
         end
     end
 
@@ -112,9 +135,30 @@ module lce_fetch (
     reg  [7:0]   read_row;
     reg  [5:0]   read_id;
     reg  [1:0]   read_format;
+    reg  [3:0]   read_ahead;
+    reg  [3:0]   unwritten;
 
     wire         read_clk;
-    wire         read_grant = rd_valid & rd_ready;
+
+    assign read_grant = rd_valid & rd_ready;
+
+    // A pending hit waits for the store write of the newest eviction of its
+    // line, which may be followed by the write of a later one. Writes leave
+    // in allocation order, so it waits instead for every allocation up to
+    // its lookup to be written: read_ahead counts the write completions
+    // still to come. Up to WB_DEPTH allocations are unwritten at a time.
+    wire [3:0]   unwritten_now  = unwritten + {3'd0, alloc_valid} - {3'd0, wr_done};
+    wire         read_armed     = read_ahead == 4'd0;
+    wire         read_last      = (read_ahead == 4'd1) & wr_done;
+    wire         read_written   = wr_done & (wr_slot == read_row[7:2]) & (wr_line == fetch_addr[2:0]);
+    wire         lookup_written = wr_done & (wr_slot == lookup_slot) & (wr_line == fetch_addr[2:0]);
+
+    always @(posedge clk) begin
+        if (reset)
+            unwritten <= 4'd0;
+        else
+            unwritten <= unwritten_now;
+    end
 
     always @(posedge clk) begin
         if (reset)
@@ -123,6 +167,15 @@ module lce_fetch (
             read_request <= 1'b1;
         else if (read_grant)
             read_request <= 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (reset)
+            read_ahead <= 4'd0;
+        else if (hit_advance)
+            read_ahead <= lookup_pending ? unwritten_now : 4'd0;
+        else if (~read_armed & wr_done)
+            read_ahead <= read_ahead - 4'd1;
     end
 
     lce_clock_gate u_gate_read (
@@ -134,14 +187,22 @@ module lce_fetch (
     );
 
     always @(posedge read_clk) begin
-        read_pair   <= ^fetch_addr;
-        read_row    <= {lookup_slot, fetch_addr[2:1]};
-        read_id     <= fetch_id;
-        read_format <= lookup_format;
+        read_pair <= ^fetch_addr;
+        read_row  <= {lookup_slot, fetch_addr[2:1]};
+        read_id   <= fetch_id;
+    end
+
+    // The format of a pending line is taken from its last write, since the
+    // directory records it only after the completion.
+    always @(posedge clk) begin
+        if (hit_advance)
+            read_format <= lookup_written ? wr_format : lookup_format;
+        else if (read_request & read_written)
+            read_format <= wr_format;
     end
 
     // The request is shown to the arbiter only while a fill credit is free.
-    assign rd_valid                = read_request & fill_credit_ok;
+    assign rd_valid                = read_request & read_armed & fill_credit_ok;
     assign rd_pair                 = read_pair;
     assign rd_row                  = read_row;
     assign rd_id                   = read_id;
@@ -150,11 +211,16 @@ module lce_fetch (
     assign fill_credit_take_store  = read_grant;
     // The return input leaves the last credit while a fetch is being looked
     // up, so that a hit found in this cycle still has it at its grant.
-    assign fill_credit_store_wants = rd_valid | fetch_valid;
+    assign fill_credit_store_wants = rd_valid | (fetch_valid & ~fetch_missed);
 
-    // Between the lookup and the grant the slot must not be freed.
+    // Between the lookup and the grant the slot must not be freed, and once
+    // the writes ahead are done the row must not be written, however long
+    // the hit waits for a credit.
     assign fetch_hold_valid        = read_request;
     assign fetch_hold_slot         = read_row[7:2];
+    assign fetch_hold_write        = read_request & (read_armed | read_last);
+    assign fetch_hold_pair         = read_pair;
+    assign fetch_hold_row          = read_row;
 
     // ========================================================================
     // Memory controller read port

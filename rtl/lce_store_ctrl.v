@@ -29,6 +29,10 @@ module lce_store_ctrl #(
     input  wire [1:0]   rd_format,
     output wire         rd_ready,
 
+    input  wire         fetch_hold_write,
+    input  wire         fetch_hold_pair,
+    input  wire [7:0]   fetch_hold_row,
+
     output reg          store_line_valid,
     output reg  [511:0] store_line_data,
     output reg  [5:0]   store_line_id,
@@ -71,6 +75,7 @@ module lce_store_ctrl #(
 
     wire                    head_valid = wb_count != 0;
     wire                    head_pair  = entry_pair[wb_head];
+    wire [7:0]              head_row   = {entry_slot[wb_head], entry_line[wb_head][2:1]};
     wire                    pop;
 
     wire [POINTER_BITS-1:0] head_next  = wb_head == WB_DEPTH - 1 ? {POINTER_BITS{1'b0}} : wb_head + 1'b1;
@@ -130,6 +135,12 @@ module lce_store_ctrl #(
 
     // Fetch read, then write, then drain. While drain_urgent is high the
     // drain takes a pair that the write also wants.
+    // A fetch hit holds its pair and row until its grant, so the head waits
+    // while it would write that row. A pair and row name one line of one
+    // slot.
+    wire       head_held = fetch_hold_write && fetch_hold_pair == head_pair
+                           && fetch_hold_row == head_row;
+
     wire [1:0] fetch_want;
     wire [1:0] write_want;
     wire [1:0] drain_want;
@@ -141,7 +152,7 @@ module lce_store_ctrl #(
     generate
         for (p = 0; p < 2; p = p + 1) begin : arbiter
             assign fetch_want[p]  = rd_valid && rd_pair == p;
-            assign write_want[p]  = head_valid && head_pair == p;
+            assign write_want[p]  = head_valid && head_pair == p && !head_held;
             assign drain_want[p]  = dr_valid && dr_pair == p;
             assign fetch_grant[p] = fetch_want[p];
             assign write_grant[p] = write_want[p] && !fetch_want[p]
@@ -158,8 +169,6 @@ module lce_store_ctrl #(
     // ========================================================================
     // Macro address registers
     // ========================================================================
-
-    wire [7:0] head_row = {entry_slot[wb_head], entry_line[wb_head][2:1]};
 
     always @(posedge clk) begin
         if (reset) begin

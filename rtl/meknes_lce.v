@@ -113,6 +113,9 @@ module meknes_lce #(
     wire [1:0]   lookup_format;
     wire         fetch_hold_valid;
     wire [5:0]   fetch_hold_slot;
+    wire         fetch_hold_write;
+    wire         fetch_hold_pair;
+    wire [7:0]   fetch_hold_row;
 
     wire         rd_valid;
     wire         rd_pair;
@@ -306,6 +309,9 @@ module meknes_lce #(
         .rd_id             (rd_id),
         .rd_format         (rd_format),
         .rd_ready          (rd_ready),
+        .fetch_hold_write  (fetch_hold_write),
+        .fetch_hold_pair   (fetch_hold_pair),
+        .fetch_hold_row    (fetch_hold_row),
         .store_line_valid  (store_line_valid),
         .store_line_data   (store_line_data),
         .store_line_id     (store_line_id),
@@ -387,6 +393,14 @@ module meknes_lce #(
         .lookup_format           (lookup_format),
         .fetch_hold_valid        (fetch_hold_valid),
         .fetch_hold_slot         (fetch_hold_slot),
+        .fetch_hold_write        (fetch_hold_write),
+        .fetch_hold_pair         (fetch_hold_pair),
+        .fetch_hold_row          (fetch_hold_row),
+        .alloc_valid             (alloc_valid),
+        .wr_done                 (wr_done),
+        .wr_slot                 (wr_slot),
+        .wr_line                 (wr_line),
+        .wr_format               (wr_format),
         .rd_valid                (rd_valid),
         .rd_pair                 (rd_pair),
         .rd_row                  (rd_row),
