@@ -31,7 +31,8 @@ export FLOW_SHIFT_SDC   := $(abspath $(SHIFT_SDC))
 export PLACE_DENSITY    ?= 0.62
 export TMPDIR           := /tmp
 
-.PHONY: all test ci synth floorplan place model sim reset-check checks signoff-ci early equiv clean FORCE
+
+.PHONY: all test ci synth floorplan place cts route model sim reset-check checks signoff-ci early equiv clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -50,6 +51,8 @@ endef
 $(eval $(call stamp,synth,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk))
 $(eval $(call stamp,floorplan,$(SYNTH_DIR)/$(DESIGN).v $(FUNC_SDC) $(FLOW_TCL),$(SYNTH_DIR)/$(DESIGN).v))
 $(eval $(call stamp,place,$(FLOW_DIR)/2_floorplan.odb $(FUNC_SDC) $(FLOW_TCL),$(FLOW_DIR)/2_floorplan.odb))
+$(eval $(call stamp,cts,$(FLOW_DIR)/3_place.odb $(FUNC_SDC) $(FLOW_TCL),$(FLOW_DIR)/3_place.odb))
+$(eval $(call stamp,route,$(FLOW_DIR)/4_cts.odb $(FUNC_SDC) $(FLOW_TCL),$(FLOW_DIR)/4_cts.odb))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -86,6 +89,16 @@ $(FLOW_DIR)/3_place.odb: $(STAMPS)/place.sha
 	$(PNR) flow/place.tcl > $(FLOW_DIR)/3_place.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/3_place.log; exit 1; }
 	@grep -A1 "^worst slack\|^tns" $(FLOW_DIR)/3_place.log | head -4 || true
+
+cts: $(FLOW_DIR)/4_cts.odb
+$(FLOW_DIR)/4_cts.odb: $(STAMPS)/cts.sha
+	$(PNR) flow/cts.tcl > $(FLOW_DIR)/4_cts.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/4_cts.log; exit 1; }
+
+route: $(FLOW_DIR)/6_final.odb
+$(FLOW_DIR)/6_final.odb: $(STAMPS)/route.sha
+	$(PNR) flow/route.tcl > $(FLOW_DIR)/5_route.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/5_route.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Simulation outside sign-off

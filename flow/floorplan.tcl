@@ -29,6 +29,10 @@ initialize_floorplan -site $site \
 
 source $platform/openRoad/make_tracks.tcl
 
+# Tracks are put in step with the rows now, so that no later step moves them
+# under pins that are already placed.
+align_tracks
+
 # ----------------------------------------------------------------------------
 # Product rules
 # ----------------------------------------------------------------------------

@@ -20,14 +20,33 @@ proc ports_in_order {patterns} {
     return $names
 }
 
+# Nearest routing track of a layer's preferred direction, in microns.
+proc on_track {layer_name coord} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set grid  [$block findTrackGrid $layer]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        lassign [$grid getGridPatternY 0] origin count step
+    } else {
+        lassign [$grid getGridPatternX 0] origin count step
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set index [expr {round(($coord * $dbu - $origin) / double($step))}]
+    return [expr {($origin + $index * $step) / double($dbu)}]
+}
+
 # Spread the ports of the patterns from one point of an edge to another.
 # An edge is west, south, notch_west (the notch's vertical side) or
 # notch_south (its horizontal side).
 set pin_length 0.192
 set pin_width  0.024
 
+# The router takes the notch for an obstruction, so pins on its edges keep
+# an end-of-line space from it.
+set notch_gap  0.144
+
 proc place_on_edge {edge from to patterns} {
-    global box_width notch_x notch_y pin_layer_h pin_layer_v pin_length pin_width
+    global box_width notch_x notch_y pin_layer_h pin_layer_v pin_length pin_width notch_gap
     set half [expr {$pin_length / 2}]
     set names [ports_in_order $patterns]
     set count [llength $names]
@@ -38,11 +57,16 @@ proc place_on_edge {edge from to patterns} {
     set index 0
     foreach name $names {
         set along [expr {$from + ($index + 0.5) * $step}]
+        if {$edge in {west notch_west}} {
+            set along [on_track $pin_layer_h $along]
+        } else {
+            set along [on_track $pin_layer_v $along]
+        }
         switch $edge {
             west        { set layer $pin_layer_h; set location [list $half $along] }
-            notch_west  { set layer $pin_layer_h; set location [list [expr {$notch_x - $half}] $along] }
+            notch_west  { set layer $pin_layer_h; set location [list [expr {$notch_x - $notch_gap - $half}] $along] }
             south       { set layer $pin_layer_v; set location [list $along $half] }
-            notch_south { set layer $pin_layer_v; set location [list $along [expr {$notch_y - $half}]] }
+            notch_south { set layer $pin_layer_v; set location [list $along [expr {$notch_y - $notch_gap - $half}]] }
         }
         if {$layer eq $pin_layer_h} {
             set size [list $pin_length $pin_width]

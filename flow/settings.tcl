@@ -55,13 +55,24 @@ set pin_layer_v    M5
 set reserved_layers {M6 M7}
 set reserved_every  4
 
-proc read_views {corner} {
+# With more than one corner, each gets its own libraries, so that repairs
+# see setup at the slow corner and hold at the fast one in one session.
+proc read_views {corners} {
     global tech_lef cell_lefs
     read_lef $tech_lef
     foreach lef $cell_lefs {
         read_lef $lef
     }
-    foreach lib [corner_libs $corner] {
-        read_liberty $lib
+    if {[llength $corners] == 1} {
+        foreach lib [corner_libs $corners] {
+            read_liberty $lib
+        }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [corner_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
     }
 }

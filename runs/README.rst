@@ -1,0 +1,34 @@
+.. ===========================================================================
+.. README.rst : table of the layout runs of the lane
+.. ===========================================================================
+
+=======================
+Meknes-LCE layout runs
+=======================
+
+Each run below was made with ``make`` at eight threads on the committed
+scripts of its day. Slack is at the slow corner (SS) unless a fast corner
+(FF) is named, with the 5% derates and the uncertainties of the functional
+constraints; before the clock tree, clocks are ideal. Area is the layout's
+cell area with the 16 macros (11,236 um2 of them). Overflow is the global
+router's count of gcell edges beyond their capacity with no free track left.
+DRC is the detailed router's own count. A record of each run that decided
+something stands beside this table.
+
+===  ==========================  ===========  ========  ========  ========  ========  =====  ===========
+Run  Netlist and change          Stage        WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um2)
+===  ==========================  ===========  ========  ========  ========  ========  =====  ===========
+001  RTL of the first synthesis  synthesis    n/a       n/a       n/a       n/a       n/a    22,818
+002  first placement, box 266    placement    -1.5      -1.5      n/a       n/a       n/a    25,010
+003  first clock tree and route  routing      +32.0     0         +13.4     0         3,603  26,240
+004  notch pins set back         routing      n/r       n/r       n/r       0         1,259  n/r
+005  pins on tracks              routing      +35.9     0         +15.7     0         0      n/r
+006  SS and FF repair, trunks    routing      +34.6     0         +10.0     0         0      26,965
+===  ==========================  ===========  ========  ========  ========  ========  =====  ===========
+
+Runs 002 to 006 used the first netlist (``DICT_ENTRIES`` = 8) and the RTL
+before the fixes of the drain gap and the fetch ordering; run 001 also
+holds the cell counts at 4 and 16 entries. Hold in runs 003 to 005 is at the
+slow corner only; run 006 repairs and reports both corners. Slack after
+routing is the router's estimate from global-route parasitics; sign-off
+extracts its own.
