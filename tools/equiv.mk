@@ -27,14 +27,14 @@ equiv: $(EQUIV_NET)
 	   echo "clock: ['core_clk', 'ring_clk']"; \
 	   echo "control_rule: off"; \
 	   echo "constants: {scan_en: 0}"; \
-	   echo "hints: ['$(realpath $(SYNTH_DIR))/stages']"; \
+	   echo "hints: ['$$(realpath $(SYNTH_DIR))/stages']"; \
 	   echo "reset: {core_rst_n: 0, ring_rst_n: 0}"; \
 	   echo "reset_cycles: 4"; \
 	   echo "budget_wall_s: $(EQUIV_WALL)"; \
 	   echo "threads: $(THREADS)"; \
 	   echo "report_json: 'report.json'"; \
 	   echo "log_file: 'equiv.log'"; } > $(EQUIV_DIR)/job.yaml
-	cd $(realpath $(EQUIV_DIR)) && $(PROVE) job.yaml > run.log 2>&1; \
+	cd "$$(realpath $(EQUIV_DIR))" && $(PROVE) job.yaml > run.log 2>&1; \
 	  status=$$?; tail -5 run.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: not proved (exit $$status)"; exit 1; fi
 	@echo "equivalence: proved"

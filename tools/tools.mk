@@ -22,6 +22,9 @@ SYNTHESIZE  = $(SYNTH_TOOL) tools/synth.tcl
 # repeat; a failed command ends the session with a non-zero status.
 PNR         = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 
+# The router holds clock trunks to their layers by a setting of its own.
+export FLOW_PRE_ROUTE_HOOK = $(abspath tools/hooks/pre_route.tcl)
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
