@@ -33,8 +33,11 @@ module lce_directory (
     output wire [7:0]  drain_pending_bits,
     output wire [15:0] drain_formats,
     input  wire        drain_line_done,
+    input  wire [5:0]  drain_line_slot,
     input  wire [2:0]  drain_line_index,
     input  wire        drain_busy,
+    input  wire [5:0]  drain_busy_slot,
+    input  wire        drain_walk_done,
 
     input  wire        flush_start,
     input  wire        timeout_enable,
@@ -250,8 +253,21 @@ module lce_directory (
     // Drain selection and free
     // ========================================================================
 
+    // The drain walks one slot at a time, but the next walk starts as soon
+    // as the last one has read its lines. Taken slots are kept oldest first
+    // until freed, and only the oldest may be freed. The drain sends lines
+    // in walk order, so that slot has no line left in the drain once the
+    // drain's oldest line is of another slot.
+    localparam [2:0] TAKEN = 3'd4;
+
     reg         drain_active;
     reg  [5:0]  rotate;
+    reg  [5:0]  taken_slot [0:TAKEN-1];
+    reg  [1:0]  taken_head;
+    reg  [1:0]  taken_tail;
+    reg  [2:0]  taken_count;
+    reg  [6:0]  spare_count;
+    reg         above_low;
 
     reg  [5:0]  rotate_index;
     reg         rotate_found;
@@ -271,7 +287,11 @@ module lce_directory (
         end
     end
 
-    wire        select_want  = !drain_active && (drain_urgent || drain_all);
+    // Above the high watermark the drain takes slots only while those it
+    // has not taken stay above the low watermark.
+    wire        walk_free    = !drain_active || drain_walk_done;
+    wire        taken_room   = taken_count != TAKEN;
+    wire        select_want  = walk_free && taken_room && ((drain_urgent && above_low) || drain_all);
     wire        select_close = select_want && close_ready;
     wire        select_open  = select_want && !close_ready && |slot_open;
     wire        select       = select_close || select_open;
@@ -284,14 +304,17 @@ module lce_directory (
 
     reg  [SLOTS-1:0] drain_select;
     reg         release_ready;
-    wire        hold_match   = fetch_hold_valid && fetch_hold_slot == drain_slot;
-    wire        empty_now    = drain_active && |(drain_select & slot_empty)
-                               && !drain_busy && !hold_match;
+    wire [5:0]  oldest_slot  = taken_slot[taken_head];
+    wire        oldest_read  = taken_count > 3'd1 || (taken_count == 3'd1 && !drain_active);
+    wire        oldest_busy  = drain_busy && drain_busy_slot == oldest_slot;
+    wire        hold_match   = fetch_hold_valid && fetch_hold_slot == oldest_slot;
+    wire        empty_now    = oldest_read && slot_empty[oldest_slot]
+                               && !oldest_busy && !hold_match;
 
     // The slot is freed one cycle after it is found empty. A draining slot
     // with no valid line takes no allocation, lookup hit or drain read, so
     // it stays empty through that cycle.
-    wire        slot_release = release_ready && drain_active;
+    wire        slot_release = release_ready;
 
     // ========================================================================
     // Slot state update
@@ -301,7 +324,7 @@ module lce_directory (
         for (s = 0; s < SLOTS; s = s + 1) begin : update
             wire       target    = apply && alloc_slot == s;
             wire       moved     = apply && apply_moved[s];
-            wire       done      = drain_active && drain_line_done && drain_slot == s;
+            wire       done      = drain_line_done && drain_line_slot == s;
             wire       written   = wr_done && wr_slot == s;
             wire       cleared   = wr_clear && wr_slot == s;
             wire [7:0] done_bit  = 8'd1 << drain_line_index;
@@ -315,7 +338,7 @@ module lce_directory (
                     valid[s]   <= 8'd0;
                     pending[s] <= 8'd0;
                 end else begin
-                    if (slot_release && drain_slot == s)
+                    if (slot_release && oldest_slot == s)
                         state[s] <= FREE;
                     else if (select && select_index == s)
                         state[s] <= DRAINING;
@@ -396,12 +419,31 @@ module lce_directory (
                 drain_active <= 1'b1;
                 drain_slot   <= select_index;
                 drain_select <= {{(SLOTS-1){1'b0}}, 1'b1} << select_index;
-            end else if (slot_release) begin
+            end else if (drain_walk_done) begin
                 drain_active <= 1'b0;
-                drain_select <= {SLOTS{1'b0}};
             end
             if (select_open)
                 rotate <= open_pick + 6'd1;
+        end
+    end
+
+    // Taken slots, oldest first
+    always @(posedge clk) begin
+        if (select)
+            taken_slot[taken_tail] <= select_index;
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            taken_head  <= 2'd0;
+            taken_tail  <= 2'd0;
+            taken_count <= 3'd0;
+        end else begin
+            if (select)
+                taken_tail <= taken_tail + 2'd1;
+            if (slot_release)
+                taken_head <= taken_head + 2'd1;
+            taken_count <= taken_count + {2'd0, select} - {2'd0, slot_release};
         end
     end
 
@@ -424,9 +466,14 @@ module lce_directory (
         end
     end
 
+    // An allocation chosen in the cycle that the drain takes its slot is
+    // applied in the drain_start cycle. The drain may read in that cycle,
+    // so it sees the line already valid and pending.
+    wire [7:0]  race_bit = (apply && alloc_slot == drain_slot) ? apply_bit : 8'd0;
+
     assign drain_region       = live_region;
-    assign drain_valid_bits   = live_valid;
-    assign drain_pending_bits = live_pending;
+    assign drain_valid_bits   = live_valid | race_bit;
+    assign drain_pending_bits = live_pending | race_bit;
     assign drain_formats      = live_format;
 
     // ========================================================================
@@ -434,6 +481,18 @@ module lce_directory (
     // ========================================================================
 
     wire [6:0]  in_use_next = slots_in_use + {6'd0, apply_new} - {6'd0, slot_release};
+    wire [6:0]  spare_next  = spare_count + {6'd0, apply_new} - {6'd0, select};
+
+    // Slots in use that the drain has not taken
+    always @(posedge clk) begin
+        if (reset) begin
+            spare_count <= 7'd0;
+            above_low   <= 1'b0;
+        end else begin
+            spare_count <= spare_next;
+            above_low   <= spare_next > watermark_low;
+        end
+    end
 
     always @(posedge clk) begin
         if (reset) begin

@@ -14,8 +14,11 @@ module lce_drain (
     input  wire [7:0]   drain_pending_bits,
     input  wire [15:0]  drain_formats,
     output wire         drain_line_done,
+    output wire [5:0]   drain_line_slot,
     output wire [2:0]   drain_line_index,
     output wire         drain_busy,
+    output wire [5:0]   drain_busy_slot,
+    output reg          drain_walk_done,
 
     output wire         dr_valid,
     output wire         dr_pair,
@@ -41,23 +44,32 @@ module lce_drain (
     // Walk over the valid lines
     // ========================================================================
 
+    // The walk of a slot starts in the cycle of drain_start
     reg        active;
     reg  [7:0] remaining;
 
+    wire       walking = active || drain_start;
+    wire [7:0] unread  = drain_start ? 8'hff : remaining;
+    wire [7:0] to_read = unread & drain_valid_bits;
+
     reg  [2:0] next_index;
     reg        next_found;
+    reg        more_found;
 
     always @* begin
         next_index = 3'd0;
         next_found = 1'b0;
+        more_found = 1'b0;
         for (k = 7; k >= 0; k = k - 1) begin
-            if (remaining[k] && drain_valid_bits[k]) begin
+            if (to_read[k]) begin
+                more_found = more_found || next_found;
                 next_index = k[2:0];
                 next_found = 1'b1;
             end
         end
     end
 
+    wire [7:0]  next_bit     = 8'd1 << next_index;
     wire [26:0] next_addr    = {drain_region, next_index};
     wire [1:0]  next_format  = drain_formats[next_index*2 +: 2];
 
@@ -77,25 +89,28 @@ module lce_drain (
     wire        held_now = dr_data_valid || held;
     wire [2:0]  lines    = {2'd0, flight1} + {2'd0, flight2} + {2'd0, held_now} + {2'd0, buffered};
 
-    assign dr_valid = active && !drain_start && next_found
+    assign dr_valid = walking && next_found
                       && !drain_pending_bits[next_index] && lines <= 3'd1;
     assign dr_pair  = ^next_addr;
     assign dr_row   = {drain_slot, next_index[2:1]};
 
     wire        issue = dr_valid && dr_ready;
 
+    // The walk ends with the read of its last valid line, or when no valid
+    // line is left to read. The directory may then start the next slot
+    // while this one's lines are still on their way to mc_write.
+    wire        last_read = issue && !more_found;
+    wire        walk_end  = walking && (!next_found || last_read);
+
     always @(posedge clk) begin
         if (reset) begin
-            active    <= 1'b0;
-            remaining <= 8'd0;
-        end else if (drain_start) begin
-            active    <= 1'b1;
-            remaining <= 8'hff;
+            active          <= 1'b0;
+            remaining       <= 8'd0;
+            drain_walk_done <= 1'b0;
         end else begin
-            if (issue)
-                remaining <= remaining & ~(8'd1 << next_index) & ~((8'd1 << next_index) - 8'd1);
-            if (active && !next_found)
-                active <= 1'b0;
+            active          <= walking && !walk_end;
+            remaining       <= unread & ~(issue ? next_bit : 8'd0);
+            drain_walk_done <= walk_end;
         end
     end
 
@@ -109,6 +124,9 @@ module lce_drain (
     reg  [1:0]  flight_format1;
     reg  [1:0]  flight_format2;
     reg  [1:0]  held_format;
+    reg  [5:0]  flight_slot1;
+    reg  [5:0]  flight_slot2;
+    reg  [5:0]  held_slot;
 
     // ========================================================================
     // Port stage and line buffer
@@ -116,6 +134,8 @@ module lce_drain (
 
     reg  [26:0]  buffer_addr;
     reg  [1:0]   buffer_format;
+    reg  [5:0]   buffer_slot;
+    reg  [5:0]   port_slot;
     reg  [511:0] buffer_data;
     reg  [255:0] upper_data;
 
@@ -132,6 +152,7 @@ module lce_drain (
 
     wire [26:0]  line_addr   = buffered ? buffer_addr   : held_addr;
     wire [1:0]   line_format = buffered ? buffer_format : held_format;
+    wire [5:0]   line_slot   = buffered ? buffer_slot   : held_slot;
     wire [511:0] line_data   = buffered ? buffer_data   : dr_data;
     wire         two_beats   = line_format != 2'd1;
 
@@ -153,14 +174,17 @@ module lce_drain (
         if (issue) begin
             flight_addr1   <= next_addr;
             flight_format1 <= next_format;
+            flight_slot1   <= drain_slot;
         end
         if (flight1) begin
             flight_addr2   <= flight_addr1;
             flight_format2 <= flight_format1;
+            flight_slot2   <= flight_slot1;
         end
         if (flight2) begin
             held_addr   <= flight_addr2;
             held_format <= flight_format2;
+            held_slot   <= flight_slot2;
         end
         if (buffer_load) begin
             buffer_addr   <= held_addr;
@@ -196,12 +220,15 @@ module lce_drain (
         .gclk        (upper_clk)
     );
 
+    // Slot tags on the gated clocks, to keep the load enables light
     always @(posedge buffer_clk) begin
         buffer_data <= dr_data;
+        buffer_slot <= held_slot;
     end
 
     always @(posedge upper_clk) begin
         upper_data <= line_data[511:256];
+        port_slot  <= line_slot;
     end
 
     always @(posedge port_clk) begin
@@ -240,10 +267,19 @@ module lce_drain (
     // ========================================================================
 
     assign drain_line_done  = mc_write_valid && mc_write_ready && mc_write_last;
+    assign drain_line_slot  = port_slot;
     assign drain_line_index = mc_write_addr[2:0];
     assign event_drained    = drain_line_done;
 
-    assign drain_busy = flight1 || flight2 || held_now || buffered || mc_write_valid;
-    assign idle       = !active && !drain_busy;
+    // Lines leave in the order they were read, so a slot whose walk has
+    // ended has no line left in the drain once the oldest line is of
+    // another slot.
+    assign drain_busy      = flight1 || flight2 || held_now || buffered || mc_write_valid;
+    assign drain_busy_slot = mc_write_valid ? port_slot
+                             : buffered ? buffer_slot
+                             : held_now ? held_slot
+                             : flight2 ? flight_slot2
+                             : flight_slot1;
+    assign idle            = !active && !drain_busy;
 
 endmodule

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module lce_evict_input #(
-    parameter WB_DEPTH = 6
+    parameter WB_DEPTH = 7
 ) (
     input  wire         clk,
     input  wire         reset,

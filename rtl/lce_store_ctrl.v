@@ -3,7 +3,7 @@
 // ============================================================================
 
 module lce_store_ctrl #(
-    parameter WB_DEPTH = 6
+    parameter WB_DEPTH = 7
 ) (
     input  wire         clk,
     input  wire         reset,

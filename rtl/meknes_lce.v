@@ -153,8 +153,11 @@ module meknes_lce #(
     wire [7:0]   drain_pending_bits;
     wire [15:0]  drain_formats;
     wire         drain_line_done;
+    wire [5:0]   drain_line_slot;
     wire [2:0]   drain_line_index;
     wire         drain_busy;
+    wire [5:0]   drain_busy_slot;
+    wire         drain_walk_done;
 
     wire         dr_valid;
     wire         dr_pair;
@@ -275,8 +278,11 @@ module meknes_lce #(
         .drain_pending_bits (drain_pending_bits),
         .drain_formats      (drain_formats),
         .drain_line_done    (drain_line_done),
+        .drain_line_slot    (drain_line_slot),
         .drain_line_index   (drain_line_index),
         .drain_busy         (drain_busy),
+        .drain_busy_slot    (drain_busy_slot),
+        .drain_walk_done    (drain_walk_done),
         .flush_start        (flush_start),
         .timeout_enable     (timeout_enable),
         .watermark_high     (watermark_high),
@@ -356,8 +362,11 @@ module meknes_lce #(
         .drain_pending_bits (drain_pending_bits),
         .drain_formats      (drain_formats),
         .drain_line_done    (drain_line_done),
+        .drain_line_slot    (drain_line_slot),
         .drain_line_index   (drain_line_index),
         .drain_busy         (drain_busy),
+        .drain_busy_slot    (drain_busy_slot),
+        .drain_walk_done    (drain_walk_done),
         .dr_valid           (dr_valid),
         .dr_pair            (dr_pair),
         .dr_row             (dr_row),
