@@ -886,6 +886,10 @@ module meknes_lce_tb;
   int     unknown_outputs  = 0;
   longint watchdog_edges   = 20000;
 
+  // Parallel branches join by this count rather than by join, whose sync
+  // the simulator can lose when it splits large functions.
+  int     forked           = 0;
+
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       core_reset_edges++;
@@ -1161,6 +1165,7 @@ module meknes_lce_tb;
       evicted_addr.push_back(27'(27'h008_0000 + (line / 64) * 512 + (line % 64) * stride));
     end
 
+    forked = 0;
     fork
       begin
         for (int line = 0; line < lines; line++) begin
@@ -1168,6 +1173,7 @@ module meknes_lce_tb;
             @(posedge core_clk);
           evict_line(evicted_addr[line], line_codec::random_line(random_source::below(3)));
         end
+        forked++;
       end
       begin
         for (int line = 0; line < lines; line++) begin
@@ -1181,8 +1187,10 @@ module meknes_lce_tb;
           endcase
           fetch_line(addr);
         end
+        forked++;
       end
-    join
+    join_none
+    wait (forked == 2);
 
     wait_quiet("workload");
     recording = 1'b0;
@@ -1590,8 +1598,12 @@ module meknes_lce_tb;
 
     // Ring frames during the reset get status 1
     addr = 27'h080_0100;
+    forked = 0;
     fork
-      core_reset(500);
+      begin
+        core_reset(500);
+        forked++;
+      end
       begin
         wait_edges(60);
         ring_access(FRAME_READ, 6'd0, REG_ID, 32'h0, 1'b0, word0, word1, answered);
@@ -1603,8 +1615,10 @@ module meknes_lce_tb;
         evict_line(addr, line_codec::random_line(LINE_RAW));
         fetch_line(addr);
         fetch_line(27'h080_0200);
+        forked++;
       end
-    join
+    join_none
+    wait (forked == 2);
     release_edge = edge_count;
     wait_quiet("core_reset first access");
     if (!(evict_beat0_edge > release_edge - 2 && last_fetch_edge > release_edge - 2))
@@ -1633,9 +1647,14 @@ module meknes_lce_tb;
     core_reset(10);
 
     traffic_enable = 1'b1;
+    forked = 0;
     fork
-      random_traffic(300, 27'h088_0000);
-    join
+      begin
+        random_traffic(300, 27'h088_0000);
+        forked++;
+      end
+    join_none
+    wait (forked == 1);
     traffic_enable = 1'b0;
 
     finish_run("core_reset");
@@ -1666,8 +1685,12 @@ module meknes_lce_tb;
 
     // Reset in the middle of a request frame
     evictions_before = evictions_accepted;
+    forked = 0;
     fork
-      ring_access(FRAME_READ, 6'd0, REG_ID, 32'h0, 1'b0, word0, word1, answered);
+      begin
+        ring_access(FRAME_READ, 6'd0, REG_ID, 32'h0, 1'b0, word0, word1, answered);
+        forked++;
+      end
       begin
         @(posedge ring_clk);
         @(posedge ring_clk);
@@ -1675,8 +1698,10 @@ module meknes_lce_tb;
         ring_rst_n = 1'b0;
         repeat (5) @(posedge ring_clk);
         ring_rst_n <= 1'b1;
+        forked++;
       end
-    join
+    join_none
+    wait (forked == 2);
     if (answered)
       report_error($sformatf("ring_reset: an access cut by the ring reset got the response %h %h", word0, word1));
     repeat (RING_RESET_SETTLE) @(posedge ring_clk);
@@ -1685,16 +1710,22 @@ module meknes_lce_tb;
       report_error($sformatf("ring_reset: first read after the ring reset answered %0d with %h %h", answered, word0, word1));
 
     // Reset while the core side holds the request
+    forked = 0;
     fork
-      ring_access(FRAME_WRITE, 6'd0, REG_WATERMARK, 32'h0000_1030, 1'b0, word0, word1, answered);
+      begin
+        ring_access(FRAME_WRITE, 6'd0, REG_WATERMARK, 32'h0000_1030, 1'b0, word0, word1, answered);
+        forked++;
+      end
       begin
         repeat (5) @(posedge ring_clk);
         #(RING_PERIOD_NS / 4.0);
         ring_rst_n = 1'b0;
         repeat (5) @(posedge ring_clk);
         ring_rst_n <= 1'b1;
+        forked++;
       end
-    join
+    join_none
+    wait (forked == 2);
     repeat (RING_RESET_SETTLE) @(posedge ring_clk);
     ring_access(FRAME_READ, 6'd0, REG_WATERMARK, 32'h0, 1'b1, word0, word1, answered);
 
