@@ -67,7 +67,7 @@ module lce_directory (
     wire [23:0] region  [0:SLOTS-1];
     reg  [7:0]  valid   [0:SLOTS-1];
     reg  [7:0]  pending [0:SLOTS-1];
-    reg  [15:0] format  [0:SLOTS-1];
+    wire [15:0] format  [0:SLOTS-1];
 
     wire [23:0] alloc_region  = alloc_addr[26:3];
     wire [2:0]  alloc_line    = alloc_addr[2:0];
@@ -331,6 +331,7 @@ module lce_directory (
             wire [7:0] write_bit = 8'd1 << wr_line;
             wire       region_clk;
             reg  [23:0] region_bits;
+            reg  [15:0] format_bits;
 
             always @(posedge clk) begin
                 if (reset) begin
@@ -370,10 +371,16 @@ module lce_directory (
 
             assign region[s] = region_bits;
 
+            // Each slot keeps its formats in a register of its own; a
+            // part-select write into a shared array was read as a memory
+            // by one front end and lost the writes.
             always @(posedge clk) begin
                 if (written)
-                    format[s][wr_line*2 +: 2] <= wr_format;
+                    format_bits <= (format_bits & ~(16'd3 << {wr_line, 1'b0}))
+                                   | ({14'd0, wr_format} << {wr_line, 1'b0});
             end
+
+            assign format[s] = format_bits;
         end
     endgenerate
 
