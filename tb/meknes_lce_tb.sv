@@ -150,48 +150,99 @@ module meknes_lce_tb;
   bit  [16:0]  scan_in           = '0;
   logic [16:0] scan_out;
 
+  // Inputs reach the design a tenth of a nanosecond after the bench drives
+  // them, so that no register behind a gated or buffered clock can see a
+  // value driven at the same edge, in RTL and in gate-level runs alike.
+  localparam real INPUT_DELAY_NS = 0.1;
+
+  wire          dut_core_rst_n;
+  wire          dut_ring_rst_n;
+  wire          dut_cache_evict_valid;
+  wire [26:0]   dut_cache_evict_addr;
+  wire          dut_cache_evict_last;
+  wire [255:0]  dut_cache_evict_data;
+  wire          dut_cache_fetch_valid;
+  wire [26:0]   dut_cache_fetch_addr;
+  wire [5:0]    dut_cache_fetch_id;
+  wire          dut_cache_fill_ready;
+  wire          dut_mc_write_ready;
+  wire          dut_mc_read_ready;
+  wire          dut_mc_return_valid;
+  wire [5:0]    dut_mc_return_id;
+  wire [1:0]    dut_mc_return_format;
+  wire          dut_mc_return_last;
+  wire [255:0]  dut_mc_return_data;
+  wire          dut_ring_in_valid;
+  wire [31:0]   dut_ring_in_data;
+  wire          dut_scan_en;
+  wire          dut_scan_mode;
+  wire [16:0]   dut_scan_in;
+
+  assign #(INPUT_DELAY_NS) dut_core_rst_n         = core_rst_n;
+  assign #(INPUT_DELAY_NS) dut_ring_rst_n         = ring_rst_n;
+  assign #(INPUT_DELAY_NS) dut_cache_evict_valid  = cache_evict_valid;
+  assign #(INPUT_DELAY_NS) dut_cache_evict_addr   = cache_evict_addr;
+  assign #(INPUT_DELAY_NS) dut_cache_evict_last   = cache_evict_last;
+  assign #(INPUT_DELAY_NS) dut_cache_evict_data   = cache_evict_data;
+  assign #(INPUT_DELAY_NS) dut_cache_fetch_valid  = cache_fetch_valid;
+  assign #(INPUT_DELAY_NS) dut_cache_fetch_addr   = cache_fetch_addr;
+  assign #(INPUT_DELAY_NS) dut_cache_fetch_id     = cache_fetch_id;
+  assign #(INPUT_DELAY_NS) dut_cache_fill_ready   = cache_fill_ready;
+  assign #(INPUT_DELAY_NS) dut_mc_write_ready     = mc_write_ready;
+  assign #(INPUT_DELAY_NS) dut_mc_read_ready      = mc_read_ready;
+  assign #(INPUT_DELAY_NS) dut_mc_return_valid    = mc_return_valid;
+  assign #(INPUT_DELAY_NS) dut_mc_return_id       = mc_return_id;
+  assign #(INPUT_DELAY_NS) dut_mc_return_format   = mc_return_format;
+  assign #(INPUT_DELAY_NS) dut_mc_return_last     = mc_return_last;
+  assign #(INPUT_DELAY_NS) dut_mc_return_data     = mc_return_data;
+  assign #(INPUT_DELAY_NS) dut_ring_in_valid      = ring_in_valid;
+  assign #(INPUT_DELAY_NS) dut_ring_in_data       = ring_in_data;
+  assign #(INPUT_DELAY_NS) dut_scan_en            = scan_en;
+  assign #(INPUT_DELAY_NS) dut_scan_mode          = scan_mode;
+  assign #(INPUT_DELAY_NS) dut_scan_in            = scan_in;
+
   meknes_lce dut (
     .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (dut_core_rst_n),
     .ring_clk          (ring_clk),
-    .ring_rst_n        (ring_rst_n),
-    .cache_evict_valid (cache_evict_valid),
+    .ring_rst_n        (dut_ring_rst_n),
+    .cache_evict_valid (dut_cache_evict_valid),
     .cache_evict_ready (cache_evict_ready),
-    .cache_evict_addr  (cache_evict_addr),
-    .cache_evict_last  (cache_evict_last),
-    .cache_evict_data  (cache_evict_data),
-    .cache_fetch_valid (cache_fetch_valid),
+    .cache_evict_addr  (dut_cache_evict_addr),
+    .cache_evict_last  (dut_cache_evict_last),
+    .cache_evict_data  (dut_cache_evict_data),
+    .cache_fetch_valid (dut_cache_fetch_valid),
     .cache_fetch_ready (cache_fetch_ready),
-    .cache_fetch_addr  (cache_fetch_addr),
-    .cache_fetch_id    (cache_fetch_id),
+    .cache_fetch_addr  (dut_cache_fetch_addr),
+    .cache_fetch_id    (dut_cache_fetch_id),
     .cache_fill_valid  (cache_fill_valid),
-    .cache_fill_ready  (cache_fill_ready),
+    .cache_fill_ready  (dut_cache_fill_ready),
     .cache_fill_id     (cache_fill_id),
     .cache_fill_last   (cache_fill_last),
     .cache_fill_data   (cache_fill_data),
     .mc_write_valid    (mc_write_valid),
-    .mc_write_ready    (mc_write_ready),
+    .mc_write_ready    (dut_mc_write_ready),
     .mc_write_addr     (mc_write_addr),
     .mc_write_format   (mc_write_format),
     .mc_write_last     (mc_write_last),
     .mc_write_data     (mc_write_data),
     .mc_read_valid     (mc_read_valid),
-    .mc_read_ready     (mc_read_ready),
+    .mc_read_ready     (dut_mc_read_ready),
     .mc_read_addr      (mc_read_addr),
     .mc_read_id        (mc_read_id),
-    .mc_return_valid   (mc_return_valid),
+    .mc_return_valid   (dut_mc_return_valid),
     .mc_return_ready   (mc_return_ready),
-    .mc_return_id      (mc_return_id),
-    .mc_return_format  (mc_return_format),
-    .mc_return_last    (mc_return_last),
-    .mc_return_data    (mc_return_data),
-    .ring_in_valid     (ring_in_valid),
-    .ring_in_data      (ring_in_data),
+    .mc_return_id      (dut_mc_return_id),
+    .mc_return_format  (dut_mc_return_format),
+    .mc_return_last    (dut_mc_return_last),
+    .mc_return_data    (dut_mc_return_data),
+    .ring_in_valid     (dut_ring_in_valid),
+    .ring_in_data      (dut_ring_in_data),
     .ring_out_valid    (ring_out_valid),
     .ring_out_data     (ring_out_data),
-    .scan_en           (scan_en),
-    .scan_mode         (scan_mode),
-    .scan_in           (scan_in),
+    .scan_en           (dut_scan_en),
+    .scan_mode         (dut_scan_mode),
+    .scan_in           (dut_scan_in),
     .scan_out          (scan_out)
   );
 
