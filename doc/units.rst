@@ -86,7 +86,7 @@ transfer (``alloc_valid``, ``alloc_addr``). The directory returns the slot as
 a register (``alloc_slot``) one edge later. The completed line enters the
 compressor with its address and slot in the cycle after beat 1.
 
-Credits: the unit starts with ``WB_DEPTH`` credits (parameter, default 6),
+Credits: the unit starts with ``WB_DEPTH`` credits (parameter, default 7),
 spends one on each beat 0 and gets one back on each ``wb_release`` pulse of
 the store controller.
 
@@ -105,7 +105,10 @@ the classifier's rank counts start from a register.
 3.3 Store controller and store
 ------------------------------
 
-The write buffer is a FIFO of ``WB_DEPTH`` lines fed by the compressor. Every
+The write buffer is a FIFO of ``WB_DEPTH`` lines fed by the compressor. Seven
+lines keep one eviction every two cycles when a write loses its pair to a
+fetch read and to the urgent drain in the same stretch; six lost one cycle
+in 900 in the sustained workload. Every
 cycle the arbiter of each pair grants one access in this order: fetch read,
 then write, then drain. When ``drain_urgent`` is high (slots in use at or
 above the high watermark), the drain wins over the write. A write clears the
@@ -163,11 +166,17 @@ buffer and no fetch read held on it (``fetch_hold_valid``,
 --------------
 
 ``cache_fetch_ready`` is a register. A fetch is looked up in the cycle after
-its transfer. A pending hit retries the lookup every cycle. A hit requests a
-store read (``rd_valid``, ``rd_pair``, ``rd_row``, ``rd_id``,
-``rd_format``) and holds its slot until the grant; it needs a fill credit.
-A miss issues ``mc_read`` (registered port) and pushes its id onto the return
-tracker, a FIFO in command order; it needs a free tracker entry.
+its transfer, and that first lookup settles it. A miss stays a miss: it
+issues ``mc_read`` (registered port) when the port register is free and
+pushes its id onto the return tracker, a FIFO in command order. A hit keeps
+its slot, row, pair and format, holds its slot against freeing and its row
+against writes (``fetch_hold_write``, ``fetch_hold_pair``,
+``fetch_hold_row``), and requests a store read (``rd_valid``, ``rd_pair``,
+``rd_row``, ``rd_id``, ``rd_format``) once it holds a fill credit. A pending
+hit also waits until every eviction accepted up to its lookup has been
+written, counting write completions, and takes its format from the last
+write to its line. A later eviction of the line can therefore never reach
+the fetch.
 
 With no contention, the store read is issued (the macro address register
 loads) at the second edge after the fetch transfer: the lookup runs in cycle
@@ -306,6 +315,10 @@ Store controller to directory: ``wr_done``, ``wr_slot[5:0]``,
 Fetch unit to directory: ``lookup_valid``, ``lookup_addr[26:0]``; back
 (combinational): ``lookup_hit``, ``lookup_pending``, ``lookup_slot[5:0]``,
 ``lookup_format[1:0]``. Also ``fetch_hold_valid``, ``fetch_hold_slot[5:0]``.
+The fetch unit also reads ``alloc_valid`` and the write completions
+(``wr_done``, ``wr_slot``, ``wr_line``, ``wr_format``), and drives
+``fetch_hold_write``, ``fetch_hold_pair`` and ``fetch_hold_row[7:0]`` to the
+store controller.
 
 Fetch unit to store controller: ``rd_valid``, ``rd_pair``, ``rd_row[7:0]``,
 ``rd_id[5:0]``, ``rd_format[1:0]``; back: ``rd_ready`` (grant, the macro
@@ -323,8 +336,9 @@ Fill credits, decompressor to fetch unit and return input:
 ``fill_credit_take_return`` (pulse when a return's first beat passes the
 tracker check). Both may pulse in one cycle only if two credits are free;
 the decompressor reports ``fill_credit_two`` for that. The fetch unit shows
-its request as ``fill_credit_store_wants`` (its ``rd_valid``), and the return
-input leaves the last credit to it.
+its request as ``fill_credit_store_wants`` (its ``rd_valid``, or a fetch in
+its register that did not miss), and the return input leaves the last
+credit to it.
 
 Return tracker, fetch unit to return input: ``tracker_valid`` (not empty),
 ``tracker_id[5:0]`` (head), and back ``tracker_pop`` (pulse in the cycle
@@ -338,9 +352,14 @@ Return input to decompressor: ``return_line_valid``,
 Directory to drain: ``drain_start``, ``drain_slot[5:0]``,
 ``drain_region[23:0]``, ``drain_valid_bits[7:0]``,
 ``drain_pending_bits[7:0]``, ``drain_formats[15:0]`` (the live bits of the
-slot under drain, every cycle); back: ``drain_line_done``,
-``drain_line_index[2:0]``, ``drain_busy`` (a line of the slot is still in the
-drain's buffer or on ``mc_write``).
+slot being read, every cycle); back: ``drain_line_done``,
+``drain_line_slot[5:0]``, ``drain_line_index[2:0]``, ``drain_busy`` (any line
+in the drain's buffers or on ``mc_write``), ``drain_busy_slot[5:0]`` (slot
+of the oldest such line) and ``drain_walk_done`` (the last valid line of the
+slot has been read). The directory may pick the next slot after
+``drain_walk_done``, keeps the slots taken oldest first, and frees only the
+oldest, once it is fully read and holds no valid or pending line, no fetch
+read and no line still in the drain.
 
 Drain to store controller: ``dr_valid``, ``dr_pair``, ``dr_row[7:0]``;
 back: ``dr_ready``; data: ``dr_data_valid``, ``dr_data[511:0]`` (the read
