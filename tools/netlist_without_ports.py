@@ -23,7 +23,9 @@ def main():
             sys.exit(f"no output declaration of {port} in {source}")
         text = declaration.sub(lambda m: "wire " + (m.group(1) or "") + port + ";", text, count=1)
 
-        header = re.search(r"\bmodule\s+\w+\s*\((.*?)\);", text, re.S)
+        headers = [h for h in re.finditer(r"\bmodule\s+\w+\s*\((.*?)\);", text, re.S)
+                   if h.start() < found.start()]
+        header = headers[-1]
         names = [name.strip() for name in header.group(1).split(",")]
         if port not in names:
             sys.exit(f"{port} is not in the module's port list")
