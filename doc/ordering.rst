@@ -13,48 +13,73 @@ Evictions, fetches, the drain and the memory controller meet on one line
 address in the store. The store keeps one live copy of each line, lets no
 reader see a line whose write is still in flight, and lets a line leave the
 store only once ``mc_write`` has accepted it. Two Murphi models check these
-rules before the store RTL: a message model, in which every agent acts on one
-message at a time in any order, and a pipeline model, which steps the
-directory, write buffer, pair arbiters, drain and fetch unit cycle by cycle
-with their tables. ``make model`` runs both, and ``make model-faults`` runs
-each model once for every broken rule listed in section 5.
+rules: a message model, in which every agent acts on one message at a time in
+any order, and a pipeline model, which steps the directory, write buffer, pair
+arbiters, drain and fetch unit cycle by cycle with their tables. Both describe
+the RTL as built, with a fetch settled at its first lookup and a drain that
+takes the next slot before the last one is freed. ``make model`` runs both,
+and ``make model-faults`` runs each model once for every broken rule listed
+in section 5.
 
 2. Ordering rules
 =================
 
-The rules below are those of the store as built. The first four come from
-the unit boundaries; the last four were added because the models found a
-counterexample without them.
+2.1 Rules
+---------
+
+The rules below are those of the store as built. Rules 1 to 4 come from the
+unit boundaries. Rules 5, 6 and 8 were added because a model found a
+counterexample without them, and rules 6 and 7 were revised with the RTL as
+described in section 2.2.
 
 ====  =====================================================================
 Rule  Statement
 ====  =====================================================================
 1     An allocation and a lookup of the same line in the same cycle are
-      taken eviction first: the lookup reports a pending hit.
-2     A fetch or a drain that finds its line pending waits until the line's
-      write completes.
+      taken eviction first, and the lookup reports a pending hit.
+2     A drain that finds its line pending waits until the line's write
+      completes.
 3     An allocation clears the line's valid bit in every other slot of its
       region, so a line has one live copy.
 4     A line's valid bit is cleared only after ``mc_write`` has accepted its
-      last beat.
+      last beat. The line-done report names the line's own slot
+      (``drain_line_slot``), which may differ from the slot being read.
 5     A write completion clears the pending bit only when no younger write
       of the same slot and line is still queued. The directory keeps every
       allocation in a queue, in allocation order, until its write.
-6     A draining slot is freed only when it has no valid line and no pending
-      line, nothing in the drain and no fetch read held on it. A line that
-      moved to a newer slot still has its old write in flight.
-7     A hit is read from the store only in the cycle after its lookup. A
-      fetch that must wait for a fill credit looks the line up again instead
-      of keeping the result, and ``rd_valid`` is raised only with a credit
-      held. The arbiter grants a fetch read in the cycle it is requested.
+6     The drain may take the next slot once it has read the last valid line
+      of the current one (``drain_walk_done``). Slots taken are kept oldest
+      first, and only the oldest is freed, once it is fully read and has no
+      valid or pending line, no line in the drain and no fetch read held on
+      it.
+7     The first lookup settles a fetch. A miss stays a miss. A hit, pending
+      or not, keeps its slot, row, pair and format, and holds writes to that
+      row until its read is granted. A pending hit also waits until every
+      allocation up to its lookup has been written, and takes its format
+      from the last write to its line. ``rd_valid`` is raised only with a
+      fill credit held, and the arbiter grants a fetch read in the cycle it
+      is requested.
 8     The directory applies an allocation to its table one cycle after
       ``alloc_valid``. A lookup of the same line in either cycle is a pending
       hit, and allocations are at least two cycles apart.
 ====  =====================================================================
 
-Rule 7 binds the fetch unit. A fetch that kept its lookup across a credit
-wait could be granted after a newer write of the same line had landed in the
-same open slot, and would then decode new data under the old format.
+2.2 Decisions
+-------------
+
+Rule 7 replaces a rule by which a fetch looked its line up again while it
+waited, a hit for a fill credit and a miss for the ``mc_read`` register. A
+second lookup can find an eviction accepted after the fetch, so a fetch could
+return a line newer than its own order allowed. The row hold now keeps a newer
+write of the line out of the row that the hit will read, however long it
+waits. The write count makes a pending hit wait for the last write of its
+line up to the lookup without a second lookup.
+
+Rule 6 lets the drain read one slot while the slot before it still has lines
+on their way to ``mc_write``. Freeing only the oldest slot taken keeps the
+free in walk order, so the slot whose line is the drain's oldest is the one
+tested against ``drain_busy``. Rule 4 then needs the slot named with the line,
+since the slot being read is by then another one.
 
 3. Outcome where requests meet on one line
 ==========================================
@@ -68,10 +93,11 @@ Requests                                       Outcome
 Eviction allocated before or in the lookup     The fetch returns the newest
 cycle, then fetch                              value allocated up to that
                                                cycle
-Fetch, then eviction allocated after the       Order free: a store hit
-lookup cycle                                   returns the value at lookup,
-                                               a miss may return a later
-                                               value that has been drained
+Fetch, then eviction allocated after the       A store hit returns the value
+lookup cycle                                   at lookup. A miss returns the
+                                               value at lookup, or a later
+                                               value once ``mc_write`` has
+                                               accepted it (order free).
 Fetch while the line waits on ``mc_write``     Store hit, until the last beat
                                                is accepted
 Fetch after ``mc_write`` accepted the line     Miss, and the memory
@@ -87,6 +113,9 @@ Eviction while the line is in the drain        The older value reaches
 4. Models
 =========
 
+4.1 Size and properties
+-----------------------
+
 Both models use 2 slots, 2 regions of 2 lines, 2 data values and one fetch
 id, the smallest size at which requests collide on a line, a slot and a pair.
 A line's format is modelled as the value of the write that completed, so a
@@ -100,10 +129,11 @@ Property    Check
 ==========  =================================================================
 Ownership   No line is valid in two slots, and a free slot has no valid or
             pending line.
-Data        A fetch returns a value that was newest at its lookup, or one
-            allocated later (section 3), and a store read returns data and
-            format of one write. A drain read returns the data of the format
-            that the directory holds.
+Data        A store read returns the value that was newest at the fetch's
+            lookup, with the data and format of one write. A miss returns
+            that value, or one that ``mc_write`` accepted after the lookup.
+            A drain read returns the data of the format that the directory
+            holds.
 Order       A line that is in no slot, write or drain stage holds its newest
             value in memory.
 Progress    From every reachable state the store can drain to empty with the
@@ -113,73 +143,122 @@ Messages    A write completion for a line that is not pending, a line done
             outstanding are errors.
 ==========  =================================================================
 
-The table gives the last run of ``make model`` (rumur 2025.02.02, 4
-threads).
+4.2 Runs
+--------
+
+The table gives the run of ``make model`` made for this revision of the
+models (rumur 2025.02.02, 4 threads, limit 300 s per model).
 
 ==============  ==========  ============  ========
 Model           States      Rules fired   Time
 ==============  ==========  ============  ========
-lce_messages    5,201,168   18,411,008    101 s
-lce_pipeline    624,320     4,382,528     210 s
+lce_messages    6,208,400   21,100,096    129 s
+lce_pipeline    741,600     5,067,808     231 s
 ==============  ==========  ============  ========
 
 Both report no error. The pipeline model spends most of its time on the
-liveness check.
+liveness check, which runs on one thread, and has 69 s of margin to the
+limit. The whole target took 373 s.
 
 5. Counterexamples
 ==================
 
 Each broken rule below is set by a switch of the model and gives the error in
 the last column in ``make model-faults`` (messages model M, pipeline model P).
-That target passes only when every run stops on an error.
+That target passes only when every run stops on an error. The whole target
+took 109 s in this run, and every counterexample is at most 11 steps long.
 
-=================  ======  ====================  ============================
-Switch             Models  Rule broken           Error
-=================  ======  ====================  ============================
-``PENDING_BIT``    M, P    5                     write completion for a line
-                                                 that is not pending
-``FREE_PENDING``   P       6                     a free slot holds a pending
-                                                 line
-``HOLD_LOOKUP``    M, P    7                     store read returned data of
-                                                 another write than its format
-``DRAIN_PENDING``  M, P    2 (drain)             drain read of a row never
-                                                 written
-``KEEP_OLD_COPY``  P       3                     one live copy of a line
-``EARLY_CLEAR``    M, P    4                     memory return delivered a
-                                                 stale line
-``LOOKUP_FIRST``   P       1                     memory return delivered a
-                                                 stale line
-=================  ======  ====================  ============================
+====================  ======  ====  =========================================
+Switch                Models  Rule  Error
+====================  ======  ====  =========================================
+``PENDING_BIT``       M, P    5     write completion for a line that is not
+                                    pending
+``FREE_PENDING``      P       6     a free slot holds a line
+``FREE_BUSY``         P       6     a line absent from the store is not
+                                    newest in memory
+``DONE_SLOT``         P       4     a line absent from the store is not
+                                    newest in memory
+``NO_ROW_HOLD``       M, P    7     store read returned another line than
+                                    the newest at its lookup
+``RELOOKUP``          M, P    7     store read returned another line than
+                                    the newest at its lookup
+``MISS_RELOOKUP``     M, P    7     store read returned another line than
+                                    the newest at its lookup
+``DRAIN_PENDING``     M, P    2     drain read of a row never written
+``KEEP_OLD_COPY``     P       3     one live copy of a line
+``EARLY_CLEAR``       M, P    4     memory return delivered a stale line
+``LOOKUP_FIRST``      P       1     memory return delivered a stale line
+====================  ======  ====  =========================================
+
+The table says what each switch breaks.
+
+=================  ===========================================================
+Switch             Broken rule
+=================  ===========================================================
+``PENDING_BIT``    A write completion clears the pending bit with a younger
+                   write of the line still queued.
+``FREE_PENDING``   The oldest slot is freed with a pending line.
+``FREE_BUSY``      The oldest slot is freed while a line of it is still in the
+                   drain, and the drain has already taken the next slot.
+``DONE_SLOT``      The line-done report clears the valid bit in the slot being
+                   read, not in the line's slot.
+``NO_ROW_HOLD``    A hit does not hold writes to its row.
+``RELOOKUP``       A pending hit looks its line up again until it finds the
+                   line written.
+``MISS_RELOOKUP``  A miss looks its line up again while it waits for the
+                   memory controller.
+``DRAIN_PENDING``  The drain reads a pending line.
+``KEEP_OLD_COPY``  An allocation keeps the line's valid bit in other slots.
+``EARLY_CLEAR``    The valid bit is cleared at the drain read.
+``LOOKUP_FIRST``   A lookup in the cycle of an allocation of its line is taken
+                   before the allocation.
+=================  ===========================================================
+
+Rule 6 also keeps a slot with a fetch read held on it from being freed. That
+check has no switch yet, so the models do not show what breaks without it.
 
 6. Ordering cases for the top-level testbench
 =============================================
 
 Each counterexample is a case that the top-level testbench must replay. The
 expected result of every case is the newest value on every fill and in memory
-after a flush.
+after a flush. The last column names the testbench run that replays the case
+(``tb/meknes_lce_tb.sv``).
 
-===  ====================================================================
-Case Scenario
-===  ====================================================================
-O1   A fetch of a line in the same cycle as its beat 0 is allocated, and in
-     every following cycle up to its store write.
-O2   One line evicted twice into one open slot, the first write held back by
-     fetch reads of its pair, then a fetch of the line.
-O3   A line evicted, the slot taken by the drain (flush), the line evicted
-     again into a new slot while the first write is still held back.
-O4   An eviction into the oldest open slot in the cycle that the drain takes
-     it at the high watermark, once with a line of a partly filled slot and
-     once with the eighth line, which must not queue the slot as closed.
-O5   Every line of a closed region rewritten, then a fetch of each line.
-O6   A fetch of a line held on ``mc_write`` with ready low, and fetches in
-     the cycles around the acceptance of its last beat.
-O7   A fetch hit that waits several cycles for a fill credit while its line
-     is evicted again into the same open slot and written.
-===  ====================================================================
+====  ===============================================================  ============
+Case  Scenario                                                         Replayed by
+====  ===============================================================  ============
+O1    A fetch of a line in the same cycle as its beat 0 is allocated,  ``ordering``
+      and in every following cycle up to its store write (finding
+      R1).
+O2    One line evicted twice into one open slot, the first write held  none
+      back by fetch reads of its pair, then a fetch of the line.
+O3    A line evicted, the slot taken by the drain (flush), the line    none
+      evicted again into a new slot while the first write is still
+      held back.
+O4    An eviction into the oldest open slot in the cycle that the      ``ordering``
+      drain takes it at the high watermark, once with a line of a
+      partly filled slot and once with the eighth line, which must
+      not queue the slot as closed (finding R2).
+O5    Every line of a closed region rewritten, then a fetch of each    ``ordering``
+      line (finding R3).
+O6    A fetch of a line held on ``mc_write`` with ready low, and       ``ordering``
+      fetches in the cycles around the acceptance of its last beat.
+O7    A fetch hit that waits several cycles for a fill credit while    none
+      its line is evicted again into the same open slot and written.
+O8    A fetch taken while an earlier miss waits for ``mc_read``, then  ``ordering``
+      an eviction of its line, once with the line in the store and
+      once with it in memory.
+O9    A fetch of a pending line, then a second eviction of the line    none
+      into the same open slot before the first write.
+O10   A slot whose last line is held on ``mc_write`` while the drain   none
+      reads the next slot, with evictions into a new slot in that
+      time.
+====  ===============================================================  ============
 
-O1 to O6 were replayed on the store units alone, with stand-ins for the
-eviction input, fetch unit and memory controller. O7 needs the fetch unit
-and was not replayed.
+O1, O4, O5, O6 and O8 are replayed by the ``ordering`` run. O2, O3, O7, O9
+and O10 are not replayed by any run. Random traffic in other runs may reach
+them, but no run sets them up or checks them as cases.
 
 7. Limits of the models
 =======================
@@ -188,20 +267,33 @@ The models are cut down to finish within five minutes. They leave out the
 following:
 
 * The compressor is one stage and the write buffer two lines, with two
-  eviction credits. A stall input holds the write buffer head for any number
-  of cycles and stands for the longer queue of the RTL.
+  eviction credits, against seven lines in the RTL. A stall input holds the
+  write buffer head for any number of cycles and stands for the longer queue.
 * The eviction input's ready register is folded into the allocation, so one
   free slot is margin enough in the model, against two in the RTL.
-* The macro's sampling edge and the read latency are folded into the grant.
-  Every access of a pair passes the same address register in grant order, so
-  this keeps the order of reads and writes.
-* The drain sends a line in one transfer. Beats and the drain's line buffer
-  are not modelled.
+* The macro's sampling edge, the read latency and ``wr_done`` are folded into
+  the grant. Every access of a pair passes the same address register in grant
+  order, so this keeps the order of reads and writes. A hit's row hold
+  therefore starts in the cycle after its last write ahead, and the RTL term
+  that covers the cycle between that write's grant and its ``wr_done`` has no
+  counterpart.
+* The drain sends a line in one transfer and holds one line at a time. Beats,
+  the drain's read pipeline and its line buffer are not modelled, so
+  ``drain_busy`` names one slot.
+* With 2 slots the pipeline model takes at most two slots for the drain, one
+  walked and waiting for its free and one being read. The RTL keeps up to 4.
+  The watermark test on the slots not taken is made from the current state,
+  where the RTL registers it.
+* The messages model drains one slot at a time. The overlap of rule 6 and the
+  slot of rule 4 are checked in the pipeline model only.
+* A fill credit is an input of each cycle, and the fetch unit has one fetch
+  id. The second fetch behind a waiting miss (case O8) is modelled by a miss
+  that waits for its return any number of cycles.
 * Fetches go to one region only, because the two regions are symmetric.
 * Two data values repeat after two evictions of one line, so a value stale
   by exactly two writes would not be seen.
 * The messages model applies a write accepted by ``mc_write`` to memory at
-  once, and reads a hit in the step of its lookup (rule 7).
+  once.
 * The idle timeout is not modelled apart from the flush, which sets the same
   ``drain_all``.
 * Neither model has the allocation table update one cycle late (rule 8).

@@ -20,7 +20,9 @@ const
   -- Rule switches, false in the checked model. The fault runs set one at a
   -- time to show its counterexample.
   FAULT_PENDING_BIT   : false;
-  FAULT_HOLD_LOOKUP   : false;
+  FAULT_NO_ROW_HOLD   : false;
+  FAULT_RELOOKUP      : false;
+  FAULT_MISS_RELOOKUP : false;
   FAULT_DRAIN_PENDING : false;
   FAULT_EARLY_CLEAR   : false;
 
@@ -95,6 +97,7 @@ var
   fetch_slot   : Slot;
   fetch_index  : Index;
   fetch_format : Value;
+  fetch_ahead  : Count;
   allowed      : array [Value] of boolean;
 
   -- memory and ghost history
@@ -172,6 +175,7 @@ begin
   undefine fetch_slot;
   undefine fetch_index;
   undefine fetch_format;
+  undefine fetch_ahead;
   undefine allowed;
 
   for l : Line do
@@ -213,9 +217,6 @@ begin
 
   value := 1 - newest[l];
   newest[l] := value;
-  if fetch != F_IDLE & fetch_line = l then
-    allowed[value] := true;
-  end;
 
   if !FAULT_PENDING_BIT then
     for k : 0 .. CREDITS - 1 do
@@ -248,8 +249,12 @@ end;
 -- Store write and its completion
 -- ============================================================================
 
+-- A hit with no write ahead of it holds the write of its row until its read.
 rule "store write"
   write_count > 0
+  & (FAULT_NO_ROW_HOLD | !(fetch = F_READ & fetch_ahead = 0
+                           & writes[0].slot = fetch_slot
+                           & writes[0].index = fetch_index))
 ==>
 var
   head : Write;
@@ -263,6 +268,14 @@ begin
     slot[head.slot].pending[head.index] := false;
   end;
   slot[head.slot].format[head.index] := head.value;
+  if fetch = F_READ then
+    if fetch_ahead > 0 then
+      fetch_ahead := fetch_ahead - 1;
+    end;
+    if head.slot = fetch_slot & head.index = fetch_index then
+      fetch_format := head.value;
+    end;
+  end;
   for k : 0 .. CREDITS - 1 do
     if k + 1 < write_count then
       writes[k] := writes[k + 1];
@@ -283,14 +296,50 @@ begin
     error "store read returned data of another write than its format";
   end;
   if !allowed[sram[fetch_slot][fetch_index]] then
-    error "store read returned a stale line";
+    error "store read returned another line than the newest at its lookup";
   end;
   fetch := F_IDLE;
   undefine fetch_line;
   undefine fetch_slot;
   undefine fetch_index;
   undefine fetch_format;
+  undefine fetch_ahead;
   undefine allowed;
+end;
+
+-- The first lookup settles the fetch. A hit keeps its slot and line, and a
+-- pending hit waits for the writes of every allocation up to its lookup.
+procedure look_up();
+var
+  hit     : boolean;
+  pending : boolean;
+  found   : Slot;
+begin
+  hit := false;
+  pending := false;
+  for s : Slot do
+    if holds(s, fetch_line) then
+      hit := true;
+      found := s;
+      pending := slot[s].pending[index_of(fetch_line)];
+    end;
+  end;
+  if !hit then
+    fetch := F_MISS;
+  elsif pending & FAULT_RELOOKUP then
+    fetch := F_LOOKUP;
+  else
+    fetch := F_READ;
+    fetch_slot := found;
+    fetch_index := index_of(fetch_line);
+    if pending then
+      fetch_ahead := write_count;
+      undefine fetch_format;
+    else
+      fetch_ahead := 0;
+      fetch_format := slot[found].format[index_of(fetch_line)];
+    end;
+  end;
 end;
 
 ruleset l : Line do
@@ -298,46 +347,25 @@ rule "fetch"
   fetch = F_IDLE & region_of(l) = 0
 ==>
 begin
-  fetch := F_LOOKUP;
   fetch_line := l;
   undefine allowed;
   for v : Value do
     allowed[v] := v = newest[l];
   end;
+  look_up();
 end;
 end;
 
--- A hit that is not pending is read at once: the pair grants a fetch read
--- in the cycle after the lookup, and the write of any later allocation
--- reaches the store several cycles later.
-rule "lookup"
-  fetch = F_LOOKUP
+-- Only the fault runs look a fetch up again.
+rule "lookup again"
+  fetch = F_LOOKUP | (FAULT_MISS_RELOOKUP & fetch = F_MISS)
 ==>
-var
-  hit : boolean;
 begin
-  hit := false;
-  for s : Slot do
-    if holds(s, fetch_line) then
-      hit := true;
-      if !slot[s].pending[index_of(fetch_line)] then
-        fetch := F_READ;
-        fetch_slot := s;
-        fetch_index := index_of(fetch_line);
-        fetch_format := slot[s].format[index_of(fetch_line)];
-      end;
-    end;
-  end;
-  if !hit then
-    fetch := F_MISS;
-  end;
-  if fetch = F_READ & !FAULT_HOLD_LOOKUP then
-    store_read();
-  end;
+  look_up();
 end;
 
-rule "store read after a wait"
-  fetch = F_READ
+rule "store read"
+  fetch = F_READ & fetch_ahead = 0
 ==>
 begin
   store_read();
@@ -435,12 +463,15 @@ end;
 -- ============================================================================
 
 -- The controller applies an accepted write at once, so every later read is
--- ordered after it.
+-- ordered after it. A miss not yet sent may return that line.
 rule "mc_write accept"
   mc_write_on & !done_on
 ==>
 begin
   dram[mc_write.line] := mc_write.value;
+  if fetch = F_MISS & fetch_line = mc_write.line then
+    allowed[mc_write.value] := true;
+  end;
   mc_write_on := false;
   undefine mc_write;
   done_on := true;

@@ -24,7 +24,11 @@ const
   -- set one at a time to show the counterexample of that rule.
   FAULT_PENDING_BIT   : false;
   FAULT_FREE_PENDING  : false;
-  FAULT_HOLD_LOOKUP   : false;
+  FAULT_FREE_BUSY     : false;
+  FAULT_DONE_SLOT     : false;
+  FAULT_NO_ROW_HOLD   : false;
+  FAULT_RELOOKUP      : false;
+  FAULT_MISS_RELOOKUP : false;
   FAULT_DRAIN_PENDING : false;
   FAULT_KEEP_OLD_COPY : false;
   FAULT_EARLY_CLEAR   : false;
@@ -46,7 +50,7 @@ type
   Count      : 0 .. CREDITS;
   InUse      : 0 .. SLOTS;
   SlotState  : enum { FREE, OPEN, CLOSED, DRAINING };
-  FetchState : enum { F_IDLE, F_LOOKUP, F_WAIT, F_READ, F_MISS };
+  FetchState : enum { F_IDLE, F_LOOKUP, F_READ, F_MISS };
 
   -- format stands for the line format: it holds the value of the write that
   -- completed, so data read under the format of another write is detected
@@ -97,6 +101,9 @@ var
   buffer_index : Index;
   buffer_line  : Line;
   buffer_value : Value;
+  buffer_slot  : Slot;
+  tail_on      : boolean;
+  tail_slot    : Slot;
 
   -- fetch unit
   fetch        : FetchState;
@@ -104,6 +111,7 @@ var
   fetch_slot   : Slot;
   fetch_index  : Index;
   fetch_format : Value;
+  fetch_ahead  : Count;
   allowed      : array [Value] of boolean;
 
   -- memory and ghost history
@@ -214,12 +222,16 @@ begin
   undefine buffer_index;
   undefine buffer_line;
   undefine buffer_value;
+  undefine buffer_slot;
+  tail_on      := false;
+  undefine tail_slot;
 
   fetch        := F_IDLE;
   undefine fetch_line;
   undefine fetch_slot;
   undefine fetch_index;
   undefine fetch_format;
+  undefine fetch_ahead;
   undefine allowed;
 
   for l : Line do
@@ -240,7 +252,7 @@ ruleset evict : Choice; lookup : Choice; credit : boolean; stall : boolean;
 rule "cycle"
   (evict = LINE_COUNT | (credits > 0 & alloc_ok & !alloc_last))
   & (lookup = LINE_COUNT | (fetch = F_IDLE & lookup < REGION_LINES))
-  & (!credit | fetch = F_LOOKUP | fetch = F_WAIT)
+  & (!credit | (fetch = F_READ & fetch_ahead = 0))
   & (!stall | wb_count > 0)
   & (!mc_ready | buffer_on)
   & (!mc_return | fetch = F_MISS)
@@ -272,7 +284,13 @@ var
   fetch_hold   : boolean;
   in_use       : InUse;
   looked       : boolean;
+  first        : boolean;
+  held         : boolean;
+  written      : boolean;
+  unwritten    : Count;
   drain_skip   : boolean;
+  walk_done    : boolean;
+  taken        : InUse;
 begin
 
   -- allocation target
@@ -297,12 +315,14 @@ begin
     end;
   end;
 
-  -- lookup, eviction first
+  -- lookup, eviction first. Only the fault runs look a fetch up again.
   hit := false;
   hit_pending := false;
-  looked := fetch = F_LOOKUP | lookup != LINE_COUNT;
+  first := lookup != LINE_COUNT;
+  looked := first | fetch = F_LOOKUP
+          | (FAULT_MISS_RELOOKUP & fetch = F_MISS & !mc_return);
   if looked then
-    if lookup != LINE_COUNT then
+    if first then
       fetch_line := lookup;
       for v : Value do
         allowed[v] := false;
@@ -328,7 +348,7 @@ begin
   end;
 
   -- drain request
-  drain_want := drain_on & !buffer_on & drain_walk < REGION_LINES;
+  drain_want := drain_on & (!buffer_on | mc_ready) & drain_walk < REGION_LINES;
   drain_skip := false;
   if drain_want then
     drain_skip := !slot[drain_slot].valid[drain_walk];
@@ -337,16 +357,20 @@ begin
     drain_pair := pair_of(line_of(slot[drain_slot].region, drain_walk));
   end;
 
-  -- pair arbiters: fetch read, then write, then drain
-  read_grant := fetch = F_READ;
+  -- pair arbiters: fetch read, then write, then drain. A hit with no
+  -- write ahead of it holds the write of its row until its grant.
+  read_grant := credit;
   if read_grant then
     read_pair := pair_of(fetch_line);
   end;
   write_grant := wb_count > 0;
+  held := false;
   if write_grant then
     head := wb[0];
     write_pair := pair_of(head.line);
-    if stall | (read_grant & read_pair = write_pair) then
+    held := !FAULT_NO_ROW_HOLD & fetch = F_READ & fetch_ahead = 0
+          & head.slot = fetch_slot & head.index = fetch_index;
+    if stall | held | (read_grant & read_pair = write_pair) then
       write_grant := false;
     end;
   end;
@@ -363,17 +387,25 @@ begin
     end;
   end;
 
-  -- free and drain selection, from the registers of this cycle
-  fetch_hold := fetch = F_READ | fetch = F_WAIT;
-  busy := buffer_on;
-  free_on := drain_on & !busy & !slot_valid(drain_slot)
-           & (FAULT_FREE_PENDING | !slot_pending(drain_slot))
-           & !(fetch_hold & fetch_slot = drain_slot);
-  if free_on then
-    free_slot := drain_slot;
+  -- free and drain selection, from the registers of this cycle. The drain
+  -- takes the next slot once it has read the current one, and the slot
+  -- walked before it, the oldest taken, is the only one that can be freed.
+  fetch_hold := fetch = F_READ;
+  free_on := false;
+  if tail_on then
+    busy := !FAULT_FREE_BUSY & buffer_on & buffer_slot = tail_slot;
+    free_on := !busy & !slot_valid(tail_slot)
+             & (FAULT_FREE_PENDING | !slot_pending(tail_slot))
+             & !(fetch_hold & fetch_slot = tail_slot);
+    free_slot := tail_slot;
   end;
+  walk_done := drain_on & drain_walk = REGION_LINES;
+  taken := 0;
+  if tail_on then taken := taken + 1; end;
+  if drain_on then taken := taken + 1; end;
   select_on := false;
-  if !drain_on & (drain_urgent | drain_all) then
+  if (!drain_on | (walk_done & (!tail_on | free_on)))
+     & ((drain_urgent & in_use_count() - taken > LOW_MARK) | drain_all) then
     if close_count > 0 then
       select_on := true;
       select_slot := close_order[0];
@@ -399,6 +431,14 @@ begin
       slot[head.slot].pending[head.index] := false;
     end;
     slot[head.slot].format[head.index] := head.value;
+    if fetch = F_READ then
+      if fetch_ahead > 0 then
+        fetch_ahead := fetch_ahead - 1;
+      end;
+      if head.slot = fetch_slot & head.index = fetch_index then
+        fetch_format := head.value;
+      end;
+    end;
     for k : 0 .. CREDITS - 1 do
       if k + 1 < wb_count then
         wb[k] := wb[k + 1];
@@ -416,13 +456,14 @@ begin
       error "store read returned data of another write than its format";
     end;
     if !allowed[sram[fetch_slot][fetch_index]] then
-      error "store read returned a stale line";
+      error "store read returned another line than the newest at its lookup";
     end;
     fetch := F_IDLE;
     undefine fetch_line;
     undefine fetch_slot;
     undefine fetch_index;
     undefine fetch_format;
+    undefine fetch_ahead;
     undefine allowed;
   end;
 
@@ -441,10 +482,19 @@ begin
   if mc_ready then
     dram[buffer_line] := buffer_value;
     line_done := true;
-    if !FAULT_EARLY_CLEAR then
-      slot[drain_slot].valid[buffer_index] := false;
+    -- a miss may return a line accepted after its lookup
+    if fetch = F_MISS & fetch_line = buffer_line then
+      allowed[buffer_value] := true;
+    end;
+    if FAULT_DONE_SLOT then
+      if drain_on then
+        slot[drain_slot].valid[buffer_index] := false;
+      end;
+    elsif !FAULT_EARLY_CLEAR then
+      slot[buffer_slot].valid[buffer_index] := false;
     end;
     buffer_on := false;
+    undefine buffer_slot;
     undefine buffer_index;
     undefine buffer_line;
     undefine buffer_value;
@@ -456,6 +506,7 @@ begin
       error "drain read data of another write than its format";
     end;
     buffer_on := true;
+    buffer_slot := drain_slot;
     buffer_index := drain_walk;
     buffer_line := line_of(slot[drain_slot].region, drain_walk);
     buffer_value := sram[drain_slot][drain_walk];
@@ -477,31 +528,49 @@ begin
         undefine sram[free_slot][i];
       end;
     end;
+    tail_on := false;
+    undefine tail_slot;
+  end;
+
+  -- a walked slot waits as the tail for its free
+  if walk_done & !tail_on then
+    tail_on := true;
+    tail_slot := drain_slot;
     drain_on := false;
     undefine drain_slot;
     undefine drain_walk;
   end;
 
-  -- lookup result
+  -- lookup result. A hit keeps its slot and line, and a pending hit waits
+  -- for the writes of every allocation up to its lookup.
   if looked then
     if !hit then
       fetch := F_MISS;
-    elsif hit_pending then
+    elsif hit_pending & FAULT_RELOOKUP then
       fetch := F_LOOKUP;
-    elsif credit then
-      fetch := F_READ;
-    elsif FAULT_HOLD_LOOKUP then
-      fetch := F_WAIT;
     else
-      fetch := F_LOOKUP;
-    end;
-    if fetch = F_READ | fetch = F_WAIT then
+      -- wb_count already leaves out this cycle's write
+      unwritten := wb_count;
+      if compress_on then unwritten := unwritten + 1; end;
+      if evict != LINE_COUNT then unwritten := unwritten + 1; end;
+      written := write_grant & head.slot = hit_slot
+               & head.index = index_of(fetch_line);
+      fetch := F_READ;
       fetch_slot := hit_slot;
       fetch_index := index_of(fetch_line);
-      fetch_format := slot[hit_slot].format[index_of(fetch_line)];
+      if written then
+        fetch_format := head.value;
+      elsif hit_pending then
+        undefine fetch_format;
+      else
+        fetch_format := slot[hit_slot].format[index_of(fetch_line)];
+      end;
+      if hit_pending then
+        fetch_ahead := unwritten;
+      else
+        fetch_ahead := 0;
+      end;
     end;
-  elsif fetch = F_WAIT & credit then
-    fetch := F_READ;
   end;
 
   -- write buffer takes the compressed line
@@ -517,9 +586,6 @@ begin
   if evict != LINE_COUNT then
     value := 1 - newest[evict];
     newest[evict] := value;
-    if fetch != F_IDLE & fetch_line = evict then
-      allowed[value] := true;
-    end;
     if !FAULT_PENDING_BIT then
       for k : 0 .. CREDITS - 1 do
         if k < wb_count & wb[k].slot = target & wb[k].index = index_of(evict) then
@@ -617,5 +683,5 @@ invariant "a line absent from the store is newest in memory"
   end;
 
 liveness "the store can always drain to empty"
-  fetch = F_IDLE & wb_count = 0 & !compress_on & !drain_on
+  fetch = F_IDLE & wb_count = 0 & !compress_on & !drain_on & !tail_on
   & (forall s : Slot do slot[s].state = FREE end);
