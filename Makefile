@@ -32,7 +32,7 @@ export PLACE_DENSITY    ?= 0.62
 export TMPDIR           := /tmp
 
 
-.PHONY: all test ci synth floorplan place cts route model sim reset-check checks signoff-ci early equiv clean FORCE
+.PHONY: all test ci synth floorplan place cts route gds signoff model signoff-ci early equiv clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -100,18 +100,33 @@ $(FLOW_DIR)/6_final.odb: $(STAMPS)/route.sha
 	$(PNR) flow/route.tcl > $(FLOW_DIR)/5_route.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/5_route.log; exit 1; }
 
-# ----------------------------------------------------------------------------
-# Simulation outside sign-off
-# ----------------------------------------------------------------------------
-# The simulator runs every bench run of design.json in four states.
-sim:
-	$(PYTHON) checks/run_bench.py --simulate "$(SIMULATE) $(SIM_FLAGS)" \
-	    --models "$(SIM_MODELS)" --out $(BUILD)/sim
+# The GDS merges the routed DEF with the kit's cell layouts; the SRAM has no
+# drawn layout in the kit and stays an abstract, as sign-off expects.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+gds: $(FLOW_DIR)/6_final.gds
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(FLOW_DIR)/6_final.def --out $@ --top $(DESIGN) \
+	    --tech $(PLATFORM)/KLayout/asap7.lyt \
+	    --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	          $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	          $(PLATFORM)/lef/fakeram_256x64.lef \
+	    --gds $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds \
+	          $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds \
+	    --allow-empty fakeram > $(FLOW_DIR)/6_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/6_gds.log; exit 1; }
 
-# Four-state run: no control output is unknown after reset.
-reset-check:
-	$(PYTHON) checks/reset_check.py --simulate "$(SIMULATE) $(SIM_FLAGS)" \
-	    --models "$(SIM_MODELS)" --out $(BUILD)/reset_check
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# One whole sign-off run, then the project's own checks of what it does not
+# judge. Every check runs even after a failure; the target fails if any did.
+signoff: $(FLOW_DIR)/6_final.gds
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) > $(BUILD)/signoff.log 2>&1; \
+	  status=$$?; tail -40 $(BUILD)/signoff.log; \
+	  failed=0; \
+	  for check in check-rules check-scan check-reset check-skew check-vt check-floorplan; do \
+	    $(MAKE) --no-print-directory $$check || failed=1; \
+	  done; \
+	  exit $$(( status | failed ))
 
 # ----------------------------------------------------------------------------
 # Protocol models
@@ -128,6 +143,7 @@ early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff_early
 
 -include checks/checks.mk
+-include checks/own.mk
 include tools/equiv.mk
 
 test ci: signoff-ci place check-floorplan check-floorplan-selftest early equiv
