@@ -17,7 +17,11 @@ BENCH      := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("
 SIM_MODELS := tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v
 FUNC_SDC   := constraints/func.sdc
 SHIFT_SDC  := constraints/shift.sdc
-FLOW_TCL   := $(wildcard flow/*.tcl)
+FLOORPLAN_TCL := flow/settings.tcl flow/outline.tcl flow/rules.tcl flow/floorplan.tcl \
+                 flow/macros.tcl flow/pins.tcl flow/grid.tcl
+PLACE_TCL     := $(FLOORPLAN_TCL) flow/scan.tcl flow/place.tcl
+CTS_TCL       := $(PLACE_TCL) flow/cts.tcl
+ROUTE_TCL     := $(CTS_TCL) flow/route.tcl tools/hooks/pre_route.tcl
 
 SYNTH_DIR  := $(BUILD)/synth
 FLOW_DIR   := $(BUILD)/flow
@@ -32,7 +36,7 @@ export PLACE_DENSITY    ?= 0.62
 export TMPDIR           := /tmp
 
 
-.PHONY: all test ci synth floorplan place cts route gds signoff model signoff-ci early equiv clean FORCE
+.PHONY: all test ci synth floorplan place cts route gds views signoff model signoff-ci early equiv clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -49,10 +53,10 @@ $(STAMPS)/$(1).sha: $(3) FORCE
 endef
 
 $(eval $(call stamp,synth,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk))
-$(eval $(call stamp,floorplan,$(SYNTH_DIR)/$(DESIGN).v $(FUNC_SDC) $(FLOW_TCL),$(SYNTH_DIR)/$(DESIGN).v))
-$(eval $(call stamp,place,$(FLOW_DIR)/2_floorplan.odb $(FUNC_SDC) $(FLOW_TCL),$(FLOW_DIR)/2_floorplan.odb))
-$(eval $(call stamp,cts,$(FLOW_DIR)/3_place.odb $(FUNC_SDC) $(FLOW_TCL),$(FLOW_DIR)/3_place.odb))
-$(eval $(call stamp,route,$(FLOW_DIR)/4_cts.odb $(FUNC_SDC) $(FLOW_TCL),$(FLOW_DIR)/4_cts.odb))
+$(eval $(call stamp,floorplan,$(SYNTH_DIR)/$(DESIGN).v $(FUNC_SDC) $(FLOORPLAN_TCL),$(SYNTH_DIR)/$(DESIGN).v))
+$(eval $(call stamp,place,$(FLOW_DIR)/2_floorplan.odb $(FUNC_SDC) $(PLACE_TCL),$(FLOW_DIR)/2_floorplan.odb))
+$(eval $(call stamp,cts,$(FLOW_DIR)/3_place.odb $(FUNC_SDC) $(CTS_TCL),$(FLOW_DIR)/3_place.odb))
+$(eval $(call stamp,route,$(FLOW_DIR)/4_cts.odb $(FUNC_SDC) $(ROUTE_TCL),$(FLOW_DIR)/4_cts.odb))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -113,6 +117,30 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
 	    --gds $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds \
 	          $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds \
 	    --allow-empty fakeram > $(FLOW_DIR)/6_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/6_gds.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Netlist, parasitics and a timing model for each corner, a session each; the
+# models are written from constraints without the port driver, which would
+# otherwise count into every arc. The LEF abstract covers the L alone and
+# leaves the reserved M6 and M7 tracks open.
+VIEW_DIR := $(BUILD)/views
+views: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(VIEW_DIR)
+	sed '/set_driving_cell/d' $(FUNC_SDC) > $(VIEW_DIR)/$(DESIGN).views.sdc
+	for corner in SS TT FF; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_SDC=$(abspath $(VIEW_DIR))/$(DESIGN).views.sdc \
+	    $(PNR) flow/views.tcl > $(VIEW_DIR)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) flow/abstract.py --def $(FLOW_DIR)/6_final.def --out $(VIEW_DIR)/$(DESIGN).lef --name $(DESIGN) \
+	    --box $$(sed -n 's/^set box_width *//p' flow/outline.tcl) $$(sed -n 's/^set box_height *//p' flow/outline.tcl) \
+	    --notch $$(sed -n 's/^set notch_width *//p' flow/outline.tcl) $$(sed -n 's/^set notch_height *//p' flow/outline.tcl) \
+	    --reserved M6:H:0.208:0.256:0.016 M7:V:0.208:0.256:0.016 --layers M1 M2 M3 M4 M5 M6 M7 M8 M9
+	cp $(FLOW_DIR)/6_final.gds $(VIEW_DIR)/$(DESIGN).gds
+	cp $(FUNC_SDC) $(VIEW_DIR)/$(DESIGN).func.sdc
+	cp $(SHIFT_SDC) $(VIEW_DIR)/$(DESIGN).shift.sdc
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -350,28 +350,33 @@ placement and no routing in it. The core is sized so that the scan-inserted
 cells, the padding sites that the product rules add beside them, an allowance
 for hold buffers and the macros fill 50% of the L.
 
-The table below is the plan's first estimate of the outline. It will be
-replaced by the floorplan's own figures once the first floorplan and
-placement have run.
+The plan's first estimate, 10,000 um2 of cells and padding and the macros'
+11,236 um2 at 50%, gave an L of 42,500 um2 in a 238 um box. The first
+synthesis gave 76,278 cells, so the outline was sized again from its
+figures, as the table below shows. The outline is frozen with the RTL.
 
-.. table:: Outline (first estimate, to be replaced by the floorplan's figures)
+.. table:: Outline (frozen)
 
-   =======================================  ==============  =================
-   Item                                     Value           Source
-   =======================================  ==============  =================
-   Cells, padding and hold allowance        10,000 um2      plan estimate
-   Scan flip-flops within that              4,740 um2       13,000 x 0.365
-   Macros                                   11,236 um2      16 x 16.72 x 42.0
-   Utilization of the L                     50%             target
-   Area of the L                            42,500 um2      21,236 / 0.5
-   Bounding box                             238 x 238 um    (L / 0.75) ^ 0.5
-   Notch (north-east quadrant)              119 x 119 um    a quarter of box
-   Macros in the L                          26%             11,236 / 42,500
-   =======================================  ==============  =================
+   ========================================  ================  =====================
+   Item                                      Value             Source
+   ========================================  ================  =====================
+   Standard cells of the synthesis           11,811 um2        first synthesis
+   Scan flip-flops over plain ones           1,490 um2         20,469 x 0.0729
+   Padding sites beside 5-pin cells          890 um2           about 30,000 x 0.029
+   Hold-buffer allowance                     1,200 um2         about 10% of cells
+   Macros                                    11,236 um2        16 x 16.72 x 42.0
+   Utilization of the L                      50%               target
+   Area of the L                             53,300 um2        26,630 / 0.5
+   Bounding box                              266.22 x 266.22   986 rows, 4,930 sites
+   Notch (north-east quadrant)               133.11 x 133.11   493 rows, 2,465 sites
+   Core margin                               1.08 um           four rows
+   Core area of the L                        52,009 um2        inset L
+   Die area as sign-off reports it           70,873 um2        the bounding box
+   ========================================  ================  =====================
 
-The scan flip-flop line assumes the x1 scan flip-flop of the library
-(1.35 x 0.27 um). The other 37,000 cells, their padding and the hold buffers
-then share about 5,260 um2, an average of 0.14 um2 a cell.
+The first placement filled 47.9% of the L's core (run 002). Sign-off reports
+the die and core areas of the bounding box, since it reads the outline as
+the smallest box around the L.
 
 6.2 Regions
 -----------
@@ -437,10 +442,10 @@ tables in Meknes-LCE interface, section 2.
 ==================================  ======  =============  ==================
 Edge                                Pins    Edge length    Channels
 ==================================  ======  =============  ==================
-Notch, vertical edge                321     119 um         eviction, fetch
-Notch, horizontal edge              265     119 um         fill
-South                               590     238 um         memory controller
-West                                106     238 um         ring, scan, clocks
+Notch, vertical edge                321     133 um         eviction, fetch
+Notch, horizontal edge              265     133 um         fill
+South                               590     266 um         memory controller
+West                                106     266 um         ring, scan, clocks
 ==================================  ======  =============  ==================
 
 The cache ports leave 375 ps of the cycle outside the block, so their port

@@ -259,26 +259,26 @@ top; ``scan_out[16:0]`` is tied low in the RTL.
 Registers are addressed by index (``addr[7:0]``) and are 32 bits wide. An
 index not in the table reads zero and answers with status 2 (unmapped).
 
-=====  ===============  ======  ========================================================
-Index  Name             Access  Fields (reset value)
-=====  ===============  ======  ========================================================
-0      ``ID``           RO      ``0x4C430001``
-1      ``CONTROL``      RW      bit 0 ``flush`` (write 1 starts a flush, reads 1 until
-                                the store is empty), bit 1 ``timeout_enable`` (1)
-2      ``WATERMARK``    RW      bits 6:0 ``high`` (48), bits 14:8 ``low`` (16)
-3      ``IDLE_TIMEOUT`` RW      bits 15:0 cycles without an eviction before the store
-                                drains (1024)
-4      ``STATUS``       RO      bit 0 ``empty``, bits 14:8 slots in use, bit 16
-                                ``drain_urgent``, bit 17 ``drain_all``
-5      ``ERRORS``       RW1C    bit 0 ``return_unexpected``, bit 1 ``return_id``, bit 2
-                                ``return_format``, bit 3 ``return_framing``, bit 4
-                                ``return_tag``, bit 5 ``evict_framing``
-6      ``EVICTIONS``    RO      lines accepted on ``cache_evict``
-7      ``FETCHES``      RO      fetches accepted on ``cache_fetch``
-8      ``HITS``         RO      fetches served from the store
-9      ``MISSES``       RO      fetches sent to ``mc_read``
-10     ``DRAINED``      RO      lines accepted on ``mc_write``
-=====  ===============  ======  ========================================================
+=====  ================  ======  ========================================================
+Index  Name              Access  Fields (reset value)
+=====  ================  ======  ========================================================
+0      ``ID``            RO      ``0x4C430001``
+1      ``CONTROL``       RW      bit 0 ``flush`` (write 1 starts a flush, reads 1 until
+                                 the store is empty), bit 1 ``timeout_enable`` (1)
+2      ``WATERMARK``     RW      bits 6:0 ``high`` (48), bits 14:8 ``low`` (16)
+3      ``IDLE_TIMEOUT``  RW      bits 15:0 cycles without an eviction before the store
+                                 drains (1024)
+4      ``STATUS``        RO      bit 0 ``empty``, bits 14:8 slots in use, bit 16
+                                 ``drain_urgent``, bit 17 ``drain_all``
+5      ``ERRORS``        RW1C    bit 0 ``return_unexpected``, bit 1 ``return_id``, bit 2
+                                 ``return_format``, bit 3 ``return_framing``, bit 4
+                                 ``return_tag``, bit 5 ``evict_framing``
+6      ``EVICTIONS``     RO      lines accepted on ``cache_evict``
+7      ``FETCHES``       RO      fetches accepted on ``cache_fetch``
+8      ``HITS``          RO      fetches served from the store
+9      ``MISSES``        RO      fetches sent to ``mc_read``
+10     ``DRAINED``       RO      lines accepted on ``mc_write``
+=====  ================  ======  ========================================================
 
 Counters are 32 bits and wrap. ``empty`` is high when no slot is in use and
 no line is in the eviction input, the compressor, the write buffer or the

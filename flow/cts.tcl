@@ -24,64 +24,19 @@ apply_padding
 set_wire_rc -clock -layer M5
 
 # ----------------------------------------------------------------------------
-# Macro clock pins
-# ----------------------------------------------------------------------------
-# The tree builder would give the SRAMs a tree of their own, clocked well
-# before the registers. Their clock pins leave the clock net for the build,
-# and join the nearest leaf net of the register tree after it.
-set macro_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
-    set iterm [$inst findITerm clk]
-    lappend macro_clock_pins [list $iterm [$iterm getNet]]
-    $iterm disconnect
-}
-
-# ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
+# The skew bound is set by the port registers, which must lie within 25 ps
+# of their mean arrival at every corner; at 50 ps they spread to 35 ps. The
+# SRAM clock pins stay on the core clock and the builder balances them with
+# the registers. Moving them onto register leaves put some SRAMs behind a
+# clock gate, and the nearest ungated leaves lay 70 to 150 um away.
 clock_tree_synthesis \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -root_buf BUFx16f_ASAP7_75t_L \
     -sink_clustering_size 24 \
     -sink_clustering_max_diameter 40 \
-    -max_skew 50
-
-# Each macro joins the leaf net whose driver is nearest to its clock pin.
-proc nearest_leaf_net {x y clock} {
-    set best ""
-    set best_distance 1e30
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
-        set out [$inst findITerm Y]
-        set net [$out getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-        set drives_flop 0
-        foreach load [$net getITerms] {
-            if {[[$load getMTerm] getName] eq "CLK" && [string match SDF* [[[$load getInst] getMaster] getName]]} {
-                set drives_flop 1
-                break
-            }
-        }
-        if {!$drives_flop} continue
-        lassign [$inst getLocation] bx by
-        set distance [expr {abs($bx - $x) + abs($by - $y)}]
-        if {$distance < $best_distance} {
-            set best_distance $distance
-            set best $net
-        }
-    }
-    return $best
-}
-foreach item $macro_clock_pins {
-    lassign $item iterm old_net
-    lassign [[$iterm getInst] getLocation] x y
-    set leaf [nearest_leaf_net $x $y core_clk]
-    if {$leaf eq ""} {
-        error "cts: no leaf net for [[$iterm getInst] getName]"
-    }
-    $iterm connect $leaf
-}
+    -max_skew 20
 
 # ----------------------------------------------------------------------------
 # Port budgets follow the tree
@@ -96,7 +51,7 @@ report_clock_skew
 # Repair
 # ----------------------------------------------------------------------------
 repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 20
 detailed_placement
 check_placement -verbose
 

@@ -29,6 +29,11 @@ swap_scan_flops
 global_placement -density $::env(PLACE_DENSITY) -skip_initial_place
 stitch_scan_chains
 
+# Every port that switches meets a buffer first, so that the outside load
+# and driver of the specification see one known cell. The scan ports are
+# joined above, so they get theirs too.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -incremental
 write_db $build/3_1_global.odb
 

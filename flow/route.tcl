@@ -41,7 +41,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 20
+
+# Hold buffers that drive long wires break the slew limit; mend them.
+repair_design
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_after.rpt

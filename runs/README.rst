@@ -24,9 +24,14 @@ Run  Netlist and change          Stage        WNS (ps)  TNS (ps)  Hold      Over
 004  notch pins set back         routing      n/r       n/r       n/r       0         1,259  n/r
 005  pins on tracks              routing      +35.9     0         +15.7     0         0      n/r
 006  SS and FF repair, trunks    routing      +34.6     0         +10.0     0         0      26,965
+007  frozen RTL, 4 entries       sign-off     +20.1     0         +10.0     0         0      27,381
+008  port buffers, skew 20 ps,   routing      +26.4     0         +20.0     0         0      27,323
+     SRAMs on the core clock
 ===  ==========================  ===========  ========  ========  ========  ========  =====  ===========
 
-Runs 002 to 006 used the first netlist (``DICT_ENTRIES`` = 8) and the RTL
+Runs 007 and 008 used the frozen RTL (``DICT_ENTRIES`` = 4, 76,371 cells and
+21,040 registers after synthesis). Area after run 006 is that of the clock
+tree stage. Runs 002 to 006 used the first netlist (``DICT_ENTRIES`` = 8) and the RTL
 before the fixes of the drain gap and the fetch ordering; run 001 also
 holds the cell counts at 4 and 16 entries. Hold in runs 003 to 005 is at the
 slow corner only; run 006 repairs and reports both corners. Slack after
