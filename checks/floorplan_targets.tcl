@@ -400,12 +400,19 @@ proc check_notch {} {
 # ----------------------------------------------------------------------------
 # Pin sides
 # ----------------------------------------------------------------------------
+# The router takes the notch for an obstruction, so the flow sets pins on
+# the notch edges back by an end-of-line space; a pin within 0.2 um of the
+# notch edge counts as on it.
+set notch_setback 200
+
 proc pin_side {box} {
-    global box_x box_y notch_x notch_y
+    global box_x box_y notch_x notch_y notch_setback
     if {[$box xMin] == 0 && [$box yMax] <= $box_y} { return west }
     if {[$box yMin] == 0 && [$box xMax] <= $box_x} { return south }
-    if {[$box xMax] == $notch_x && [$box yMin] >= $notch_y && [$box yMax] <= $box_y} { return notch_vertical }
-    if {[$box yMax] == $notch_y && [$box xMin] >= $notch_x && [$box xMax] <= $box_x} { return notch_horizontal }
+    if {[$box xMax] <= $notch_x && [$box xMax] >= $notch_x - $notch_setback
+        && [$box yMin] >= $notch_y && [$box yMax] <= $box_y} { return notch_vertical }
+    if {[$box yMax] <= $notch_y && [$box yMax] >= $notch_y - $notch_setback
+        && [$box xMin] >= $notch_x && [$box xMax] <= $box_x} { return notch_horizontal }
     return none
 }
 
