@@ -165,7 +165,7 @@ signoff: $(FLOW_DIR)/6_final.gds
 # Continuous integration
 # ----------------------------------------------------------------------------
 signoff-ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff_ci
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_ci
 
 early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff_early

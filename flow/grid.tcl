@@ -15,7 +15,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # from a rail to M8 lands on a reserved track in about a third of the rows.
 # The rails therefore rise on narrow M5 feed strips, and each strip meets the
 # M8 straps in single-cut stacks whose M6 and M7 landings sit on the middle
-# free track of a reserved period. Pitches are whole periods (256 nm).
+# free track of a reserved period. Pitches are whole periods (256 nm). The
+# M6 landing keeps to the minimum width so it stays inside its track; the
+# M7 landing keeps its full via enclosure, which the deck checks
+# (V7.M7.EN.1) and which still clears the reserved M7 tracks by 100 nm.
 set feed_offset  [free_track_offset M7 0.120 2.0]
 set strap_offset [free_track_offset M6 1.600 2.0]
 
@@ -28,7 +31,7 @@ add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 3.520 -pitch 10.24 -of
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -max_rows 1 -max_columns 1 -ongrid {M6 M7} -min_width_layers {M6 M7}
+add_pdn_connect -grid core -layers {M5 M8} -max_rows 1 -max_columns 1 -ongrid {M6 M7} -min_width_layers {M6}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
