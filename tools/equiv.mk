@@ -5,12 +5,12 @@
 # each job runs in the real build folder with its inputs one level below.
 # Scan outputs leave both designs and scan enable is held low.
 #
-# Two proofs. The layout netlist against the synthesized one pairs every
-# register by name and must pass. The layout netlist against the RTL starts
-# both designs from the resets and searches for register relations with the
-# synthesis steps as hints; on the full lane that search has not finished in
-# 25 minutes, so its miss stands in signoff/pending and the target reports
-# it as a listed miss rather than a pass.
+# Two proofs, both of which must pass. The layout netlist against the
+# synthesized one pairs every register by name. The layout netlist against
+# the RTL starts both designs from the resets and searches for register
+# relations with the synthesis steps as hints. That search never ended
+# while the directory kept its formats in an array written by part-select;
+# with a register per slot it proves in about half a minute.
 
 EQUIV_DIR      = $(BUILD)/equiv
 EQUIV_NET     ?= $(FLOW_DIR)/3_place.v
@@ -78,7 +78,5 @@ equiv-rtl: $(EQUIV_NET)
 	   echo "log_file: 'equiv.log'"; } > $(EQUIV_DIR)/rtl/job.yaml
 	cd "$$(realpath $(EQUIV_DIR)/rtl)" && $(PROVE) job.yaml > run.log 2>&1; \
 	  status=$$?; grep "Verdict" run.log | cut -c1-300; \
-	  if [ $$status -eq 0 ]; then echo "equivalence of the layout netlist to the RTL: proved"; \
-	  elif grep -q "^equiv_rtl_to_layout " signoff/pending; then \
-	    echo "equivalence of the layout netlist to the RTL: NOT PROVED (exit $$status), a listed miss in signoff/pending"; \
-	  else echo "equivalence of the layout netlist to the RTL: not proved (exit $$status)"; exit 1; fi
+	  if [ $$status -ne 0 ]; then echo "equivalence of the layout netlist to the RTL: not proved (exit $$status)"; exit 1; fi
+	@echo "equivalence of the layout netlist to the RTL: proved"
