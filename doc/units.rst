@@ -34,7 +34,7 @@ to 16, written as a conditional expression (no system functions in RTL).
 2. Units and files
 ==================
 
-The table below gives the file of every unit and the helper modules.
+The table below gives the file of every unit and of the wrapper modules.
 
 ==========================  =============================================
 File                        Contents

@@ -15,6 +15,8 @@ module meknes_lce_tb;
   localparam real   RING_PERIOD_NS      = 10.0;
   localparam int    FETCH_IDS           = 64;
   localparam int    SLOTS               = 64;
+  localparam int    WB_DEPTH            = 7;
+  localparam int    FILL_DEPTH          = 6;
   localparam int    HIGH_WATERMARK      = 48;
   localparam int    HIT_LATENCY_LIMIT   = 8;
   localparam int    RESET_SETTLE_EDGES  = 3;
@@ -516,6 +518,7 @@ module meknes_lce_tb;
     bit [511:0] data;
     longint     start_edge;
     bit         bad_last;
+    int         beat1_delay;
   } evict_item_t;
 
   typedef struct {
@@ -538,6 +541,7 @@ module meknes_lce_tb;
   int          latency_longest  = 6;
   bit          write_hold       = 1'b0;
   bit          read_hold        = 1'b0;
+  bit          fill_hold        = 1'b0;
   bit          models_in_reset  = 1'b1;
   longint      core_release_edge = 12;
 
@@ -574,6 +578,7 @@ module meknes_lce_tb;
   bit [1:0]    write_format;
   bit [255:0]  write_low;
   int          lines_drained;
+  longint      write_last_edge;
   int          evictions_at_first_write;
   return_item_t return_queue [$];
   int          return_beat;
@@ -688,7 +693,7 @@ module meknes_lce_tb;
     end
 
     // Sinks
-    cache_fill_ready <= !stalled(CH_FILL);
+    cache_fill_ready <= !fill_hold && !stalled(CH_FILL);
     mc_write_ready   <= !write_hold && !stalled(CH_WRITE);
     mc_read_ready    <= !read_hold && !stalled(CH_READ);
 
@@ -752,6 +757,7 @@ module meknes_lce_tb;
           evict_beat0_edge  = edge_count;
           evict_second_beat = 1'b1;
           evictions_started++;
+          evict_queue[0].start_edge = edge_count + evict_queue[0].beat1_delay;
         end else begin
           void'(evict_queue.pop_front());
           evict_second_beat = 1'b0;
@@ -824,6 +830,7 @@ module meknes_lce_tb;
             memory_format[write_addr] = 2'd1;
             memory_image[write_addr]  = {256'b0, write_low};
             lines_drained++;
+            write_last_edge = edge_count;
           end else begin
             if (mc_write_last !== 1'b0)
               report_error($sformatf("mc_write line %h format %0d: last high on beat 0", mc_write_addr, mc_write_format));
@@ -840,6 +847,7 @@ module meknes_lce_tb;
           memory_image[write_addr]  = {mc_write_data, write_low};
           write_second = 1'b0;
           lines_drained++;
+          write_last_edge = edge_count;
         end
       end
 
@@ -971,19 +979,21 @@ module meknes_lce_tb;
   end
 
   // ==========================================================================
-  // Sequence helpers
+  // Sequence tasks
   // ==========================================================================
 
   task automatic wait_edges(int count);
     repeat (count) @(posedge core_clk);
   endtask
 
-  task automatic evict_line(bit [26:0] addr, bit [511:0] data, int delay = 0, bit bad_last = 1'b0);
+  // Beat 1 follows beat 0 by beat1_delay edges, or at once for 0 or 1
+  task automatic evict_line(bit [26:0] addr, bit [511:0] data, int delay = 0, bit bad_last = 1'b0, int beat1_delay = 0);
     evict_item_t item;
-    item.addr       = addr;
-    item.data       = data;
-    item.start_edge = edge_count + delay;
-    item.bad_last   = bad_last;
+    item.addr        = addr;
+    item.data        = data;
+    item.start_edge  = edge_count + delay;
+    item.bad_last    = bad_last;
+    item.beat1_delay = beat1_delay;
     evict_queue.push_back(item);
   endtask
 
@@ -1448,8 +1458,9 @@ module meknes_lce_tb;
     longint     start;
     int         offset_seen [int];
     int         iteration;
+    int         spacing;
 
-    watchdog_edges = 16000;
+    watchdog_edges = 40000;
     set_stalls(0, 0);
 
     // Fetch against an eviction of the same line, from two cycles before
@@ -1567,6 +1578,28 @@ module meknes_lce_tb;
       fetch_line(addr);
     write_hold = 1'b0;
     wait_quiet("ordering held write release");
+
+    // A line evicted twice, the second time before the first is written,
+    // then fetched from the second beat 0 on, across both writes: the fill
+    // is the second line. With the high watermark above the slot count and
+    // the idle timeout off nothing drains, so after a reset region n opens
+    // slot n and every slot that can be allocated is tried, with the two
+    // evictions 3 to 7 cycles apart.
+    core_reset(6);
+    register_write(REG_WATERMARK, 32'h0000_107F);
+    register_write(REG_CONTROL, 32'h0);
+    for (int region = 0; region < SLOTS - 2; region++) begin
+      addr = 27'(27'h05E_0000 + region * 8 + region % 8);
+      spacing = 3 + region % 5;
+      for (int fetch_at = 0; fetch_at <= spacing + 8; fetch_at++) begin
+        evict_line(addr, line_codec::random_line(random_source::below(3)));
+        evict_line(addr, line_codec::random_line(random_source::below(3)), spacing);
+        fetch_line(addr, spacing + fetch_at);
+        wait_quiet("ordering second eviction");
+      end
+    end
+    register_write(REG_CONTROL, CONTROL_RESET);
+    register_write(REG_WATERMARK, WATERMARK_RESET);
 
     finish_run("ordering");
   endtask
@@ -1877,6 +1910,11 @@ module meknes_lce_tb;
     bit [31:0] value;
     bit        answered;
     int        drained_before;
+    int        outcome;
+    int        last_outcome;
+    bit        held_seen;
+    int        waited;
+    longint    flush_write_edge;
 
     watchdog_edges = 20000;
     set_stalls(0, 0);
@@ -1987,6 +2025,61 @@ module meknes_lce_tb;
     if (!answered || word0 != {FRAME_RESPONSE, 6'd0, 2'b00, 14'b0, REG_STATUS} || word1 != 32'h0BAD_F00D)
       report_error($sformatf("ring: response frame forwarded as %0d %h %h", answered, word0, word1));
 
+    // A line with beat 1 held has its slot and is in the eviction input
+    wait_edges(1);
+    core_reset(6);
+    evict_line(27'h0B5_0000, line_codec::random_line(LINE_MEDIUM), 0, 1'b0, 600);
+    while (!evict_second_beat)
+      @(posedge core_clk);
+    register_check(REG_STATUS, 32'h0000_0100, 32'h3_7F01, "ring STATUS with beat 1 held");
+    if (!evict_second_beat)
+      report_error("ring: beat 1 taken before the STATUS read with beat 1 held ended");
+    wait_quiet("ring beat 1 held");
+
+    // A flush whose last slot is freed around the next line's beat 0, with
+    // beat 1 held back. The line is drained by the flush (outcome 0), or
+    // arrives as no slot is in use, when drain_all ends but the line keeps
+    // the flush in progress (1), or finds the store already empty (2).
+    // Later beats 0 move through these outcomes in order, and some beat 0
+    // meets the cycle in which no slot is in use and gives outcome 1.
+    last_outcome = 0;
+    held_seen    = 1'b0;
+    for (int delay = 0; delay < 24 && last_outcome < 2; delay++) begin
+      wait_edges(1);
+      core_reset(6);
+      evict_line(27'(27'h0B6_0000 + delay * 8), line_codec::random_line(LINE_SMALL));
+      wait_quiet("ring flush race line");
+      wait_edges(12);
+      write_hold = 1'b1;
+      register_write(REG_CONTROL, 32'h3);
+      waited = 0;
+      while (mc_write_valid !== 1'b1 && waited < 400) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (mc_write_valid !== 1'b1)
+        report_error("ring: flush race line never offered on mc_write");
+      write_hold = 1'b0;
+      evict_line(27'(27'h0B7_0000 + delay * 8), line_codec::random_line(LINE_SMALL), delay, 1'b0, 40);
+      while (lines_drained == 0)
+        @(posedge core_clk);
+      flush_write_edge = write_last_edge;
+      wait_quiet("ring flush race");
+      wait_edges(60);
+      register_read(REG_CONTROL, value);
+      outcome = (lines_drained == 2) ? 0 : value[0] ? 1 : 2;
+      $display("ring: beat 0 %0d edges after the last write of the flush, outcome %0d",
+               evict_beat0_edge - flush_write_edge, outcome);
+      if (outcome < last_outcome)
+        report_error($sformatf("ring: beat 0 %0d edges after the last write of a flush gives outcome %0d after outcome %0d",
+                               evict_beat0_edge - flush_write_edge, outcome, last_outcome));
+      if (outcome == 1)
+        held_seen = 1'b1;
+      last_outcome = outcome;
+    end
+    if (!held_seen)
+      report_error("ring: no beat 0 kept a flush in progress after its last slot was freed");
+
     finish_run("ring");
   endtask
 
@@ -1995,7 +2088,50 @@ module meknes_lce_tb;
   // ==========================================================================
 
   task automatic run_backpressure();
+    bit [26:0] addr;
+    int        started_before;
+    int        refused;
+
     watchdog_edges = 30000;
+    set_stalls(0, 0);
+
+    // A hit that waits for a fill credit holds its row against writes, so a
+    // new eviction of its line stops the write buffer at its head. Beat 0
+    // then needs one of the WB_DEPTH credits, and no more lines are taken
+    // until the writes go on.
+    addr = 27'h0C8_0002;
+    evict_line(addr, line_codec::random_line(LINE_MEDIUM));
+    wait_quiet("backpressure held row line");
+    wait_edges(12);
+    fill_hold = 1'b1;
+    for (int fetch = 0; fetch <= FILL_DEPTH; fetch++)
+      fetch_line(addr);
+    while (fetch_queue.size() > 0 || cache_fetch_valid)
+      @(posedge core_clk);
+    wait_edges(20);
+    started_before = evictions_started;
+    evict_line(addr, line_codec::random_line(LINE_RAW));
+    for (int line = 0; line < WB_DEPTH + 3; line++)
+      evict_line(27'(27'h0C9_0000 + line * 8 + line % 8), line_codec::random_line(random_source::below(3)));
+    refused = 0;
+    repeat (300) begin
+      @(posedge core_clk);
+      if (cache_evict_valid && cache_evict_ready === 1'b0)
+        refused++;
+    end
+    if (evictions_started - started_before > WB_DEPTH)
+      report_error($sformatf("backpressure: %0d lines taken while the write buffer's head was held, %0d credits",
+                             evictions_started - started_before, WB_DEPTH));
+    if (refused == 0)
+      report_error("backpressure: cache_evict_ready never low while the write buffer's head was held");
+    $display("backpressure: %0d lines taken while the write buffer's head was held", evictions_started - started_before);
+    fill_hold = 1'b0;
+    wait_quiet("backpressure held row release");
+    fetch_line(addr);
+    for (int line = 0; line < WB_DEPTH + 3; line++)
+      fetch_line(27'(27'h0C9_0000 + line * 8 + line % 8));
+    wait_quiet("backpressure held row fetch");
+
     set_stalls(8, 40);
     latency_shortest = 4;
     latency_longest  = 60;
