@@ -240,8 +240,9 @@ these rules is reported in Meknes-LCE ordering model.
    the store (in the eviction input, the compressor or the write buffer) waits
    until the store write and returns the new data.
 3. A fetch accepted before an eviction of the same line returns the data
-   that preceded the eviction when it hits in the store, because the slot it
-   reads is held until its read has started. When it misses, its ``mc_read``
+   that preceded the eviction when it hits in the store, because its first
+   lookup settles it and its row is held against writes until its read has
+   started. When it misses, its ``mc_read``
    normally reaches the memory controller first and returns the old data. If
    ``mc_read_ready`` holds the read until the drain's ``mc_write`` of the new
    data has been accepted, the memory controller orders the read after that
