@@ -140,7 +140,34 @@ name that selects them.
 2. Status
 =========
 
-None of the testbench runs, flow runs or scripts in the table had been made
-when this table was written, so every finding is fixed in the plan but not
-yet confirmed by its run. The pipeline model exists, and its results are
-reported in Meknes-LCE ordering model.
+The table below gives the result of each finding's test or run as last
+made. Runs are those of the table in ``runs/``.
+
+=======  ===================================================================
+Finding  Result
+=======  ===================================================================
+R1       ``ordering`` passes: fetches at every offset from beat 0 to the
+         store write, and in the cycle of beat 0 (sign-off bench, run 009)
+R2       ``ordering`` passes: eviction into the oldest slot as its drain
+         starts, at the high watermark (sign-off bench, run 009)
+R3       ``ordering`` passes: rewrite of a closed region, then a fetch of each
+         line (sign-off bench, run 009)
+R4       ``workload``: 2.0 cycles per line both ways with raw and format 2
+         lines and fetch hits (sign-off bench, run 009)
+R5       ``workload`` streams at strides 2 and 4 at 2.0 cycles per line
+R6       ``scatter``: 53 lines buffered when the drain starts (bench run)
+R7       ``core_reset`` passes, with the channel models reset alike and an
+         access in the first cycle after the reset
+R8       the four-state reset check passes (9 control outputs known from
+         the fourth edge after release); the gate-level runs of sign-off
+R9       ``returns`` passes: format 3, short and long bursts and tag 3, each
+         followed by good traffic
+R10      run 002: the macros fit as two rows of mirrored pairs in each arm,
+         605 tracks cross each 10 um channel for 278 pins, and no region
+         passes 38.3% cells over its free area
+R11      run 002: 47.9% of the L's core at first placement, with the outline
+         sized from the first synthesis at 50% (266.22 um box)
+R12      the skew check: port registers within 34.8 ps of their mean on
+         run 007 (a miss); a skew bound of 20 ps brought them to 24.4 ps at
+         TT on a trial of the clock tree (run 008)
+=======  ===================================================================

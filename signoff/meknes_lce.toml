@@ -5,10 +5,13 @@ include = "signoff/meknes_lce.limits.toml"
 design  = "design.json"
 patience = 3
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/meknes_lce.v"
-def   = "build/flow/6_final.def"
-gds   = "build/flow/6_final.gds"
+synth = "$build/synth/meknes_lce.v"
+def   = "$build/flow/6_final.def"
+gds   = "$build/flow/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
