@@ -147,15 +147,15 @@ made. Runs are those of the table in ``runs/``.
 Finding  Result
 =======  ===================================================================
 R1       ``ordering`` passes: fetches at every offset from beat 0 to the
-         store write, and in the cycle of beat 0 (sign-off bench, run 009)
+         store write, and in the cycle of beat 0 (sign-off bench check, CI run)
 R2       ``ordering`` passes: eviction into the oldest slot as its drain
-         starts, at the high watermark (sign-off bench, run 009)
+         starts, at the high watermark (sign-off bench check, CI run)
 R3       ``ordering`` passes: rewrite of a closed region, then a fetch of each
-         line (sign-off bench, run 009)
+         line (sign-off bench check, CI run)
 R4       ``workload``: 2.0 cycles per line both ways with raw and format 2
-         lines and fetch hits (sign-off bench, run 009)
+         lines and fetch hits (sign-off bench check, CI run)
 R5       ``workload`` streams at strides 2 and 4 at 2.0 cycles per line
-R6       ``scatter``: 53 lines buffered when the drain starts (bench run)
+R6       ``scatter``: 52 lines buffered when the drain starts (CI run)
 R7       ``core_reset`` passes, with the channel models reset alike and an
          access in the first cycle after the reset
 R8       the four-state reset check passes (9 control outputs known from
