@@ -57,6 +57,10 @@ lane has 75,892 cells with 4 entries, 76,278 with 8 and 76,574 with 16, so 4
 is the size nearest the planned 50,000 cells (the runs record of the first
 synthesis).
 
+The RTL and the outline are frozen. A later change to either is made as an
+ECO: its RTL or test change is a patch that the build applies to a copy,
+and the frozen design still rebuilds from this description.
+
 2. Line format
 ==============
 
