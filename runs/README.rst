@@ -27,9 +27,11 @@ Run  Netlist and change          Stage        WNS (ps)  TNS (ps)  Hold      Over
 007  frozen RTL, 4 entries       sign-off     +20.1     0         +10.0     0         0      27,381
 008  port buffers, skew 20 ps,   routing      +26.4     0         +20.0     0         0      27,323
      SRAMs on the core clock
+009  full M7 grid enclosure      sign-off     +37.0     0         +7.9      0         0      28,289
 ===  ==========================  ===========  ========  ========  ========  ========  =====  ===========
 
-Runs 007 and 008 used the frozen RTL (``DICT_ENTRIES`` = 4, 76,371 cells and
+Run 009's slack is sign-off's, from extracted parasitics, and its area the
+routed cells (17,053 um2) with the macros. Runs 007 to 009 used the frozen RTL (``DICT_ENTRIES`` = 4, 76,371 cells and
 21,040 registers after synthesis). Area after run 006 is that of the clock
 tree stage. Runs 002 to 006 used the first netlist (``DICT_ENTRIES`` = 8) and the RTL
 before the fixes of the drain gap and the fetch ordering; run 001 also
