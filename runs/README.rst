@@ -28,9 +28,13 @@ Run  Netlist and change          Stage        WNS (ps)  TNS (ps)  Hold      Over
 008  port buffers, skew 20 ps,   routing      +26.4     0         +20.0     0         0      27,323
      SRAMs on the core clock
 009  full M7 grid enclosure      sign-off     +37.0     0         +7.9      0         0      28,289
+010  M5 feeds at 2.56 um         IR check     +19.7     0         +20.0     0         0      n/r
+011  M7 piece at each V7 cut     routing      +22.1     0         +18.5     0         0      n/r
 ===  ==========================  ===========  ========  ========  ========  ========  =====  ===========
 
-Run 009's slack is sign-off's, from extracted parasitics, and its area the
+Runs 010 and 011 are trials on run 009's flow, each with one grid change,
+judged by sign-off's power and IR checks (010) and by the router (011); their
+slack is the router's estimate. Run 009's slack is sign-off's, from extracted parasitics, and its area the
 routed cells (17,053 um2) with the macros. Runs 007 to 009 used the frozen RTL (``DICT_ENTRIES`` = 4, 76,371 cells and
 21,040 registers after synthesis). Area after run 006 is that of the clock
 tree stage. Runs 002 to 006 used the first netlist (``DICT_ENTRIES`` = 8) and the RTL
