@@ -153,12 +153,14 @@ models (rumur 2025.02.02, 4 threads, limit 300 s per model).
 Model           States      Rules fired   Time
 ==============  ==========  ============  ========
 lce_messages    6,208,400   21,100,096    129 s
-lce_pipeline    741,600     5,067,808     231 s
+lce_pipeline    740,320     5,062,368     263 s
 ==============  ==========  ============  ========
 
 Both report no error. The pipeline model spends most of its time on the
-liveness check, which runs on one thread, and has 69 s of margin to the
-limit. The whole target took 373 s.
+liveness check, which runs on one thread, and has 37 s of margin to the
+limit. The messages model was run before the pair flip bit was added and is
+unchanged by it, since it does not model the pairs. The pipeline figures are
+those of its run after that change, made beside other jobs.
 
 5. Counterexamples
 ==================
@@ -166,7 +168,8 @@ limit. The whole target took 373 s.
 Each broken rule below is set by a switch of the model and gives the error in
 the last column in ``make model-faults`` (messages model M, pipeline model P).
 That target passes only when every run stops on an error. The whole target
-took 109 s in this run, and every counterexample is at most 11 steps long.
+took 106 s on the models with the pair flip bit, and every counterexample
+was at most 11 steps long in the run before it.
 
 ====================  ======  ====  =========================================
 Switch                Models  Rule  Error
@@ -281,9 +284,16 @@ following:
   the drain's read pipeline and its line buffer are not modelled, so
   ``drain_busy`` names one slot.
 * With 2 slots the pipeline model takes at most two slots for the drain, one
-  walked and waiting for its free and one being read. The RTL keeps up to 4.
+  walked and waiting for its free and one being read. The RTL keeps up to 8.
   The watermark test on the slots not taken is made from the current state,
   where the RTL registers it.
+* The model frees the oldest slot in the cycle in which it is found empty.
+  The RTL frees it one cycle later, and tests the next oldest in the cycle of
+  a free. A slot that is fully read and empty takes no allocation, lookup hit
+  or drain read, so it is still empty when it is freed.
+* A line's pair is its low address bit with the slot number standing for the
+  slot's flip bit, so each line of the model meets both pairs. The RTL takes
+  the flip bit from the order in which slots are opened.
 * The messages model drains one slot at a time. The overlap of rule 6 and the
   slot of rule 4 are checked in the pipeline model only.
 * A fill credit is an input of each cycle, and the fetch unit has one fetch

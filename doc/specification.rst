@@ -125,12 +125,14 @@ one sector per row. The two banks of a bank pair hold sector 0 and sector 1 of
 a line in the same row, so both sectors are read or written in one cycle. The
 store has two pairs and 1,024 sectors.
 
-The pair of a line is the XOR of all 27 bits of its line address, and its row
-in the pair is {slot[5:0], addr[2:1]} (8 bits, 256 rows). Two lines of a
-region that differ only in address bit 0 have opposite parity, so they share
-a row in different pairs, and the 8 lines of a slot fill 4 rows of each pair
-without collision. Each region always puts 4 of its lines in each pair, which
-lets the drain take the next line from whichever pair is free.
+The pair of a line is the XOR of its address bits 2 to 0 and the flip bit of
+its slot, and its row in the pair is {slot[5:0], addr[2:1]} (8 bits, 256
+rows). Each newly opened slot takes the flip bit opposite to that of the slot
+opened before it, and keeps it until it is freed. Two lines of a region that
+differ only in address bit 0 go to different pairs, so they share a row, and
+the 8 lines of a slot fill 4 rows of each pair without collision. Each region
+always puts 4 of its lines in each pair, which lets the drain take the next
+line from whichever pair is free.
 
 The home of a line is fixed whatever its format, so compression does not
 raise the number of lines held. It shortens the drain instead, because a
@@ -148,14 +150,28 @@ The fetch unit takes at most one fetch every two cycles, so a fetch read never
 holds one pair for more than every second cycle, and writes and the drain
 always keep at least half of the cycles of each pair.
 
-In a stream with a stride of 1, 2, 4 or 8 lines, the address bits below the
-stride stay fixed and the bits above it count up by one from line to line.
-The parity of consecutive integers never repeats more than twice in a row, so
-these strides alternate between the pairs with at most 2 consecutive lines on
-one pair. Strides of 3, 5, 6 and 7 lines split
-evenly over a long stream but can put up to 8 consecutive lines on one pair.
-One pair can still carry writes and fetch hits at full rate (one access per
-cycle), and the drain then uses the other pair.
+The table below gives the pair split of a strided stream over its first 1,024
+lines, starting at the first line of a region with no other evictions
+between them. Each line costs its pair three accesses, so a pair that takes
+more than half of a long stream runs out of cycles. The parity of the whole
+line address would put 20 of the first 22 lines of a stride-3 stream on one
+pair, which is why the slot's flip bit is used instead of the upper address
+bits.
+
+======  ===================  ==========================================
+Stride  Lines on each pair   Longest run of lines on one pair
+======  ===================  ==========================================
+1, 2    512 and 512          2
+3       512 and 512          6
+4       512 and 512          2
+5, 6    512 and 512          4
+7       512 and 512          4
+8       512 and 512          1
+======  ===================  ==========================================
+
+A run of lines on one pair is absorbed by the write buffer and by the drain's
+use of the other pair, so every stride from 1 to 8 and scattered traffic run
+at two cycles a line in both directions at once.
 
 Bank priority is fetch read, then write, then drain. While the drain is urgent
 (section 3.4) the drain goes ahead of the write, and the fetch read stays
@@ -165,9 +181,9 @@ first.
 -------------
 
 The directory holds for each slot its region address (24 bits), its state
-(free, open, closed or draining), and for each of its 8 lines a valid bit, a
-pending bit and a 2-bit format. That is 24 + 2 + 8 x 4 = 58 bits a slot and
-64 x 58 = 3,712 bits in all.
+(free, open, closed or draining), its pair flip bit, and for each of its 8
+lines a valid bit, a pending bit and a 2-bit format. That is
+24 + 2 + 1 + 8 x 4 = 59 bits a slot and 64 x 59 = 3,776 bits in all.
 
 An eviction is looked up and allocated when its beat 0 is accepted, since the
 address arrives with it. The line goes into the open slot of its region, or
@@ -188,8 +204,16 @@ The drain starts when the slots in use reach the high watermark (48 of 64 at
 reset) and stops when they fall to the low watermark (16). It takes the oldest
 closed region first. The idle timeout (1,024 cycles at reset, about 0.96 us)
 and the flush command drain every slot. The drain reads both sectors of a
-line in one pair cycle into a one-line buffer and sends 1 or 2 beats on
-``mc_write``. Bursts follow each other without a gap.
+line in one pair cycle into its read register, passes it on to a one-line
+buffer and sends 1 or 2 beats on ``mc_write``. A read is issued only while at
+most one line is held in those stages, so ``mc_write_ready`` can fall at any
+cycle without a line being lost. Bursts follow each other without a gap.
+
+Scattered evictions put one line in each slot, so the drain must select,
+read and free a slot every two cycles only to keep pace. The directory
+therefore keeps up to 8 slots taken by the drain, oldest first, and in the
+cycle that it frees one it tests the next, so that slots can be freed in
+consecutive cycles.
 
 A raw line costs two ``mc_write`` cycles, the same as its two eviction beats,
 so with raw lines at full rate the drain only keeps pace with the evictions.

@@ -24,8 +24,9 @@ both high, and the port register that captures it drives the transfer during
 
 Line addresses are 27 bits (``addr[26:0]``). The region of a line is
 ``addr[26:3]`` and its index in the region is ``addr[2:0]``. The bank pair of
-a line is the XOR of all 27 address bits. The row of a line in its pair is
-``{slot[5:0], addr[2:1]}``.
+a line is the XOR of ``addr[2:0]`` and the flip bit of its slot, which the
+directory sets opposite to that of the slot opened before. The row of a line
+in its pair is ``{slot[5:0], addr[2:1]}``.
 
 ``DICT_ENTRIES`` (default 4, set by the first synthesis) is a parameter of the top and of every unit that
 needs it. ``INDEX_BITS`` is 2 for up to 4 entries, 3 for up to 8 and 4 for up
@@ -127,13 +128,14 @@ address, and must be registered in that cycle.
 ============
 
 Slots: 64. Each has a region (24 bits), a state (free, open, closed,
-draining), and for each of its 8 lines a valid bit, a pending bit and a
-format (2 bits).
+draining), a pair flip bit, and for each of its 8 lines a valid bit, a
+pending bit and a format (2 bits).
 
 Allocation (from the eviction input, in the cycle of ``alloc_valid``):
 
 * If an open slot holds the region, the line goes there; otherwise the lowest
-  numbered free slot is opened for the region.
+  numbered free slot is opened for the region, with the flip bit opposite to
+  that of the slot opened before it.
 * The line's valid and pending bits are set in that slot, and its valid bit
   is cleared in every other slot of the region.
 * A slot whose 8 lines are all valid is closed and queued for the drain in
@@ -142,7 +144,7 @@ Allocation (from the eviction input, in the cycle of ``alloc_valid``):
 
 Lookup (from the fetch unit, combinational in the same cycle): ``lookup_hit``
 when some slot of the region has the line valid, with ``lookup_slot``,
-``lookup_pending`` and ``lookup_format``. An allocation of the same line in
+``lookup_pending``, ``lookup_format`` and ``lookup_flip``. An allocation of the same line in
 the same cycle is seen by the lookup as a pending hit (eviction first).
 
 Write completion (``wr_done``): clears the pending bit and records the format.
@@ -309,12 +311,14 @@ Compressor to store controller: ``packed_valid``, ``packed_data[511:0]``,
 ``packed_format[1:0]``, ``packed_addr[26:0]``, ``packed_slot[5:0]``.
 
 Store controller to eviction input: ``wb_release``.
+Directory to store controller: ``slot_flips[63:0]``, the flip bit of every
+slot, from which the write takes its pair by ``packed_slot``.
 Store controller to directory: ``wr_done``, ``wr_slot[5:0]``,
 ``wr_line[2:0]``, ``wr_format[1:0]``.
 
 Fetch unit to directory: ``lookup_valid``, ``lookup_addr[26:0]``; back
 (combinational): ``lookup_hit``, ``lookup_pending``, ``lookup_slot[5:0]``,
-``lookup_format[1:0]``. Also ``fetch_hold_valid``, ``fetch_hold_slot[5:0]``.
+``lookup_format[1:0]``, ``lookup_flip``. Also ``fetch_hold_valid``, ``fetch_hold_slot[5:0]``.
 The fetch unit also reads ``alloc_valid`` and the write completions
 (``wr_done``, ``wr_slot``, ``wr_line``, ``wr_format``), and drives
 ``fetch_hold_write``, ``fetch_hold_pair`` and ``fetch_hold_row[7:0]`` to the
@@ -351,15 +355,16 @@ Return input to decompressor: ``return_line_valid``,
 
 Directory to drain: ``drain_start``, ``drain_slot[5:0]``,
 ``drain_region[23:0]``, ``drain_valid_bits[7:0]``,
-``drain_pending_bits[7:0]``, ``drain_formats[15:0]`` (the live bits of the
-slot being read, every cycle); back: ``drain_line_done``,
+``drain_pending_bits[7:0]``, ``drain_formats[15:0]``, ``drain_flip`` (the
+live bits of the slot being read, every cycle); back: ``drain_line_done``,
 ``drain_line_slot[5:0]``, ``drain_line_index[2:0]``, ``drain_busy`` (any line
 in the drain's buffers or on ``mc_write``), ``drain_busy_slot[5:0]`` (slot
 of the oldest such line) and ``drain_walk_done`` (the last valid line of the
 slot has been read). The directory may pick the next slot after
-``drain_walk_done``, keeps the slots taken oldest first, and frees only the
-oldest, once it is fully read and holds no valid or pending line, no fetch
-read and no line still in the drain.
+``drain_walk_done``, keeps up to 8 slots taken oldest first, and frees only
+the oldest, once it is fully read and holds no valid or pending line, no
+fetch read and no line still in the drain. A slot is freed in the cycle after
+it is found empty, and in the cycle of a free the next oldest is tested.
 
 Drain to store controller: ``dr_valid``, ``dr_pair``, ``dr_row[7:0]``;
 back: ``dr_ready``; data: ``dr_data_valid``, ``dr_data[511:0]`` (the read

@@ -18,6 +18,7 @@ module lce_directory (
     output wire        lookup_pending,
     output wire [5:0]  lookup_slot,
     output wire [1:0]  lookup_format,
+    output wire        lookup_flip,
     input  wire        fetch_hold_valid,
     input  wire [5:0]  fetch_hold_slot,
 
@@ -32,6 +33,8 @@ module lce_directory (
     output wire [7:0]  drain_valid_bits,
     output wire [7:0]  drain_pending_bits,
     output wire [15:0] drain_formats,
+    output wire        drain_flip,
+    output wire [63:0] slot_flips,
     input  wire        drain_line_done,
     input  wire [5:0]  drain_line_slot,
     input  wire [2:0]  drain_line_index,
@@ -128,6 +131,16 @@ module lce_directory (
     wire        open_found  = |open_match;
     wire [5:0]  alloc_index = open_found ? open_index : free_index;
 
+    // Pair flip
+    // A new slot takes the flip bit opposite to the last new slot, so that
+    // lines with the same low address bits in consecutive regions go to
+    // alternate pairs. The whole-address parity put 20 of the first 22
+    // lines of a stride-3 stream on one pair.
+    reg  [SLOTS-1:0] slot_flip;
+    reg         flip_next;
+    reg         alloc_flip;
+    wire        alloc_flip_now = open_found ? slot_flip[open_index] : flip_next;
+
 
     always @(posedge clk) begin
         if (reset) begin
@@ -141,6 +154,23 @@ module lce_directory (
                 alloc_slot <= alloc_index;
         end
     end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            alloc_flip <= 1'b0;
+            flip_next  <= 1'b0;
+            slot_flip  <= {SLOTS{1'b0}};
+        end else begin
+            if (alloc_valid)
+                alloc_flip <= alloc_flip_now;
+            if (apply_new) begin
+                flip_next             <= !flip_next;
+                slot_flip[alloc_slot] <= flip_next;
+            end
+        end
+    end
+
+    assign slot_flips = slot_flip;
 
     // The open slot of the region is the target, so every other slot that
     // holds the region loses its copy of the line.
@@ -212,17 +242,20 @@ module lce_directory (
     reg  [5:0]  match_index;
     reg         match_pending;
     reg  [1:0]  match_format;
+    reg         match_flip;
 
     // One live copy per line, so the matches are one-hot.
     always @* begin
         match_index   = 6'd0;
         match_pending = 1'b0;
         match_format  = 2'd0;
+        match_flip    = 1'b0;
         for (k = 0; k < SLOTS; k = k + 1) begin
             if (lookup_match[k]) begin
                 match_index   = match_index | k[5:0];
                 match_pending = match_pending | pending[k][lookup_line];
                 match_format  = match_format | format[k][lookup_line*2 +: 2];
+                match_flip    = match_flip | slot_flip[k];
             end
         end
     end
@@ -236,6 +269,7 @@ module lce_directory (
     assign lookup_pending = same_now || same_last || match_pending;
     assign lookup_slot    = same_now ? alloc_index : (same_last ? alloc_slot : match_index);
     assign lookup_format  = match_format;
+    assign lookup_flip    = same_now ? alloc_flip_now : (same_last ? alloc_flip : match_flip);
 
     // ========================================================================
     // Close order
@@ -258,14 +292,14 @@ module lce_directory (
     // until freed, and only the oldest may be freed. The drain sends lines
     // in walk order, so that slot has no line left in the drain once the
     // drain's oldest line is of another slot.
-    localparam [2:0] TAKEN = 3'd4;
+    localparam [3:0] TAKEN = 4'd8;
 
     reg         drain_active;
     reg  [5:0]  rotate;
     reg  [5:0]  taken_slot [0:TAKEN-1];
-    reg  [1:0]  taken_head;
-    reg  [1:0]  taken_tail;
-    reg  [2:0]  taken_count;
+    reg  [2:0]  taken_head;
+    reg  [2:0]  taken_tail;
+    reg  [3:0]  taken_count;
     reg  [6:0]  spare_count;
     reg         above_low;
 
@@ -305,16 +339,23 @@ module lce_directory (
     reg  [SLOTS-1:0] drain_select;
     reg         release_ready;
     wire [5:0]  oldest_slot  = taken_slot[taken_head];
-    wire        oldest_read  = taken_count > 3'd1 || (taken_count == 3'd1 && !drain_active);
-    wire        oldest_busy  = drain_busy && drain_busy_slot == oldest_slot;
-    wire        hold_match   = fetch_hold_valid && fetch_hold_slot == oldest_slot;
-    wire        empty_now    = oldest_read && slot_empty[oldest_slot]
-                               && !oldest_busy && !hold_match;
+    wire [5:0]  second_slot  = taken_slot[taken_head + 3'd1];
 
     // The slot is freed one cycle after it is found empty. A draining slot
     // with no valid line takes no allocation, lookup hit or drain read, so
-    // it stays empty through that cycle.
+    // it stays empty through that cycle. In the cycle of a free the next
+    // oldest slot is tested, so that slots of one line each are freed one
+    // a cycle and the drain keeps ahead of scattered evictions.
     wire        slot_release = release_ready;
+
+    wire [5:0]  candidate_slot = slot_release ? second_slot : oldest_slot;
+    wire [3:0]  candidate_rank = slot_release ? 4'd2 : 4'd1;
+    wire        candidate_read = taken_count > candidate_rank
+                                 || (taken_count == candidate_rank && !drain_active);
+    wire        candidate_busy = drain_busy && drain_busy_slot == candidate_slot;
+    wire        hold_match     = fetch_hold_valid && fetch_hold_slot == candidate_slot;
+    wire        empty_now      = candidate_read && slot_empty[candidate_slot]
+                                 && !candidate_busy && !hold_match;
 
     // ========================================================================
     // Slot state update
@@ -420,7 +461,7 @@ module lce_directory (
             rotate       <= 6'd0;
             release_ready <= 1'b0;
         end else begin
-            release_ready <= empty_now && !slot_release;
+            release_ready <= empty_now;
             drain_start <= select;
             if (select) begin
                 drain_active <= 1'b1;
@@ -442,15 +483,15 @@ module lce_directory (
 
     always @(posedge clk) begin
         if (reset) begin
-            taken_head  <= 2'd0;
-            taken_tail  <= 2'd0;
-            taken_count <= 3'd0;
+            taken_head  <= 3'd0;
+            taken_tail  <= 3'd0;
+            taken_count <= 4'd0;
         end else begin
             if (select)
-                taken_tail <= taken_tail + 2'd1;
+                taken_tail <= taken_tail + 3'd1;
             if (slot_release)
-                taken_head <= taken_head + 2'd1;
-            taken_count <= taken_count + {2'd0, select} - {2'd0, slot_release};
+                taken_head <= taken_head + 3'd1;
+            taken_count <= taken_count + {3'd0, select} - {3'd0, slot_release};
         end
     end
 
@@ -482,6 +523,7 @@ module lce_directory (
     assign drain_valid_bits   = live_valid | race_bit;
     assign drain_pending_bits = live_pending | race_bit;
     assign drain_formats      = live_format;
+    assign drain_flip         = |(slot_flip & drain_select);
 
     // ========================================================================
     // Slot count, watermarks and allocation credit

@@ -13,6 +13,7 @@ module lce_drain (
     input  wire [7:0]   drain_valid_bits,
     input  wire [7:0]   drain_pending_bits,
     input  wire [15:0]  drain_formats,
+    input  wire         drain_flip,
     output wire         drain_line_done,
     output wire [5:0]   drain_line_slot,
     output wire [2:0]   drain_line_index,
@@ -91,7 +92,7 @@ module lce_drain (
 
     assign dr_valid = walking && next_found
                       && !drain_pending_bits[next_index] && lines <= 3'd1;
-    assign dr_pair  = ^next_addr;
+    assign dr_pair  = ^next_addr[2:0] ^ drain_flip;
     assign dr_row   = {drain_slot, next_index[2:1]};
 
     wire        issue = dr_valid && dr_ready;

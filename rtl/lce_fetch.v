@@ -18,6 +18,7 @@ module lce_fetch (
     input  wire        lookup_pending,
     input  wire [5:0]  lookup_slot,
     input  wire [1:0]  lookup_format,
+    input  wire        lookup_flip,
 
     output wire        fetch_hold_valid,
     output wire [5:0]  fetch_hold_slot,
@@ -187,7 +188,7 @@ module lce_fetch (
     );
 
     always @(posedge read_clk) begin
-        read_pair <= ^fetch_addr;
+        read_pair <= ^fetch_addr[2:0] ^ lookup_flip;
         read_row  <= {lookup_slot, fetch_addr[2:1]};
         read_id   <= fetch_id;
     end

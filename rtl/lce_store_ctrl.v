@@ -14,6 +14,7 @@ module lce_store_ctrl #(
     input  wire [1:0]   packed_format,
     input  wire [26:0]  packed_addr,
     input  wire [5:0]   packed_slot,
+    input  wire [63:0]  slot_flips,
 
     output reg          wb_release,
     output reg          wr_done,
@@ -95,6 +96,8 @@ module lce_store_ctrl #(
         end
     end
 
+    wire         packed_flip = slot_flips[packed_slot];
+
     genvar e;
     generate
         for (e = 0; e < WB_DEPTH; e = e + 1) begin : entry
@@ -121,7 +124,7 @@ module lce_store_ctrl #(
                     entry_format[e] <= packed_format;
                     entry_slot[e]   <= packed_slot;
                     entry_line[e]   <= packed_addr[2:0];
-                    entry_pair[e]   <= ^packed_addr;
+                    entry_pair[e]   <= ^packed_addr[2:0] ^ packed_flip;
                 end
             end
         end

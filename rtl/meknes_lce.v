@@ -111,6 +111,7 @@ module meknes_lce #(
     wire         lookup_pending;
     wire [5:0]   lookup_slot;
     wire [1:0]   lookup_format;
+    wire         lookup_flip;
     wire         fetch_hold_valid;
     wire [5:0]   fetch_hold_slot;
     wire         fetch_hold_write;
@@ -149,6 +150,8 @@ module meknes_lce #(
     wire         drain_start;
     wire [5:0]   drain_slot;
     wire [23:0]  drain_region;
+    wire         drain_flip;
+    wire [63:0]  slot_flips;
     wire [7:0]   drain_valid_bits;
     wire [7:0]   drain_pending_bits;
     wire [15:0]  drain_formats;
@@ -265,6 +268,7 @@ module meknes_lce #(
         .lookup_pending     (lookup_pending),
         .lookup_slot        (lookup_slot),
         .lookup_format      (lookup_format),
+        .lookup_flip        (lookup_flip),
         .fetch_hold_valid   (fetch_hold_valid),
         .fetch_hold_slot    (fetch_hold_slot),
         .wr_done            (wr_done),
@@ -277,6 +281,8 @@ module meknes_lce #(
         .drain_valid_bits   (drain_valid_bits),
         .drain_pending_bits (drain_pending_bits),
         .drain_formats      (drain_formats),
+        .drain_flip         (drain_flip),
+        .slot_flips         (slot_flips),
         .drain_line_done    (drain_line_done),
         .drain_line_slot    (drain_line_slot),
         .drain_line_index   (drain_line_index),
@@ -303,6 +309,7 @@ module meknes_lce #(
         .packed_format     (packed_format),
         .packed_addr       (packed_addr),
         .packed_slot       (packed_slot),
+        .slot_flips        (slot_flips),
         .wb_release        (wb_release),
         .wr_done           (wr_done),
         .wr_slot           (wr_slot),
@@ -361,6 +368,7 @@ module meknes_lce #(
         .drain_valid_bits   (drain_valid_bits),
         .drain_pending_bits (drain_pending_bits),
         .drain_formats      (drain_formats),
+        .drain_flip         (drain_flip),
         .drain_line_done    (drain_line_done),
         .drain_line_slot    (drain_line_slot),
         .drain_line_index   (drain_line_index),
@@ -400,6 +408,7 @@ module meknes_lce #(
         .lookup_pending          (lookup_pending),
         .lookup_slot             (lookup_slot),
         .lookup_format           (lookup_format),
+        .lookup_flip             (lookup_flip),
         .fetch_hold_valid        (fetch_hold_valid),
         .fetch_hold_slot         (fetch_hold_slot),
         .fetch_hold_write        (fetch_hold_write),

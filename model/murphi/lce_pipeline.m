@@ -137,10 +137,11 @@ begin
   return l % REGION_LINES;
 end;
 
--- bank pair is the parity of the line address
-function pair_of(l : Line) : Pair;
+-- bank pair is the line's low address bit with the slot's flip bit. Each
+-- slot stands for one flip value, which covers both pairs for a line.
+function pair_of(s : Slot; l : Line) : Pair;
 begin
-  return (l / 2 + l) % 2;
+  return (index_of(l) + s) % 2;
 end;
 
 function in_use_count() : InUse;
@@ -354,20 +355,20 @@ begin
     drain_skip := !slot[drain_slot].valid[drain_walk];
     drain_want := slot[drain_slot].valid[drain_walk]
                 & (FAULT_DRAIN_PENDING | !slot[drain_slot].pending[drain_walk]);
-    drain_pair := pair_of(line_of(slot[drain_slot].region, drain_walk));
+    drain_pair := pair_of(drain_slot, line_of(slot[drain_slot].region, drain_walk));
   end;
 
   -- pair arbiters: fetch read, then write, then drain. A hit with no
   -- write ahead of it holds the write of its row until its grant.
   read_grant := credit;
   if read_grant then
-    read_pair := pair_of(fetch_line);
+    read_pair := pair_of(fetch_slot, fetch_line);
   end;
   write_grant := wb_count > 0;
   held := false;
   if write_grant then
     head := wb[0];
-    write_pair := pair_of(head.line);
+    write_pair := pair_of(head.slot, head.line);
     held := !FAULT_NO_ROW_HOLD & fetch = F_READ & fetch_ahead = 0
           & head.slot = fetch_slot & head.index = fetch_index;
     if stall | held | (read_grant & read_pair = write_pair) then
