@@ -29,13 +29,27 @@ module lce_tb_ring_master (
   bit        access_in_progress = 1'b0;
   bit        out_of_reset       = 1'b0;
 
+  // Word log for probes, by ring cycle
+  longint    ring_cycle         = 0;
+  bit        log_enable         = 1'b0;
+  bit [31:0] log_data  [$];
+  longint    log_cycle [$];
+  realtime   log_time  [$];
+
   always @(posedge ring_clk) begin
+    ring_cycle++;
     if (!ring_rst_n) begin
       frame_open   = 1'b0;
       out_of_reset = 1'b0;
       frame_word0.delete();
       frame_word1.delete();
     end else begin
+      if (log_enable && ring_out_valid === 1'b1) begin
+        log_data.push_back(ring_out_data);
+        log_cycle.push_back(ring_cycle);
+        log_time.push_back($realtime);
+      end
+
       if (out_of_reset && ($isunknown(ring_out_valid) || (ring_out_valid === 1'b1 && $isunknown(ring_out_data)))) begin
         unknown_outputs++;
         $display("ERROR: ring_out unknown at %0t (valid %b data %h)", $time, ring_out_valid, ring_out_data);
@@ -103,6 +117,87 @@ module lce_tb_ring_master (
     end
     access_in_progress = 1'b0;
     request_pending    = 1'b0;
+  end
+
+  // ==========================================================================
+  // Chained requests
+  // ==========================================================================
+
+  // Word 0 of each request goes out at the edge that samples the last word
+  // of the frame answering the request before it, the earliest that the
+  // one-request rule allows.
+  bit        chain_pending   = 1'b0;
+  bit [31:0] chain_request0  [$];
+  bit [31:0] chain_request1  [$];
+  bit [31:0] chain_response0 [$];
+  bit [31:0] chain_response1 [$];
+  int        chain_timeouts  = 0;
+
+  initial forever begin
+    bit        first_seen;
+    bit        answered;
+    bit [31:0] first_word;
+
+    wait (chain_pending);
+    access_in_progress = 1'b1;
+    @(posedge ring_clk);
+    while (chain_request0.size() > 0 && ring_rst_n) begin
+      ring_in_valid <= 1'b1;
+      ring_in_data  <= chain_request0.pop_front();
+      @(posedge ring_clk);
+      ring_in_data  <= chain_request1.pop_front();
+      @(posedge ring_clk);
+      ring_in_valid <= 1'b0;
+      ring_in_data  <= '0;
+
+      first_seen = 1'b0;
+      answered   = 1'b0;
+      for (int cycle = 0; cycle < RESPONSE_TIMEOUT && !answered; cycle++) begin
+        if (first_seen) begin
+          chain_response0.push_back(first_word);
+          chain_response1.push_back(ring_out_data);
+          answered = 1'b1;
+        end else if (ring_out_valid === 1'b1) begin
+          first_word = ring_out_data;
+          first_seen = 1'b1;
+        end
+        if (!answered)
+          @(posedge ring_clk);
+      end
+      if (!answered)
+        chain_timeouts++;
+    end
+    @(posedge ring_clk);
+    frame_word0.delete();
+    frame_word1.delete();
+    access_in_progress = 1'b0;
+    chain_pending      = 1'b0;
+  end
+
+  // ==========================================================================
+  // Scripted words
+  // ==========================================================================
+
+  // One word a cycle from the script, valid or idle, with no regard for the
+  // one-request rule. Frames that come back are not paired with requests.
+  bit        script_pending = 1'b0;
+  bit        script_valid [$];
+  bit [31:0] script_data  [$];
+  realtime   script_start_time;
+
+  initial forever begin
+    wait (script_pending);
+    access_in_progress = 1'b1;
+    @(posedge ring_clk);
+    script_start_time = $realtime;
+    while (script_valid.size() > 0) begin
+      ring_in_valid <= script_valid.pop_front();
+      ring_in_data  <= script_data.pop_front();
+      @(posedge ring_clk);
+    end
+    ring_in_valid <= 1'b0;
+    ring_in_data  <= '0;
+    script_pending = 1'b0;
   end
 
   // Ring reset drops whatever the master was sending

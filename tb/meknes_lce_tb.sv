@@ -591,6 +591,12 @@ module meknes_lce_tb;
   longint      evict_line_edges [$];
   longint      fill_line_edges  [$];
 
+  // Beat 0 edges of evictions and mc_write beats, kept until a run clears them
+  longint      evict_start_edges [$];
+  bit [26:0]   evict_start_addrs [$];
+  longint      write_beat_edges  [$];
+  int          writes_of_line    [bit [26:0]];
+
   function automatic bit stalled(int channel);
     if (stall_left[channel] > 0) begin
       stall_left[channel]--;
@@ -650,6 +656,10 @@ module meknes_lce_tb;
     lines_drained            = 0;
     reads_accepted           = 0;
     evictions_at_first_write = -1;
+    evict_start_edges.delete();
+    evict_start_addrs.delete();
+    write_beat_edges.delete();
+    writes_of_line.delete();
   endtask
 
   function automatic int free_fetch_id();
@@ -755,6 +765,8 @@ module meknes_lce_tb;
           if (!written_index.exists(evict_queue[0].addr))
             written_index[evict_queue[0].addr] = 0;
           evict_beat0_edge  = edge_count;
+          evict_start_edges.push_back(edge_count);
+          evict_start_addrs.push_back(evict_queue[0].addr);
           evict_second_beat = 1'b1;
           evictions_started++;
           evict_queue[0].start_edge = edge_count + evict_queue[0].beat1_delay;
@@ -817,6 +829,9 @@ module meknes_lce_tb;
       if (mc_write_valid === 1'b1 && mc_write_ready) begin
         if (evictions_at_first_write < 0)
           evictions_at_first_write = evictions_started;
+        write_beat_edges.push_back(edge_count);
+        if (!write_second)
+          writes_of_line[mc_write_addr] = writes_of_line.exists(mc_write_addr) ? writes_of_line[mc_write_addr] + 1 : 1;
         if (!write_second) begin
           write_addr   = mc_write_addr;
           write_format = mc_write_format;
@@ -975,6 +990,25 @@ module meknes_lce_tb;
       $display("BENCH FAIL");
       $error("watchdog expired");
       $finish;
+    end
+  end
+
+  // Eviction refusal watch, armed by the runs that use it
+  bit     refusal_watch   = 1'b0;
+  int     refusal_limit   = 2048;
+  int     refused_edges   = 0;
+  int     longest_refusal = 0;
+
+  always @(posedge core_clk) begin
+    if (refusal_watch && !models_in_reset && cache_evict_valid && cache_evict_ready !== 1'b1 && !write_hold) begin
+      refused_edges++;
+      if (refused_edges > longest_refusal)
+        longest_refusal = refused_edges;
+      if (refused_edges == refusal_limit)
+        report_error($sformatf("cache_evict_ready low for %0d edges with a line offered and mc_write not held",
+                               refusal_limit));
+    end else begin
+      refused_edges = 0;
     end
   end
 
@@ -2143,6 +2177,861 @@ module meknes_lce_tb;
   endtask
 
   // ==========================================================================
+  // Run: same_line
+  // ==========================================================================
+
+  // Beat 0 edges of the two newest evictions of a line, from entry first on
+  function automatic void two_evictions_of(bit [26:0] addr, int first, output longint older, output longint newer);
+    older = -1;
+    newer = -1;
+    for (int entry = first; entry < evict_start_edges.size(); entry++)
+      if (evict_start_addrs[entry] == addr) begin
+        older = newer;
+        newer = evict_start_edges[entry];
+      end
+  endfunction
+
+  // Edge of the newest accepted fetch of a line
+  function automatic longint fetch_edge_of(bit [26:0] addr, longint since);
+    longint found;
+    found = -1;
+    for (int id = 0; id < FETCH_IDS; id++)
+      if (fetch_addr[id] == addr && fetch_edge[id] >= since && fetch_edge[id] > found)
+        found = fetch_edge[id];
+    return found;
+  endfunction
+
+  // A line with the same pair as addr in region, the nth such line
+  function automatic bit [26:0] line_on_pair(bit [26:0] addr, bit [26:0] region_base, int nth);
+    int seen;
+    seen = 0;
+    for (int line = 0; line < 8; line++)
+      if (^(region_base + 27'(line)) == ^addr) begin
+        if (seen == nth)
+          return region_base + 27'(line);
+        seen++;
+      end
+    return region_base;
+  endfunction
+
+  // The two evictions must be beat for beat back to back, with the fetch
+  // accepted offset edges after the first beat 0.
+  task automatic same_line_timing(bit [26:0] addr, int first, longint since, string label, output int offset);
+    longint older;
+    longint newer;
+    longint fetched;
+    two_evictions_of(addr, first, older, newer);
+    fetched = fetch_edge_of(addr, since);
+    offset  = -100;
+    if (older < 0 || newer - older != 2)
+      report_error($sformatf("%s: evictions of line %h not back to back (beat 0 at edges %0d and %0d)",
+                             label, addr, older, newer));
+    else if (fetched < 0)
+      report_error($sformatf("%s: no fetch of line %h accepted", label, addr));
+    else
+      offset = int'(fetched - older);
+  endtask
+
+  task automatic run_same_line();
+    bit [26:0]  addr;
+    bit [26:0]  region_base;
+    bit [26:0]  trigger;
+    bit [26:0]  hits [$];
+    bit [26:0]  writers [$];
+    bit         seen [int];
+    longint     since;
+    longint     older;
+    longint     newer;
+    longint     written_at;
+    longint     trigger_edge;
+    longint     delay_edges;
+    bit [31:0]  status;
+    int         first;
+    int         offset;
+    int         delay;
+    int         flush_lead;
+    int         missing;
+    string      label;
+
+    watchdog_edges = 150000;
+    set_stalls(0, 0);
+    latency_shortest = 8;
+    latency_longest  = 16;
+
+    // Plain, with the line in memory and then with an older copy buffered
+    for (int buffered = 0; buffered < 2; buffered++) begin
+      seen.delete();
+      for (int fetch_at = 2; fetch_at <= 14; fetch_at++) begin
+        addr = 27'(27'h0D0_0000 + (buffered * 16 + fetch_at) * 8 + (fetch_at & 7));
+        if (buffered) begin
+          evict_line(addr, line_codec::random_line(LINE_MEDIUM));
+          wait_quiet("same_line old copy");
+          wait_edges(12);
+        end
+        wait_quiet("same_line before");
+        first = evict_start_edges.size();
+        since = edge_count;
+        evict_line(addr, line_codec::random_line(fetch_at % 2 ? LINE_RAW : LINE_SMALL), 4);
+        evict_line(addr, line_codec::random_line(fetch_at % 2 ? LINE_SMALL : LINE_RAW), 4);
+        fetch_line(addr, 4 + fetch_at);
+        wait_quiet("same_line fetch");
+        same_line_timing(addr, first, since, "same_line", offset);
+        seen[offset] = 1'b1;
+      end
+      for (int fetch_at = 2; fetch_at <= 14; fetch_at++)
+        if (!seen.exists(fetch_at))
+          report_error($sformatf("same_line: no fetch taken %0d edges after the first beat 0 (%s)",
+                                 fetch_at, buffered ? "older copy buffered" : "line in memory"));
+    end
+    flush_store("same_line plain");
+    check_memory("same_line plain");
+
+    // Drain set off by the watermark (high 3, low 1) when the third region
+    // opens. The region of the line is the oldest, so the drain takes its
+    // slot, before, during or after the two writes.
+    for (int trigger_at = -2; trigger_at <= 12; trigger_at += 2) begin
+      wait_edges(1);
+      core_reset(6);
+      register_write(REG_WATERMARK, 32'h0000_0103);
+      region_base = 27'(27'h0D4_0000 + (trigger_at + 2) * 64);
+      addr        = region_base + 27'd5;
+      trigger     = region_base + 27'd32;
+      evict_line(region_base + 27'd4, line_codec::random_line(LINE_MEDIUM));
+      evict_line(region_base + 27'd16, line_codec::random_line(LINE_MEDIUM));
+      wait_quiet("same_line watermark setup");
+      wait_edges(12);
+      if (lines_drained != 0)
+        report_error("same_line: lines drained before the watermark was reached");
+      first = evict_start_edges.size();
+      since = edge_count;
+      if (trigger_at < 0)
+        evict_line(trigger, line_codec::random_line(LINE_SMALL), 4);
+      evict_line(addr, line_codec::random_line(LINE_RAW), 4);
+      evict_line(addr, line_codec::random_line(LINE_MEDIUM), 4);
+      if (trigger_at >= 0)
+        evict_line(trigger, line_codec::random_line(LINE_SMALL), 8 + trigger_at);
+      fetch_line(addr, 8 + (trigger_at + 2) % 11);
+      wait_quiet("same_line watermark");
+      for (int waited = 0; waited < 300 && evictions_at_first_write < 0; waited++)
+        @(posedge core_clk);
+      two_evictions_of(trigger, first, delay_edges, trigger_edge);
+      two_evictions_of(addr, first, older, newer);
+      written_at = write_beat_edges.size() > 0 ? write_beat_edges[0] : older;
+      $display("same_line: watermark line at edge %0d and first mc_write beat at edge %0d from the line's first beat 0",
+               trigger_edge - older, written_at - older);
+      if (newer - older != 2)
+        report_error($sformatf("same_line watermark %0d: evictions of line %h not back to back", trigger_at, addr));
+      if (evictions_at_first_write < 0) begin
+        register_read(REG_STATUS, status);
+        report_error($sformatf("same_line: watermark line %0d edges after the first beat 0 of line %h set off no drain (STATUS %h)",
+                               trigger_edge - older, addr, status));
+      end
+      wait_edges(30);
+      fetch_line(addr);
+      wait_quiet("same_line watermark fetch");
+      if (writes_of_line.exists(addr))
+        $display("same_line: watermark line %0d, line written %0d times before the flush", trigger_edge - older, writes_of_line[addr]);
+      flush_store("same_line watermark");
+      check_memory("same_line watermark");
+      fetch_line(addr);
+      wait_quiet("same_line watermark memory fetch");
+    end
+
+    // Drain set off by a flush. The flush reaches the drain a fixed number
+    // of edges after the ring write starts, found once with one line.
+    wait_edges(1);
+    core_reset(6);
+    evict_line(27'h0D8_0004, line_codec::random_line(LINE_MEDIUM));
+    wait_quiet("same_line flush calibration");
+    wait_edges(12);
+    since = edge_count;
+    register_write(REG_CONTROL, 32'h3);
+    wait_quiet("same_line flush calibration drain");
+    if (write_beat_edges.size() == 0) begin
+      report_error("same_line: the flush drained nothing");
+      flush_lead = 60;
+    end else begin
+      flush_lead = int'(write_beat_edges[0] - since);
+    end
+    $display("same_line: first mc_write beat %0d edges after the flush write starts", flush_lead);
+
+    for (int lead = -16; lead <= 4; lead++) begin
+      wait_edges(1);
+      core_reset(6);
+      region_base = 27'(27'h0D8_0000 + (lead + 16) * 64);
+      addr        = region_base + 27'd3;
+      evict_line(region_base + 27'd2, line_codec::random_line(LINE_MEDIUM));
+      wait_quiet("same_line flush setup");
+      wait_edges(12);
+      first = evict_start_edges.size();
+      since = edge_count;
+      delay = flush_lead + lead > 0 ? flush_lead + lead : 0;
+      evict_line(addr, line_codec::random_line(LINE_SMALL), delay);
+      evict_line(addr, line_codec::random_line(LINE_RAW), delay);
+      fetch_line(addr, delay + 2 + (lead + 16) % 13);
+      register_write(REG_CONTROL, 32'h3);
+      wait_quiet("same_line flush");
+      two_evictions_of(addr, first, older, newer);
+      if (newer - older != 2)
+        report_error($sformatf("same_line flush %0d: evictions of line %h not back to back", lead, addr));
+      $display("same_line: flush, first beat 0 of the line %0d edges from the first mc_write beat",
+               write_beat_edges.size() > 0 ? older - write_beat_edges[0] : 0);
+      flush_store("same_line flush");
+      check_memory("same_line flush");
+      fetch_line(addr);
+      wait_quiet("same_line flush memory fetch");
+    end
+
+    // Bank contention: fetch hits of lines on the line's pair before and
+    // after its fetch, and evictions of other lines on that pair behind it
+    seen.delete();
+    for (int fetch_at = 2; fetch_at <= 14; fetch_at++) begin
+      wait_edges(1);
+      core_reset(6);
+      region_base = 27'(27'h0DC_0000 + fetch_at * 512);
+      addr        = region_base + 27'(fetch_at % 8);
+      hits.delete();
+      writers.delete();
+      for (int region = 1; region <= 3; region++)
+        for (int nth = 0; nth < 4; nth++) begin
+          hits.push_back(line_on_pair(addr, region_base + 27'(region * 8), nth));
+          writers.push_back(line_on_pair(addr, region_base + 27'((region + 3) * 8), nth));
+        end
+      for (int line = 0; line < hits.size(); line++)
+        evict_line(hits[line], line_codec::random_line(random_source::below(3)));
+      wait_quiet("same_line contention setup");
+      wait_edges(12);
+
+      first = evict_start_edges.size();
+      since = edge_count;
+      evict_line(writers[0], line_codec::random_line(LINE_RAW), 4);
+      evict_line(writers[1], line_codec::random_line(LINE_RAW), 4);
+      evict_line(addr, line_codec::random_line(LINE_MEDIUM), 4);
+      evict_line(addr, line_codec::random_line(LINE_RAW), 4);
+      for (int line = 2; line < writers.size(); line++)
+        evict_line(writers[line], line_codec::random_line(random_source::below(3)), 4);
+      for (int at = fetch_at - 2 * ((fetch_at + 4) / 2); at < fetch_at; at += 2)
+        fetch_line(hits[(at + 4) / 2 % hits.size()], 8 + at);
+      fetch_line(addr, 8 + fetch_at);
+      for (int line = 0; line < 6; line++)
+        fetch_line(hits[(line * 5) % hits.size()], 8 + fetch_at);
+      wait_quiet("same_line contention");
+      same_line_timing(addr, first, since, "same_line contention", offset);
+      seen[offset] = 1'b1;
+      flush_store("same_line contention");
+      check_memory("same_line contention");
+    end
+    label   = "";
+    missing = 0;
+    if (seen.first(offset))
+      do
+        label = {label, $sformatf(" %0d", offset)};
+      while (seen.next(offset));
+    for (int fetch_at = 2; fetch_at <= 14; fetch_at++)
+      if (!seen.exists(fetch_at))
+        missing++;
+    $display("same_line: contention, fetches taken at offsets%s, %0d of offsets 2 to 14 not reached", label, missing);
+
+    finish_run("same_line");
+  endtask
+
+  // ==========================================================================
+  // Run: slot_reuse
+  // ==========================================================================
+
+  bit status_polling = 1'b0;
+  int urgent_rises;
+  int most_slots;
+
+  task automatic poll_status();
+    bit [31:0] value;
+    bit        urgent_before;
+    urgent_before = 1'b0;
+    while (status_polling) begin
+      register_read(REG_STATUS, value);
+      if (value[16] && !urgent_before)
+        urgent_rises++;
+      urgent_before = value[16];
+      if (int'(value[14:8]) > most_slots)
+        most_slots = int'(value[14:8]);
+    end
+  endtask
+
+  task automatic run_slot_reuse();
+    bit [26:0] base;
+    int        regions;
+    int        waited;
+
+    regions = 160;
+    void'($value$plusargs("regions=%d", regions));
+    watchdog_edges   = 40 * regions + 60000;
+    set_stalls(0, 0);
+    latency_shortest = 8;
+    latency_longest  = 24;
+    refusal_watch    = 1'b1;
+    urgent_rises     = 0;
+    most_slots       = 0;
+
+    // Every line of a region twice, so that its first slot ends with no
+    // valid line, beside random traffic and STATUS polls
+    status_polling = 1'b1;
+    traffic_enable = 1'b1;
+    forked         = 0;
+    fork
+      begin
+        poll_status();
+        forked++;
+      end
+      begin
+        random_traffic(regions * 4, 27'h0E8_0000);
+        forked++;
+      end
+      begin
+        for (int region = 0; region < regions; region++) begin
+          base = 27'(27'h0E0_0000 + region * 8);
+          for (int pass = 0; pass < 2; pass++)
+            for (int line = 0; line < 8; line++) begin
+              while (evict_queue.size() >= 4)
+                @(posedge core_clk);
+              evict_line(base + 27'(line), line_codec::random_line(random_source::below(3)));
+            end
+        end
+        forked++;
+      end
+    join_none
+    wait (forked == 2);
+    traffic_enable = 1'b0;
+    status_polling = 1'b0;
+    wait (forked == 3);
+    wait_quiet("slot_reuse regions");
+    $display("slot_reuse: %0d regions written twice, high watermark reached %0d times in the STATUS polls, at most %0d slots in use",
+             regions, urgent_rises, most_slots);
+    if (urgent_rises < 3)
+      report_error($sformatf("slot_reuse: the high watermark was reached %0d times in the STATUS polls, at least 3 planned",
+                             urgent_rises));
+
+    // Every line of a drained region written again while mc_write is held,
+    // then fetched
+    for (int round = 0; round < 6; round++) begin
+      base = 27'(27'h0EC_0000 + round * 256);
+      for (int line = 0; line < 64; line++)
+        evict_line(base + 27'(line), line_codec::random_line(random_source::below(3)));
+      wait_quiet("slot_reuse held setup");
+      wait_edges(12);
+      write_hold = 1'b1;
+      register_write(REG_CONTROL, 32'h3);
+      waited = 0;
+      while (mc_write_valid !== 1'b1 && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (mc_write_valid !== 1'b1)
+        report_error("slot_reuse: the flush offered nothing on mc_write");
+      wait_edges(round * 7);
+      for (int line = 0; line < 64; line++) begin
+        evict_line(base + 27'((line * 5 + round) % 64), line_codec::random_line(random_source::below(3)));
+        if (line % 4 == round % 4)
+          fetch_line(base + 27'(line));
+      end
+      wait_edges(150 + 60 * round);
+      if (round >= 3) begin
+        stall_percent[CH_WRITE] = 40;
+        stall_longest[CH_WRITE] = 20;
+      end
+      write_hold = 1'b0;
+      wait_quiet("slot_reuse held");
+      set_stalls(0, 0);
+      for (int line = 0; line < 64; line++)
+        fetch_line(base + 27'(line));
+      wait_quiet("slot_reuse held fetch");
+    end
+    $display("slot_reuse: longest refusal of an offered line %0d edges", longest_refusal);
+
+    refusal_watch = 1'b0;
+    finish_run("slot_reuse");
+  endtask
+
+  // ==========================================================================
+  // Run: drain_rate
+  // ==========================================================================
+
+  // Raw lines of consecutive addresses, every line once. Every line must be
+  // written exactly once, in exactly two beats.
+  task automatic raw_stream(bit [26:0] base, int lines, string label);
+    forked = 0;
+    fork
+      begin
+        for (int line = 0; line < lines; line++) begin
+          while (evict_queue.size() >= 4)
+            @(posedge core_clk);
+          evict_line(base + 27'(line), line_codec::random_line(LINE_RAW));
+        end
+        forked++;
+      end
+    join_none
+    wait (forked == 1);
+    wait_quiet(label);
+  endtask
+
+  task automatic check_written_once(bit [26:0] base, int lines, int beats_before, string label);
+    int missing;
+    int repeated;
+    missing  = 0;
+    repeated = 0;
+    for (int line = 0; line < lines; line++)
+      if (!writes_of_line.exists(base + 27'(line)))
+        missing++;
+      else if (writes_of_line[base + 27'(line)] != 1)
+        repeated++;
+    if (missing != 0 || repeated != 0)
+      report_error($sformatf("%s: %0d of %0d lines never written and %0d written more than once",
+                             label, missing, lines, repeated));
+    if (write_beat_edges.size() - beats_before != 2 * lines)
+      report_error($sformatf("%s: %0d mc_write beats for %0d raw lines",
+                             label, write_beat_edges.size() - beats_before, lines));
+    $display("%s: %0d raw lines, %0d mc_write beats, %0d lines never written, %0d written more than once",
+             label, lines, write_beat_edges.size() - beats_before, missing, repeated);
+  endtask
+
+  task automatic run_drain_rate();
+    int     lines;
+    int     window;
+    int     beats_before;
+    int     busy;
+    longint from_edge;
+    longint to_edge;
+    real    evict_cycles;
+
+    lines = 2400;
+    void'($value$plusargs("lines=%d", lines));
+    watchdog_edges = 10 * lines + 20000;
+    set_stalls(0, 0);
+    refusal_watch = 1'b1;
+
+    // mc_write always ready
+    evict_line_edges.delete();
+    recording = 1'b1;
+    raw_stream(27'h100_0000, lines, "drain_rate ready");
+    recording = 1'b0;
+    window = lines / 4;
+    if (evict_line_edges.size() != lines) begin
+      report_error($sformatf("drain_rate: %0d of %0d evictions recorded", evict_line_edges.size(), lines));
+    end else begin
+      from_edge    = evict_line_edges[window];
+      to_edge      = evict_line_edges[lines - 1];
+      evict_cycles = real'(to_edge - from_edge) / real'(lines - 1 - window);
+      busy = 0;
+      foreach (write_beat_edges[beat])
+        if (write_beat_edges[beat] > from_edge && write_beat_edges[beat] <= to_edge)
+          busy++;
+      $display("drain_rate: drain started with %0d lines accepted, window of lines %0d to %0d",
+               evictions_at_first_write, window, lines - 1);
+      $display("drain_rate: %0.3f eviction cycles per line, mc_write busy in %0.3f of the cycles, longest refusal %0d edges",
+               evict_cycles, real'(busy) / real'(to_edge - from_edge), longest_refusal);
+      if (evictions_at_first_write < 0 || evictions_at_first_write > window)
+        report_error($sformatf("drain_rate: the drain started after %0d lines, not before the window", evictions_at_first_write));
+      if (evict_cycles > 2.02)
+        report_error($sformatf("drain_rate: %0.3f eviction cycles per line with raw lines, the drain must keep pace at 2",
+                               evict_cycles));
+    end
+    flush_store("drain_rate ready");
+    wait_quiet("drain_rate ready flush");
+    check_written_once(27'h100_0000, lines, 0, "drain_rate ready");
+
+    // mc_write_ready low in 30% of cycles
+    refusal_watch           = 1'b0;
+    stall_percent[CH_WRITE] = 30;
+    stall_longest[CH_WRITE] = 1;
+    beats_before = write_beat_edges.size();
+    raw_stream(27'h108_0000, 1500, "drain_rate stalled");
+    flush_store("drain_rate stalled");
+    wait_quiet("drain_rate stalled flush");
+    set_stalls(0, 0);
+    check_written_once(27'h108_0000, 1500, beats_before, "drain_rate stalled");
+
+    finish_run("drain_rate");
+  endtask
+
+  // ==========================================================================
+  // Run: stride
+  // ==========================================================================
+
+  localparam int STRIDE_LAG = 12;
+
+  // Offered and refused beats on the cache channels, by edge
+  typedef struct {
+    longint edge_number;
+    bit     evict;
+    bit     fetch;
+  } refusal_t;
+
+  refusal_t refusals [$];
+
+  always @(posedge core_clk) begin
+    refusal_t refusal;
+    if (recording && !models_in_reset &&
+        ((cache_evict_valid && cache_evict_ready !== 1'b1) || (cache_fetch_valid && cache_fetch_ready !== 1'b1))) begin
+      refusal.edge_number = edge_count;
+      refusal.evict       = cache_evict_valid && cache_evict_ready !== 1'b1;
+      refusal.fetch       = cache_fetch_valid && cache_fetch_ready !== 1'b1;
+      refusals.push_back(refusal);
+    end
+  end
+
+  // Evictions at a stride and fetches of each line lag lines later, both
+  // at full rate. The first lag fetches go to lines in memory.
+  task automatic stride_stream(bit [26:0] base, int stride, int lines, string label);
+    bit [26:0] evicted_addr [$];
+    int        window;
+    int        reads_before;
+    int        started_before;
+    int        evict_refused;
+    int        fetch_refused;
+    int        fetches;
+    real       evict_cycles;
+    real       fetch_cycles;
+
+    for (int line = 0; line < lines; line++)
+      evicted_addr.push_back(base + 27'(line * stride));
+    fetches = lines + STRIDE_LAG;
+    evict_line_edges.delete();
+    fill_line_edges.delete();
+    reads_before   = reads_accepted;
+    started_before = evictions_started;
+    refusals.delete();
+    recording      = 1'b1;
+
+    forked = 0;
+    fork
+      begin
+        for (int line = 0; line < lines; line++) begin
+          while (evict_queue.size() >= 4)
+            @(posedge core_clk);
+          evict_line(evicted_addr[line], line_codec::random_line(random_source::below(3)));
+        end
+        forked++;
+      end
+      begin
+        for (int fetch = 0; fetch < fetches; fetch++) begin
+          while (fetch_queue.size() >= 4 || (fetch >= STRIDE_LAG && evictions_started <= fetch - STRIDE_LAG))
+            @(posedge core_clk);
+          fetch_line(fetch < STRIDE_LAG ? 27'(27'h600_0000 + fetch * 8) : evicted_addr[fetch - STRIDE_LAG]);
+        end
+        forked++;
+      end
+    join_none
+    wait (forked == 2);
+    wait_quiet(label);
+    recording = 1'b0;
+
+    window = lines / 4;
+    if (evict_line_edges.size() != lines || fill_line_edges.size() != fetches) begin
+      report_error($sformatf("%s: %0d evictions and %0d fills recorded, %0d and %0d planned",
+                             label, evict_line_edges.size(), fill_line_edges.size(), lines, fetches));
+    end else begin
+      evict_cycles = real'(evict_line_edges[lines - 1] - evict_line_edges[window]) / real'(lines - 1 - window);
+      fetch_cycles = real'(fill_line_edges[fetches - 1] - fill_line_edges[fetches / 4]) / real'(fetches - 1 - fetches / 4);
+      evict_refused = 0;
+      fetch_refused = 0;
+      foreach (refusals[entry])
+        if (refusals[entry].edge_number > evict_line_edges[window] && refusals[entry].edge_number <= evict_line_edges[lines - 1]) begin
+          evict_refused += refusals[entry].evict;
+          fetch_refused += refusals[entry].fetch;
+        end
+      $display("%s: stride %0d from line %h, %0d lines, drain started after %0d lines, %0d of %0d fetches of evicted lines missed",
+               label, stride, base, lines, evictions_at_first_write - started_before,
+               reads_accepted - reads_before - STRIDE_LAG, lines);
+      $display("%s: stride %0d, %0.3f eviction and %0.3f fetch cycles per line, beat offered and refused in %0d and %0d of %0d cycles",
+               label, stride, evict_cycles, fetch_cycles, evict_refused, fetch_refused,
+               evict_line_edges[lines - 1] - evict_line_edges[window]);
+      if (evictions_at_first_write < 0 || evictions_at_first_write - started_before > window)
+        report_error($sformatf("%s: the drain started after %0d lines, not before the window",
+                               label, evictions_at_first_write - started_before));
+      if (evict_cycles > 2.02 || fetch_cycles > 2.02)
+        report_error($sformatf("%s: stride %0d gives %0.3f eviction and %0.3f fetch cycles per line, the lane carries a line every 2 cycles each way",
+                               label, stride, evict_cycles, fetch_cycles));
+    end
+    flush_store(label);
+    wait_quiet({label, " flush"});
+    evictions_at_first_write = -1;
+  endtask
+
+  task automatic run_stride();
+    int lines;
+
+    lines = 1200;
+    void'($value$plusargs("lines=%d", lines));
+    watchdog_edges   = 6 * 6 * lines + 30000;
+    set_stalls(0, 0);
+    latency_shortest = 16;
+    latency_longest  = 16;
+
+    stride_stream(27'h118_0000, 2, lines, "stride 2 control");
+    stride_stream(27'h110_0000, 3, lines, "stride 3");
+    stride_stream(27'h120_0000, 5, lines, "stride 5");
+    stride_stream(27'h130_0000, 6, lines, "stride 6");
+    stride_stream(27'h140_0000, 7, lines, "stride 7");
+    stride_stream(27'h150_0005, 3, lines, "stride 3 offset");
+
+    finish_run("stride");
+  endtask
+
+  // ==========================================================================
+  // Run: ring_traffic
+  // ==========================================================================
+
+  localparam int RING_REQUESTS = 240;
+  localparam int PROBE_FRAMES  = 6;
+
+  task automatic script_word(bit valid, bit [31:0] data);
+    ring.script_valid.push_back(valid);
+    ring.script_data.push_back(data);
+  endtask
+
+  // Position of a frame in the ring log as two words in consecutive cycles,
+  // from entry from on, or -1
+  function automatic int logged_frame(bit [31:0] word0, bit [31:0] word1, int from);
+    for (int entry = from; entry + 1 < ring.log_data.size(); entry++)
+      if (ring.log_data[entry] == word0 && ring.log_data[entry + 1] == word1 &&
+          ring.log_cycle[entry + 1] == ring.log_cycle[entry] + 1)
+        return entry;
+    return -1;
+  endfunction
+
+  task automatic ring_reset_pulse();
+    @(posedge ring_clk);
+    #(RING_PERIOD_NS / 4.0);
+    ring_rst_n = 1'b0;
+    repeat (5) @(posedge ring_clk);
+    ring_rst_n <= 1'b1;
+    repeat (RING_RESET_SETTLE + 1) @(posedge ring_clk);
+  endtask
+
+  task automatic run_ring_traffic();
+    bit [31:0] expect0   [$];
+    bit [31:0] expect1   [$];
+    bit [31:0] mask1     [$];
+    bit [31:0] word0;
+    bit [31:0] word1;
+    bit [31:0] forward0  [PROBE_FRAMES];
+    bit [31:0] forward1  [PROBE_FRAMES];
+    bit [31:0] response0;
+    bit [31:0] response1;
+    bit [31:0] watermark;
+    bit [31:0] idle_timeout;
+    bit [7:0]  index;
+    bit [6:0]  high;
+    bit [5:0]  hops;
+    bit [1:0]  kind;
+    int        choice;
+    int        position;
+    int        found;
+    int        forwards_intact;
+    int        response_at;
+    int        frame_errors_before;
+    int        stray_before;
+    int        probes;
+    int        probes_clean;
+    int        responses_intact;
+    longint    start_cycle;
+    longint    drive_cycle [PROBE_FRAMES];
+    int        delay_least;
+    int        delay_most;
+    int        delay;
+    bit        answered;
+
+    watchdog_edges = 120000;
+    set_stalls(0, 0);
+    latency_shortest = 8;
+    latency_longest  = 16;
+
+    // Requests back to back under the one-request rule, reads and writes
+    // for the lane and requests for later nodes, beside core traffic
+    watermark    = WATERMARK_RESET;
+    idle_timeout = IDLE_TIMEOUT_RESET;
+    for (int request = 0; request < RING_REQUESTS; request++) begin
+      choice = random_source::below(6);
+      case (choice)
+        0: begin
+          high      = 7'(20 + random_source::below(44));
+          watermark = {17'b0, 7'(random_source::below(int'(high))), 1'b0, high};
+          word0     = {FRAME_WRITE, 6'd0, 2'b00, 14'b0, REG_WATERMARK};
+          word1     = watermark;
+          expect0.push_back({FRAME_RESPONSE, 6'd0, STATUS_DONE, 14'b0, REG_WATERMARK});
+          expect1.push_back(watermark);
+          mask1.push_back(32'hFFFF_FFFF);
+        end
+        1: begin
+          idle_timeout = 32'(16'h0100 + random_source::below(16'hF000));
+          word0        = {FRAME_WRITE, 6'd0, 2'b00, 14'b0, REG_IDLE_TIMEOUT};
+          word1        = idle_timeout;
+          expect0.push_back({FRAME_RESPONSE, 6'd0, STATUS_DONE, 14'b0, REG_IDLE_TIMEOUT});
+          expect1.push_back(idle_timeout);
+          mask1.push_back(32'hFFFF_FFFF);
+        end
+        2, 3: begin
+          index = (choice == 2) ? REG_WATERMARK : (random_source::chance(50) ? REG_IDLE_TIMEOUT : REG_ID);
+          word0 = {FRAME_READ, 6'd0, 2'b00, 14'b0, index};
+          word1 = random_source::word();
+          expect0.push_back({FRAME_RESPONSE, 6'd0, STATUS_DONE, 14'b0, index});
+          expect1.push_back(index == REG_WATERMARK ? watermark : index == REG_IDLE_TIMEOUT ? idle_timeout : ID_VALUE);
+          mask1.push_back(index == REG_WATERMARK ? 32'h7F7F : index == REG_IDLE_TIMEOUT ? 32'hFFFF : 32'hFFFF_FFFF);
+        end
+        default: begin
+          kind  = random_source::chance(50) ? FRAME_READ : FRAME_WRITE;
+          hops  = 6'(1 + random_source::below(62));
+          index = 8'(random_source::below(256));
+          word0 = {kind, hops, 2'b00, 14'b0, index};
+          word1 = random_source::word();
+          expect0.push_back({kind, hops - 6'd1, 2'b00, 14'b0, index});
+          expect1.push_back(word1);
+          mask1.push_back(32'hFFFF_FFFF);
+        end
+      endcase
+      ring.chain_request0.push_back(word0);
+      ring.chain_request1.push_back(word1);
+    end
+
+    traffic_enable = 1'b1;
+    fork
+      random_traffic(100000, 27'h160_0000);
+    join_none
+    ring.chain_response0.delete();
+    ring.chain_response1.delete();
+    ring.chain_timeouts = 0;
+    ring.log_data.delete();
+    ring.log_cycle.delete();
+    ring.log_time.delete();
+    ring.log_enable  = 1'b1;
+    start_cycle      = ring.ring_cycle;
+    ring.chain_pending = 1'b1;
+    wait (!ring.chain_pending);
+    repeat (60) @(posedge ring_clk);
+    ring.log_enable = 1'b0;
+    traffic_enable  = 1'b0;
+
+    if (ring.chain_timeouts != 0 || ring.chain_response0.size() != RING_REQUESTS)
+      report_error($sformatf("ring_traffic: %0d of %0d requests answered, %0d timed out",
+                             ring.chain_response0.size(), RING_REQUESTS, ring.chain_timeouts));
+    for (int request = 0; request < RING_REQUESTS && request < ring.chain_response0.size(); request++)
+      if (ring.chain_response0[request] != expect0[request] ||
+          (ring.chain_response1[request] & mask1[request]) != (expect1[request] & mask1[request]))
+        report_error($sformatf("ring_traffic: request %0d answered %h %h, expected %h %h under mask %h",
+                               request, ring.chain_response0[request], ring.chain_response1[request],
+                               expect0[request], expect1[request], mask1[request]));
+    if (ring.log_data.size() != 2 * RING_REQUESTS)
+      report_error($sformatf("ring_traffic: %0d words came back for %0d requests", ring.log_data.size(), RING_REQUESTS));
+    $display("ring_traffic: %0d requests back to back, %0d words back, %0.1f ring cycles per request",
+             RING_REQUESTS, ring.log_data.size(), real'(ring.ring_cycle - 60 - start_cycle) / real'(RING_REQUESTS));
+    register_write(REG_WATERMARK, WATERMARK_RESET);
+    register_write(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET);
+    wait_quiet("ring_traffic core traffic");
+
+    // Probe outside the interface: frames for later nodes and responses of
+    // other nodes right behind a request for the lane. Only reported.
+    probes           = 0;
+    probes_clean     = 0;
+    responses_intact = 0;
+    for (int write = 0; write < 2; write++)
+      for (int first_gap = 0; first_gap < 4; first_gap++)
+        for (int gap = 0; gap < 4; gap++) begin
+          frame_errors_before = ring.frame_errors;
+          stray_before        = ring.stray_frames;
+          index = write ? REG_IDLE_TIMEOUT : REG_ID;
+          word1 = write ? 32'(16'h2000 + probes) : 32'h0;
+          response0 = {FRAME_RESPONSE, 6'd0, STATUS_DONE, 14'b0, index};
+          response1 = write ? word1 : ID_VALUE;
+
+          @(posedge ring_clk);
+          ring.log_data.delete();
+          ring.log_cycle.delete();
+          ring.log_time.delete();
+          ring.log_enable = 1'b1;
+          start_cycle     = ring.ring_cycle;
+          script_word(1'b1, {write ? FRAME_WRITE : FRAME_READ, 6'd0, 2'b00, 14'b0, index});
+          script_word(1'b1, word1);
+          position = 2;
+          repeat (first_gap) begin
+            script_word(1'b0, 32'h0);
+            position++;
+          end
+          for (int frame = 0; frame < PROBE_FRAMES; frame++) begin
+            if (frame % 2 == 0) begin
+              word0 = {random_source::chance(50) ? FRAME_READ : FRAME_WRITE, 6'(1 + frame), 2'b00, 14'b0,
+                       8'(random_source::below(256))};
+              forward0[frame] = {word0[31:30], word0[29:24] - 6'd1, word0[23:0]};
+            end else begin
+              word0 = {FRAME_RESPONSE, 6'd0, 2'(random_source::below(3)), 14'b0, 8'(random_source::below(256))};
+              forward0[frame] = word0;
+            end
+            forward1[frame] = random_source::word();
+            drive_cycle[frame] = position;
+            script_word(1'b1, word0);
+            script_word(1'b1, forward1[frame]);
+            position += 2;
+            if (frame < PROBE_FRAMES - 1)
+              repeat (gap) begin
+                script_word(1'b0, 32'h0);
+                position++;
+              end
+          end
+          ring.script_pending = 1'b1;
+          wait (!ring.script_pending);
+          repeat (60) @(posedge ring_clk);
+          ring.log_enable = 1'b0;
+
+          // Forwarded frames in order and whole, and the lane's response
+          forwards_intact = 0;
+          delay_least     = 1000;
+          delay_most      = -1000;
+          position        = 0;
+          for (int frame = 0; frame < PROBE_FRAMES; frame++) begin
+            found = logged_frame(forward0[frame], forward1[frame], position);
+            if (found >= 0) begin
+              forwards_intact++;
+              position = found + 2;
+              delay = int'((ring.log_time[found] - ring.script_start_time) / RING_PERIOD_NS + 0.5) - int'(drive_cycle[frame]);
+              if (delay < delay_least)
+                delay_least = delay;
+              if (delay > delay_most)
+                delay_most = delay;
+            end
+          end
+          response_at = logged_frame(response0, response1, 0);
+          probes++;
+          if (response_at >= 0)
+            responses_intact++;
+          if (forwards_intact == PROBE_FRAMES && response_at >= 0 && ring.log_data.size() == 2 * PROBE_FRAMES + 2)
+            probes_clean++;
+          $display("ring_traffic probe: %s for the lane, then %0d idle, frames %0d apart: %0d of %0d forwards intact (delay %0d to %0d), response %s, %0d words out of %0d",
+                   write ? "write" : "read", first_gap, gap, forwards_intact, PROBE_FRAMES, delay_least, delay_most,
+                   response_at >= 0 ? $sformatf("intact %0d cycles after the request", int'((ring.log_time[response_at] - ring.script_start_time) / RING_PERIOD_NS + 0.5)) : "missing or broken",
+                   ring.log_data.size(), 2 * PROBE_FRAMES + 2);
+          if (ring.log_data.size() != 2 * PROBE_FRAMES + 2 || forwards_intact != PROBE_FRAMES || response_at < 0) begin
+            for (int entry = 0; entry < ring.log_data.size(); entry++)
+              $display("ring_traffic probe:   cycle %0d word %h",
+                       int'((ring.log_time[entry] - ring.script_start_time) / RING_PERIOD_NS + 0.5), ring.log_data[entry]);
+          end
+
+          // The probe leaves no mark on the run
+          ring.access_in_progress = 1'b0;
+          ring.frame_word0.delete();
+          ring.frame_word1.delete();
+          ring_reset_pulse();
+          ring.frame_errors = frame_errors_before;
+          ring.stray_frames = stray_before;
+        end
+    $display("ring_traffic probe: %0d of %0d probes clean, lane response intact in %0d", probes_clean, probes, responses_intact);
+
+    ring_access(FRAME_READ, 6'd0, REG_ID, 32'h0, 1'b0, word0, word1, answered);
+    if (!answered || word0 != {FRAME_RESPONSE, 6'd0, STATUS_DONE, 14'b0, REG_ID} || word1 != ID_VALUE)
+      report_error($sformatf("ring_traffic: read after the probe and a ring reset answered %0d with %h %h", answered, word0, word1));
+    register_write(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET);
+
+    finish_run("ring_traffic");
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2150,8 +3039,9 @@ module meknes_lce_tb;
   int    run_selected = 0;
 
   initial begin
-    string runs [10] = '{"workload", "latency", "formats", "ordering", "scatter",
-                         "core_reset", "ring_reset", "returns", "ring", "backpressure"};
+    string runs [15] = '{"workload", "latency", "formats", "ordering", "scatter",
+                         "core_reset", "ring_reset", "returns", "ring", "backpressure",
+                         "same_line", "slot_reuse", "drain_rate", "stride", "ring_traffic"};
     int    seed;
     int    run;
 
@@ -2173,7 +3063,7 @@ module meknes_lce_tb;
     $display("run %s, seed %0d, core period %0.4f ns", test_name, seed, core_period_ns);
 
     run = 0;
-    for (int entry = 0; entry < 10; entry++)
+    for (int entry = 0; entry < 15; entry++)
       if (test_name == runs[entry])
         run = entry + 1;
     if (run == 0) begin
@@ -2194,5 +3084,10 @@ module meknes_lce_tb;
   initial begin wait (run_selected == 8);  run_returns();      end_run(); end
   initial begin wait (run_selected == 9);  run_ring();         end_run(); end
   initial begin wait (run_selected == 10); run_backpressure(); end_run(); end
+  initial begin wait (run_selected == 11); run_same_line();    end_run(); end
+  initial begin wait (run_selected == 12); run_slot_reuse();   end_run(); end
+  initial begin wait (run_selected == 13); run_drain_rate();   end_run(); end
+  initial begin wait (run_selected == 14); run_stride();       end_run(); end
+  initial begin wait (run_selected == 15); run_ring_traffic(); end_run(); end
 
 endmodule
