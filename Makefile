@@ -148,7 +148,7 @@ views: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 # One whole sign-off run, then the project's own checks of what it does not
 # judge. Every check runs even after a failure; the target fails if any did.
 signoff: $(FLOW_DIR)/6_final.gds
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) > $(BUILD)/signoff.log 2>&1; \
+	signoff run signoff/$(DESIGN).toml --record -j $(THREADS) > $(BUILD)/signoff.log 2>&1; \
 	  status=$$?; tail -40 $(BUILD)/signoff.log; \
 	  failed=0; \
 	  for check in check-rules check-scan check-reset check-skew check-vt check-floorplan; do \
@@ -172,9 +172,10 @@ early: $(FLOW_DIR)/3_place.odb
 
 -include checks/checks.mk
 -include checks/own.mk
+include tb/bench.mk
 include tools/equiv.mk
 
-test ci: signoff-ci place check-floorplan check-floorplan-selftest early equiv
+test ci: signoff-ci bench-ring-pair place check-floorplan check-floorplan-selftest early equiv
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/stamps
