@@ -51,11 +51,8 @@
       "+test=returns +seed=3",
       "+test=ring +seed=3",
       "+test=backpressure +seed=3",
-      "+test=same_line +seed=3",
-      "+test=slot_reuse +seed=3",
-      "+test=drain_rate +seed=3",
-      "+test=stride +seed=3",
-      "+test=ring_traffic +seed=3"
+      "+test=reuse +seed=3",
+      "+test=rates +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

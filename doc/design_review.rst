@@ -159,8 +159,8 @@ one changed the design.
      - None needed. A write completion leaves the pending bit set while a
        younger write of the line is queued, and a pending hit waits for every
        allocation up to its lookup (ordering rules 5 and 7).
-     - testbench run ``same_line`` (fetch at every offset from 2 to 14
-       cycles, drains by watermark and by flush, bank contention)
+     - testbench run ``reuse``, first part (fetch at every offset from 2
+       to 14 cycles, drains by watermark and by flush, bank contention)
    * - S2
      - The chip places two copies of the lane on one ring. With a fixed
        address both decode the same frames, so the second lane cannot be
@@ -177,7 +177,7 @@ one changed the design.
      - None needed. The drain takes the closed slot, its walk ends at once,
        and the slot is freed when it has no valid or pending line, no line in
        the drain and no fetch read held on it.
-     - testbench run ``slot_reuse`` (160 regions written twice, five
+     - testbench run ``reuse``, second part (160 regions written twice, five
        high-watermark crossings, rewrites while the drain is held)
    * - S4
      - A one-line drain buffer either halves the drain rate of raw lines or
@@ -185,7 +185,7 @@ one changed the design.
      - medium
      - None needed. The drain holds a read register and a one-line buffer
        and issues a read only while at most one line is held in them.
-     - testbench run ``drain_rate`` (2,400 raw lines at full rate, then
+     - testbench run ``rates``, first part (2,400 raw lines at full rate, then
        1,500 with ``mc_write_ready`` low 30% of the time)
    * - S5
      - The parity of the whole address puts 20 of the first 22 lines of a
@@ -197,15 +197,15 @@ one changed the design.
        showed scattered evictions held back by the rate at which drained
        slots are freed, so the drain now keeps 8 slots taken and frees them
        in consecutive cycles.
-     - testbench run ``stride`` (strides 3, 5, 6 and 7 with a fetch hit of
-       every line)
+     - testbench run ``rates``, second part (strides 3, 5, 6 and 7 with a
+       fetch hit of every line)
    * - S6
      - The ring has no ready signal, so a response of the lane can meet a
        forwarded frame at ``ring_out`` and one of them is lost.
      - medium
      - None needed. The interface allows one request on the ring at a time,
        and the node sends its response only when no word is arriving.
-     - testbench run ``ring_traffic`` (requests sent in the first cycle after
+     - testbench run ``ring``, last part (requests sent in the first cycle after
        each response, and a probe of frames that follow a request)
 
 2. Status
@@ -243,16 +243,16 @@ R11      run 002: 47.9% of the L's core at first placement, with the outline
 R12      the skew check: port registers within 34.8 ps of their mean on
          run 007 (a miss); a skew bound of 20 ps brought them to 24.4 ps at
          TT on a trial of the clock tree (run 008)
-S1       ``same_line`` passes, before and after the change of S5
+S1       ``reuse`` passes, before and after the change of S5
 S2       ``bench-ring-pair`` passes: 37 accesses, each answered once by its
          own lane, no stray or broken frame
-S3       ``slot_reuse`` passes: 1,974 lines match memory, at most 61 slots in
+S3       ``reuse`` passes: 1,974 lines match memory, at most 61 slots in
          use, an eviction refused for at most 10 cycles, empty after flush
-S4       ``drain_rate`` passes: 2.000 cycles a line with ``mc_write`` busy in
+S4       ``rates`` passes: 2.000 cycles a line with ``mc_write`` busy in
          every cycle, and every line written once under back-pressure
-S5       ``stride`` failed on the previous RTL (2.17 to 2.39 cycles a line)
+S5       ``rates`` failed on the previous RTL (2.17 to 2.39 cycles a line)
          and gives 2.000 in both directions at every stride now
-S6       ``ring_traffic`` passes: 240 chained requests each answered once.
+S6       ``ring`` passes: 240 chained requests each answered once.
          The probe of frames that break the one-request rule saw every
          frame and the response intact in 32 of 32 cases
 =======  ===================================================================

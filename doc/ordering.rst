@@ -261,10 +261,10 @@ O10   A slot whose last line is held on ``mc_write`` while the drain   none
 
 O1, O4, O5, O6 and O8 are replayed by the ``ordering`` run. O2, O3, O7, O9
 and O10 are not replayed by any run. Random traffic in other runs may reach
-them, but no run sets them up or checks them as cases. The ``same_line`` run
-comes near O2 and O3, with two evictions of one line under fetch hits of its
-pair and around a flush, but it does not hold the first write back for a
-chosen number of cycles as those cases do.
+them, but no run sets them up or checks them as cases. The first part of
+the ``reuse`` run comes near O2 and O3, with two evictions of one line under
+fetch hits of its pair and around a flush, but it does not hold the first
+write back for a chosen number of cycles as those cases do.
 
 7. Limits of the models
 =======================

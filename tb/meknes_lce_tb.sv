@@ -3039,9 +3039,9 @@ module meknes_lce_tb;
   int    run_selected = 0;
 
   initial begin
-    string runs [15] = '{"workload", "latency", "formats", "ordering", "scatter",
+    string runs [12] = '{"workload", "latency", "formats", "ordering", "scatter",
                          "core_reset", "ring_reset", "returns", "ring", "backpressure",
-                         "same_line", "slot_reuse", "drain_rate", "stride", "ring_traffic"};
+                         "reuse", "rates"};
     int    seed;
     int    run;
 
@@ -3063,7 +3063,7 @@ module meknes_lce_tb;
     $display("run %s, seed %0d, core period %0.4f ns", test_name, seed, core_period_ns);
 
     run = 0;
-    for (int entry = 0; entry < 15; entry++)
+    for (int entry = 0; entry < 12; entry++)
       if (test_name == runs[entry])
         run = entry + 1;
     if (run == 0) begin
@@ -3082,12 +3082,9 @@ module meknes_lce_tb;
   initial begin wait (run_selected == 6);  run_core_reset();   end_run(); end
   initial begin wait (run_selected == 7);  run_ring_reset();   end_run(); end
   initial begin wait (run_selected == 8);  run_returns();      end_run(); end
-  initial begin wait (run_selected == 9);  run_ring();         end_run(); end
+  initial begin wait (run_selected == 9);  run_ring();         run_ring_traffic(); end_run(); end
   initial begin wait (run_selected == 10); run_backpressure(); end_run(); end
-  initial begin wait (run_selected == 11); run_same_line();    end_run(); end
-  initial begin wait (run_selected == 12); run_slot_reuse();   end_run(); end
-  initial begin wait (run_selected == 13); run_drain_rate();   end_run(); end
-  initial begin wait (run_selected == 14); run_stride();       end_run(); end
-  initial begin wait (run_selected == 15); run_ring_traffic(); end_run(); end
+  initial begin wait (run_selected == 11); run_same_line();    run_slot_reuse();   end_run(); end
+  initial begin wait (run_selected == 12); run_drain_rate();   run_stride();       end_run(); end
 
 endmodule
