@@ -36,7 +36,7 @@ export PLACE_DENSITY    ?= 0.62
 export TMPDIR           := /tmp
 
 
-.PHONY: all test ci synth floorplan place cts route gds views signoff model signoff-ci early equiv clean FORCE
+.PHONY: all test ci synth floorplan place cts route spef gds views signoff model signoff-ci early equiv clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -103,6 +103,12 @@ route: $(FLOW_DIR)/6_final.odb
 $(FLOW_DIR)/6_final.odb: $(STAMPS)/route.sha
 	$(PNR) flow/route.tcl > $(FLOW_DIR)/5_route.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/5_route.log; exit 1; }
+
+# Wire parasitics of the routed database, for the project's own checks
+spef: $(FLOW_DIR)/6_final.spef
+$(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb flow/extract.tcl
+	$(PNR) flow/extract.tcl > $(FLOW_DIR)/6_extract.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/6_extract.log; exit 1; }
 
 # The GDS merges the routed DEF with the kit's cell layouts; the SRAM has no
 # drawn layout in the kit and stays an abstract, as sign-off expects.

@@ -12,7 +12,11 @@ SIM_MODELS    ?= tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v
 # Routed database first, else the placed or clock tree one
 SCAN_NETLIST  ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.v $(FLOW_DIR)/3_place.v) $(FLOW_DIR)/6_final.v)
 SKEW_DEF      ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.def $(FLOW_DIR)/4_cts.def) $(FLOW_DIR)/6_final.def)
-SKEW_SPEF     ?=
+
+# A routed database is judged on its extracted wires. The placement estimate
+# prices the M6 and M7 trunks at the default clock wire resistance, about
+# four times their own, which makes far branches of the tree look late.
+SKEW_SPEF     ?= $(if $(filter %6_final.def,$(SKEW_DEF)),$(FLOW_DIR)/6_final.spef)
 VT_INPUT      ?= $(SCAN_NETLIST)
 
 SKEW_RUN       = CHECK_LEF_DIR=$(CHECK_LEF_DIR) CHECK_DEF=$(SKEW_DEF) CHECK_SPEF=$(SKEW_SPEF) \
@@ -48,10 +52,10 @@ check-reset-selftest:
 # ----------------------------------------------------------------------------
 # The script runs SS, TT and FF side by side, each in a session of its own;
 # the self-test damages the tree at TT.
-check-skew:
+check-skew: $(SKEW_SPEF)
 	$(SKEW_RUN) checks/clock_skew.tcl
 
-check-skew-selftest:
+check-skew-selftest: $(SKEW_SPEF)
 	CHECK_CORNER=TT CHECK_SELFTEST=1 $(SKEW_RUN) -threads 1 checks/clock_skew.tcl
 
 # ----------------------------------------------------------------------------
