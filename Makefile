@@ -36,7 +36,7 @@ export PLACE_DENSITY    ?= 0.62
 export TMPDIR           := /tmp
 
 
-.PHONY: all test ci synth floorplan place cts route spef gds views signoff model signoff-ci early equiv clean FORCE
+.PHONY: all test ci synth floorplan place cts route spef gds picture views signoff model signoff-ci early equiv clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -123,6 +123,12 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
 	    --gds $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds \
 	          $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds \
 	    --allow-empty fakeram > $(FLOW_DIR)/6_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/6_gds.log; exit 1; }
+
+# The README's picture, half a micron a pixel
+picture: $(FLOW_DIR)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_PNG=doc/layout.png \
+	PICTURE_RESOLUTION=0.5 $(OPENROAD) -exit -no_init flow/picture.tcl > $(FLOW_DIR)/6_picture.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/6_picture.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Hand-off views
