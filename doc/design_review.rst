@@ -197,8 +197,8 @@ one changed the design.
        showed scattered evictions held back by the rate at which drained
        slots are freed, so the drain now keeps 8 slots taken and frees them
        in consecutive cycles.
-     - testbench run ``rates``, second part (strides 3, 5, 6 and 7 with a
-       fetch hit of every line)
+     - testbench run ``rates``, second part (strides 3, 5, 6, 7, 8 and 11
+       with a fetch hit of every line)
    * - S6
      - The ring has no ready signal, so a response of the lane can meet a
        forwarded frame at ``ring_out`` and one of them is lost.
@@ -250,8 +250,9 @@ S3       ``reuse`` passes: 1,974 lines match memory, at most 61 slots in
          use, an eviction refused for at most 10 cycles, empty after flush
 S4       ``rates`` passes: 2.000 cycles a line with ``mc_write`` busy in
          every cycle, and every line written once under back-pressure
-S5       ``rates`` failed on the previous RTL (2.17 to 2.39 cycles a line)
-         and gives 2.000 in both directions at every stride now
+S5       ``rates`` failed on the previous RTL (2.17 to 2.39 cycles a line
+         at strides 3 to 7) and gives 2.000 in both directions at every
+         stride now; with 4 slots taken it fails at strides 8 and 11
 S6       ``ring`` passes: 240 chained requests each answered once.
          The probe of frames that break the one-request rule saw every
          frame and the response intact in 32 of 32 cases

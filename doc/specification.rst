@@ -170,8 +170,8 @@ Stride  Lines on each pair   Longest run of lines on one pair
 ======  ===================  ==========================================
 
 A run of lines on one pair is absorbed by the write buffer and by the drain's
-use of the other pair, so every stride from 1 to 8 and scattered traffic run
-at two cycles a line in both directions at once.
+use of the other pair, so strided streams and scattered evictions keep two
+cycles a line in both directions at once.
 
 Bank priority is fetch read, then write, then drain. While the drain is urgent
 (section 3.4) the drain goes ahead of the write, and the fetch read stays

@@ -28,12 +28,19 @@ stride 11                  2.344               2.000
 =========================  ==================  ==================
 
 The figures are eviction cycles per line; fetches gave the same to within
-0.01. The flip bit alone brought strides 3, 5 and 6 to 2.000 but left
-strides 7, 8 and 11 at 2.23 to 2.30. Ending the walk one cycle earlier
-changed nothing. The limit was the free: with 4 slots taken and a free at
-most every second cycle, the drain took a one-line slot exactly as fast as
-evictions opened them. With 8 slots taken and the next oldest tested in the
-cycle of a free, every stride reached 2.000. The pipeline model was run
+0.01. The probes were made with a copy of the ``workload`` run that fetches
+every line of a stream at one stride; the copy is not part of the bench. The
+flip bit alone brought strides 3, 5 and 6 to 2.000 but left strides 7, 8 and
+11 at 2.23 to 2.30. Ending the walk one cycle earlier changed nothing. The
+limit was the number of slots the drain may hold taken: a one-line slot
+stays taken for about 8 cycles, from its selection until its line has left
+``mc_write``, so 4 slots allowed one slot every 2 cycles, exactly the rate at
+which scattered evictions open them. With 8 slots taken every stride reached
+2.000. The directory also tests the next oldest slot in the cycle of a free;
+a trial with 8 slots and without that test also reached 2.000 on these
+streams, so the depth alone carries the gain here. The ``rates`` run now
+holds strides 8 and 11 as well, and a copy of the RTL with 4 slots taken
+fails it at 2.28 and 2.30 cycles a line. The pipeline model was run
 again with the pair taken from the slot (740,320 states, no error) and every
 fault switch still gave its counterexample.
 

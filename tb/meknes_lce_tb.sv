@@ -2772,6 +2772,8 @@ module meknes_lce_tb;
     stride_stream(27'h130_0000, 6, lines, "stride 6");
     stride_stream(27'h140_0000, 7, lines, "stride 7");
     stride_stream(27'h150_0005, 3, lines, "stride 3 offset");
+    stride_stream(27'h160_0000, 8, lines, "stride 8");
+    stride_stream(27'h170_0000, 11, lines, "stride 11");
 
     finish_run("stride");
   endtask
