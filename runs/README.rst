@@ -32,6 +32,7 @@ Run  Netlist and change          Stage        WNS (ps)  TNS (ps)  Hold      Over
 011  M7 piece at each V7 cut     routing      +22.1     0         +18.5     0         0      n/r
 012  pair flip, slot free rate   sign-off     +55.4     0         +3.5      0         0      28,135
 013  clean clone of run 012      sign-off     +55.4     0         +3.5      0         0      28,135
+014  scattered streams in bench  sign-off     +55.4     0         +3.5      0         0      28,135
 ===  ==========================  ===========  ========  ========  ========  ========  =====  ===========
 
 ``runs/signoff.csv`` is generated: sign-off writes it with the figures of a
@@ -39,9 +40,9 @@ whole run made by ``make signoff``, which passes ``--record``, and it is
 committed as written.
 
 Run 012 used the RTL with the pair flip bit and the faster slot free, and
-its slack and area are sign-off's (cells 16,900 um2 with the macros). Run
-013 rebuilt the same layout from a clean checkout and is the one signed off
-(SIGNOFF PASS).
+its slack and area are sign-off's (cells 16,900 um2 with the macros). Runs
+013 and 014 rebuilt the same layout from clean checkouts, each ending
+SIGNOFF PASS; run 014 carries the final bench.
 Runs 010 and 011 are trials on run 009's flow, each with one grid change,
 judged by sign-off's power and IR checks (010) and by the router (011); their
 slack is the router's estimate. Run 009's slack is sign-off's, from extracted parasitics, and its area the
