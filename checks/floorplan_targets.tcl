@@ -8,9 +8,9 @@ set flow_dir   [file join [file dirname $checks_dir] flow]
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-# The plan starts the flow at 50% of the L. Repair and hold buffers are added
-# after that, so a placed or routed design may rise above it; 60% still
-# leaves the padding sites and filler room that the product rules need.
+# The specification's ceiling for a placed or routed design (Meknes-LCE
+# specification, section 6.1): the 50% start plus room for the tree, repair
+# and ECO buffers.
 set utilization_limit 0.60
 set macro_master      fakeram_256x64
 set macro_count       16

@@ -33,7 +33,7 @@ Compression, section 3), but it keeps no dictionary from one line to the
 next and makes no partial matches.
 
 The design is one flat level, ``meknes_lce``, with 16 ``fakeram_256x64``
-macros and about 50,000 placed cells. The units, their files and the signals
+macros and about 76,500 synthesized cells. The units, their files and the signals
 between them are given in Meknes-LCE unit boundaries. What is seen at the
 ports and registers is specified in Meknes-LCE interface.
 
@@ -53,9 +53,9 @@ Line address            27 bits, 64-byte lines (8 GB per lane)
 ======================  ==================================================
 
 The dictionary size was set by the cell count of the first synthesis. The
-lane has 75,892 cells with 4 entries, 76,278 with 8 and 76,574 with 16, so 4
-is the size nearest the planned 50,000 cells (the runs record of the first
-synthesis).
+lane has 75,892 cells with 4 entries, 76,278 with 8 and 76,574 with 16, so
+the setting moves the size by under 1% and the smallest, 4, is used (the runs
+record of the first synthesis). Section 9 gives the planned size that follows.
 
 The RTL and the outline are frozen. A later change to either is made as an
 ECO: its RTL or test change is a patch that the build applies to a copy,
@@ -358,8 +358,8 @@ first cycle after it, are given in Meknes-LCE interface, section 8.
 
 Every register is on one of 17 scan chains. Chains 0 to 15 are clocked by
 ``core_clk`` and chain 16 by ``ring_clk``, so no chain crosses a clock
-domain. With about 13,000 flip-flops in the plan, the core chains are
-about 800 flip-flops long and a load takes about 8 us at 100 MHz. No chain
+domain. With about 21,000 flip-flops, the core chains are up to 1,306
+flip-flops long and a load takes about 13 us at 100 MHz. No chain
 ends on the first stage of a synchronizer, so that no scan output is driven
 straight from a flip-flop that samples an asynchronous signal. The SRAM
 macros are not on the chains. The scan ports stand in the RTL with
@@ -401,6 +401,14 @@ figures, as the table below shows. The outline is frozen with the RTL.
    Core area of the L                        52,009 um2        inset L
    Die area as sign-off reports it           70,873 um2        the bounding box
    ========================================  ================  =====================
+
+After placement the cells and macros may fill at most 60% of the L's core.
+The 50% start holds the hold-buffer allowance of the table, but not the clock
+tree, timing repair and the post-route ECO, which add buffers after it. Ten
+points of the core (5,200 um2) allow for four times the hold-buffer
+allowance, and at 60% the padding sites and filler still fit between the
+cells. The floorplan check holds every placed and routed database to this
+ceiling.
 
 The first placement filled 47.9% of the L's core (run 002). Sign-off reports
 the die and core areas of the bounding box, since it reads the outline as
@@ -531,7 +539,7 @@ Skew                        80 ps in the core domain
 Port registers              within 25 ps of their mean, every corner
 Vt mix                      SLVT on at most 32% of instances (about 16,000)
 IR drop                     3% per rail, 3 mW for each SRAM
-Cells                       about 50,000 at ``DICT_ENTRIES`` = 4
+Cells                       about 76,500 synthesized at ``DICT_ENTRIES`` = 4
 ==========================  ===================================================
 
 The store read path is the longest route that has a fixed cycle. From the edge
@@ -546,8 +554,33 @@ hold delay after its launching register, which is why the area allows for
 hold buffers. These SRAM figures rest on a typical-only model and are
 estimates.
 
-The size is dominated by the equality array (about 5,000 cells), the packer
-and the unpacker (about 8,000 each), the dictionary selection of the
-decompressor (about 6,000) and the directory (about 8,000, with its two
-64-way compares). The plan holds about 13,000 flip-flops. All cell counts are
-estimates until the first synthesis.
+The planned size is the measured one: about 76,500 synthesized cells and
+about 21,000 registers at ``DICT_ENTRIES`` = 4. The first estimate of 50,000
+cells and 13,000 flip-flops was replaced after the first synthesis, which gave
+75,892 cells at 4 entries, 76,278 at 8 and 76,574 at 16. Later builds of the
+frozen RTL, with the register names kept for sign-off, gave 76,371 and then
+76,538 cells. The table below splits the count by unit, from a build at 8
+entries with the hierarchy kept (78,411 cells in all).
+
+=====================  ========  ==============================================
+Unit                   Cells     Main content
+=====================  ========  ==============================================
+Directory              24,476    per-line valid, pending and format state, the
+                                 allocation queue, two 64-way region compares
+Store controller       9,358     bank pair arbitration and macro access
+Packer                 8,459     sector packing of the coded words
+Unpacker               7,092     two-stage split tree
+Match array            6,695     16 x 16 word equality compares
+Fill buffer            5,270     fill lines and their beat counters
+Drain                  3,146     slot choice, read register and line buffer
+Dictionary resolve     2,682     index to value selection
+Other eight units      10,316    fetch, classifier, length scan, header decode,
+                                 return and eviction inputs, registers, ring
+Top level              917       clock gates, reset synchronizers, port logic
+=====================  ========  ==============================================
+
+The directory is three times the first estimate of 8,000 cells, and accounts
+for most of the difference. The design is neither padded nor cut to the
+estimate. The limits' size setting of 100,000 holds the synthesized count to
+at most 150,000 cells, and the outline of section 6.1 was sized from the
+measured count.

@@ -1,7 +1,8 @@
 # Meknes-LCE lane: limits from the block implementation specification
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the planned 50,000 placed cells
+cells = 100000                 # planned-size setting: twice the first estimate of 50,000;
+                               # the first synthesis measured about 76,500
 
 [limits]
 ir_drop_pct = 3                # static drop per rail
@@ -75,3 +76,9 @@ max = 2.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 8
+
+# Outline frozen with the RTL: 266.22 x 266.22 um box, 133.11 um square notch
+[[goal]]
+figure = "die_area_um2"
+min = 70872
+max = 70874

@@ -27,38 +27,6 @@ sdc  = ["constraints/shift.sdc"]
 # ----------------------------------------------------------------------------
 # Port budgets beyond the limits
 # ----------------------------------------------------------------------------
-# Crossings
-# ----------------------------------------------------------------------------
-[[crossing]]
-scheme = "reset"
-from   = ["core_rst_n"]
-to     = ["u_core_reset.u_sync.stage1"]
-modes  = ["func"]
-reason = "the core reset port enters a two-flop synchronizer on core_clk"
-
-[[crossing]]
-scheme = "reset"
-from   = ["ring_rst_n"]
-to     = ["u_ring_reset.u_sync.stage1"]
-modes  = ["func"]
-reason = "the ring reset port enters a two-flop synchronizer on ring_clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ring_node.request", "u_ring_node.acknowledge", "u_ring_node.core_ready"]
-reason = "four-phase request and acknowledge of the register access, and the core's ready flag"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ring_node.access_addr", "u_ring_node.access_data", "u_ring_node.access_write"]
-reason = "held by the ring side while its request is high; the core side loads them on the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_regfile.req_rdata", "u_regfile.req_status"]
-reason = "held by the core side while its acknowledge is high; the ring side loads them on the synchronized acknowledge"
-
-# ----------------------------------------------------------------------------
 # Scan data pins carry shift data only; in functional mode they get half a
 # period of their chain's clock outside.
 [[timing.port]]
