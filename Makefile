@@ -22,6 +22,7 @@ FLOORPLAN_TCL := flow/settings.tcl flow/outline.tcl flow/rules.tcl flow/floorpla
 PLACE_TCL     := $(FLOORPLAN_TCL) flow/scan.tcl flow/place.tcl
 CTS_TCL       := $(PLACE_TCL) flow/cts.tcl
 ROUTE_TCL     := $(CTS_TCL) flow/route.tcl tools/hooks/pre_route.tcl
+ECO_TCL       := $(FLOORPLAN_TCL) flow/eco.tcl tools/hooks/pre_route.tcl
 
 SYNTH_DIR  := $(BUILD)/synth
 FLOW_DIR   := $(BUILD)/flow
@@ -57,6 +58,7 @@ $(eval $(call stamp,floorplan,$(SYNTH_DIR)/$(DESIGN).v $(FUNC_SDC) $(FLOORPLAN_T
 $(eval $(call stamp,place,$(FLOW_DIR)/2_floorplan.odb $(FUNC_SDC) $(PLACE_TCL),$(FLOW_DIR)/2_floorplan.odb))
 $(eval $(call stamp,cts,$(FLOW_DIR)/3_place.odb $(FUNC_SDC) $(CTS_TCL),$(FLOW_DIR)/3_place.odb))
 $(eval $(call stamp,route,$(FLOW_DIR)/4_cts.odb $(FUNC_SDC) $(ROUTE_TCL),$(FLOW_DIR)/4_cts.odb))
+$(eval $(call stamp,eco,$(FLOW_DIR)/5_route.odb $(FUNC_SDC) $(ECO_TCL),$(FLOW_DIR)/5_route.odb))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -100,9 +102,15 @@ $(FLOW_DIR)/4_cts.odb: $(STAMPS)/cts.sha
 	  || { tail -30 $(FLOW_DIR)/4_cts.log; exit 1; }
 
 route: $(FLOW_DIR)/6_final.odb
-$(FLOW_DIR)/6_final.odb: $(STAMPS)/route.sha
+$(FLOW_DIR)/5_route.odb: $(STAMPS)/route.sha
 	$(PNR) flow/route.tcl > $(FLOW_DIR)/5_route.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/5_route.log; exit 1; }
+
+# Post-route repair on extracted wires, to the specification's margins
+$(FLOW_DIR)/6_final.odb: $(STAMPS)/eco.sha
+	$(PNR) flow/eco.tcl > $(FLOW_DIR)/6_eco.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/6_eco.log; exit 1; }
+	@sed -n '/^eco before:/,/^eco: [em]/p' $(FLOW_DIR)/6_eco.log | grep -v '^wrote\|^\[' || true
 
 # Wire parasitics of the routed database, for the project's own checks
 spef: $(FLOW_DIR)/6_final.spef
@@ -158,13 +166,15 @@ views: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 # Sign-off
 # ----------------------------------------------------------------------------
 # One whole sign-off run, then the project's own checks of what it does not
-# judge. Every check runs even after a failure; the target fails if any did.
+# judge, all on the database that the ECO stage wrote. Every check runs even
+# after a failure; the target fails if any did.
+# RELEASE=1 applies the release bars in the same run.
 signoff: $(FLOW_DIR)/6_final.gds
-	signoff run signoff/$(DESIGN).toml --record -j $(THREADS) > $(BUILD)/signoff.log 2>&1; \
+	signoff run signoff/$(DESIGN).toml --record $(if $(RELEASE),--release) -j $(THREADS) > $(BUILD)/signoff.log 2>&1; \
 	  status=$$?; tail -40 $(BUILD)/signoff.log; \
 	  failed=0; \
 	  for check in check-rules check-scan check-reset check-skew check-vt check-floorplan; do \
-	    $(MAKE) --no-print-directory $$check || failed=1; \
+	    $(MAKE) --no-print-directory $$check PLACED_DEF=$(FLOW_DIR)/6_final.def || failed=1; \
 	  done; \
 	  exit $$(( status | failed ))
 

@@ -554,6 +554,31 @@ hold delay after its launching register, which is why the area allows for
 hold buffers. These SRAM figures rest on a typical-only model and are
 estimates.
 
+The routed database is repaired once more on its extracted wires, at the
+three corners, to the margins of the table below. The hold margin at the
+SRAM inputs is raised for two reasons. The SRAM has one timing view, made at
+the typical corner, and a kit flip-flop's hold time at the same slews lies
+up to 11.4 ps above its typical value at FF (``SDFHx1``) and up to 22.3 ps
+above it at SS (``DFFHQNx1``). The SRAM is taken to move no further than
+these, so 12 ps and 23 ps are added at FF and SS. In addition, sign-off's
+own extraction read the hold slack at the SRAM inputs 5.0 ps (FF), 5.7 ps
+(TT) and 7.5 ps (SS) below the flow's on the same layout, while at the
+registers the two agreed within 1 ps (the runs record of the post-route
+ECO). A further 8 ps at every corner covers that difference.
+
+==========================  ==========  ==========  ==========
+Margin after the ECO        SS          TT          FF
+==========================  ==========  ==========  ==========
+Setup                       10 ps       n/a         n/a
+Hold, every endpoint        5 ps        5 ps        5 ps
+Hold, SRAM inputs           36 ps       13 ps       25 ps
+==========================  ==========  ==========  ==========
+
+The margins are slack beyond the functional constraints, with their 8 ps
+hold uncertainty, as the flow's extraction reads it. In sign-off's reading
+the SRAM inputs then keep at least 17 ps at FF and 28 ps at SS over the
+typical view's hold time.
+
 The planned size is the measured one: about 76,500 synthesized cells and
 about 21,000 registers at ``DICT_ENTRIES`` = 4. The first estimate of 50,000
 cells and 13,000 flip-flops was replaced after the first synthesis, which gave

@@ -68,6 +68,4 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-write_db      $build/6_final.odb
-write_def     $build/6_final.def
-write_verilog $build/6_final.v
+write_db $build/5_route.odb

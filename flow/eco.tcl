@@ -1,0 +1,192 @@
+# ============================================================================
+# eco.tcl : post-route timing repair on extracted wires
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] outline.tcl]
+source [file join [file dirname [info script]] rules.tcl]
+
+read_views {SS TT FF}
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use $dont_use
+
+set_routing_layers -signal $signal_layers
+route_trunks_high
+if {[info exists ::env(FLOW_PRE_ROUTE_HOOK)]} {
+    source $::env(FLOW_PRE_ROUTE_HOOK)
+}
+
+# ----------------------------------------------------------------------------
+# Margins
+# ----------------------------------------------------------------------------
+# The specification's ECO margins (Meknes-LCE specification, section 9).
+# The SRAM's hold time comes from a typical-only view, and sign-off reads
+# hold at its inputs several picoseconds below this extraction, so its
+# clock pins get the extra margin of the fast corner as a hold uncertainty
+# of their own, in this session only. The other corners' figures are
+# checked after the repair.
+set setup_margin      10
+set hold_margin       5
+set sram_hold_extra   {FF 20 SS 31 TT 8}
+set hold_uncertainty  8
+
+set macros     [get_cells -hier -filter "ref_name == fakeram_256x64"]
+set sram_clock [get_pins -of_objects $macros -filter "name == clk"]
+set sram_data  [get_pins -of_objects $macros -filter "direction == input && name != clk"]
+set_clock_uncertainty -hold [expr {$hold_uncertainty + [dict get $sram_hold_extra FF]}] $sram_clock
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+proc worst_slack_at {corner delay {pins {}}} {
+    set args [list -corner $corner -path_delay $delay -group_path_count 1]
+    if {[llength $pins] > 0} {
+        lappend args -to $pins
+    }
+    set worst ""
+    foreach path [find_timing_paths {*}$args] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# The extra SRAM uncertainty is taken off again for the reports, which give
+# the slack that sign-off's constraints see.
+proc eco_report {label} {
+    global build sram_clock sram_data hold_uncertainty
+    set_clock_uncertainty -hold $hold_uncertainty $sram_clock
+    set file $build/6_eco_$label.rpt
+    set out [open $file w]
+    puts $out "worst setup SS [format %.1f [worst_slack_at SS max]]"
+    foreach corner {SS TT FF} {
+        puts $out "worst hold $corner [format %.1f [worst_slack_at $corner min]]"
+        puts $out "worst SRAM input hold $corner [format %.1f [worst_slack_at $corner min $sram_data]]"
+    }
+    close $out
+    report_checks -corner SS -path_delay max -fields {slew cap} -digits 1 >> $file
+    foreach corner {SS TT FF} {
+        report_checks -corner $corner -path_delay min -fields {slew cap} -digits 1 >> $file
+        report_checks -corner $corner -path_delay min -to $sram_data -fields {slew cap} -digits 1 >> $file
+    }
+    puts "eco $label:"
+    puts [exec head -7 $file]
+}
+
+proc extract {spef} {
+    global platform
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    foreach corner {SS TT FF} {
+        read_spef -corner $corner $spef
+    }
+}
+
+extract $build/6_1_eco_before.spef
+eco_report before
+set_clock_uncertainty -hold [expr {$hold_uncertainty + [dict get $sram_hold_extra FF]}] $sram_clock
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Only new and resized cells move when placement is legalized.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+}
+apply_padding
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Wires of every net on a new, resized or moved cell are routed again.
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: $changed cells new or changed, [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $build/6_1_eco_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+detailed_route -output_drc $build/6_1_eco_drc.rpt -verbose 1
+
+# ----------------------------------------------------------------------------
+# Filler
+# ----------------------------------------------------------------------------
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+extract $build/6_1_eco_after.spef
+eco_report after
+
+# ----------------------------------------------------------------------------
+# Margin check
+# ----------------------------------------------------------------------------
+set misses {}
+set slack [worst_slack_at SS max]
+if {$slack < $setup_margin} {
+    lappend misses "setup SS $slack below $setup_margin"
+}
+foreach corner {SS TT FF} {
+    set slack [worst_slack_at $corner min]
+    if {$slack < $hold_margin} {
+        lappend misses "hold $corner $slack below $hold_margin"
+    }
+    set wanted [expr {$hold_margin + [dict get $sram_hold_extra $corner]}]
+    set slack [worst_slack_at $corner min $sram_data]
+    if {$slack < $wanted} {
+        lappend misses "SRAM input hold $corner $slack below $wanted"
+    }
+}
+if {[llength $misses] > 0} {
+    puts "eco: margin missed: [join $misses {; }]"
+} else {
+    puts "eco: every margin met"
+}
+
+write_db      $build/6_final.odb
+write_def     $build/6_final.def
+write_verilog $build/6_final.v
