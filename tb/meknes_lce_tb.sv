@@ -1494,7 +1494,7 @@ module meknes_lce_tb;
     int         iteration;
     int         spacing;
 
-    watchdog_edges = 40000;
+    watchdog_edges = 80000;
     set_stalls(0, 0);
 
     // Fetch against an eviction of the same line, from two cycles before
@@ -1613,6 +1613,14 @@ module meknes_lce_tb;
     write_hold = 1'b0;
     wait_quiet("ordering held write release");
 
+    // Cases O2, O3, O7, O9 and O10 of the ordering model
+    find_held_write();
+    order_case_o2();
+    order_case_o9();
+    order_case_o7();
+    order_case_o3();
+    order_case_o10();
+
     // A line evicted twice, the second time before the first is written,
     // then fetched from the second beat 0 on, across both writes: the fill
     // is the second line. With the high watermark above the slot count and
@@ -1636,6 +1644,444 @@ module meknes_lce_tb;
     register_write(REG_WATERMARK, WATERMARK_RESET);
 
     finish_run("ordering");
+  endtask
+
+  // ==========================================================================
+  // Ordering cases O2, O3, O7, O9 and O10
+  // ==========================================================================
+
+  // A hit that waits for nothing sends its first fill beat at this edge
+  // after its fetch (Meknes-LCE interface, section 4.2).
+  localparam int HIT_FILL_EDGES = 10;
+
+  // Found by the write probe: the first fetch offset from beat 0 that no
+  // longer waits for the line's store write, and the offset of a fetch hit
+  // whose store read meets that write on its pair
+  int write_clear_at = -1;
+  int held_read_at   = -1;
+
+  // Edges that the fetch of addr accepted at an edge waited beyond a plain
+  // hit, or -1000 if it was not filled
+  function automatic int hit_wait(bit [26:0] addr, longint fetched);
+    for (int id = 0; id < FETCH_IDS; id++)
+      if (fetch_addr[id] == addr && fetch_edge[id] == fetched && !fetch_active[id])
+        return int'(fill_edge[id] - fetched) - HIT_FILL_EDGES;
+    return -1000;
+  endfunction
+
+  function automatic string case_result(int errors_before);
+    return error_count == errors_before ? "pass" : $sformatf("FAIL with %0d errors", error_count - errors_before);
+  endfunction
+
+  // Flush, then compare the listed lines with memory
+  task automatic flush_and_compare(bit [26:0] lines [$], string label);
+    flush_store(label);
+    wait_quiet(label);
+    foreach (lines[entry])
+      if (newest.exists(lines[entry]) && memory_value(lines[entry]) != newest[lines[entry]])
+        report_error($sformatf("%s: memory holds %h for line %h after the flush, newest eviction %h",
+                               label, memory_value(lines[entry]), lines[entry], newest[lines[entry]]));
+  endtask
+
+  // A fresh slot holding lines base+2 and base+3, which lie on the pair of
+  // base+1 and on the other pair
+  task automatic probe_slot(bit [26:0] base);
+    wait_edges(1);
+    core_reset(6);
+    evict_line(base + 27'd2, line_codec::random_line(LINE_MEDIUM));
+    evict_line(base + 27'd3, line_codec::random_line(LINE_MEDIUM));
+    wait_quiet("ordering probe slot");
+    wait_edges(12);
+  endtask
+
+  // Line base+1 evicted at edge b, a fetch hit of reader at b+read_at and
+  // a fetch of base+1 two edges later, which waits only if the line's store
+  // write has not yet completed
+  task automatic write_probe(bit [26:0] base, bit [26:0] reader, int read_at, output int probe_wait);
+    longint first;
+    probe_slot(base);
+    first = edge_count + 4;
+    evict_line(base + 27'd1, line_codec::random_line(random_source::below(3)), 4);
+    fetch_line(reader, 4 + read_at);
+    fetch_line(base + 27'd1, 6 + read_at);
+    wait_quiet("ordering write probe");
+    probe_wait = hit_wait(base + 27'd1, first + 2 + read_at);
+    if (evict_beat0_edge != first || hit_wait(reader, first + read_at) != 0 || probe_wait == -1000)
+      report_error($sformatf("ordering write probe: beat 0 at edge %0d (planned %0d), read %0d waited %0d, probe waited %0d",
+                             evict_beat0_edge, first, read_at, hit_wait(reader, first + read_at), probe_wait));
+  endtask
+
+  // A read of the line's pair in the cycle of its store write holds the
+  // write back a cycle, so a fetch two edges after that read still waits.
+  // With the read on the other pair it does not.
+  task automatic find_held_write();
+    bit [26:0] base;
+    int        same_wait;
+    int        other_wait;
+    int        found;
+    string     label;
+
+    base  = 27'h05D_0000;
+    found = 0;
+    label = "";
+    for (int read_at = 2; read_at <= 10; read_at++) begin
+      write_probe(base, base + 27'd2, read_at, same_wait);
+      write_probe(base, base + 27'd3, read_at, other_wait);
+      label = {label, $sformatf(" %0d/%0d", same_wait, other_wait)};
+      if (other_wait == 0 && write_clear_at < 0)
+        write_clear_at = read_at + 2;
+      if (same_wait > 0 && other_wait == 0) begin
+        held_read_at = read_at;
+        found++;
+      end
+    end
+    $display("ordering write probe: waits with the read on the line's pair and on the other, for reads 2 to 10 edges after beat 0:%s", label);
+    if (found != 1 || write_clear_at < 0)
+      report_error($sformatf("ordering write probe: %0d read offsets held the store write back, 1 expected", found));
+    if (held_read_at < 0)
+      held_read_at = 6;
+    if (write_clear_at < 0)
+      write_clear_at = 8;
+  endtask
+
+  // O2: the line evicted twice into its open slot, the first write held
+  // back by a fetch read of its pair, the second beat 0 around the held
+  // write, then a fetch of the line
+  task automatic order_case_o2();
+    bit [26:0] base;
+    bit [26:0] lines [$];
+    longint    first;
+    longint    older;
+    longint    newer;
+    int        index;
+    int        cases;
+    int        set_up;
+    int        errors_before;
+
+    errors_before = error_count;
+    base   = 27'h05D_0100;
+    cases  = 0;
+    set_up = 0;
+    for (int second_at = held_read_at - 1; second_at <= held_read_at + 2; second_at++)
+      for (int fetch_at = held_read_at + 2; fetch_at <= second_at + 8; fetch_at++) begin
+        probe_slot(base);
+        index = evict_start_edges.size();
+        first = edge_count + 4;
+        evict_line(base + 27'd1, line_codec::random_line(random_source::below(3)), 4);
+        fetch_line(base + 27'd2, 4 + held_read_at);
+        evict_line(base + 27'd1, line_codec::random_line(random_source::below(3)), 4 + second_at);
+        fetch_line(base + 27'd1, 4 + fetch_at);
+        wait_quiet("ordering O2");
+        two_evictions_of(base + 27'd1, index, older, newer);
+        cases++;
+        if (older == first && newer == first + second_at && hit_wait(base + 27'd2, first + held_read_at) == 0 &&
+            fetch_edge_of(base + 27'd1, first) == first + fetch_at)
+          set_up++;
+        else
+          report_error($sformatf("ordering O2: beats 0 at %0d and %0d, read at %0d, fetch at %0d, planned %0d, %0d, %0d and %0d",
+                                 older, newer, first + held_read_at, fetch_edge_of(base + 27'd1, first),
+                                 first, first + second_at, first + held_read_at, first + fetch_at));
+        lines = '{base + 27'd1, base + 27'd2, base + 27'd3};
+        flush_and_compare(lines, "ordering O2");
+      end
+    $display("ordering O2: %0d of %0d set up, first write held back by a hit of its pair fetched %0d edges after beat 0, second beat 0 %0d to %0d edges after the first: %s",
+             set_up, cases, held_read_at, held_read_at - 1, held_read_at + 2, case_result(errors_before));
+  endtask
+
+  // O9: a fetch of the line while its eviction is pending, then a second
+  // eviction into the same open slot before the first store write. The
+  // fetch returns the first line.
+  task automatic order_case_o9();
+    bit [26:0] base;
+    bit [26:0] lines [$];
+    longint    first;
+    longint    older;
+    longint    newer;
+    int        index;
+    int        cases;
+    int        set_up;
+    int        least_wait;
+    int        errors_before;
+
+    errors_before = error_count;
+    base       = 27'h05D_0200;
+    cases      = 0;
+    set_up     = 0;
+    least_wait = 1000;
+    for (int fetch_at = 0; fetch_at < write_clear_at - 1; fetch_at++)
+      for (int second_at = fetch_at < 1 ? 2 : fetch_at + 1; second_at < write_clear_at; second_at++) begin
+        probe_slot(base);
+        index = evict_start_edges.size();
+        first = edge_count + 4;
+        evict_line(base + 27'd1, line_codec::random_line(random_source::below(3)), 4);
+        fetch_line(base + 27'd1, 4 + fetch_at);
+        evict_line(base + 27'd1, line_codec::random_line(random_source::below(3)), 4 + second_at);
+        fetch_line(base + 27'd1, 4 + second_at);
+        wait_quiet("ordering O9");
+        two_evictions_of(base + 27'd1, index, older, newer);
+        cases++;
+
+        // The first fetch waited for the first store write, so its lookup
+        // found the line pending.
+        if (older == first && newer == first + second_at && hit_wait(base + 27'd1, first + fetch_at) > 0) begin
+          set_up++;
+          if (hit_wait(base + 27'd1, first + fetch_at) < least_wait)
+            least_wait = hit_wait(base + 27'd1, first + fetch_at);
+        end else begin
+          report_error($sformatf("ordering O9: beats 0 at %0d and %0d, planned %0d and %0d, fetch at %0d waited %0d",
+                                 older, newer, first, first + second_at, first + fetch_at, hit_wait(base + 27'd1, first + fetch_at)));
+        end
+        lines = '{base + 27'd1, base + 27'd2, base + 27'd3};
+        flush_and_compare(lines, "ordering O9");
+      end
+    $display("ordering O9: %0d of %0d set up, fetch 0 to %0d edges after the first beat 0 waiting at least %0d edges, second beat 0 before edge %0d: %s",
+             set_up, cases, write_clear_at - 2, least_wait, write_clear_at, case_result(errors_before));
+  endtask
+
+  // Hits of line filler fill the buffer while cache_fill_ready is low, so
+  // the next fetch, of line held, is a hit that waits for a fill credit.
+  // Returns the edge at which that fetch was accepted.
+  task automatic hold_hit(bit [26:0] filler, bit [26:0] held, output longint fetched, output int fills_before);
+    int accepted_before;
+    fill_hold       = 1'b1;
+    fills_before    = fills_done;
+    accepted_before = fetches_accepted;
+    for (int fetch = 0; fetch < FILL_DEPTH; fetch++)
+      fetch_line(filler);
+    fetch_line(held);
+    while (fetches_accepted < accepted_before + FILL_DEPTH + 1)
+      @(posedge core_clk);
+    fetched = last_fetch_edge;
+  endtask
+
+  // The buffer holds FILL_DEPTH lines and hits fill in fetch order, so with
+  // no fill taken the last hit has not been read.
+  function automatic bit hit_unread(int fills_before);
+    return fill_hold && fills_done == fills_before;
+  endfunction
+
+  // O7: a hit that waits for a fill credit while its line is evicted again
+  // into the same open slot, and released once the new line would have
+  // been written. The hit returns the old line, a later fetch the new one.
+  task automatic order_case_o7();
+    bit [26:0] base;
+    bit [26:0] lines [$];
+    int        releases [5] = '{0, 2, 6, 20, 60};
+    longint    fetched;
+    longint    first;
+    int        fills_before;
+    int        cases;
+    int        set_up;
+    int        errors_before;
+
+    errors_before = error_count;
+    base   = 27'h05D_0300;
+    cases  = 0;
+    set_up = 0;
+    foreach (releases[variant]) begin
+      probe_slot(base);
+      evict_line(base + 27'd1, line_codec::random_line(random_source::below(3)));
+      wait_quiet("ordering O7 old line");
+      wait_edges(12);
+      hold_hit(base + 27'd2, base + 27'd1, fetched, fills_before);
+      wait_edges(4);
+      first = edge_count + 4;
+      evict_line(base + 27'd1, line_codec::random_line(random_source::below(3)), 4);
+      while (edge_count < first + write_clear_at + releases[variant])
+        @(posedge core_clk);
+      cases++;
+      if (evict_beat0_edge == first && evictions_accepted > 0 && !evict_second_beat && fetched < first && hit_unread(fills_before))
+        set_up++;
+      else
+        report_error($sformatf("ordering O7: hit at %0d, beat 0 at %0d (planned %0d), %0d fills taken at the release",
+                               fetched, evict_beat0_edge, first, fills_done - fills_before));
+      fill_hold = 1'b0;
+      fetch_line(base + 27'd1, 2);
+      wait_quiet("ordering O7");
+      lines = '{base + 27'd1, base + 27'd2, base + 27'd3};
+      flush_and_compare(lines, "ordering O7");
+    end
+    $display("ordering O7: %0d of %0d set up, hit without a fill credit from before the line's new beat 0 until %0d to %0d edges after it: %s",
+             set_up, cases, write_clear_at + releases[0], write_clear_at + releases[4], case_result(errors_before));
+  endtask
+
+  // O3: a line evicted while a hit of its older copy holds the row, so its
+  // store write is held back, the slot taken by a flush, and the line
+  // evicted again into a new slot while that write is still held. Memory
+  // ends with the newest line.
+  task automatic order_case_o3();
+    bit [26:0] base;
+    bit [26:0] held;
+    bit [26:0] lines [$];
+    longint    fetched;
+    longint    second_edge;
+    longint    third_edge;
+    longint    drained_edge;
+    int        fills_before;
+    int        drained_before;
+    int        cases;
+    int        set_up;
+    int        errors_before;
+
+    errors_before = error_count;
+    base   = 27'h05D_0400;
+    held   = base + 27'd5;
+    cases  = 0;
+    set_up = 0;
+    for (int drained = 1; drained <= 3; drained++) begin
+      wait_edges(1);
+      core_reset(6);
+      for (int line = 0; line < 3; line++)
+        evict_line(base + 27'(line), line_codec::random_line(LINE_MEDIUM));
+      evict_line(held, line_codec::random_line(random_source::below(3)));
+      wait_quiet("ordering O3 slot");
+      wait_edges(12);
+      hold_hit(base, held, fetched, fills_before);
+      evict_line(held, line_codec::random_line(random_source::below(3)));
+      while (evict_queue.size() > 0)
+        @(posedge core_clk);
+      second_edge = evict_beat0_edge;
+      wait_edges(write_clear_at + 4);
+
+      // The flush runs beside the next eviction, which waits for the
+      // first lines of the slot on mc_write
+      drained_before = lines_drained;
+      forked = 0;
+      fork
+        begin
+          register_write(REG_CONTROL, 32'h3);
+          forked++;
+        end
+      join_none
+      while (lines_drained < drained_before + drained && edge_count < second_edge + 2000)
+        @(posedge core_clk);
+      drained_edge = write_last_edge;
+      evict_line(held, line_codec::random_line(random_source::below(3)));
+      while (evict_queue.size() > 0 && edge_count < second_edge + 2000)
+        @(posedge core_clk);
+      third_edge = evict_beat0_edge;
+      cases++;
+      if (fetched < second_edge && second_edge < drained_edge && drained_edge < third_edge &&
+          hit_unread(fills_before) && !writes_of_line.exists(held))
+        set_up++;
+      else
+        report_error($sformatf("ordering O3: hit at %0d, beats 0 at %0d and %0d, %0d lines drained by %0d, %0d fills taken",
+                               fetched, second_edge, third_edge, lines_drained - drained_before, drained_edge,
+                               fills_done - fills_before));
+      wait_edges(20);
+      fill_hold = 1'b0;
+      wait (forked == 1);
+      lines = '{base, base + 27'd1, base + 27'd2, held};
+      flush_and_compare(lines, "ordering O3");
+      fetch_line(held);
+      wait_quiet("ordering O3 fetch");
+    end
+    $display("ordering O3: %0d of %0d set up, the held write's slot taken by a flush (1 to 3 of its lines on mc_write) before the line's next beat 0: %s",
+             set_up, cases, case_result(errors_before));
+  endtask
+
+  // Beats accepted on mc_write, kept while the O10 case watches them
+  bit        write_watch = 1'b0;
+  longint    watched_edges [$];
+  bit [26:0] watched_addrs [$];
+
+  always @(posedge core_clk)
+    if (write_watch && mc_write_valid === 1'b1 && mc_write_ready) begin
+      watched_edges.push_back(edge_count);
+      watched_addrs.push_back(mc_write_addr);
+    end
+
+  // O10: the only line of the oldest slot held on mc_write while the drain
+  // reads the next slot, with evictions into new slots during the hold.
+  // The next slot has the held line's index unread, and a new region takes
+  // that index too.
+  task automatic order_case_o10();
+    bit [26:0] first_region;
+    bit [26:0] next_region;
+    bit [26:0] new_region;
+    bit [26:0] held;
+    bit [26:0] lines [$];
+    int        holds [2] = '{16, 60};
+    longint    held_edge;
+    longint    released_edge;
+    int        evicted_in_hold;
+    int        after;
+    int        gap;
+    int        cases;
+    int        set_up;
+    int        errors_before;
+
+    errors_before = error_count;
+    cases  = 0;
+    set_up = 0;
+    gap    = -1;
+    foreach (holds[variant]) begin
+      first_region = 27'(27'h05D_1000 + variant * 64);
+      next_region  = first_region + 27'd8;
+      new_region   = first_region + 27'd16;
+      held         = first_region + 27'd7;
+      wait_edges(1);
+      core_reset(6);
+      evict_line(held, line_codec::random_line(random_source::below(3)));
+      for (int line = 1; line < 8; line++)
+        evict_line(next_region + 27'(line), line_codec::random_line(random_source::below(3)));
+      wait_quiet("ordering O10 slots");
+      wait_edges(12);
+
+      write_hold = 1'b1;
+      forked = 0;
+      fork
+        begin
+          register_write(REG_CONTROL, 32'h3);
+          forked++;
+        end
+      join_none
+      while (mc_write_valid !== 1'b1 && edge_count < evict_beat0_edge + 2000)
+        @(posedge core_clk);
+      held_edge = edge_count;
+      evicted_in_hold = evictions_started;
+      wait_edges(holds[variant] / 4);
+      evict_line(held, line_codec::random_line(random_source::below(3)));
+      evict_line(new_region + 27'd7, line_codec::random_line(random_source::below(3)), 8);
+      wait_edges(holds[variant] - holds[variant] / 4);
+      evicted_in_hold = evictions_started - evicted_in_hold;
+
+      watched_edges.delete();
+      watched_addrs.delete();
+      write_watch = 1'b1;
+      released_edge = edge_count;
+      write_hold = 1'b0;
+      wait (forked == 1);
+      wait_quiet("ordering O10 release");
+      write_watch = 1'b0;
+
+      // The next slot's first line follows the held line without a gap, so
+      // the drain had read it during the hold.
+      after = -1;
+      foreach (watched_addrs[beat])
+        if (after < 0 && watched_addrs[beat] != held)
+          after = beat;
+      cases++;
+      if (after > 0 && watched_addrs[0] == held && watched_addrs[after] == next_region + 27'd1 && evicted_in_hold == 2) begin
+        gap = int'(watched_edges[after] - watched_edges[after - 1]) - 1;
+        if (gap == 0)
+          set_up++;
+        else
+          report_error($sformatf("ordering O10: line %h followed the held line after a gap of %0d edges", watched_addrs[after], gap));
+      end else begin
+        report_error($sformatf("ordering O10: held from edge %0d to %0d, %0d beats seen after, %0d evictions during the hold",
+                               held_edge, released_edge, watched_addrs.size(), evicted_in_hold));
+      end
+      lines = '{held, new_region + 27'd7};
+      for (int line = 1; line < 8; line++)
+        lines.push_back(next_region + 27'(line));
+      flush_and_compare(lines, "ordering O10");
+      foreach (lines[entry])
+        fetch_line(lines[entry]);
+      wait_quiet("ordering O10 fetch");
+    end
+    $display("ordering O10: %0d of %0d set up, line held on mc_write %0d and %0d edges, next slot's line after it with no gap, 2 evictions into new slots in each hold: %s",
+             set_up, cases, holds[0], holds[1], case_result(errors_before));
   endtask
 
   // ==========================================================================
@@ -1938,6 +2384,81 @@ module meknes_lce_tb;
   // Run: ring
   // ==========================================================================
 
+  // A request for the lane that reaches it while it is still busy with the
+  // one before is dropped without a response (Meknes-LCE interface, section
+  // 6). The second request follows the first by 0 to 3 idle cycles, all
+  // before the first response leaves, and must neither answer nor act.
+  task automatic ring_busy_case();
+    bit [31:0] first_word0;
+    bit [31:0] first_word1;
+    bit [31:0] second_word0;
+    bit [31:0] second_word1;
+    bit [31:0] answer;
+    int        response_cycle;
+    int        last_second_cycle;
+    int        cases;
+    int        set_up;
+    int        errors_before;
+
+    errors_before     = error_count;
+    cases             = 0;
+    set_up            = 0;
+    last_second_cycle = 0;
+    for (int write = 0; write < 2; write++)
+      for (int gap = 0; gap < 4; gap++) begin
+        first_word0  = write ? {FRAME_WRITE, 6'd0, 2'b00, 14'b0, REG_WATERMARK} : {FRAME_READ, 6'd0, 2'b00, 14'b0, REG_ID};
+        first_word1  = write ? 32'(32'h0000_0A28 + (gap << 8)) : 32'h0;
+        second_word0 = write ? {FRAME_READ, 6'd0, 2'b00, 14'b0, REG_STATUS} : {FRAME_WRITE, 6'd0, 2'b00, 14'b0, REG_IDLE_TIMEOUT};
+        second_word1 = write ? 32'h0 : 32'(32'h0000_3300 + gap);
+        answer       = write ? first_word1 : ID_VALUE;
+
+        @(posedge ring_clk);
+        ring.log_data.delete();
+        ring.log_cycle.delete();
+        ring.log_time.delete();
+        ring.log_enable = 1'b1;
+        script_word(1'b1, first_word0);
+        script_word(1'b1, first_word1);
+        repeat (gap)
+          script_word(1'b0, 32'h0);
+        script_word(1'b1, second_word0);
+        script_word(1'b1, second_word1);
+        ring.script_pending = 1'b1;
+        wait (!ring.script_pending);
+        repeat (60) @(posedge ring_clk);
+        ring.log_enable = 1'b0;
+        ring.access_in_progress = 1'b0;
+        ring.frame_word0.delete();
+        ring.frame_word1.delete();
+
+        // Word k of the script is on ring_in in cycle k, and a logged word
+        // was on ring_out in the cycle before its edge.
+        cases++;
+        response_cycle = ring.log_data.size() > 0 ?
+                         int'((ring.log_time[0] - ring.script_start_time) / RING_PERIOD_NS + 0.5) - 1 : 1000;
+        if (3 + gap < response_cycle) begin
+          set_up++;
+          last_second_cycle = 3 + gap;
+        end else begin
+          report_error($sformatf("ring busy: second request in cycle %0d, not before the first response in cycle %0d",
+                                 3 + gap, response_cycle));
+        end
+        if (ring.log_data.size() != 2 || ring.log_data[0] != {FRAME_RESPONSE, 6'd0, STATUS_DONE, 14'b0, first_word0[7:0]} ||
+            ring.log_data[1] != answer)
+          report_error($sformatf("ring busy: %0d words came back for a %s and a second request %0d idle cycles behind it, expected the first response only (%h %h)",
+                                 ring.log_data.size(), write ? "write" : "read", gap,
+                                 ring.log_data.size() > 0 ? ring.log_data[0] : 32'h0,
+                                 ring.log_data.size() > 1 ? ring.log_data[1] : 32'h0));
+        if (write)
+          register_check(REG_WATERMARK, first_word1, 32'h7F7F, "ring busy WATERMARK");
+        else
+          register_check(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET, 32'hFFFF, "ring busy IDLE_TIMEOUT after a dropped write");
+      end
+    register_write(REG_WATERMARK, WATERMARK_RESET);
+    $display("ring busy: %0d of %0d set up, second request ending in ring cycle 3 to %0d, before the first response: dropped, %s",
+             set_up, cases, last_second_cycle, case_result(errors_before));
+  endtask
+
   task automatic run_ring();
     bit [31:0] word0;
     bit [31:0] word1;
@@ -2058,6 +2579,9 @@ module meknes_lce_tb;
     ring_access(FRAME_RESPONSE, 6'd0, REG_STATUS, 32'h0BAD_F00D, 1'b0, word0, word1, answered);
     if (!answered || word0 != {FRAME_RESPONSE, 6'd0, 2'b00, 14'b0, REG_STATUS} || word1 != 32'h0BAD_F00D)
       report_error($sformatf("ring: response frame forwarded as %0d %h %h", answered, word0, word1));
+
+    // A second request while the lane is busy
+    ring_busy_case();
 
     // A line with beat 1 held has its slot and is in the eviction input
     wait_edges(1);
@@ -2439,21 +2963,52 @@ module meknes_lce_tb;
   // Run: slot_reuse
   // ==========================================================================
 
-  bit status_polling = 1'b0;
-  int urgent_rises;
-  int most_slots;
+  // STATUS polls. At most one slot opens and one is freed in a cycle, and
+  // a slot opens only with a beat 0, two cycles apart at least. The urgent
+  // bit therefore stays high for at least high - low cycles and low for
+  // twice that between crossings, and snapshots fewer than high - low
+  // cycles apart see every crossing.
+  localparam real POLL_CORE_PERIOD_NS = 16.0;
 
-  task automatic poll_status();
+  bit     status_polling = 1'b0;
+  int     urgent_rises;
+  int     most_slots;
+  int     status_reads;
+  longint widest_poll;
+  bit     first_urgent;
+
+  task automatic poll_status(int high, int low);
     bit [31:0] value;
+    bit [6:0]  slots;
+    bit        urgent;
     bit        urgent_before;
-    urgent_before = 1'b0;
+    longint    started;
+    longint    started_before;
+
+    urgent_before  = 1'b0;
+    started_before = -1;
     while (status_polling) begin
+      started = edge_count;
       register_read(REG_STATUS, value);
-      if (value[16] && !urgent_before)
+      slots  = value[14:8];
+      urgent = value[16];
+
+      // The snapshot lies between the start and the end of its read
+      if (started_before >= 0 && edge_count - started_before > widest_poll)
+        widest_poll = edge_count - started_before;
+      if (status_reads == 0)
+        first_urgent = urgent;
+      started_before = started;
+      status_reads++;
+
+      if ((int'(slots) > high && !urgent) || (int'(slots) < low && urgent))
+        report_error($sformatf("slot_reuse: STATUS %h, %0d slots in use with drain_urgent %0d against watermarks %0d and %0d",
+                               value, slots, urgent, high, low));
+      if (urgent && !urgent_before)
         urgent_rises++;
-      urgent_before = value[16];
-      if (int'(value[14:8]) > most_slots)
-        most_slots = int'(value[14:8]);
+      urgent_before = urgent;
+      if (int'(slots) > most_slots)
+        most_slots = int'(slots);
     end
   endtask
 
@@ -2461,6 +3016,9 @@ module meknes_lce_tb;
     bit [26:0] base;
     int        regions;
     int        waited;
+    int        high;
+    int        low;
+    real       period_before;
 
     regions = 160;
     void'($value$plusargs("regions=%d", regions));
@@ -2471,15 +3029,24 @@ module meknes_lce_tb;
     refusal_watch    = 1'b1;
     urgent_rises     = 0;
     most_slots       = 0;
+    status_reads     = 0;
+    widest_poll      = 0;
+    high             = int'(WATERMARK_RESET[6:0]);
+    low              = int'(WATERMARK_RESET[14:8]);
 
     // Every line of a region twice, so that its first slot ends with no
-    // valid line, beside random traffic and STATUS polls
+    // valid line, beside random traffic and STATUS polls. A STATUS read
+    // takes about 12 ring cycles, so the core runs slower here to bring
+    // the polls within the spacing that catches every crossing.
+    period_before  = core_period_ns;
+    core_period_ns = POLL_CORE_PERIOD_NS;
+    wait_edges(2);
     status_polling = 1'b1;
     traffic_enable = 1'b1;
     forked         = 0;
     fork
       begin
-        poll_status();
+        poll_status(high, low);
         forked++;
       end
       begin
@@ -2501,14 +3068,23 @@ module meknes_lce_tb;
     join_none
     wait (forked == 2);
     traffic_enable = 1'b0;
+
+    // No slot opens once the lane is quiet, so no crossing is left unseen
+    wait_quiet("slot_reuse regions");
     status_polling = 1'b0;
     wait (forked == 3);
-    wait_quiet("slot_reuse regions");
-    $display("slot_reuse: %0d regions written twice, high watermark reached %0d times in the STATUS polls, at most %0d slots in use",
+    core_period_ns = period_before;
+    wait_edges(2);
+
+    $display("slot_reuse: %0d regions written twice, high watermark reached %0d times, at most %0d slots in use",
              regions, urgent_rises, most_slots);
+    $display("slot_reuse: %0d STATUS reads at most %0d core cycles apart at a %0.1f ns core period, every crossing seen below %0d",
+             status_reads, widest_poll, POLL_CORE_PERIOD_NS, high - low);
+    if (widest_poll >= high - low || first_urgent)
+      report_error($sformatf("slot_reuse: STATUS snapshots up to %0d cycles apart, or urgent at the first, so crossings of the watermark can be missed",
+                             widest_poll));
     if (urgent_rises < 3)
-      report_error($sformatf("slot_reuse: the high watermark was reached %0d times in the STATUS polls, at least 3 planned",
-                             urgent_rises));
+      report_error($sformatf("slot_reuse: the high watermark was reached %0d times, at least 3 planned", urgent_rises));
 
     // Every line of a drained region written again while mc_write is held,
     // then fetched
