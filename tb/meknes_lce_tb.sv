@@ -1840,24 +1840,30 @@ module meknes_lce_tb;
 
   // Hits of line filler fill the buffer while cache_fill_ready is low, so
   // the next fetch, of line held, is a hit that waits for a fill credit.
-  // Returns the edge at which that fetch was accepted.
+  // One more fetch is offered behind it. Returns the edge at which the
+  // held hit was accepted.
+  bit [26:0] held_hit_addr;
+
   task automatic hold_hit(bit [26:0] filler, bit [26:0] held, output longint fetched, output int fills_before);
     int accepted_before;
     fill_hold       = 1'b1;
     fills_before    = fills_done;
     accepted_before = fetches_accepted;
+    held_hit_addr   = held;
     for (int fetch = 0; fetch < FILL_DEPTH; fetch++)
       fetch_line(filler);
     fetch_line(held);
+    fetch_line(filler);
     while (fetches_accepted < accepted_before + FILL_DEPTH + 1)
       @(posedge core_clk);
     fetched = last_fetch_edge;
   endtask
 
-  // The buffer holds FILL_DEPTH lines and hits fill in fetch order, so with
-  // no fill taken the last hit has not been read.
+  // The fetch port stays closed while a hit waits for its store read, so a
+  // fetch still refused behind the held hit shows that it has not been read.
   function automatic bit hit_unread(int fills_before);
-    return fill_hold && fills_done == fills_before;
+    return fill_hold && fills_done == fills_before && cache_fetch_valid &&
+           fetch_addr[last_fetch_id] == held_hit_addr;
   endfunction
 
   // O7: a hit that waits for a fill credit while its line is evicted again
@@ -2006,6 +2012,7 @@ module meknes_lce_tb;
     longint    released_edge;
     int        evicted_in_hold;
     int        after;
+    int        second;
     int        gap;
     int        cases;
     int        set_up;
@@ -2052,35 +2059,41 @@ module meknes_lce_tb;
       released_edge = edge_count;
       write_hold = 1'b0;
       wait (forked == 1);
-      wait_quiet("ordering O10 release");
-      write_watch = 1'b0;
-
-      // The next slot's first line follows the held line without a gap, so
-      // the drain had read it during the hold.
-      after = -1;
-      foreach (watched_addrs[beat])
-        if (after < 0 && watched_addrs[beat] != held)
-          after = beat;
-      cases++;
-      if (after > 0 && watched_addrs[0] == held && watched_addrs[after] == next_region + 27'd1 && evicted_in_hold == 2) begin
-        gap = int'(watched_edges[after] - watched_edges[after - 1]) - 1;
-        if (gap == 0)
-          set_up++;
-        else
-          report_error($sformatf("ordering O10: line %h followed the held line after a gap of %0d edges", watched_addrs[after], gap));
-      end else begin
-        report_error($sformatf("ordering O10: held from edge %0d to %0d, %0d beats seen after, %0d evictions during the hold",
-                               held_edge, released_edge, watched_addrs.size(), evicted_in_hold));
-      end
       lines = '{held, new_region + 27'd7};
       for (int line = 1; line < 8; line++)
         lines.push_back(next_region + 27'(line));
       flush_and_compare(lines, "ordering O10");
+      write_watch = 1'b0;
+
+      // The next slot's first two lines follow the held line without a
+      // gap, so the drain had read them during the hold. The drain holds at
+      // most two lines besides the one on mc_write, so the second of them
+      // was read while the held line was on mc_write.
+      after = -1;
+      second = -1;
+      foreach (watched_addrs[beat])
+        if (after < 0 && watched_addrs[beat] != held)
+          after = beat;
+        else if (after >= 0 && second < 0 && watched_addrs[beat] != watched_addrs[after])
+          second = beat;
+      cases++;
+      if (after > 0 && second > after && watched_addrs[0] == held && watched_addrs[after] == next_region + 27'd1 &&
+          watched_addrs[second] == next_region + 27'd2 && evicted_in_hold == 2) begin
+        gap = int'(watched_edges[after] - watched_edges[after - 1]) + int'(watched_edges[second] - watched_edges[second - 1]) - 2;
+        if (gap == 0)
+          set_up++;
+        else
+          report_error($sformatf("ordering O10: lines %h and %h followed the held line with %0d idle edges",
+                                 watched_addrs[after], watched_addrs[second], gap));
+      end else begin
+        report_error($sformatf("ordering O10: held from edge %0d to %0d, %0d beats seen after, %0d evictions during the hold",
+                               held_edge, released_edge, watched_addrs.size(), evicted_in_hold));
+      end
       foreach (lines[entry])
         fetch_line(lines[entry]);
       wait_quiet("ordering O10 fetch");
     end
-    $display("ordering O10: %0d of %0d set up, line held on mc_write %0d and %0d edges, next slot's line after it with no gap, 2 evictions into new slots in each hold: %s",
+    $display("ordering O10: %0d of %0d set up, line held on mc_write %0d and %0d edges, next slot's first two lines after it with no gap, 2 evictions into new slots in each hold: %s",
              set_up, cases, holds[0], holds[1], case_result(errors_before));
   endtask
 
