@@ -3103,6 +3103,10 @@ module meknes_lce_tb;
     // then fetched
     for (int round = 0; round < 6; round++) begin
       base = 27'(27'h0EC_0000 + round * 256);
+
+      // A flush still running from the round before would drain this
+      // round's lines before the held flush starts.
+      flush_store("slot_reuse round");
       for (int line = 0; line < 64; line++)
         evict_line(base + 27'(line), line_codec::random_line(random_source::below(3)));
       wait_quiet("slot_reuse held setup");
