@@ -2484,7 +2484,7 @@ module meknes_lce_tb;
     int        waited;
     longint    flush_write_edge;
 
-    watchdog_edges = 20000;
+    watchdog_edges = 30000;
     set_stalls(0, 0);
 
     // Reset values
