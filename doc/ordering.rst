@@ -234,9 +234,9 @@ Case  Scenario                                                         Replayed 
 O1    A fetch of a line in the same cycle as its beat 0 is allocated,  ``ordering``
       and in every following cycle up to its store write (finding
       R1).
-O2    One line evicted twice into one open slot, the first write held  none
+O2    One line evicted twice into one open slot, the first write held  ``ordering``
       back by fetch reads of its pair, then a fetch of the line.
-O3    A line evicted, the slot taken by the drain (flush), the line    none
+O3    A line evicted, the slot taken by the drain (flush), the line    ``ordering``
       evicted again into a new slot while the first write is still
       held back.
 O4    An eviction into the oldest open slot in the cycle that the      ``ordering``
@@ -247,24 +247,60 @@ O5    Every line of a closed region rewritten, then a fetch of each    ``orderin
       line (finding R3).
 O6    A fetch of a line held on ``mc_write`` with ready low, and       ``ordering``
       fetches in the cycles around the acceptance of its last beat.
-O7    A fetch hit that waits several cycles for a fill credit while    none
+O7    A fetch hit that waits several cycles for a fill credit while    ``ordering``
       its line is evicted again into the same open slot and written.
 O8    A fetch taken while an earlier miss waits for ``mc_read``, then  ``ordering``
       an eviction of its line, once with the line in the store and
       once with it in memory.
-O9    A fetch of a pending line, then a second eviction of the line    none
+O9    A fetch of a pending line, then a second eviction of the line    ``ordering``
       into the same open slot before the first write.
-O10   A slot whose last line is held on ``mc_write`` while the drain   none
+O10   A slot whose last line is held on ``mc_write`` while the drain   ``ordering``
       reads the next slot, with evictions into a new slot in that
       time.
 ====  ===============================================================  ============
 
-O1, O4, O5, O6 and O8 are replayed by the ``ordering`` run. O2, O3, O7, O9
-and O10 are not replayed by any run. Random traffic in other runs may reach
-them, but no run sets them up or checks them as cases. The first part of
-the ``reuse`` run comes near O2 and O3, with two evictions of one line under
-fetch hits of its pair and around a flush, but it does not hold the first
-write back for a chosen number of cycles as those cases do.
+O1, O4, O5, O6 and O8 are parts of the ``ordering`` run's traffic. O2, O3,
+O7, O9 and O10 are directed cases of the same run, each in several variants
+that start from a core reset. Each prints one line with the number of
+variants that were set up and its result, and a variant whose timing differs
+from its plan is an error.
+
+The testbench sees only the ports, so each directed case shows from their
+timing that its situation occurred. A write probe runs first. It evicts a
+line into an open slot and fetches it at a sweep of offsets, each after a
+fetch hit of another line of the slot, on the line's own pair or on the
+other. A fetch whose first fill beat comes later than the tenth edge after it
+has waited for a store write. The probe gives the first offset from beat 0
+at which a fetch no longer waits, and the offset of a hit whose store read
+holds the line's write back a cycle, seen as a fetch two edges after that
+hit that waits only when the hit is on the line's pair. In the RTL as built
+these are 8 and 6 edges (``ordering`` run at seed 3). A hit waits for a fill
+credit when it follows ``FILL_DEPTH`` hits with ``cache_fill_ready`` held
+low, and a fetch offered behind it that stays refused shows that it has not
+been read. The table gives what each case shows and checks.
+
+====  ==========================================================  ===========================================
+Case  Set-up shown at the ports                                   Outcome checked
+====  ==========================================================  ===========================================
+O2    The hit of the line's pair at the probe's holding offset,   Every fetch of the line returns the second
+      the second beat 0 from one edge before that hit to two      line, and memory holds it after a flush
+      after it, the fetch of the line after both
+O3    A hit of an older copy waits for a credit, so the line's    The hit returns the older copy, the line is
+      next write is held. After a flush 1 to 3 lines of the       never written out of order, and memory and
+      slot leave on ``mc_write`` before the line's next beat 0,   a fetch after the flush give the newest copy
+      with the hit still unread and the line not yet written
+O7    The hit waits for a credit from before the new beat 0       The hit returns the old line, a later fetch
+      until 0 to 60 edges past the probe's write offset           and memory the new one
+O9    The fetch 0 to 6 edges after beat 0 waits for the store     The waiting fetch returns the first line, a
+      write, and the second beat 0 follows it before the          later fetch and memory the second
+      probe's write offset
+O10   The oldest slot's only line is held on ``mc_write`` for     Every line of the case is newest in
+      16 and 60 edges while the line and a new region's line of   memory, the held copy leaves before the new
+      the same index are evicted. After the release the next      one, and every fill is newest
+      slot's first two lines follow with no gap. The drain
+      holds two lines besides the one on ``mc_write``, so the
+      second was read while the held line waited there
+====  ==========================================================  ===========================================
 
 7. Limits of the models
 =======================
