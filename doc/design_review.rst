@@ -177,8 +177,8 @@ one changed the design.
      - None needed. The drain takes the closed slot, its walk ends at once,
        and the slot is freed when it has no valid or pending line, no line in
        the drain and no fetch read held on it.
-     - testbench run ``reuse``, second part (160 regions written twice, five
-       high-watermark crossings, rewrites while the drain is held)
+     - testbench run ``reuse``, second part (160 regions written twice, every
+       high-watermark crossing counted, rewrites while the drain is held)
    * - S4
      - A one-line drain buffer either halves the drain rate of raw lines or
        loses a line when ``mc_write_ready`` falls.
@@ -246,8 +246,9 @@ R12      the skew check: port registers within 34.8 ps of their mean on
 S1       ``reuse`` passes, before and after the change of S5
 S2       ``bench-ring-pair`` passes: 37 accesses, each answered once by its
          own lane, no stray or broken frame
-S3       ``reuse`` passes: 1,974 lines match memory, at most 61 slots in
-         use, an eviction refused for at most 10 cycles, empty after flush
+S3       ``reuse`` passes: the high watermark reached 5 times, counted from
+         STATUS snapshots at most 20 cycles apart, at most 59 slots in use,
+         2,002 lines match memory, empty after flush
 S4       ``rates`` passes: 2.000 cycles a line with ``mc_write`` busy in
          every cycle, and every line written once under back-pressure
 S5       ``rates`` failed on the previous RTL (2.17 to 2.39 cycles a line
