@@ -205,7 +205,8 @@ def main():
     parser.add_argument("--run-ns", type=float, default=200.0)
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--selftest", action="store_true")
-    parser.add_argument("--damage", default="mc_write_valid", help="output register that loses its reset")
+    parser.add_argument("--damage", default="write_valid", help="register that loses its reset")
+    parser.add_argument("--damage-output", default="mc_write_valid", help="output that the damaged register drives")
     options = parser.parse_args()
 
     passed = failed = 0
@@ -234,8 +235,8 @@ def main():
         for name, (known, figure) in results.items():
             print(f"  {name:20s} {figure}  {'pass' if known else 'FAIL'}")
         if options.selftest:
-            seen = options.damage in results and not results[options.damage][0]
-            print(f"  unknown {options.damage} seen: {'yes' if seen else 'NO'}")
+            seen = options.damage_output in results and not results[options.damage_output][0]
+            print(f"  unknown {options.damage_output} seen: {'yes' if seen else 'NO'}")
             passed, failed = (1, 0) if seen else (0, 1)
         else:
             passed = sum(1 for known, _ in results.values() if known)

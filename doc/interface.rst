@@ -20,7 +20,8 @@ transfer happens at a rising edge of ``core_clk`` at which ``valid`` and
 * A channel of several beats marks its final beat with ``last``.
 
 The lane drives every output from a register, and none of its outputs depends
-on an input in the same cycle. The lane never waits for ``ready`` before it
+on an input in the same cycle. A ``ready`` or ``valid`` output is also masked
+with its domain's internal reset (section 8), which is itself a register. The lane never waits for ``ready`` before it
 raises ``valid``. Outside the block the partner may use 375 ps of the cycle
 on the cache channels, 470 ps on the memory controller channels and 5 ns on
 the ring (Meknes-LCE lane specification, section 9).

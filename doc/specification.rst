@@ -325,8 +325,11 @@ the ASAP7 library has an asynchronous reset. Each clock must therefore run
 while its reset is asserted, and a reset port must stay low for at least 4
 edges of its clock. Up to 2 edges pass before the synchronizer captures the
 port, one more before the internal reset is asserted, and one more resets
-every register. While ``scan_mode`` is high the synchronizer is bypassed, so
-the reset is controlled from the port.
+every register. Every ``ready`` and ``valid`` output of a port is its
+register masked with the internal reset of its domain, so that the port is
+closed from the edge at which the internal reset is asserted rather than one
+edge later, when the register is cleared. While ``scan_mode`` is high the
+synchronizer is bypassed, so the reset is controlled from the port.
 
 A core reset alone resets the whole core domain. ``core_rst_n`` also resets
 the cache's and the memory controller's ends of the channels in the same

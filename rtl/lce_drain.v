@@ -28,7 +28,7 @@ module lce_drain (
     input  wire         dr_data_valid,
     input  wire [511:0] dr_data,
 
-    output reg          mc_write_valid,
+    output wire         mc_write_valid,
     input  wire         mc_write_ready,
     output reg  [26:0]  mc_write_addr,
     output reg  [1:0]   mc_write_format,
@@ -139,13 +139,14 @@ module lce_drain (
     reg  [5:0]   port_slot;
     reg  [511:0] buffer_data;
     reg  [255:0] upper_data;
+    reg          write_valid;
 
     // The port takes a new line when it is empty or sending its last beat.
-    wire         port_free   = !mc_write_valid || (mc_write_ready && mc_write_last);
+    wire         port_free   = !write_valid || (mc_write_ready && mc_write_last);
     wire         port_from_buffer = port_free && buffered;
     wire         port_from_held   = port_free && !buffered && held_now;
     wire         port_load   = port_from_buffer || port_from_held;
-    wire         upper_send  = mc_write_valid && mc_write_ready && !mc_write_last;
+    wire         upper_send  = write_valid && mc_write_ready && !mc_write_last;
 
     wire         buffer_leave = port_from_buffer;
     wire         buffer_load  = held_now && !port_from_held && (!buffered || buffer_leave);
@@ -242,19 +243,23 @@ module lce_drain (
 
     always @(posedge clk) begin
         if (reset) begin
-            mc_write_valid <= 1'b0;
-            mc_write_last  <= 1'b0;
+            write_valid   <= 1'b0;
+            mc_write_last <= 1'b0;
         end else if (port_load) begin
-            mc_write_valid <= 1'b1;
-            mc_write_last  <= !two_beats;
+            write_valid   <= 1'b1;
+            mc_write_last <= !two_beats;
         end else if (upper_send) begin
-            mc_write_valid <= 1'b1;
-            mc_write_last  <= 1'b1;
+            write_valid   <= 1'b1;
+            mc_write_last <= 1'b1;
         end else if (mc_write_ready) begin
-            mc_write_valid <= 1'b0;
-            mc_write_last  <= 1'b0;
+            write_valid   <= 1'b0;
+            mc_write_last <= 1'b0;
         end
     end
+
+    // Masking with reset keeps the port closed in the first cycle of reset,
+    // before the register has been cleared.
+    assign mc_write_valid = write_valid & ~reset;
 
     always @(posedge clk) begin
         if (port_load) begin
@@ -267,7 +272,7 @@ module lce_drain (
     // Line done
     // ========================================================================
 
-    assign drain_line_done  = mc_write_valid && mc_write_ready && mc_write_last;
+    assign drain_line_done  = write_valid && mc_write_ready && mc_write_last;
     assign drain_line_slot  = port_slot;
     assign drain_line_index = mc_write_addr[2:0];
     assign event_drained    = drain_line_done;
@@ -275,8 +280,8 @@ module lce_drain (
     // Lines leave in the order they were read, so a slot whose walk has
     // ended has no line left in the drain once the oldest line is of
     // another slot.
-    assign drain_busy      = flight1 || flight2 || held_now || buffered || mc_write_valid;
-    assign drain_busy_slot = mc_write_valid ? port_slot
+    assign drain_busy      = flight1 || flight2 || held_now || buffered || write_valid;
+    assign drain_busy_slot = write_valid ? port_slot
                              : buffered ? buffer_slot
                              : held_now ? held_slot
                              : flight2 ? flight_slot2

@@ -262,7 +262,9 @@ module lce_fetch (
         memory_id   <= fetch_id;
     end
 
-    assign mc_read_valid = memory_request;
+    // Masking with reset keeps the port closed in the first cycle of reset,
+    // before the register has been cleared.
+    assign mc_read_valid = memory_request & ~reset;
     assign mc_read_addr  = memory_addr;
     assign mc_read_id    = memory_id;
 

@@ -13,7 +13,7 @@ module lce_fill_buffer #(
     input  wire [5:0]   in_id,
     input  wire [511:0] in_data,
 
-    output reg          cache_fill_valid,
+    output wire         cache_fill_valid,
     input  wire         cache_fill_ready,
     output reg  [5:0]   cache_fill_id,
     output reg          cache_fill_last,
@@ -35,10 +35,11 @@ module lce_fill_buffer #(
     reg [ENTRIES-1:0] write_select;
     reg [ENTRIES-1:0] read_select;
     reg [ENTRIES-1:0] entry_full;
+    reg               fill_valid;
 
-    wire beat_first_done  = cache_fill_valid & cache_fill_ready & ~cache_fill_last;
-    wire beat_second_done = cache_fill_valid & cache_fill_ready & cache_fill_last;
-    wire head_free        = ~cache_fill_valid | beat_second_done;
+    wire beat_first_done  = fill_valid & cache_fill_ready & ~cache_fill_last;
+    wire beat_second_done = fill_valid & cache_fill_ready & cache_fill_last;
+    wire head_free        = ~fill_valid | beat_second_done;
     wire queue_ready      = |(entry_full & read_select);
     wire head_load        = head_free & queue_ready;
 
@@ -122,10 +123,10 @@ module lce_fill_buffer #(
 
     always @(posedge clk) begin
         if (reset) begin
-            cache_fill_valid <= 1'b0;
-            cache_fill_last  <= 1'b0;
+            fill_valid      <= 1'b0;
+            cache_fill_last <= 1'b0;
         end else begin
-            cache_fill_valid <= head_load | (cache_fill_valid & ~beat_second_done);
+            fill_valid <= head_load | (fill_valid & ~beat_second_done);
             if (head_load) begin
                 cache_fill_last <= 1'b0;
             end else if (beat_first_done) begin
@@ -133,6 +134,10 @@ module lce_fill_buffer #(
             end
         end
     end
+
+    // Masking with reset keeps the port closed in the first cycle of reset,
+    // before the register has been cleared.
+    assign cache_fill_valid = fill_valid & ~reset;
 
     always @(posedge gclk_lower) begin
         cache_fill_data <= head_load ? read_data[ENTRIES][255:0] : upper_data;

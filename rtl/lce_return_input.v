@@ -8,7 +8,7 @@ module lce_return_input (
     input  wire         scan_en,
 
     input  wire         mc_return_valid,
-    output reg          mc_return_ready,
+    output wire         mc_return_ready,
     input  wire [5:0]   mc_return_id,
     input  wire [1:0]   mc_return_format,
     input  wire         mc_return_last,
@@ -38,7 +38,8 @@ module lce_return_input (
     // Port registers
     // ------------------------------------------------------------------------
 
-    wire beat_taken = mc_return_valid & mc_return_ready;
+    reg  return_ready;
+    wire beat_taken = mc_return_valid & return_ready;
 
     reg       beat_valid;
     reg       beat_first;
@@ -208,12 +209,16 @@ module lce_return_input (
 
     always @(posedge clk) begin
         if (reset) begin
-            store_delay     <= 2'b00;
-            mc_return_ready <= 1'b0;
+            store_delay  <= 2'b00;
+            return_ready <= 1'b0;
         end else begin
-            store_delay     <= {store_delay[0], fill_credit_take_store};
-            mc_return_ready <= ~line_next | commit_next;
+            store_delay  <= {store_delay[0], fill_credit_take_store};
+            return_ready <= ~line_next | commit_next;
         end
     end
+
+    // Masking with reset keeps the port closed in the first cycle of reset,
+    // before the register has been cleared.
+    assign mc_return_ready = return_ready & ~reset;
 
 endmodule

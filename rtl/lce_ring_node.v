@@ -7,7 +7,7 @@ module lce_ring_node (
     input  wire        ring_reset,
     input  wire        ring_in_valid,
     input  wire [31:0] ring_in_data,
-    output reg         ring_out_valid,
+    output wire        ring_out_valid,
     output reg  [31:0] ring_out_data,
 
     input  wire        core_clk,
@@ -195,12 +195,18 @@ module lce_ring_node (
 
     wire [31:0] response_command = {TYPE_RESPONSE, 6'd0, access_status, 14'd0, access_addr};
 
+    reg out_valid;
+
     always @(posedge ring_clk) begin
         if (ring_reset)
-            ring_out_valid <= 1'b0;
+            out_valid <= 1'b0;
         else
-            ring_out_valid <= forward | send_command | send_payload;
+            out_valid <= forward | send_command | send_payload;
     end
+
+    // Masking with the ring reset keeps the ring closed in the first cycle
+    // of reset, before the register has been cleared.
+    assign ring_out_valid = out_valid & ~ring_reset;
 
     always @(posedge ring_clk) begin
         if (send_command)
