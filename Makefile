@@ -124,11 +124,12 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
 	          $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds \
 	    --allow-empty fakeram > $(FLOW_DIR)/6_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/6_gds.log; exit 1; }
 
-# The README's picture, half a micron a pixel
-picture: $(FLOW_DIR)/6_final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_PNG=doc/layout.png \
-	PICTURE_RESOLUTION=0.5 $(OPENROAD) -exit -no_init flow/picture.tcl > $(FLOW_DIR)/6_picture.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/6_picture.log; exit 1; }
+# The README's picture: placement only, cells coloured by unit
+picture: $(FLOW_DIR)/6_final.def flow/picture.py
+	$(KLAYOUT_PYTHON) flow/picture.py --def $(FLOW_DIR)/6_final.def --out doc/layout.png \
+	    --lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	          $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x64.lef \
+	    > $(FLOW_DIR)/6_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/6_picture.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Hand-off views
