@@ -36,7 +36,8 @@ export PLACE_DENSITY    ?= 0.62
 export TMPDIR           := /tmp
 
 
-.PHONY: all test ci synth floorplan place cts route spef gds picture views signoff model signoff-ci early equiv clean FORCE
+.PHONY: all test ci synth floorplan place cts route spef gds picture views signoff model signoff-ci early equiv clean FORCE \
+        insertion
 all: place
 
 # ----------------------------------------------------------------------------
@@ -154,6 +155,20 @@ views: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 	cp $(FLOW_DIR)/6_final.gds $(VIEW_DIR)/$(DESIGN).gds
 	cp $(FUNC_SDC) $(VIEW_DIR)/$(DESIGN).func.sdc
 	cp $(SHIFT_SDC) $(VIEW_DIR)/$(DESIGN).shift.sdc
+
+# ----------------------------------------------------------------------------
+# Integration notes
+# ----------------------------------------------------------------------------
+# Clock insertion delay on the extracted routed database, a session a corner
+INSERTION_DIR := $(BUILD)/insertion
+insertion: $(FLOW_DIR)/6_final.odb flow/insertion.tcl
+	@mkdir -p $(INSERTION_DIR)
+	for corner in SS TT FF; do \
+	  INSERTION_CORNER=$$corner INSERTION_REPORT=$(abspath $(INSERTION_DIR))/insertion_$$corner.rpt \
+	    $(PNR) flow/insertion.tcl > $(INSERTION_DIR)/insertion_$$corner.log 2>&1 \
+	    || { tail -20 $(INSERTION_DIR)/insertion_$$corner.log; exit 1; }; \
+	done
+	@cat $(INSERTION_DIR)/insertion_SS.rpt; for corner in TT FF; do tail -n +4 $(INSERTION_DIR)/insertion_$$corner.rpt; done
 
 # ----------------------------------------------------------------------------
 # Sign-off
