@@ -37,7 +37,7 @@ export TMPDIR           := /tmp
 
 
 .PHONY: all test ci synth floorplan place cts route spef gds picture views signoff model signoff-ci early equiv clean FORCE \
-        insertion
+        pin-table insertion
 all: place
 
 # ----------------------------------------------------------------------------
@@ -159,6 +159,10 @@ views: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 # ----------------------------------------------------------------------------
 # Integration notes
 # ----------------------------------------------------------------------------
+# Pin and strap tables of doc/integration.rst, rewritten from the routed DEF
+pin-table: $(FLOW_DIR)/6_final.def flow/pin_table.py
+	$(PYTHON) flow/pin_table.py --def $(FLOW_DIR)/6_final.def --doc doc/integration.rst
+
 # Clock insertion delay on the extracted routed database, a session a corner
 INSERTION_DIR := $(BUILD)/insertion
 insertion: $(FLOW_DIR)/6_final.odb flow/insertion.tcl

@@ -1,0 +1,473 @@
+.. ===========================================================================
+.. integration.rst : placing two lanes in the chip
+.. ===========================================================================
+
+=============================
+Meknes-LCE integration notes
+=============================
+
+1. Block
+========
+
+The chip places two copies of ``meknes_lce``, one for each 32-bit half of the
+DRAM interface. Each copy is an L-shaped hard block on ASAP7, and its notch
+holds the tag pipeline of the same slice. The copies are identical, so every
+figure below holds for both.
+
+The outline is the bounding box less its north-east quadrant. The origin is
+the south-west corner of the box, and all coordinates in these notes are in
+um from it, with the block in orientation N. The table below gives the
+outline as the routed database holds it.
+
+==================================  ======================================
+Item                                Value
+==================================  ======================================
+Bounding box                        266.220 x 266.220 um
+Notch (north-east quadrant)         133.110 x 133.110 um, from (133.110,
+                                    133.110) to (266.220, 266.220)
+Area of the L                       53,155 um2
+Core margin                         1.080 um on every edge of the L
+Rows                                0.270 um, sites 0.054 um
+Signal layers                       M1 to M7
+Supply wiring                       rails on M1 and M2, strips on M5,
+                                    straps on M8 and M9, pins on M9
+Macros                              16 ``fakeram_256x64``
+==================================  ======================================
+
+The block has no rows, cells, wires or pins in the notch, and its own
+database blocks every routing layer there. The LEF abstract covers the L
+alone, so the notch is free to the chip on every layer. Nothing of the block
+lies on the Pad layer above M9.
+
+The figures hold for orientation N. A mirrored copy moves the pins, the
+reserved tracks and the supply straps with it, and the chip must then work
+out their positions afresh (section 3).
+
+2. Pins
+=======
+
+The 1,282 signal pins lie on the west edge, the south edge and the two edges
+of the notch. Pins on the west and the notch's vertical edge are on M4, those
+on the south and the notch's horizontal edge on M5. The pins of the notch
+edges stand 0.144 um back from the notch, because the block's router keeps an
+end-of-line space from its blockage there. The chip's wires therefore enter
+the L by that much on the pin's layer to reach them. The LEF abstract of run
+018 covers that strip with its M4 and M5 obstructions, so a router that
+honours them cannot reach the notch pins until the strip is cut out of the
+abstract.
+
+The tables of this section and the strap table of section 4 are generated
+from the routed DEF by ``flow/pin_table.py`` (``make pin-table``) and are not
+edited by hand. A position is the centre of a pin along its edge, y on the
+west and the notch's vertical edge and x on the south and the notch's
+horizontal edge. A pin's shape is given as width by height, and the set back
+is its distance from the edge. The LEF abstract holds the exact shape of
+every pin.
+
+2.1 Edges
+---------
+
+The table below gives the pins of each edge and layer.
+
+.. pin edges begin
+
+=================  =====  ====  ==========  =========  =============  =============
+Edge               Layer  Pins  First (um)  Last (um)  Shape (um)     Set back (um)
+=================  =====  ====  ==========  =========  =============  =============
+west               M4     106   20.364      99.612     0.192 x 0.024  0.000
+south              M5     590   8.172       258.012    0.024 x 0.192  0.000
+notch, vertical    M4     321   137.292     262.044    0.192 x 0.024  0.144
+notch, horizontal  M5     265   137.340     261.996    0.024 x 0.192  0.144
+=================  =====  ====  ==========  =========  =============  =============
+
+.. pin edges end
+
+2.2 Pin map
+-----------
+
+The table below gives every port by edge, in order along the edge. The bits
+of a bus are spread evenly and snapped to the routing tracks, so the step
+between neighbours varies by one track. Order tells whether the position
+rises or falls from bit 0 to the last bit.
+
+.. pin map begin
+
+=====================  ====  ======  =================  =====  ==========  =============  ======  ==============
+Port                   Bits  Dir     Edge               Layer  Bit 0 (um)  Last bit (um)  Order   Step (um)
+=====================  ====  ======  =================  =====  ==========  =============  ======  ==============
+``ring_clk``           1     input   west               M4     20.364      20.364         n/a     n/a
+``ring_rst_n``         1     input   west               M4     21.132      21.132         n/a     n/a
+``ring_in_valid``      1     input   west               M4     21.900      21.900         n/a     n/a
+``ring_in_data``       32    input   west               M4     22.620      46.044         rising  0.720 to 0.768
+``ring_out_valid``     1     output  west               M4     46.812      46.812         n/a     n/a
+``ring_out_data``      32    output  west               M4     47.532      70.956         rising  0.720 to 0.768
+``scan_mode``          1     input   west               M4     71.676      71.676         n/a     n/a
+``scan_en``            1     input   west               M4     72.444      72.444         n/a     n/a
+``scan_in``            17    input   west               M4     73.212      85.260         rising  0.720 to 0.768
+``scan_out``           17    output  west               M4     86.028      98.124         rising  0.720 to 0.768
+``core_rst_n``         1     input   west               M4     98.844      98.844         n/a     n/a
+``core_clk``           1     input   west               M4     99.612      99.612         n/a     n/a
+``mc_write_valid``     1     output  south              M5     8.172       8.172          n/a     n/a
+``mc_write_ready``     1     input   south              M5     8.556       8.556          n/a     n/a
+``mc_write_last``      1     output  south              M5     8.940       8.940          n/a     n/a
+``mc_write_format``    2     output  south              M5     9.324       9.708          rising  0.384
+``mc_write_addr``      27    output  south              M5     10.044      19.788         rising  0.336 to 0.384
+``mc_write_data``      256   output  south              M5     20.172      115.788        rising  0.336 to 0.384
+``mc_read_valid``      1     output  south              M5     116.172     116.172        n/a     n/a
+``mc_read_ready``      1     input   south              M5     116.556     116.556        n/a     n/a
+``mc_read_id``         6     output  south              M5     116.940     118.812        rising  0.336 to 0.384
+``mc_read_addr``       27    output  south              M5     119.196     128.940        rising  0.336 to 0.384
+``mc_return_valid``    1     input   south              M5     137.340     137.340        n/a     n/a
+``mc_return_ready``    1     output  south              M5     137.772     137.772        n/a     n/a
+``mc_return_last``     1     input   south              M5     138.252     138.252        n/a     n/a
+``mc_return_format``   2     input   south              M5     138.684     139.164        rising  0.480
+``mc_return_id``       6     input   south              M5     139.596     141.852        rising  0.432 to 0.480
+``mc_return_data``     256   input   south              M5     142.332     258.012        rising  0.432 to 0.480
+``cache_evict_valid``  1     input   notch, vertical    M4     137.292     137.292        n/a     n/a
+``cache_evict_ready``  1     output  notch, vertical    M4     137.676     137.676        n/a     n/a
+``cache_evict_last``   1     input   notch, vertical    M4     138.108     138.108        n/a     n/a
+``cache_evict_addr``   27    input   notch, vertical    M4     138.492     148.620        rising  0.384 to 0.432
+``cache_evict_data``   256   input   notch, vertical    M4     149.004     248.364        rising  0.384 to 0.432
+``cache_fetch_valid``  1     input   notch, vertical    M4     248.796     248.796        n/a     n/a
+``cache_fetch_ready``  1     output  notch, vertical    M4     249.180     249.180        n/a     n/a
+``cache_fetch_id``     6     input   notch, vertical    M4     249.564     251.484        rising  0.384
+``cache_fetch_addr``   27    input   notch, vertical    M4     251.868     262.044        rising  0.384 to 0.432
+``cache_fill_valid``   1     output  notch, horizontal  M5     137.340     137.340        n/a     n/a
+``cache_fill_ready``   1     input   notch, horizontal  M5     137.820     137.820        n/a     n/a
+``cache_fill_last``    1     output  notch, horizontal  M5     138.300     138.300        n/a     n/a
+``cache_fill_id``      6     output  notch, horizontal  M5     138.780     141.132        rising  0.432 to 0.480
+``cache_fill_data``    256   output  notch, horizontal  M5     141.612     261.996        rising  0.432 to 0.480
+=====================  ====  ======  =================  =====  ==========  =============  ======  ==============
+
+.. pin map end
+
+3. Reserved tracks
+==================
+
+Every fourth track of M6 and M7 is reserved for the chip across the whole
+block. The block keeps the other tracks on the layers' 0.064 um pitch and
+puts nothing on a reserved track, no wire, via landing, jog or supply shape.
+The product rules check measured no shape on them in runs 014 and 018. The
+table below gives the reserved tracks from the block's origin.
+
+=====  ==========  ==================  ==========  ==========  ======
+Layer  Direction   First track (um)    Pitch (um)  Width (um)  Tracks
+=====  ==========  ==================  ==========  ==========  ======
+M6     horizontal  y = 0.208           0.256       0.032       1,040
+M7     vertical    x = 0.208           0.256       0.032       1,040
+=====  ==========  ==================  ==========  ==========  ======
+
+Track k of a layer lies at 0.208 + 0.256 k um, for k from 0 to 1,039. The
+block's own wires may sit on the tracks 0.064 um to either side, so a chip
+wire on a reserved track keeps to the layer's minimum width of 0.032 um. The
+LEF abstract leaves each reserved track open in its M6 and M7 obstructions.
+M5 and M8 are obstructed over the whole L, so the chip changes layer outside
+the L. A via from a reserved M6 track to a crossing reserved M7 track inside
+the L was not checked against the block's wires.
+
+4. Power
+========
+
+4.1 Pins and grid
+-----------------
+
+``VDD`` and ``VSS`` are brought out as M9 straps, which the table below
+lists as the routed DEF holds them. The straps west of x = 133.11 run the
+full height of the north-west arm. Those east of it stop at the notch.
+
+.. supply straps begin
+
+===  =====  ========  ======  ==========  ==========  =========  ==========  ==================================
+Net  Layer  Runs      Straps  Width (um)  First (um)  Last (um)  Pitch (um)  Extent (um)
+===  =====  ========  ======  ==========  ==========  =========  ==========  ==================================
+VDD  M9     vertical  26      1.600       8.200       264.200    10.240      1.071 to 132.110; 1.071 to 265.149
+VSS  M9     vertical  26      1.600       3.080       259.080    10.240      1.071 to 132.110; 1.071 to 265.149
+===  =====  ========  ======  ==========  ==========  =========  ==========  ==================================
+
+.. supply straps end
+
+The grid inside the block is built as the table below gives. The M5 feed
+strips carry the rails up to M8 without a stack that would land on a
+reserved M6 track, and the macros' M4 supply bars join the feed strips that
+cross them.
+
+=====  ==========  ==========  ==========  ======================================
+Layer  Direction   Width (um)  Pitch (um)  Role
+=====  ==========  ==========  ==========  ======================================
+M1     horizontal  0.018       0.270       rails on the row edges, nets alternate
+M2     horizontal  0.018       0.270       rails on the row edges, nets alternate
+M5     vertical    0.120       2.560       feed strips, pitch of each net
+M8     horizontal  1.600       10.240      straps, pitch of each net
+M9     vertical    1.600       10.240      straps and pins, pitch of each net
+=====  ==========  ==========  ==========  ======================================
+
+4.2 Connection
+--------------
+
+The block's drop was analysed with every M9 strap held at the supply along
+its whole length, since sign-off feeds a net over its block pins on their
+highest layer. The chip's grid must therefore reach each of the 52 straps,
+and often enough along each one that its own drop to the straps stays within
+the share of section 4.3. The Pad layer is free above the block, so a chip
+grid on Pad can drop V9 vias onto the straps anywhere along them.
+
+4.3 Drop budget
+---------------
+
+The specification limits static IR drop to 3% per rail. The block's own drop
+and the chip's drop to the straps add, so the chip's grid may take what the
+block leaves. The table
+below holds the block's last figures and the share left to the chip at
+0.70 V (TT), and it is the only place where these figures are kept.
+
+=====  ===========  ============  ======  =============================
+Rail   Limit        Block's drop  Run     Left for the chip's grid
+=====  ===========  ============  ======  =============================
+VDD    3% (21 mV)   1.58%         014     1.42% (9.9 mV)
+VSS    3% (21 mV)   1.72%         014     1.28% (9.0 mV)
+=====  ===========  ============  ======  =============================
+
+The block's figures were taken at the workload's power at TT (129.1 mW),
+with 3 mW for each SRAM as the specification gives (section 10).
+
+5. Clocks
+=========
+
+5.1 Entry
+---------
+
+``core_clk`` (937.5 ps) and ``ring_clk`` (10 ns) enter on the west edge on M4
+(section 2.2). The two clocks are asynchronous. ``core_clk`` drives one
+balanced tree that reaches every register of the core domain and the clock
+pins of the 16 SRAMs. ``ring_clk`` drives the 122 registers of the ring
+domain.
+The block's timing was closed with each clock port driven by
+``BUFx4_ASAP7_75t_R``.
+
+5.2 Insertion delay
+-------------------
+
+The table below gives the clock's arrival at the clock pins, from its edge at
+the block's clock pin, on the routed database of run 018 with parasitics
+extracted by the kit's rules. Each arrival is taken midway between its
+early and late values, so the 5% derates cancel. Port registers are those
+that take a cache or memory controller input or drive such an output, and for
+``ring_clk`` those of the ring ports.
+
+======  ==========  ==============  ======  ========  =========  ========
+Corner  Clock       Clock pins      Pins    Min (ps)  Mean (ps)  Max (ps)
+======  ==========  ==============  ======  ========  =========  ========
+SS      core_clk    registers       20,891  307.7     316.9      326.9
+SS      core_clk    SRAMs           16      307.5     312.8      324.4
+SS      core_clk    port registers  2,252   310.5     316.7      324.6
+SS      ring_clk    registers       122     64.8      65.5       65.9
+SS      ring_clk    port registers  71      64.8      65.5       65.9
+TT      core_clk    registers       20,891  226.2     233.9      241.7
+TT      core_clk    SRAMs           16      226.7     230.8      240.6
+TT      core_clk    port registers  2,252   228.5     233.8      241.7
+TT      ring_clk    registers       122     47.4      47.9       48.4
+TT      ring_clk    port registers  71      47.4      48.0       48.4
+FF      core_clk    registers       20,891  179.5     186.9      194.7
+FF      core_clk    SRAMs           16      180.7     184.4      193.0
+FF      core_clk    port registers  2,252   180.8     186.8      194.7
+FF      ring_clk    registers       122     37.9      38.4       38.9
+FF      ring_clk    port registers  71      37.9      38.5       38.9
+======  ==========  ==============  ======  ========  =========  ========
+
+The figures come from ``make insertion`` (``flow/insertion.tcl``), which
+loads one corner a session. They hold in shift mode too, since the same tree
+runs there with every clock gate open, but that mode was not measured.
+
+5.3 Balancing
+-------------
+
+The port budgets of section 9 count from the mean arrival of ``core_clk`` at
+the block's registers, not from its clock pin. That mean is 316.9 ps at SS,
+233.9 ps at TT and 186.9 ps at FF after the edge at the clock pin. The chip
+must therefore clock its own registers on the cache and memory controller
+channels that much later than the block's clock pin. Whatever the chip's
+tree differs from this at a corner is skew that comes out of the chip's
+share of the cycle (375 ps or 470 ps) on setup, and out of the zero minimum
+delay of section 9 on hold. The port registers lie within 8 ps of the mean
+at every corner, and the specification allows 25 ps.
+
+``ring_clk`` has 5 ns outside the block on every ring port, so its 38 to
+66 ps of insertion needs no balancing beyond that budget.
+
+6. Resets
+=========
+
+Each reset port enters a two-flop synchronizer of its own clock, and every
+register behind it is reset synchronously. Each clock must therefore run
+while its reset is low. The table below gives the sequencing of each reset
+(Meknes-LCE lane specification, section 5.2, and Meknes-LCE interface,
+section 8).
+
+==============  ========  ==================  =================================
+Reset           Clock     Hold low for        Domain in reset
+==============  ========  ==================  =================================
+``core_rst_n``  core_clk  at least 4 edges    from 2 or 3 edges after the port
+                                              falls to 2 or 3 edges after it
+                                              rises
+``ring_rst_n``  ring_clk  at least 4 edges    the same, on ``ring_clk``
+==============  ========  ==================  =================================
+
+A core reset alone resets the whole core domain. Every line held in the lane
+is lost, outstanding fetches get no fill and every register returns to its
+reset value. Every ``valid`` and ``ready`` driven by the lane is low from
+the cycle the domain enters reset until the cycle after it leaves it.
+``core_rst_n`` is the reset of the cache slice, so the chip must reset the
+cache's and the memory controller's ends of the channels in the same cycles.
+The ring node keeps running and answers every access for the lane with
+status 1 until the core is out of reset. Before a planned core reset,
+software stops evictions, writes 1 to ``CONTROL.flush``, waits for
+``STATUS.empty`` and for the fills of outstanding fetches, and only then
+asserts the reset.
+
+A ring reset alone resets the ring node and its half of the handshake. The
+core keeps running with its traffic, store and registers unchanged. Frames in
+the node are lost, ``ring_out_valid`` is low during the reset, and an access
+in progress may or may not have reached the registers and gets no response.
+The node pairs the words of a frame by counting from its reset, so the chip
+releases ``ring_rst_n`` only while no frame is on the ring. Releasing both
+lanes' ring resets with that of the ring master, on an empty ring, does
+that.
+
+``scan_mode`` bypasses both synchronizers, so it must be low in functional
+operation (section 8).
+
+7. Register ring
+================
+
+Each lane has one node on a register ring that runs on ``ring_clk``. A frame
+is two 32-bit words on consecutive cycles, the command word first, and the
+ring master keeps one request on the ring at a time (Meknes-LCE interface,
+section 6). A node is addressed by its position. It takes a request whose
+``hops`` field is zero on arrival and answers in its place, and it passes on
+any other request with ``hops`` less one. Every node delays each word by two
+``ring_clk`` cycles.
+
+The two lanes are chained in one ring, the ring master's output into the
+first lane's ``ring_in`` and that lane's ``ring_out`` into the second lane's
+``ring_in``. Both lanes answer ``ID`` with the same value, so software cannot
+tell them apart by reading, and the order of the chain is what names them.
+The table below gives the addressing with the lane of the lower half placed
+first, which keeps ``hops`` equal to the half's index.
+
+==========  ==============================  ======================
+Position    Lane                            ``hops`` of a request
+==========  ==============================  ======================
+first       lower half (DRAM bits 31:0)     0
+second      upper half (DRAM bits 63:32)    1
+==========  ==============================  ======================
+
+A request with ``hops`` of 2 or more passes both lanes and comes back to the
+master as a request, not a response. A request that reaches a node still
+busy with an earlier one is dropped without a response, and a ring reset
+loses the access in progress, so the master needs a time-out. The ring pair
+testbench chains two lanes in this way, writes each lane alone and checks
+that the other keeps its values, and sends a request with ``hops`` of 2
+round the ring untaken. It passed in run 018.
+
+8. Scan
+=======
+
+Every flip-flop is on one of 17 chains. Chains 0 to 15 shift on
+``core_clk`` and chain 16 on ``ring_clk``, so no chain crosses a domain.
+The scan flip-flops invert from ``SI`` to ``QN``, so a chain of odd length
+returns its data inverted. The table below gives the chains of the routed
+netlist as the scan shift check traced and shifted them in run 018.
+
+==============  ========  ==========  ==========
+Chains          Clock     Length      Polarity
+==============  ========  ==========  ==========
+0, 1, 3 to 14   core_clk  1,306       true
+2               core_clk  1,307       inverted
+15              core_clk  1,300       true
+16              ring_clk  122         true
+==============  ========  ==========  ==========
+
+The tester shifts at 100 MHz on both clocks, so a load of the longest chain
+takes 1,307 cycles (13.07 us). The test pins are held as the table below
+gives in each mode.
+
+==========  =============  ===========  =====================================
+Mode        ``scan_mode``  ``scan_en``  Timing
+==========  =============  ===========  =====================================
+functional  0              0            ``core_clk`` 937.5 ps, ``ring_clk``
+                                        10 ns
+shift       1              1            both clocks 10 ns, 2 ns outside on
+                                        every port
+capture     1              0            not constrained
+==========  =============  ===========  =====================================
+
+``scan_en`` is also the test enable of every clock gate, so every gated
+register shifts. ``scan_mode`` bypasses the reset synchronizers, so the
+tester controls the resets from the ports and holds both high while it
+shifts. No chain ends on the first stage of a synchronizer. The SRAMs are
+not on the chains. No mode of the constraints covers capture, so capture
+with ``scan_mode`` high is not timed by the block.
+
+9. Port timing
+==============
+
+The chip's side of each channel must meet the budgets below, which are the
+specification's (Meknes-LCE lane specification, section 9). Each delay
+outside the block counts from the mean arrival of the channel's clock at the
+block's registers (section 5.3), with the port driven by
+``BUFx4_ASAP7_75t_R`` and loaded with 4 fF. The minimum delay outside is
+0 ps on every port in both directions. Hold at the ports therefore relies on
+the chip's side of each path taking no less than 0 ps from that mean
+arrival, which a chip register clocked earlier than the block's registers
+can break.
+
+=======================================  ========  ============  ============
+Ports                                    Clock     Outside, max  Inside, max
+=======================================  ========  ============  ============
+``cache_evict_*``, ``cache_fetch_*``,    core_clk  375 ps        534.5 ps
+``cache_fill_*``
+``mc_write_*``, ``mc_read_*``,           core_clk  470 ps        439.5 ps
+``mc_return_*``
+``ring_in_*``, ``ring_out_*``            ring_clk  5 ns          4.972 ns
+``scan_in`` and ``scan_out`` 0 to 15     core_clk  469 ps        440.5 ps
+``scan_in[16]``, ``scan_out[16]``        ring_clk  5 ns          4.972 ns
+every port, shift mode                   both      2 ns          7.972 ns
+=======================================  ========  ============  ============
+
+The inside figure is the period less the outside delay and the 28 ps setup
+uncertainty. The reset ports are asynchronous and bounded to one core period
+(937.5 ps) from the port to their synchronizer, with no hold check.
+``scan_en`` and ``scan_mode`` are static in each mode.
+
+``make views`` writes the hand-off views into ``build/views``. They hold a
+netlist, a SPEF and a Liberty timing model for each of SS, TT and FF, the
+LEF abstract, the GDS and the SDC of each mode. The models are written from
+the functional constraints without the port driver, one corner a session,
+and carry the block's side of every port path as setup and hold arcs of
+each input and clock to output arcs of each output, against ``core_clk`` or
+``ring_clk``. They also
+carry the clock insertion as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of both clocks.
+
+The models written in run 018 must not be used yet. That session extracts
+the wires and writes the SPEF but never reads it back, so the models were
+timed without any wire (STA-9772 in the views' logs). Their ``core_clk``
+``max_clock_tree_path`` at SS reads 224 ps at the fastest input slew,
+against about 340 ps late on the extracted wires (section 5.2), and the
+session reported a worst hold slack of -32.0 ps at SS, where sign-off read
++34.5 ps in runs 012 to 014.
+
+10. Estimates
+=============
+
+The SRAMs have a typical timing view only. Every corner uses it, with a 10%
+derate on the SRAMs' cell delays. Paths into and out of the SRAMs are
+therefore estimates, among them the store read path and hold at the SRAM
+inputs, which has 3.5 ps of margin at FF. Power takes 3 mW for each SRAM from
+the specification, so the power of run 014 (129.1 mW at TT) and the IR drop
+of section 4.3 are estimates as well.
+
+The kit has no drawn layout of the SRAM, so the block's GDS holds it as an
+abstract and the chip must merge the SRAM's layout. Sign-off's LVS traced
+metal to the cells' pins, since the kit has no LVS deck, and its DRC ran the
+deck on 146 of the die's 729 windows.
