@@ -275,8 +275,11 @@ FF      ring_clk    port registers  71      37.9      38.5       38.9
 ======  ==========  ==============  ======  ========  =========  ========
 
 The figures come from ``make insertion`` (``flow/insertion.tcl``), which
-loads one corner a session. They hold in shift mode too, since the same tree
-runs there with every clock gate open, but that mode was not measured.
+loads one corner a session. Sign-off's clocks check, run on the same layout
+with its own extraction, gave a mean ``core_clk`` arrival at the registers
+of 318.2 ps at SS, 235.3 ps at TT and 188.5 ps at FF, 1.3 to 1.6 ps later
+than the table, and the table's ``ring_clk`` means to within 0.1 ps. It gave
+the same figures in shift mode as in functional mode.
 
 5.3 Balancing
 -------------
