@@ -452,12 +452,12 @@ each input and clock to output arcs of each output, against ``core_clk`` or
 carry the clock insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of both clocks.
 
-The models written in run 018 must not be used yet. That session extracts
+The models written in run 018 must not be used yet. The views step extracts
 the wires and writes the SPEF but never reads it back, so the models were
-timed without any wire (STA-9772 in the views' logs). Their ``core_clk``
+timed without any wire, as a warning in their logs says. Their ``core_clk``
 ``max_clock_tree_path`` at SS reads 224 ps at the fastest input slew,
 against about 340 ps late on the extracted wires (section 5.2), and the
-session reported a worst hold slack of -32.0 ps at SS, where sign-off read
+step reported a worst hold slack of -32.0 ps at SS, where sign-off read
 +34.5 ps in runs 012 to 014.
 
 10. Estimates

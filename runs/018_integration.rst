@@ -104,11 +104,11 @@ figures above use the session's extraction.
 
 ``make views`` ran with the views target as it stands. Its sessions extract
 and write the SPEF but never read it back, so the Liberty models were
-written with no wire parasitics (STA-9772 in ``views_SS.log``). The model's
-``core_clk`` ``max_clock_tree_path`` at SS reads 223.7 ps at zero input
-slew, against 343 ps late at the latest register above, and the session
-reported a worst hold slack of -32.0 ps at SS. The models of this run are
-therefore not given to the chip.
+written with no wire parasitics, as a warning in ``views_SS.log`` says. The
+model's ``core_clk`` ``max_clock_tree_path`` at SS reads 223.7 ps at zero
+input slew, against 343 ps late at the latest register above, and the
+session reported a worst hold slack of -32.0 ps at SS. The models of this
+run are therefore not given to the chip.
 
 The LEF abstract covers the whole L with obstructions on M4 and M5, and the
 notch pins stand 0.144 um inside it. A chip router that honours the
