@@ -37,7 +37,8 @@ export PLACE_DENSITY    ?= 0.62
 export TMPDIR           := /tmp
 
 
-.PHONY: all test ci synth floorplan place cts route spef gds picture views signoff model signoff-ci early equiv clean FORCE
+.PHONY: all test ci synth floorplan place cts route spef gds picture views signoff model signoff-ci early equiv clean FORCE \
+        pin-table insertion
 all: place
 
 # ----------------------------------------------------------------------------
@@ -132,11 +133,12 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
 	          $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds \
 	    --allow-empty fakeram > $(FLOW_DIR)/6_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/6_gds.log; exit 1; }
 
-# The README's picture, half a micron a pixel
-picture: $(FLOW_DIR)/6_final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_PNG=doc/layout.png \
-	PICTURE_RESOLUTION=0.5 $(OPENROAD) -exit -no_init flow/picture.tcl > $(FLOW_DIR)/6_picture.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/6_picture.log; exit 1; }
+# The README's picture: placement only, cells coloured by unit
+picture: $(FLOW_DIR)/6_final.def flow/picture.py
+	$(KLAYOUT_PYTHON) flow/picture.py --def $(FLOW_DIR)/6_final.def --out doc/layout.png \
+	    --lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	          $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x64.lef \
+	    > $(FLOW_DIR)/6_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/6_picture.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -161,6 +163,24 @@ views: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 	cp $(FLOW_DIR)/6_final.gds $(VIEW_DIR)/$(DESIGN).gds
 	cp $(FUNC_SDC) $(VIEW_DIR)/$(DESIGN).func.sdc
 	cp $(SHIFT_SDC) $(VIEW_DIR)/$(DESIGN).shift.sdc
+
+# ----------------------------------------------------------------------------
+# Integration notes
+# ----------------------------------------------------------------------------
+# Pin and strap tables of doc/integration.rst, rewritten from the routed DEF
+pin-table: $(FLOW_DIR)/6_final.def flow/pin_table.py
+	$(PYTHON) flow/pin_table.py --def $(FLOW_DIR)/6_final.def --doc doc/integration.rst
+
+# Clock insertion delay on the extracted routed database, a session a corner
+INSERTION_DIR := $(BUILD)/insertion
+insertion: $(FLOW_DIR)/6_final.odb flow/insertion.tcl
+	@mkdir -p $(INSERTION_DIR)
+	for corner in SS TT FF; do \
+	  INSERTION_CORNER=$$corner INSERTION_REPORT=$(abspath $(INSERTION_DIR))/insertion_$$corner.rpt \
+	    $(PNR) flow/insertion.tcl > $(INSERTION_DIR)/insertion_$$corner.log 2>&1 \
+	    || { tail -20 $(INSERTION_DIR)/insertion_$$corner.log; exit 1; }; \
+	done
+	@cat $(INSERTION_DIR)/insertion_SS.rpt; for corner in TT FF; do tail -n +4 $(INSERTION_DIR)/insertion_$$corner.rpt; done
 
 # ----------------------------------------------------------------------------
 # Sign-off
