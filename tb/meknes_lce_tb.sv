@@ -964,8 +964,11 @@ module meknes_lce_tb;
   // the simulator can lose when it splits large functions.
   int     forked           = 0;
 
+  // Edges are counted from the reset pin, which follows the bench's reset by
+  // the input delay. A reset driven less than that before an edge would
+  // otherwise be counted from that edge, one early.
   always @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!dut_core_rst_n) begin
       core_reset_edges++;
       if (core_reset_edges > RESET_SETTLE_EDGES &&
           ({cache_evict_ready, cache_fetch_ready, mc_return_ready, cache_fill_valid, mc_write_valid, mc_read_valid} !== 6'b0))
