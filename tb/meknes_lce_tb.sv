@@ -2155,7 +2155,7 @@ module meknes_lce_tb;
     int        waited;
     longint    release_edge;
 
-    watchdog_edges = 12000;
+    watchdog_edges = 40000;
     set_stalls(15, 6);
     latency_shortest = 8;
     latency_longest  = 30;
@@ -2237,7 +2237,310 @@ module meknes_lce_tb;
     wait (forked == 1);
     traffic_enable = 1'b0;
 
+    core_reset_phases();
     finish_run("core_reset");
+  endtask
+
+  // ==========================================================================
+  // Reset phase sweep
+  // ==========================================================================
+
+  // Each reset pin is moved through sixteen phases of its clock period, and
+  // edges are counted from the time the pin changes. An edge at that very
+  // time is edge 1, because its flop may take either level and the 2 or 3
+  // edges of the interface must hold whichever it takes.
+  localparam int RESET_PHASES = 16;
+
+  realtime     sweep_fall_time;
+  realtime     sweep_rise_time;
+  realtime     sweep_edge_time  [$];
+  logic [5:0]  sweep_outputs    [$];
+  bit   [5:0]  sweep_partners   [$];
+  logic        sweep_ring_valid [$];
+  logic [31:0] sweep_ring_data  [$];
+  int          sweep_forked;
+  int          sweep_faults;
+
+  task automatic watch_reset_pin(bit ring_pin);
+    if (ring_pin) begin
+      @(negedge dut_ring_rst_n);
+      sweep_fall_time = $realtime;
+      @(posedge dut_ring_rst_n);
+      sweep_rise_time = $realtime;
+    end else begin
+      @(negedge dut_core_rst_n);
+      sweep_fall_time = $realtime;
+      @(posedge dut_core_rst_n);
+      sweep_rise_time = $realtime;
+    end
+  endtask
+
+  // Sample index of edge number of a pin change, or -1
+  function automatic int sweep_edge(realtime change, int number);
+    int count;
+    count = 0;
+    foreach (sweep_edge_time[index])
+      if (sweep_edge_time[index] >= change) begin
+        count++;
+        if (count == number)
+          return index;
+      end
+    return -1;
+  endfunction
+
+  // Picoseconds from the last sampled edge at or before a pin change
+  function automatic longint sweep_offset_ps(realtime change);
+    realtime latest;
+    latest = sweep_edge_time[0];
+    foreach (sweep_edge_time[index])
+      if (sweep_edge_time[index] <= change)
+        latest = sweep_edge_time[index];
+    return longint'((change - latest) * 1000.0);
+  endfunction
+
+  function automatic string sweep_edge_name(int index);
+    int rise_first;
+    rise_first = sweep_edge(sweep_rise_time, 1);
+    if (index < rise_first)
+      return $sformatf("fall edge %0d", index - sweep_edge(sweep_fall_time, 1) + 1);
+    return $sformatf("rise edge %0d", index - rise_first + 1);
+  endfunction
+
+  function automatic string sweep_edge_at(int index);
+    return $sformatf("%s at %0.3f ns", sweep_edge_name(index), sweep_edge_time[index]);
+  endfunction
+
+  function automatic string core_ports(int index);
+    logic [5:0] outputs;
+    bit   [5:0] partners;
+    outputs  = sweep_outputs[index];
+    partners = sweep_partners[index];
+    return {$sformatf("evict_ready %b fetch_ready %b return_ready %b fill_valid %b write_valid %b read_valid %b",
+                      outputs[5], outputs[4], outputs[3], outputs[2], outputs[1], outputs[0]),
+            $sformatf(" (evict_valid %b fetch_valid %b return_valid %b fill_ready %b write_ready %b read_ready %b)",
+                      partners[5], partners[4], partners[3], partners[2], partners[1], partners[0])};
+  endfunction
+
+  task automatic sample_core_ports(int edges);
+    repeat (edges) begin
+      @(posedge core_clk);
+      sweep_edge_time.push_back($realtime);
+      sweep_outputs.push_back({cache_evict_ready, cache_fetch_ready, mc_return_ready,
+                               cache_fill_valid, mc_write_valid, mc_read_valid});
+      sweep_partners.push_back({dut_cache_evict_valid, dut_cache_fetch_valid, dut_mc_return_valid,
+                                dut_cache_fill_ready, dut_mc_write_ready, dut_mc_read_ready});
+    end
+  endtask
+
+  // ==========================================================================
+  // Core reset phases
+  // ==========================================================================
+
+  function automatic bit traffic_under_way();
+    return (mc_write_valid === 1'b1 || write_second) && return_queue.size() > 0 && fetches_outstanding > 0;
+  endfunction
+
+  function automatic bit marker_open(bit [26:0] addr);
+    return evict_second_beat && evict_beat0_edge == edge_count && evict_queue.size() > 0 && evict_queue[0].addr == addr;
+  endfunction
+
+  // The reset falls one edge after beat 0 of a line whose beat 1 is held
+  // back. cache_evict_ready must then stay high until the core is in reset,
+  // so the edge at which it falls shows when the synchronizer asserted.
+  task automatic core_reset_phase(int phase, realtime period);
+    evict_item_t marker;
+    realtime     anchor;
+    realtime     offset;
+    realtime     fall_target;
+    realtime     rise_target;
+    bit [26:0]   evict_addr;
+    bit [26:0]   refetch_addr;
+    string       label;
+    string       in_flight;
+    string       release_note;
+    int          hold;
+    int          waited;
+    int          entry;
+    int          index;
+    int          first;
+    int          last;
+    int          rise_first;
+    int          settled;
+    int          faults;
+    int          evict_taken;
+    int          fetch_taken;
+    longint      fall_ps;
+    longint      rise_ps;
+
+    label  = $sformatf("core_reset phase %0d", phase);
+    offset = real'(longint'(period * 1000.0) * phase / RESET_PHASES) / 1000.0;
+    hold   = 4 + phase % 4;
+
+    // A marker line taken while drains, returns and fetches are under way.
+    // When they have stopped by then, its beat 1 is let go and a new one tried.
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      waited = 0;
+      while (!traffic_under_way() && waited < 4000) begin
+        @(posedge core_clk);
+        #(period / 8.0);
+        waited++;
+      end
+
+      marker.addr        = 27'h0B0_0000 + 27'(phase * 8);
+      marker.data        = line_codec::random_line(LINE_RAW);
+      marker.start_edge  = edge_count;
+      marker.bad_last    = 1'b0;
+      marker.beat1_delay = 64;
+      if (evict_queue.size() > 0 && (cache_evict_valid || evict_second_beat))
+        evict_queue.insert(1, marker);
+      else
+        evict_queue.push_front(marker);
+
+      waited = 0;
+      do begin
+        @(posedge core_clk);
+        anchor = $realtime;
+        #(period / 8.0);
+        waited++;
+      end while (!marker_open(marker.addr) && waited < 2000);
+      if (!marker_open(marker.addr) || traffic_under_way())
+        break;
+      evict_queue[0].start_edge = edge_count;
+    end
+    if (!marker_open(marker.addr)) begin
+      report_error($sformatf("%s: beat 0 of the marker line not taken in %0d edges", label, waited));
+      return;
+    end
+
+    in_flight = $sformatf("%0d returns owed, %0d fetches outstanding, an open eviction and ",
+                          return_queue.size(), fetches_outstanding);
+    if (mc_write_valid === 1'b1 || write_second)
+      in_flight = {in_flight, "a drain burst"};
+    else
+      in_flight = {in_flight, "no drain burst"};
+    if (!traffic_under_way())
+      report_error($sformatf("%s: traffic not under way at the reset (%s)", label, in_flight));
+
+    // Pin fall one edge on plus the phase, rise hold edges later
+    fall_target = anchor + period + offset;
+    rise_target = fall_target + hold * period;
+    core_release_edge = edge_count + hold + (offset > 0.0 ? 3 : 2);
+
+    sweep_edge_time.delete();
+    sweep_outputs.delete();
+    sweep_partners.delete();
+    sweep_forked = 0;
+    fork
+      begin
+        watch_reset_pin(1'b0);
+        sweep_forked++;
+      end
+      begin
+        sample_core_ports(hold + 14);
+        sweep_forked++;
+      end
+    join_none
+
+    #(fall_target - INPUT_DELAY_NS - $realtime);
+    core_rst_n = 1'b0;
+
+    // Offered from the first cycle after the reset, once the models resume
+    @(posedge core_clk);
+    #(period / 8.0);
+    evict_addr   = 27'h0B8_0000 + 27'(phase * 8);
+    refetch_addr = 27'h0C0_0000 + 27'(phase);
+    evict_line(evict_addr, line_codec::random_line(LINE_SMALL));
+    fetch_line(refetch_addr);
+
+    #(rise_target - INPUT_DELAY_NS - $realtime);
+    core_rst_n = 1'b1;
+    wait (sweep_forked == 2);
+
+    fall_ps = sweep_offset_ps(sweep_fall_time);
+    rise_ps = sweep_offset_ps(sweep_rise_time);
+    if (fall_ps != longint'(offset * 1000.0) || rise_ps != fall_ps)
+      report_error($sformatf("%s: pin fell %0d ps and rose %0d ps after an edge, planned %0d ps",
+                             label, fall_ps, rise_ps, longint'(offset * 1000.0)));
+
+    // Entry from the open line's ready
+    entry = 0;
+    for (int number = 1; number <= 4 && entry == 0; number++)
+      if (sweep_outputs[sweep_edge(sweep_fall_time, number)][5] !== 1'b1)
+        entry = number - 1;
+    if (entry == 0) begin
+      report_error($sformatf("%s: cache_evict_ready still high for beat 1 at edge 4, core not in reset", label));
+      entry = 3;
+    end else if (entry < 2) begin
+      report_error($sformatf("%s: cache_evict_ready fell for beat 1 at edge %0d, before the synchronizer allows",
+                             label, entry + 1));
+    end
+
+    // Every ready and valid low from the edge after entry to the end of the
+    // first cycle after the release
+    first      = sweep_edge(sweep_fall_time, entry + 1);
+    rise_first = sweep_edge(sweep_rise_time, 1);
+    last       = sweep_edge(sweep_rise_time, 3);
+    faults     = 0;
+    settled    = first;
+    for (index = first; index <= last; index++)
+      if (sweep_outputs[index] !== 6'b0) begin
+        faults++;
+        settled = index + 1;
+        report_error($sformatf("%s: %s, core in reset from edge %0d: %s", label, sweep_edge_at(index),
+                               entry, core_ports(index)));
+      end
+    sweep_faults += faults;
+
+    // The lines offered in the first cycle after the reset
+    evict_taken = 0;
+    fetch_taken = 0;
+    for (index = rise_first; index < sweep_edge_time.size(); index++) begin
+      if (evict_taken == 0 && sweep_outputs[index][5] === 1'b1 && sweep_partners[index][5])
+        evict_taken = index - rise_first + 1;
+      if (fetch_taken == 0 && sweep_outputs[index][4] === 1'b1 && sweep_partners[index][4])
+        fetch_taken = index - rise_first + 1;
+    end
+    if (!sweep_partners[last][5] || !sweep_partners[last][4])
+      report_error($sformatf("%s: eviction and fetch not offered in the first cycle after the reset", label));
+    if (evict_taken == 0 || evict_taken > 8 || fetch_taken == 0 || fetch_taken > 8)
+      report_error($sformatf("%s: access offered after the reset not taken by edge 8 (eviction %0d, fetch %0d)",
+                             label, evict_taken, fetch_taken));
+    if (sweep_outputs[last + 1] !== 6'b0)
+      release_note = "2";
+    else
+      release_note = "2 or 3";
+
+    $display("%s", {$sformatf("%s: pin fell and rose %0d ps after an edge, held %0d edges, with %s in flight; ",
+                              label, fall_ps, hold, in_flight),
+                    $sformatf("cache_evict_ready fell at edge %0d, so reset began at edge %0d and ended at edge %s; ",
+                              entry + 1, entry, release_note),
+                    $sformatf("ports checked from edge %0d to rise edge 3 and high at %0d of them, all low from %s; ",
+                              entry + 1, faults, sweep_edge_name(settled)),
+                    $sformatf("eviction taken at rise edge %0d, fetch at %0d", evict_taken, fetch_taken)});
+  endtask
+
+  task automatic core_reset_phases();
+    realtime start;
+    realtime period;
+
+    set_stalls(15, 6);
+    stall_percent[CH_EVICT] = 0;
+    stall_percent[CH_FETCH] = 0;
+    @(posedge core_clk);
+    start = $realtime;
+    @(posedge core_clk);
+    period = $realtime - start;
+
+    traffic_enable = 1'b1;
+    fork
+      random_traffic(100000, 27'h098_0000);
+    join_none
+    sweep_faults = 0;
+    for (int phase = 0; phase < RESET_PHASES; phase++)
+      core_reset_phase(phase, period);
+    traffic_enable = 1'b0;
+    $display("core_reset sweep: %0d phases of a %0d ps period, %0d edges with a port high while the core was in reset",
+             RESET_PHASES, longint'(period * 1000.0), sweep_faults);
   endtask
 
   // ==========================================================================
@@ -2312,6 +2615,7 @@ module meknes_lce_tb;
     // The cut write may or may not have reached the register
     if (!answered || word0[23:22] != STATUS_DONE || (word1[14:0] != 15'h0A28 && word1[14:0] != 15'h1030))
       report_error($sformatf("ring_reset: read after a cut write answered %0d with %h %h", answered, word0, word1));
+
     register_write(REG_WATERMARK, WATERMARK_RESET);
     if (evictions_accepted == evictions_before)
       report_error("ring_reset: core traffic stopped during the ring resets");
