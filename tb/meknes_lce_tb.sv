@@ -2616,12 +2616,199 @@ module meknes_lce_tb;
     if (!answered || word0[23:22] != STATUS_DONE || (word1[14:0] != 15'h0A28 && word1[14:0] != 15'h1030))
       report_error($sformatf("ring_reset: read after a cut write answered %0d with %h %h", answered, word0, word1));
 
+    ring_reset_phases();
     register_write(REG_WATERMARK, WATERMARK_RESET);
     if (evictions_accepted == evictions_before)
       report_error("ring_reset: core traffic stopped during the ring resets");
 
     traffic_enable = 1'b0;
     finish_run("ring_reset");
+  endtask
+
+  // ==========================================================================
+  // Ring reset phases
+  // ==========================================================================
+
+  // ring_out_valid is the node's only output, so the bench cannot see when
+  // its synchronizer asserted. A flop in simulation takes a level that
+  // changed before its edge, so a change clear of an edge asserts the reset
+  // at edge 2 and the node runs again from edge 3 of the release. A change
+  // on an edge may take one edge more at either end.
+  task automatic sample_ring_port(int edges);
+    repeat (edges) begin
+      @(posedge ring_clk);
+      sweep_edge_time.push_back($realtime);
+      sweep_ring_valid.push_back(ring_out_valid);
+      sweep_ring_data.push_back(ring_out_data);
+    end
+  endtask
+
+  task automatic ring_reset_phase(int phase, bit [31:0] watermark, output int core_evictions);
+    realtime   offset;
+    realtime   start;
+    realtime   fall_target;
+    realtime   rise_target;
+    bit [31:0] response0;
+    bit [31:0] response1;
+    bit [31:0] held_data;
+    bit        held_valid;
+    string     label;
+    string     at_fall;
+    int        lead;
+    int        hold;
+    int        entry;
+    int        request_edge;
+    int        first;
+    int        last;
+    int        index;
+    int        rise_first;
+    int        words;
+    int        answer_edge;
+    int        previous;
+    int        faults;
+    int        evictions_start;
+    longint    fall_ps;
+    longint    rise_ps;
+
+    label        = $sformatf("ring_reset phase %0d", phase);
+    offset       = real'(longint'(RING_PERIOD_NS * 1000.0) * phase / RESET_PHASES) / 1000.0;
+    lead         = 3 + phase % 6;
+    hold         = 4 + phase % 4;
+    entry        = (offset > 0.0) ? 2 : 3;
+    request_edge = (offset > 0.0) ? 3 : 4;
+
+    // A read of ID, frames to pass on until the last edge of the reset, then
+    // a read of WATERMARK sampled at request_edge of the release
+    ring.script_valid.delete();
+    ring.script_data.delete();
+    script_word(1'b1, {FRAME_READ, 6'd0, 2'b00, 14'b0, REG_ID});
+    script_word(1'b1, 32'h0);
+    for (int word = 2; word <= lead + hold + (offset > 0.0 ? 1 : 0); word++)
+      script_word(1'b1, (word % 2 == 0) ? {FRAME_READ, 6'd1, 2'b00, 14'b0, 8'h5A} : {16'hF0F0, 8'(phase), 8'(word)});
+    while (ring.script_valid.size() < lead + hold + 2)
+      script_word(1'b0, 32'h0);
+    script_word(1'b1, {FRAME_READ, 6'd0, 2'b00, 14'b0, REG_WATERMARK});
+    script_word(1'b1, 32'h0);
+    script_word(1'b0, 32'h0);
+
+    start = ring.script_start_time;
+    ring.script_pending = 1'b1;
+    wait (ring.script_start_time != start);
+    start = ring.script_start_time;
+
+    sweep_edge_time.delete();
+    sweep_ring_valid.delete();
+    sweep_ring_data.delete();
+    sweep_forked = 0;
+    fork
+      begin
+        watch_reset_pin(1'b1);
+        sweep_forked++;
+      end
+      begin
+        sample_ring_port(lead + hold + 40);
+        sweep_forked++;
+      end
+    join_none
+
+    // Pin fall lead edges after the script's first word plus the phase
+    fall_target = start + lead * RING_PERIOD_NS + offset;
+    rise_target = fall_target + hold * RING_PERIOD_NS;
+    // The master drops its word as its own reset falls. The word goes back
+    // half an input delay later, so that frames still arrive while the node
+    // enters reset, as they would from a node upstream.
+    #(fall_target - INPUT_DELAY_NS - $realtime);
+    held_valid      = ring.ring_in_valid;
+    held_data       = ring.ring_in_data;
+    ring_rst_n      = 1'b0;
+    evictions_start = evictions_accepted;
+    #(INPUT_DELAY_NS / 2.0);
+    ring.ring_in_valid = held_valid;
+    ring.ring_in_data  = held_data;
+    #(rise_target - INPUT_DELAY_NS - $realtime);
+    ring_rst_n      = 1'b1;
+    core_evictions  = evictions_accepted - evictions_start;
+    wait (sweep_forked == 2);
+    wait (!ring.script_pending);
+
+    fall_ps = sweep_offset_ps(sweep_fall_time);
+    rise_ps = sweep_offset_ps(sweep_rise_time);
+    if (fall_ps != longint'(offset * 1000.0) || rise_ps != fall_ps)
+      report_error($sformatf("%s: pin fell %0d ps and rose %0d ps after an edge, planned %0d ps",
+                             label, fall_ps, rise_ps, longint'(offset * 1000.0)));
+
+    at_fall = "";
+    for (int number = 1; number <= 4; number++)
+      at_fall = {at_fall, $sformatf(" %b", sweep_ring_valid[sweep_edge(sweep_fall_time, number)])};
+
+    // Low from the edge after entry to the end of the first cycle after
+    first      = sweep_edge(sweep_fall_time, entry + 1);
+    rise_first = sweep_edge(sweep_rise_time, 1);
+    last       = sweep_edge(sweep_rise_time, request_edge);
+    faults     = 0;
+    for (index = first; index <= last; index++)
+      if (sweep_ring_valid[index] !== 1'b0) begin
+        faults++;
+        report_error($sformatf("%s: %s, node in reset from edge %0d: ring_out_valid %b data %h", label,
+                               sweep_edge_at(index), entry, sweep_ring_valid[index], sweep_ring_data[index]));
+      end
+    sweep_faults += faults;
+
+    // Nothing but the answer to the read sent after the release
+    words       = 0;
+    answer_edge = 0;
+    previous    = 0;
+    response0   = '0;
+    response1   = '0;
+    for (index = last + 1; index < sweep_edge_time.size(); index++)
+      if (sweep_ring_valid[index] !== 1'b0) begin
+        if (words == 0) begin
+          response0   = sweep_ring_data[index];
+          answer_edge = index - rise_first + 1;
+        end else if (words == 1 && index == previous + 1) begin
+          response1 = sweep_ring_data[index];
+        end
+        previous = index;
+        words++;
+      end
+    if (words != 2 || response0 != {FRAME_RESPONSE, 6'd0, STATUS_DONE, 14'b0, REG_WATERMARK} ||
+        response1[14:0] != watermark[14:0])
+      report_error($sformatf("%s: %0d words after the release, expected the answer %h %h to the read sent then, got %h %h",
+                             label, words, {FRAME_RESPONSE, 6'd0, STATUS_DONE, 14'b0, REG_WATERMARK}, watermark,
+                             response0, response1));
+
+    $display("%s", {$sformatf("%s: pin fell and rose %0d ps after an edge, held %0d edges, %0d edges after a read of ID was sent, ",
+                              label, fall_ps, hold, lead),
+                    $sformatf("with frames passing; ring_out_valid%s at fall edges 1 to 4, checked from edge %0d to rise edge %0d, ",
+                              at_fall, entry + 1, request_edge),
+                    $sformatf("high at %0d of them; read of WATERMARK taken at rise edge %0d, answered from edge %0d with %h; ",
+                              faults, request_edge, answer_edge, response1),
+                    $sformatf("core took %0d evictions during the reset", core_evictions)});
+
+    ring.frame_word0.delete();
+    ring.frame_word1.delete();
+    ring.access_in_progress = 1'b0;
+  endtask
+
+  task automatic ring_reset_phases();
+    bit [31:0] watermark;
+    int        evictions;
+    int        total;
+
+    watermark = 32'h0000_0A28;
+    register_write(REG_WATERMARK, watermark);
+    sweep_faults = 0;
+    total        = 0;
+    for (int phase = 0; phase < RESET_PHASES; phase++) begin
+      ring_reset_phase(phase, watermark, evictions);
+      total += evictions;
+      repeat (4) @(posedge ring_clk);
+    end
+    if (total == 0)
+      report_error("ring_reset: core traffic stopped during the ring resets of the sweep");
+    register_check(REG_WATERMARK, watermark, 32'h7F7F, "ring_reset WATERMARK after the sweep");
+    $display("ring_reset sweep: %0d phases of a 10 ns period, %0d edges with ring_out_valid high while the node was in reset, %0d evictions taken meanwhile",
+             RESET_PHASES, sweep_faults, total);
   endtask
 
   // ==========================================================================
