@@ -89,7 +89,8 @@ name that selects them.
        ends as well. Transfers in flight and buffered lines are abandoned, and
        a planned reset is preceded by a flush and the empty status.
      - testbench run ``core_reset`` (a reset in mid-traffic with the channel
-       models reset alike, and an access in the first cycle after it)
+       models reset alike, and an access in the first cycle after it, at 16
+       phases of the core clock)
    * - R8
      - Every stage is clock gated and reset is synchronous, so no gate opens
        during reset. Valid bits keep their power-up values, and the first
@@ -229,8 +230,11 @@ R4       ``workload``: 2.0 cycles per line both ways with raw and format 2
          lines and fetch hits (sign-off bench check, CI run)
 R5       ``workload`` streams at strides 2 and 4 at 2.0 cycles per line
 R6       ``scatter``: 52 lines buffered when the drain starts (CI run)
-R7       ``core_reset`` passes, with the channel models reset alike and an
-         access in the first cycle after the reset
+R7       ``core_reset`` passes at 16 phases of the reset, with the channel
+         models reset alike and an access in the first cycle after the
+         reset (run 015). On the RTL before commit 786a4e1 it failed:
+         ``cache_fill_valid``, ``mc_write_valid``, ``mc_return_ready`` or
+         ``mc_read_valid`` was still high at the first edge of the reset
 R8       the four-state reset check passes (9 control outputs known from
          the fourth edge after release); the gate-level runs of sign-off
 R9       ``returns`` passes: format 3, short and long bursts and tag 3, each

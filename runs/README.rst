@@ -35,6 +35,9 @@ Run  Netlist and change          Stage        WNS (ps)  TNS (ps)  Hold      Over
 014  scattered streams in bench  sign-off     +55.4     0         +3.5      0         0      28,135
 ===  ==========================  ===========  ========  ========  ========  ========  =====  ===========
 
+Run 015 made no layout. It is a testbench run of the reset phase sweep,
+and its record stands beside the table without a row.
+
 ``runs/signoff.csv`` is generated: sign-off writes it with the figures of a
 whole run made by ``make signoff``, which passes ``--record``, and it is
 committed as written.
