@@ -133,26 +133,68 @@ picture: $(FLOW_DIR)/6_final.def flow/picture.tcl
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Netlist, parasitics and a timing model for each corner, a session each; the
-# models are written from constraints without the port driver, which would
-# otherwise count into every arc. The LEF abstract covers the L alone and
-# leaves the reserved M6 and M7 tracks open.
-VIEW_DIR := $(BUILD)/views
-views: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
-	@mkdir -p $(VIEW_DIR)
-	sed '/set_driving_cell/d' $(FUNC_SDC) > $(VIEW_DIR)/$(DESIGN).views.sdc
-	for corner in SS TT FF; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_SDC=$(abspath $(VIEW_DIR))/$(DESIGN).views.sdc \
-	    $(PNR) flow/views.tcl > $(VIEW_DIR)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
+# Everything is read from the signed-off database, whichever stage wrote it,
+# with the libraries that sign-off reads at each corner (regular and low Vt,
+# clock gate arcs enabled by flow/gate_arcs.py). Parasitics and the SDC of
+# each mode come from OpenROAD, netlist and timing models from the router,
+# one session a corner. The models are written from constraints without the
+# port driver, which would otherwise count into every arc. The LEF abstract
+# covers the L alone and leaves the reserved M6 and M7 tracks open: every
+# fourth kit track from the fourth (offset 0.016 um, pitch 0.064 um), with a
+# minimum wire's half width (0.016 um) and spacing (0.032 um) free on either
+# side of its centre line. The rule report is kept whatever it finds, and
+# views-check judges its counts.
+VIEW_DIR     := $(BUILD)/views
+VIEW_LOGS    := $(BUILD)/views_logs
+VIEW_CORNERS := SS TT FF
+VIEW_MODES   := func shift
+VIEW_GATES   := $(VIEW_LOGS)/liberty
+
+# CORNER stands for the corner in each name.
+VIEW_LIBS    := $(foreach vt,RVT LVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_CORNER_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_CORNER_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_CORNER_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_CORNER_nldm_211120.lib.gz \
+                  $(abspath $(VIEW_GATES))/asap7sc7p5t_SEQ_$(vt)_CORNER_nldm_220123.lib) \
+                $(LIB_DIR)/fakeram_256x64.lib
+VIEW_GATE_LIBS := $(foreach corner,$(VIEW_CORNERS),$(foreach vt,RVT LVT,\
+                    $(VIEW_GATES)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+$(VIEW_GATES)/%.lib: $(LIB_DIR)/%.lib flow/gate_arcs.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/gate_arcs.py $< $@
+
+views: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(VIEW_GATE_LIBS)
+	@mkdir -p $(VIEW_DIR) $(VIEW_LOGS)
+	rm -f $(VIEW_DIR)/*
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_LIBS="$(subst CORNER,$${corner},$(VIEW_LIBS))" \
+	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/views_spef.tcl > $(VIEW_LOGS)/spef_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEW_LOGS)/spef_$$corner.log; exit 1; }; \
+	  sessions=""; \
+	  for mode in $(VIEW_MODES); do \
+	    VIEW_MODE=$$mode VIEW_MODE_SDC=$(abspath constraints)/$$mode.sdc VIEW_CORNER=$$corner \
+	    VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_LIBS="$(subst CORNER,$${corner},$(VIEW_LIBS))" \
+	      $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/views_sdc.tcl > $(VIEW_LOGS)/sdc_$${mode}_$$corner.log 2>&1 & \
+	    sessions="$$sessions $$!"; \
+	  done; \
+	  for session in $$sessions; do wait $$session || failed=1; done; \
+	  [ -z "$$failed" ] || { tail -20 $(VIEW_LOGS)/sdc_*_$$corner.log; exit 1; }; \
+	done
+	sed '/set_driving_cell/d' $(FUNC_SDC) > $(VIEW_LOGS)/$(DESIGN).model.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_LIBS="$(subst CORNER,$${corner},$(VIEW_LIBS))" \
+	  VIEW_SDC=$(abspath $(VIEW_LOGS))/$(DESIGN).model.sdc \
+	    $(PNR) flow/views.tcl > $(VIEW_LOGS)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEW_LOGS)/views_$$corner.log; exit 1; }; \
 	done
 	$(PYTHON) flow/abstract.py --def $(FLOW_DIR)/6_final.def --out $(VIEW_DIR)/$(DESIGN).lef --name $(DESIGN) \
 	    --box $$(sed -n 's/^set box_width *//p' flow/outline.tcl) $$(sed -n 's/^set box_height *//p' flow/outline.tcl) \
 	    --notch $$(sed -n 's/^set notch_width *//p' flow/outline.tcl) $$(sed -n 's/^set notch_height *//p' flow/outline.tcl) \
-	    --reserved M6:H:0.208:0.256:0.016 M7:V:0.208:0.256:0.016 --layers M1 M2 M3 M4 M5 M6 M7 M8 M9
+	    --reserved M6:H:0.208:0.256:0.016:0.032 M7:V:0.208:0.256:0.016:0.032 --layers M1 M2 M3 M4 M5 M6 M7 M8 M9
 	cp $(FLOW_DIR)/6_final.gds $(VIEW_DIR)/$(DESIGN).gds
-	cp $(FUNC_SDC) $(VIEW_DIR)/$(DESIGN).func.sdc
-	cp $(SHIFT_SDC) $(VIEW_DIR)/$(DESIGN).shift.sdc
+	-$(MAKE) --no-print-directory check-rules RULES_DEF=$(FLOW_DIR)/6_final.def RULES_STAGE=routed \
+	    > $(VIEW_DIR)/$(DESIGN).rules.rpt 2>&1
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -50,7 +50,8 @@ def main():
     parser.add_argument("--box", type=float, nargs=2, required=True, help="box width and height, um")
     parser.add_argument("--notch", type=float, nargs=2, required=True, help="notch width and height, um")
     parser.add_argument("--reserved", nargs="+", required=True,
-                        help="LAYER:DIRECTION:FIRST:PITCH:HALFWIDTH in um, e.g. M6:H:0.208:0.256:0.016")
+                        help="LAYER:DIRECTION:FIRST:PERIOD:HALFWIDTH:SPACING in um, "
+                             "e.g. M6:H:0.208:0.256:0.016:0.032")
     parser.add_argument("--layers", nargs="+", required=True, help="layers that get obstructions")
     args = parser.parse_args()
 
@@ -65,8 +66,8 @@ def main():
 
     reserved = {}
     for item in args.reserved:
-        layer, direction, first, pitch, half = item.split(":")
-        reserved[layer] = (direction, float(first), float(pitch), float(half))
+        layer, direction, first, pitch, half, spacing = item.split(":")
+        reserved[layer] = (direction, float(first), float(pitch), float(half), float(spacing))
 
     lines = []
     lines.append("VERSION 5.8 ;")
@@ -74,8 +75,10 @@ def main():
     lines.append("DIVIDERCHAR \"/\" ;")
     lines.append(f"MACRO {args.name}")
     lines.append("  CLASS BLOCK ;")
+    lines.append(f"  FOREIGN {args.name} 0 0 ;")
     lines.append("  ORIGIN 0 0 ;")
     lines.append(f"  SIZE {width:.3f} BY {height:.3f} ;")
+    lines.append("  SYMMETRY X Y ;")
 
     # Pins
     by_name = {}
@@ -100,21 +103,24 @@ def main():
     # Obstructions over the L, reserved tracks left open
     lines.append("  OBS")
     for layer in args.layers:
-        lines.append(f"    LAYER {layer} ;")
-        for x1, y1, x2, y2 in outline:
-            if layer not in reserved:
+        if layer not in reserved:
+            lines.append(f"    LAYER {layer} ;")
+            for x1, y1, x2, y2 in outline:
                 lines.append(f"      RECT {x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f} ;")
-                continue
-            direction, first, pitch, half = reserved[layer]
+            continue
+        direction, first, pitch, half, spacing = reserved[layer]
+        opening = half + spacing
+        lines.append(f"    LAYER {layer} DESIGNRULEWIDTH {2 * half:.3f} ;")
+        for x1, y1, x2, y2 in outline:
             low, high = (y1, y2) if direction == "H" else (x1, x2)
             cursor = low
             line = first
-            while line - half < high:
-                top = line - half
+            while line - opening < high:
+                top = line - opening
                 if top > cursor:
                     piece = (x1, cursor, x2, min(top, high)) if direction == "H" else (cursor, y1, min(top, high), y2)
                     lines.append("      RECT {:.3f} {:.3f} {:.3f} {:.3f} ;".format(*piece))
-                cursor = max(cursor, line + half)
+                cursor = max(cursor, line + opening)
                 line += pitch
             if cursor < high:
                 piece = (x1, cursor, x2, high) if direction == "H" else (cursor, y1, high, y2)
