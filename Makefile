@@ -142,8 +142,10 @@ picture: $(FLOW_DIR)/6_final.def flow/picture.tcl
 # covers the L alone and leaves the reserved M6 and M7 tracks open: every
 # fourth kit track from the fourth (offset 0.016 um, pitch 0.064 um), with a
 # minimum wire's half width (0.016 um) and spacing (0.032 um) free on either
-# side of its centre line. The rule report is kept whatever it finds, and
-# views-check judges its counts.
+# side of its centre line. Pins set back from the notch get a channel out to
+# it on their layer, a minimum spacing (0.024 um) wider than the pin on each
+# side. The rule report is kept whatever it finds, and views-check judges its
+# counts.
 VIEW_DIR     := $(BUILD)/views
 VIEW_LOGS    := $(BUILD)/views_logs
 VIEW_CORNERS := SS TT FF
@@ -191,7 +193,8 @@ views: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $
 	$(PYTHON) flow/abstract.py --def $(FLOW_DIR)/6_final.def --out $(VIEW_DIR)/$(DESIGN).lef --name $(DESIGN) \
 	    --box $$(sed -n 's/^set box_width *//p' flow/outline.tcl) $$(sed -n 's/^set box_height *//p' flow/outline.tcl) \
 	    --notch $$(sed -n 's/^set notch_width *//p' flow/outline.tcl) $$(sed -n 's/^set notch_height *//p' flow/outline.tcl) \
-	    --reserved M6:H:0.208:0.256:0.016:0.032 M7:V:0.208:0.256:0.016:0.032 --layers M1 M2 M3 M4 M5 M6 M7 M8 M9
+	    --reserved M6:H:0.208:0.256:0.016:0.032 M7:V:0.208:0.256:0.016:0.032 \
+	    --access M4:0.024:0.024 M5:0.024:0.024 --layers M1 M2 M3 M4 M5 M6 M7 M8 M9
 	cp $(FLOW_DIR)/6_final.gds $(VIEW_DIR)/$(DESIGN).gds
 	-$(MAKE) --no-print-directory check-rules RULES_DEF=$(FLOW_DIR)/6_final.def RULES_STAGE=routed \
 	    > $(VIEW_DIR)/$(DESIGN).rules.rpt 2>&1

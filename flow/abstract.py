@@ -3,8 +3,13 @@
 # ============================================================================
 # Reads the routed DEF for the outline, pins and supply straps, and writes a
 # block LEF whose obstructions cover the L only. On M6 and M7 the
-# obstructions stop short of every reserved track, so the chip sees those
-# tracks free across the block.
+# obstructions stop a wire's width and spacing short of every reserved track
+# and carry the layer's minimum width as their design rule width, so that the
+# chip's router can run a minimum wire on each reserved track across the
+# block. The notch pins stand 0.144 um inside the outline, so each gets a
+# channel through the obstruction of its layer out to the outline, as wide
+# as the pin and a spacing on either side; the routed block has no metal of
+# another net there.
 
 import argparse
 import re
@@ -42,6 +47,50 @@ def parse_def(path):
     return units, points, pins, tracks
 
 
+def subtract(rects, cut):
+    """Rectangles covering rects less the cut rectangle."""
+    cx1, cy1, cx2, cy2 = cut
+    pieces = []
+    for x1, y1, x2, y2 in rects:
+        if cx1 >= x2 or cx2 <= x1 or cy1 >= y2 or cy2 <= y1:
+            pieces.append((x1, y1, x2, y2))
+            continue
+        if y1 < cy1:
+            pieces.append((x1, y1, x2, cy1))
+        if cy2 < y2:
+            pieces.append((x1, cy2, x2, y2))
+        low, high = max(y1, cy1), min(y2, cy2)
+        if x1 < cx1:
+            pieces.append((x1, low, cx1, high))
+        if cx2 < x2:
+            pieces.append((cx2, low, x2, high))
+    return pieces
+
+
+def access_channel(pin, edges, spacing):
+    """From a pin inside the outline to the nearest edge that faces it, or None."""
+    x1, y1, x2, y2 = pin
+    best = None
+    for axis, position, low, high in edges:
+        if axis == "x" and low <= y1 and y2 <= high:
+            if position >= x2:
+                gap, channel = position - x2, (x2, y1 - spacing, position, y2 + spacing)
+            else:
+                gap, channel = x1 - position, (position, y1 - spacing, x1, y2 + spacing)
+        elif axis == "y" and low <= x1 and x2 <= high:
+            if position >= y2:
+                gap, channel = position - y2, (x1 - spacing, y2, x2 + spacing, position)
+            else:
+                gap, channel = y1 - position, (x1 - spacing, position, x2 + spacing, y1)
+        else:
+            continue
+        if best is None or gap < best[0]:
+            best = (gap, channel)
+    if best is None or best[0] < 1e-6:
+        return None
+    return best[1]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -52,6 +101,8 @@ def main():
     parser.add_argument("--reserved", nargs="+", required=True,
                         help="LAYER:DIRECTION:FIRST:PERIOD:HALFWIDTH:SPACING in um, "
                              "e.g. M6:H:0.208:0.256:0.016:0.032")
+    parser.add_argument("--access", nargs="*", default=[],
+                        help="LAYER:MINWIDTH:SPACING in um of the pin layers, e.g. M4:0.024:0.024")
     parser.add_argument("--layers", nargs="+", required=True, help="layers that get obstructions")
     args = parser.parse_args()
 
@@ -63,6 +114,10 @@ def main():
 
     # The L as two rectangles: the full-width south half and the north-west arm
     outline = [(0.0, 0.0, width, notch_y), (0.0, notch_y, notch_x, height)]
+
+    # Edges of the L: axis of the edge line, its position, and its extent
+    edges = [("x", 0.0, 0.0, height), ("y", 0.0, 0.0, width), ("x", width, 0.0, notch_y),
+             ("y", height, 0.0, notch_x), ("x", notch_x, notch_y, height), ("y", notch_y, notch_x, width)]
 
     reserved = {}
     for item in args.reserved:
@@ -102,7 +157,26 @@ def main():
 
     # Obstructions over the L, reserved tracks left open
     lines.append("  OBS")
+    access = {}
+    for item in args.access:
+        layer, minimum, spacing = item.split(":")
+        access[layer] = (float(minimum), float(spacing))
+    channels = 0
     for layer in args.layers:
+        if layer in access:
+            minimum, spacing = access[layer]
+            rects = list(outline)
+            for _, _, _, pin_layer, x1, y1, x2, y2 in pins:
+                if pin_layer != layer:
+                    continue
+                channel = access_channel((x1 / units, y1 / units, x2 / units, y2 / units), edges, spacing)
+                if channel:
+                    rects = subtract(rects, channel)
+                    channels += 1
+            lines.append(f"    LAYER {layer} DESIGNRULEWIDTH {minimum:.3f} ;")
+            for x1, y1, x2, y2 in rects:
+                lines.append(f"      RECT {x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f} ;")
+            continue
         if layer not in reserved:
             lines.append(f"    LAYER {layer} ;")
             for x1, y1, x2, y2 in outline:
@@ -131,7 +205,8 @@ def main():
 
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
-    print(f"abstract: {len(by_name)} pins, obstructions on {len(args.layers)} layers, written to {args.out}")
+    print(f"abstract: {len(by_name)} pins, {channels} pin access channels, obstructions on {len(args.layers)} layers, "
+          f"written to {args.out}")
 
 
 if __name__ == "__main__":
