@@ -1,0 +1,39 @@
+# ============================================================================
+# views.mk : hand-off views read back once each
+# ============================================================================
+
+BUILD          ?= build
+FLOW_DIR       ?= $(BUILD)/flow
+VIEW_DIR       ?= $(BUILD)/views
+STA            ?= sta
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+SIGNOFF_SLACK  ?= $(BUILD)/signoff_slack
+
+VIEWS_CHECK = $(KLAYOUT_PYTHON) checks/views_check.py --views $(VIEW_DIR) --design $(DESIGN) \
+              --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) --committed $(VIEW_MODES:%=constraints/%.sdc) \
+              --def $(FLOW_DIR)/6_final.def --signoff $(SIGNOFF_SLACK)/report.json \
+              --libs "$(VIEW_LIBS)" --lef-dir $(PLATFORM)/lef \
+              --pnr "$(PNR)" --sta "$(STA) -no_splash -threads $(THREADS) -exit" --out $(BUILD)/views_check
+
+.PHONY: views-check views-check-selftest signoff-slack
+
+# ----------------------------------------------------------------------------
+# Sign-off's slack of the routed database
+# ----------------------------------------------------------------------------
+# The figures that the SDC read-back must reproduce, from the same DEF.
+signoff-slack: $(FLOW_DIR)/6_final.def
+	signoff run signoff/$(DESIGN).toml --only slack -j $(THREADS) --out $(SIGNOFF_SLACK)
+
+# ----------------------------------------------------------------------------
+# Read-back
+# ----------------------------------------------------------------------------
+# GDS in KLayout; rule report parsed; LEF with each corner's Liberty in the
+# router, placed as one instance in a chip, every block pin routed from the
+# die's edge, and two chip nets routed across the block on reserved tracks;
+# SDC of each mode and corner with the netlist and SPEF in OpenSTA, against
+# sign-off's worst setup and hold.
+views-check: $(VIEW_GATE_LIBS)
+	$(VIEWS_CHECK)
+
+views-check-selftest: $(VIEW_GATE_LIBS)
+	$(VIEWS_CHECK) --selftest

@@ -1,0 +1,593 @@
+# ============================================================================
+# views_check.py : hand-off views read back by the tools that use them
+# ============================================================================
+# Runs in KLayout's Python module. Every item runs even after a miss; the
+# script ends with one line of counts and exits 1 if any item missed or
+# could not run. With --selftest it feeds damaged copies of the views to the
+# same reads and fails unless each of them is caught.
+
+import argparse
+import hashlib
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+
+import klayout.db as db
+
+BOX = 266.22
+NOTCH = 133.11
+
+# Slack read back against sign-off's, in ps. The SPEF is OpenROAD's
+# extraction with sign-off's rules and the SDC is written by OpenROAD, whose
+# timer sign-off uses, so the read-back differs only by rounding: 0.0001 ps
+# in the SDC and 0.001 ps in sign-off's figures. Another reference register
+# for the port budgets moved a port path by 1 ps, so the bound stays well
+# under that.
+TOLERANCE_PS = 0.1
+
+# Longest tool session before it counts as failed, in s
+SESSION_LIMIT_S = 1800
+
+# Where views_route.tcl places the block, and the length of its pins on the
+# die edge, in um
+ROUTE_BLOCK_X = 19.2
+PIN_LENGTH = 0.128
+
+HELPERS = ("at_mean_arrival", "mean_clock_arrival", "clock_arrival", "sdc.tcl")
+EXCEPTIONS = ("set_false_path", "set_multicycle_path", "set_max_delay", "set_min_delay",
+              "set_clock_groups", "set_disable_timing")
+
+# Slack reads: sign-off figure name, the line of report_worst_slack
+SLACKS = (("setup", "max"), ("hold", "min"))
+
+
+class Items:
+    def __init__(self):
+        self.rows = []
+
+    def add(self, view, name, ok, figures):
+        self.rows.append((view, name, ok, figures))
+        print(f"{view:<10} {name:<24} {'pass' if ok else 'MISS'}  {figures}", flush=True)
+
+    def missed(self):
+        return [row for row in self.rows if not row[2]]
+
+
+def run(command, log, env=None):
+    """A tool session; a missing tool or a time-out counts as a failed run."""
+    started = time.time()
+    with open(log, "w") as out:
+        try:
+            status = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, env=env,
+                                    timeout=SESSION_LIMIT_S).returncode
+        except (OSError, subprocess.TimeoutExpired) as error:
+            out.write(f"\nviews_check: {error}\n")
+            status = -1
+    return status, open(log).read(), time.time() - started
+
+
+def tool_env(extra):
+    env = dict(os.environ)
+    env.update(extra)
+    return env
+
+
+def warnings(text):
+    return [line for line in text.splitlines() if re.search(r"\[WARNING|^Warning|\[ERROR|^Error", line)]
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as source:
+        for block in iter(lambda: source.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+# ----------------------------------------------------------------------------
+# LEF and Liberty pins
+# ----------------------------------------------------------------------------
+def lef_pins(path):
+    text = open(path).read()
+    pins = {}
+    for name, body in re.findall(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\s*$", text, re.M | re.S):
+        direction = re.search(r"DIRECTION (\w+)", body).group(1)
+        use = re.search(r"USE (\w+)", body)
+        pins[name] = (direction, use.group(1) if use else "SIGNAL")
+    return pins
+
+
+def liberty_pins(path):
+    text = open(path).read()
+    widths = {}
+    for name, body in re.findall(r"type\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)\}", text, re.S):
+        start = re.search(r"bit_from\s*:\s*(\d+)", body)
+        end = re.search(r"bit_to\s*:\s*(\d+)", body)
+        if start and end:
+            widths[name] = (int(start.group(1)), int(end.group(1)))
+    pins = set()
+    for name, body in re.findall(r"\bbus\s*\(\s*\"?([\w]+)\"?\s*\)\s*\{(.*?)\n\s*pin", text, re.S):
+        kind = re.search(r"bus_type\s*:\s*\"?(\w+)\"?", body)
+        if not kind or kind.group(1) not in widths:
+            continue
+        low, high = sorted(widths[kind.group(1)])
+        pins.update(f"{name}[{bit}]" for bit in range(low, high + 1))
+    for name in re.findall(r"^\s*pin\s*\(\s*\"?([\w\[\]]+)\"?\s*\)", text, re.M):
+        if "[" in name or not any(pin.startswith(name + "[") for pin in pins):
+            pins.add(name)
+    return pins
+
+
+def top_netlist(pins, path):
+    """A top with one instance of the block, each signal pin on a port of the same name."""
+    buses = {}
+    scalars = []
+    for name, (direction, use) in sorted(pins.items()):
+        if use in ("POWER", "GROUND"):
+            continue
+        word = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout"}[direction]
+        bit = re.match(r"(\w+)\[(\d+)\]$", name)
+        if bit:
+            buses.setdefault(bit.group(1), [word, []])[1].append(int(bit.group(2)))
+        else:
+            scalars.append((name, word))
+    ports = [name for name, _ in scalars] + sorted(buses)
+    lines = [f"module views_top ({', '.join(ports)});"]
+    for name, word in scalars:
+        lines.append(f"  {word} {name};")
+    for name, (word, bits) in sorted(buses.items()):
+        lines.append(f"  {word} [{max(bits)}:{min(bits)}] {name};")
+    connections = ",\n".join(f"    .{name}({name})" for name in ports)
+    lines.append(f"  meknes_lce u_lane (\n{connections}\n  );")
+    lines.append("endmodule")
+    with open(path, "w") as out:
+        out.write("\n".join(lines) + "\n")
+
+
+def route_netlist(path):
+    with open(path, "w") as out:
+        out.write("module views_route (m6_west, m6_east, m7_south, m7_north);\n"
+                  "  input m6_west, m7_south;\n  output m6_east, m7_north;\n"
+                  "  assign m6_east = m6_west;\n  assign m7_north = m7_south;\n"
+                  "  meknes_lce u_lane ();\nendmodule\n")
+
+
+# ----------------------------------------------------------------------------
+# Reads
+# ----------------------------------------------------------------------------
+def read_block(items, args, lef, lib, corner, out, label="block"):
+    """LEF and one corner's Liberty in a router session with one instance."""
+    try:
+        pins = lef_pins(lef)
+        signal = {name for name, (_, use) in pins.items() if use not in ("POWER", "GROUND")}
+        timed = liberty_pins(lib)
+    except (OSError, AttributeError) as error:
+        items.add(label, f"pins {corner}", False, f"cannot read the views: {error}")
+        return
+    only_lef = sorted(signal - timed)
+    only_lib = sorted(timed - signal)
+    items.add(label, f"pins {corner}", not only_lef and not only_lib and len(signal) > 0,
+              f"LEF {len(signal)} signal pins, Liberty {len(timed)}; only in LEF {only_lef[:3]}, only in Liberty {only_lib[:3]}")
+
+    netlist = os.path.join(out, f"top_{corner}.v")
+    top_netlist(pins, netlist)
+    log = os.path.join(out, f"block_{corner}.log")
+    status, text, seconds = run(shlex.split(args.pnr) + [os.path.join(args.checks, "views_block.tcl")], log,
+                                env=tool_env({"CHECK_LEF_DIR": args.lef_dir, "CHECK_BLOCK_LEF": os.path.abspath(lef),
+                                              "CHECK_BLOCK_LIB": os.path.abspath(lib),
+                                              "CHECK_TOP_NETLIST": os.path.abspath(netlist)}))
+    placed = re.search(r"^result placed (\S+) (\S+) ([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)", text, re.M)
+    connected = re.search(r"^result pins (\d+)", text, re.M)
+    arcs = re.search(r"^result arcs (\d+)", text, re.M)
+    slacks = re.findall(r"^worst slack (max|min) (\S+)", text, re.M)
+    faults = warnings(text)
+    if status != 0 or not (placed and connected and arcs) or len(slacks) != 2:
+        items.add(label, f"router {corner}", False, f"session ended {status} without its results ({log})")
+        return
+    size = (float(placed.group(5)) - float(placed.group(3)), float(placed.group(6)) - float(placed.group(4)))
+    ok = (not faults and int(arcs.group(1)) > 0 and int(connected.group(1)) == len(signal)
+          and all(abs(side - BOX) < 0.001 for side in size))
+    items.add(label, f"router {corner}", ok,
+              f"{placed.group(1)} {placed.group(2)} {size[0]:.3f} x {size[1]:.3f} um, {connected.group(1)} pins linked, "
+              f"{arcs.group(1)} arcs, worst {slacks[0][1]} / {slacks[1][1]} ps through it, {len(faults)} warnings"
+              + (f": {faults[0].strip()[:100]}" if faults else "") + f" ({seconds:.0f} s)")
+
+
+def read_route(items, args, lef, out, label="lef"):
+    """Two chip nets routed across the block on reserved M6 and M7 tracks."""
+    netlist = os.path.join(out, "route.v")
+    route_netlist(netlist)
+    drc = os.path.join(out, "route_drc.rpt")
+    if os.path.exists(drc):
+        os.remove(drc)
+    log = os.path.join(out, "route.log")
+    status, text, seconds = run(shlex.split(args.pnr) + [os.path.join(args.checks, "views_route.tcl")], log,
+                                env=tool_env({"CHECK_LEF_DIR": args.lef_dir, "CHECK_BLOCK_LEF": os.path.abspath(lef),
+                                              "CHECK_TOP_NETLIST": os.path.abspath(netlist), "CHECK_DRC": drc}))
+    tracks = re.search(r"^result tracks m6_y ([\d.]+) m7_x ([\d.]+)", text, re.M)
+    routes = {name: [float(value) for value in values]
+              for name, values in re.findall(r"^result route (\S+) M[67] (\S+ \S+ \S+ \S+)", text, re.M)
+              for values in [values.split()]}
+    if status != 0 or not tracks:
+        items.add(label, "reserved tracks", False, f"router session ended {status} without its results ({log})")
+        return
+    m6_y, m7_x = float(tracks.group(1)), float(tracks.group(2))
+    if not os.path.exists(drc):
+        items.add(label, "reserved tracks", False, f"the router wrote no DRC report ({log})")
+        return
+    violations = len(re.findall(r"violation type", open(drc).read()))
+    findings = []
+    ok = violations == 0
+    # The M6 net must run straight over the full width of the block, the M7
+    # net over its full height from pin to pin, each centred on its reserved
+    # track. The session has no Liberty and leaves the block's pins open, so
+    # its warnings say nothing of the LEF and are not counted.
+    m6 = routes.get("m6_west")
+    if m6 and m6[0] <= ROUTE_BLOCK_X and m6[2] >= ROUTE_BLOCK_X + BOX and abs((m6[1] + m6[3]) / 2 - m6_y) < 0.001:
+        findings.append(f"M6 net on y {m6_y:.3f} from x {m6[0]:.3f} to {m6[2]:.3f}")
+    else:
+        ok = False
+        findings.append(f"M6 net not across on y {m6_y:.3f} (longest M6 piece {m6})")
+    m7 = routes.get("m7_south")
+    if m7 and m7[1] <= PIN_LENGTH and m7[3] >= BOX - PIN_LENGTH and abs((m7[0] + m7[2]) / 2 - m7_x) < 0.001:
+        findings.append(f"M7 net on x {m7_x:.3f} from y {m7[1]:.3f} to {m7[3]:.3f}")
+    else:
+        ok = False
+        findings.append(f"M7 net not across on x {m7_x:.3f} (longest M7 piece {m7})")
+    findings.append(f"{violations} router DRC markers")
+    items.add(label, "reserved tracks", ok, ", ".join(findings) + f" ({seconds:.0f} s)")
+
+
+def read_pins(items, args, lef, lib, out, label="lef"):
+    """Every block pin routed from a port on the die's edge."""
+    try:
+        pins = lef_pins(lef)
+    except (OSError, AttributeError) as error:
+        items.add(label, "pin access", False, f"cannot read {lef}: {error}")
+        return
+    netlist = os.path.join(out, "pins.v")
+    top_netlist(pins, netlist)
+    drc = os.path.join(out, "pins_drc.rpt")
+    if os.path.exists(drc):
+        os.remove(drc)
+    log = os.path.join(out, "pins.log")
+    status, text, seconds = run(shlex.split(args.pnr) + [os.path.join(args.checks, "views_pins.tcl")], log,
+                                env=tool_env({"CHECK_LEF_DIR": args.lef_dir, "CHECK_BLOCK_LEF": os.path.abspath(lef),
+                                              "CHECK_BLOCK_LIB": os.path.abspath(lib),
+                                              "CHECK_TOP_NETLIST": os.path.abspath(netlist), "CHECK_DRC": drc}))
+    counts = re.search(r"^result nets (\d+) routed (\d+)", text, re.M)
+    if status != 0 or not counts or not os.path.exists(drc):
+        items.add(label, "pin access", False, f"router session ended {status} without its results ({log})")
+        return
+    markers = re.findall(r"violation type: (\S+)\n\s*srcs:.*\n\s*bbox = .* on Layer (\S+)", open(drc).read())
+    kinds = {}
+    for kind, layer in markers:
+        kinds[f"{kind} on {layer}"] = kinds.get(f"{kind} on {layer}", 0) + 1
+    signal = sum(1 for _, use in pins.values() if use not in ("POWER", "GROUND"))
+    ok = not markers and int(counts.group(1)) == signal and counts.group(1) == counts.group(2)
+    items.add(label, "pin access", ok, f"{counts.group(2)} of {counts.group(1)} nets routed to the block's {signal} pins, "
+                                       f"{len(markers)} router DRC markers {kinds or ''} ({seconds:.0f} s)")
+
+
+def read_sdc_text(items, path, committed, label):
+    """The written SDC stands alone and keeps the mode's clocks, cases and exceptions."""
+    try:
+        text = open(path).read()
+        source = open(committed).read()
+    except OSError as error:
+        items.add("sdc", label, False, f"cannot read: {error}")
+        return
+    commands = [line for line in text.splitlines() if not line.lstrip().startswith("#")]
+    body = "\n".join(commands)
+    findings = []
+    ok = True
+
+    sourced = [line for line in commands if re.match(r"\s*source\b", line)]
+    helpers = [name for name in HELPERS if name in body]
+    if sourced or helpers:
+        ok = False
+    findings.append(f"{len(sourced)} source, helpers {helpers or 'none'}")
+
+    delays = re.findall(r"^set_(?:input|output)_delay\s+(\S+)", body, re.M)
+    bad = [value for value in delays if not re.fullmatch(r"-?\d+(\.\d+)?", value)]
+    if not delays or bad or "[expr" in body:
+        ok = False
+    findings.append(f"{len(delays)} port delays, {len(bad)} not a number")
+
+    def cases(sdc):
+        return dict((port, value) for value, port in
+                    re.findall(r"^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([\w\[\]]+)\}?\]", sdc, re.M))
+    if cases(body) != cases(source) or not cases(source):
+        ok = False
+    findings.append(f"cases {cases(body)} against {cases(source)}")
+
+    def exceptions(sdc):
+        counts = {name: len(re.findall(rf"^\s*{name}\b", sdc, re.M)) for name in EXCEPTIONS}
+        counts["ignore_clock_latency"] = len(re.findall(r"-ignore_clock_latency", sdc))
+        joined = sdc.replace("\\\n", " ")
+        counts["max_delays"] = sorted(float(re.search(r"(?<![\w\[.])(\d+(?:\.\d+)?)(?![\w\].])", line).group(1))
+                                      for line in re.findall(r"^\s*set_max_delay\b(.*)$", joined, re.M))
+        return counts
+    written, wanted = exceptions(body), exceptions(re.sub(r"#.*", "", source))
+    if written != wanted:
+        ok = False
+        findings.append(f"exceptions {written} against {wanted}")
+    else:
+        findings.append(f"exceptions as committed ({sum(count for name, count in wanted.items() if name in EXCEPTIONS)})")
+
+    def clocks(sdc):
+        return sorted((name, float(period)) for name, period in
+                      re.findall(r"create_clock\s+-name\s+\{?(\w+)\}?\s+-period\s+([\d.]+)", sdc))
+    propagated = re.findall(r"set_propagated_clock\s+\[get_clocks\s+\{?(\w+)\}?\]", body)
+    if clocks(body) != clocks(source) or sorted(propagated) != sorted(name for name, _ in clocks(source)):
+        ok = False
+    findings.append(f"clocks {clocks(body)}, propagated {sorted(propagated)}")
+
+    def margins(sdc):
+        uncertainty = sorted((side, float(value)) for side, value in
+                             re.findall(r"set_clock_uncertainty\s+-(setup|hold)\s+([\d.]+)", sdc))
+        derates = sorted(set((side, float(value)) for side, value in
+                             re.findall(r"set_timing_derate\b[^\n]*?-(early|late)\s+(\d\.\d+)", sdc)))
+        return sorted(set(uncertainty)), derates
+    if margins(body) != margins(source):
+        ok = False
+        findings.append(f"uncertainty and derates {margins(body)} against {margins(source)}")
+    else:
+        findings.append("uncertainty and derates as committed")
+    items.add("sdc", label, ok, "; ".join(findings))
+
+
+def loaded_drivers(netlist, pins):
+    """Of the drivers that the SPEF leaves out, those whose net reaches another pin."""
+    text = open(netlist).read()
+    loaded = []
+    for pin in pins:
+        instance, _, port = pin.rpartition("/")
+        cell = re.search(r"\s\\?" + re.escape(instance) + r"\s*\((.*?)\);", text, re.S)
+        net = cell and re.search(r"\." + re.escape(port) + r"\(([^()]*)\)", cell.group(1))
+        if not net:
+            loaded.append(pin)
+            continue
+        name = net.group(1).strip()
+        if len(re.findall(r"[(,{\s]" + re.escape(name) + r"[\s,)}]", text)) > 1:
+            loaded.append(pin)
+    return loaded
+
+
+def read_timing(items, args, figures, mode, corner, sdc, out, label="sdc"):
+    """Netlist, SPEF and SDC of one corner in OpenSTA, against sign-off's slack."""
+    libs = args.libs.replace("CORNER", corner)
+    netlist = os.path.join(args.views, f"{args.design}.v")
+    spef = os.path.join(args.views, f"{args.design}.{corner}.spef")
+    log = os.path.join(out, f"timing_{mode}_{corner}.log")
+    status, text, seconds = run(shlex.split(args.sta) + [os.path.join(args.checks, "views_timing.tcl")], log,
+                                env=tool_env({"CHECK_LIBS": libs, "CHECK_NETLIST": netlist, "CHECK_SPEF": spef,
+                                              "CHECK_SDC": os.path.abspath(sdc), "CHECK_TOP": args.design}))
+    read = dict(re.findall(r"^worst slack (max|min) (\S+)", text, re.M))
+    faults = warnings(text)
+    annotation = re.search(r"^Found (\d+) unannotated drivers\.\n((?: \S+\n)*)Found (\d+) partially unannotated drivers",
+                           text, re.M)
+    if not annotation:
+        faults.append("no parasitic annotation report")
+    else:
+        loaded = loaded_drivers(netlist, annotation.group(2).split())
+        if loaded or int(annotation.group(3)):
+            faults.append(f"SPEF leaves loaded drivers unannotated: {loaded[:3]}, {annotation.group(3)} partially")
+    unloaded = int(annotation.group(1)) if annotation else 0
+    for check, side in SLACKS:
+        key = f"{check}_slack_{mode}_{corner}_ns"
+        name = f"{check} {mode} {corner}"
+        if status != 0 or side not in read:
+            items.add(label, name, False, f"OpenSTA ended {status} without a worst slack ({log})")
+            continue
+        if figures is None or key not in figures:
+            items.add(label, name, False, f"{float(read[side]):.4f} ps read, no sign-off figure {key}")
+            continue
+        ours = float(read[side])
+        theirs = figures[key] * 1000.0
+        ok = abs(ours - theirs) <= TOLERANCE_PS and not faults
+        items.add(label, name, ok, f"{ours:.4f} ps against sign-off's {theirs:.3f} ps (difference {ours - theirs:+.4f}, "
+                                   f"bound {TOLERANCE_PS}), {unloaded} drivers without load or SPEF, {len(faults)} warnings"
+                                   + (f": {faults[0].strip()[:100]}" if faults else "") + f" ({seconds:.0f} s)")
+
+
+def read_gds(items, path, design, label="gds"):
+    try:
+        layout = db.Layout()
+        layout.read(path)
+    except Exception as error:
+        items.add(label, "KLayout", False, f"cannot read {path}: {error}")
+        return
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [design]:
+        items.add(label, "KLayout", False, f"top cells {tops[:5]}, expected {design} alone")
+        return
+    top = layout.cell(design)
+    box = top.dbbox()
+    layers = [index for index in layout.layer_indexes() if not top.bbox_per_layer(index).empty()]
+    # Anything drawn inside the notch; the L outline itself only borders it
+    notch = db.DBox(BOX - NOTCH, BOX - NOTCH, BOX, BOX).enlarged(-0.001).to_itype(layout.dbu)
+    in_notch = 0
+    for index in layers:
+        shapes = top.begin_shapes_rec_overlapping(index, notch)
+        while not shapes.at_end():
+            polygon = shapes.shape().polygon or db.Polygon(shapes.shape().bbox())
+            shape = db.Region(polygon.transformed(shapes.trans()))
+            if not (shape & db.Region(notch)).is_empty():
+                in_notch += 1
+            shapes.next()
+    size_ok = (abs(box.left) < 0.001 and abs(box.bottom) < 0.001
+               and abs(box.right - BOX) < 0.001 and abs(box.top - BOX) < 0.001)
+    items.add(label, "KLayout", size_ok and in_notch == 0 and len(layers) > 0,
+              f"top {design}, {len(layers)} layers with shapes, box ({box.left:.3f}, {box.bottom:.3f}) to "
+              f"({box.right:.3f}, {box.top:.3f}), {in_notch} shapes inside the notch")
+
+
+def read_rules(items, path, label="rules"):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        items.add(label, "report", False, f"cannot read: {error}")
+        return
+    reserved = re.search(r"^reserved_tracks\s+(\S+)\s.*on reserved tracks: M6 (\d+), M7 (\d+)", text, re.M)
+    padding = re.search(r"^padding\s+(\S+)\s.*?, (\d+) faults", text, re.M)
+    trunks = re.search(r"^clock_trunks\s+(\S+)\s.*leaving pin access aside ([\d.]+) um and (\d+) via landings", text, re.M)
+    closing = re.search(r"^(\d+) passed, (\d+) failed", text, re.M)
+    if not (reserved and padding and trunks and closing):
+        items.add(label, "report", False, "a rule line or the closing count is missing")
+        return
+    counts = {"reserved track hits": int(reserved.group(2)) + int(reserved.group(3)),
+              "padding faults": int(padding.group(2)),
+              "trunk via landings off pins": int(trunks.group(3))}
+    trunk_length = float(trunks.group(2))
+    ok = (all(value == 0 for value in counts.values()) and trunk_length == 0.0
+          and closing.group(1) == "3" and closing.group(2) == "0"
+          and [reserved.group(1), padding.group(1), trunks.group(1)] == ["pass"] * 3)
+    items.add(label, "report", ok, ", ".join(f"{name} {value}" for name, value in counts.items())
+              + f", trunk wire off pins {trunk_length} um; {closing.group(1)} passed, {closing.group(2)} failed")
+
+
+def signoff_figures(items, args):
+    try:
+        report = json.load(open(args.signoff))
+    except (OSError, ValueError) as error:
+        items.add("signoff", "report", False, f"cannot read {args.signoff}: {error}")
+        return None
+    inputs = report.get("inputs", {})
+    ours = {"def": sha256(args.def_file)}
+    ours.update({os.path.basename(path): sha256(path) for path in args.committed})
+    theirs = {"def": next((digest for name, digest in inputs.items() if name.endswith(".def")), None)}
+    theirs.update({os.path.basename(name): digest for name, digest in inputs.items() if name.endswith(".sdc")})
+    same = all(theirs.get(key) == value for key, value in ours.items())
+    items.add("signoff", "report", same and "figures" in report,
+              f"{args.signoff}: {report.get('verdict')}, made from {'this' if same else 'another'} DEF and constraints")
+    return report.get("figures") if same else None
+
+
+# ----------------------------------------------------------------------------
+# Self-test
+# ----------------------------------------------------------------------------
+def selftest(args, out):
+    """Each damaged copy must be caught by the read that it aims at."""
+    caught = []
+    os.makedirs(out, exist_ok=True)
+
+    def expect(name, run_read):
+        probe = Items()
+        run_read(probe)
+        found = bool(probe.missed())
+        caught.append((name, found))
+        print(f"selftest {name:<36} {'caught' if found else 'NOT CAUGHT'}", flush=True)
+
+    committed = {os.path.basename(path).split(".")[0]: path for path in args.committed}
+    expect("committed SDC as hand-off", lambda probe: read_sdc_text(probe, committed["func"], committed["func"], "func"))
+
+    written = os.path.join(args.views, f"{args.design}.func.SS.sdc")
+    stripped = os.path.join(out, "func_SS_stripped.sdc")
+    with open(stripped, "w") as copy:
+        text = open(written).read()
+        text = re.sub(r"^set_case_analysis 0 \[get_ports \{scan_mode\}\]\n", "", text, flags=re.M)
+        copy.write(re.sub(r"^set_false_path -hold\\\n(?:    .*\\\n)*    .*\n", "", text, count=1, flags=re.M))
+    expect("SDC without a case and a false path",
+           lambda probe: read_sdc_text(probe, stripped, committed["func"], "func SS"))
+
+    looser = os.path.join(out, "func_SS_uncertainty.sdc")
+    with open(looser, "w") as copy:
+        copy.write(re.sub(r"set_clock_uncertainty -setup 28(\.0+)?", "set_clock_uncertainty -setup 38", open(written).read()))
+    figures = json.load(open(args.signoff)).get("figures", {})
+    expect("setup uncertainty 10 ps more",
+           lambda probe: read_timing(probe, args, figures, "func", "SS", looser, out))
+
+    lef = os.path.join(args.views, f"{args.design}.lef")
+    text = open(lef).read()
+    short = os.path.join(out, "pin_missing.lef")
+    with open(short, "w") as copy:
+        copy.write(re.sub(r"^  PIN cache_fill_ready\n.*?^  END cache_fill_ready\n", "", text, count=1, flags=re.M | re.S))
+    expect("LEF without cache_fill_ready",
+           lambda probe: read_block(probe, args, short, os.path.join(args.views, f"{args.design}.SS.lib"), "SS", out))
+
+    def cover(match):
+        return (f"    LAYER {match.group(1)} ;\n      RECT 0.000 0.000 {BOX:.3f} {BOX - NOTCH:.3f} ;\n"
+                f"      RECT 0.000 {BOX - NOTCH:.3f} {BOX - NOTCH:.3f} {BOX:.3f} ;\n")
+    closed = os.path.join(out, "tracks_closed.lef")
+    with open(closed, "w") as copy:
+        copy.write(re.sub(r"^    LAYER (M[67]) DESIGNRULEWIDTH [\d.]+ ;\n(?:      RECT .*\n)+", cover, text, flags=re.M))
+    expect("LEF with reserved tracks closed", lambda probe: read_route(probe, args, closed, out))
+
+    covered = os.path.join(out, "pins_covered.lef")
+    with open(covered, "w") as copy:
+        copy.write(re.sub(r"^    LAYER (M[45]) DESIGNRULEWIDTH [\d.]+ ;\n(?:      RECT .*\n)+", cover, text, flags=re.M))
+    expect("LEF without pin access channels",
+           lambda probe: read_pins(probe, args, covered, os.path.join(args.views, f"{args.design}.SS.lib"), out))
+
+    small = os.path.join(out, "small.gds")
+    layout = db.Layout()
+    cell = layout.create_cell(args.design)
+    cell.shapes(layout.layer(1, 0)).insert(db.DBox(0, 0, 100, 100))
+    layout.write(small)
+    expect("GDS of 100 um", lambda probe: read_gds(probe, small, args.design))
+
+    report = os.path.join(out, "rules_hit.rpt")
+    with open(report, "w") as copy:
+        copy.write(open(os.path.join(args.views, f"{args.design}.rules.rpt")).read()
+                   .replace("on reserved tracks: M6 0,", "on reserved tracks: M6 3,"))
+    expect("rule report with 3 hits", lambda probe: read_rules(probe, report))
+
+    missed = [name for name, found in caught if not found]
+    print(f"{len(caught) - len(missed)} passed, {len(missed)} failed")
+    return 1 if missed else 0
+
+
+# ----------------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--views", required=True, help="folder of the hand-off views")
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--committed", nargs="+", required=True, help="the committed SDC of each mode")
+    parser.add_argument("--def", dest="def_file", required=True, help="the routed DEF that the views come from")
+    parser.add_argument("--signoff", required=True, help="report.json of sign-off's slack run on that DEF")
+    parser.add_argument("--libs", required=True, help="Liberty files of a corner, CORNER standing for its name")
+    parser.add_argument("--lef-dir", required=True, help="the kit's LEF folder")
+    parser.add_argument("--pnr", required=True, help="router command line")
+    parser.add_argument("--sta", required=True, help="OpenSTA command line")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--selftest", action="store_true")
+    args = parser.parse_args()
+    args.checks = os.path.dirname(os.path.abspath(__file__))
+    os.makedirs(args.out, exist_ok=True)
+
+    if args.selftest:
+        sys.exit(selftest(args, os.path.join(args.out, "selftest")))
+
+    items = Items()
+    figures = signoff_figures(items, args)
+    view = lambda suffix: os.path.join(args.views, f"{args.design}.{suffix}")
+
+    read_gds(items, view("gds"), args.design)
+    read_rules(items, view("rules.rpt"))
+    read_route(items, args, view("lef"), args.out)
+    read_pins(items, args, view("lef"), view(f"{args.corners[0]}.lib"), args.out)
+    for corner in args.corners:
+        read_block(items, args, view("lef"), view(f"{corner}.lib"), corner, args.out)
+    for mode, committed in zip(args.modes, args.committed):
+        for corner in args.corners:
+            read_sdc_text(items, view(f"{mode}.{corner}.sdc"), committed, f"{mode} {corner}")
+    for mode in args.modes:
+        for corner in args.corners:
+            read_timing(items, args, figures, mode, corner, view(f"{mode}.{corner}.sdc"), args.out)
+
+    missed = items.missed()
+    print(f"{len(items.rows) - len(missed)} passed, {len(missed)} failed")
+    sys.exit(1 if missed else 0)
+
+
+if __name__ == "__main__":
+    main()
