@@ -116,7 +116,7 @@ $(FLOW_DIR)/6_final.odb: $(STAMPS)/eco.sha
 # Wire parasitics of the routed database, for the project's own checks
 spef: $(FLOW_DIR)/6_final.spef
 $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb flow/extract.tcl
-	$(PNR) flow/extract.tcl > $(FLOW_DIR)/6_extract.log 2>&1 \
+	$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/extract.tcl > $(FLOW_DIR)/6_extract.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/6_extract.log; exit 1; }
 
 # The GDS merges the routed DEF with the kit's cell layouts; the SRAM has no
