@@ -51,10 +51,10 @@ of the notch. Pins on the west and the notch's vertical edge are on M4, those
 on the south and the notch's horizontal edge on M5. The pins of the notch
 edges stand 0.144 um back from the notch, because the block's router keeps an
 end-of-line space from its blockage there. The chip's wires therefore enter
-the L by that much on the pin's layer to reach them. The LEF abstract of run
-018 covers that strip with its M4 and M5 obstructions, so a router that
-honours them cannot reach the notch pins until the strip is cut out of the
-abstract.
+the L by that much on the pin's layer to reach them. The LEF abstract cuts a
+channel out of its M4 and M5 obstructions from each of these 586 pins to the
+notch edge, and a chip route to every pin of the abstract ended with no DRC
+marker (run 017).
 
 The tables of this section and the strap table of section 4 are generated
 from the routed DEF by ``flow/pin_table.py`` (``make pin-table``) and are not
@@ -248,7 +248,7 @@ The block's timing was closed with each clock port driven by
 -------------------
 
 The table below gives the clock's arrival at the clock pins, from its edge at
-the block's clock pin, on the routed database of run 018 with parasitics
+the block's clock pin, on the routed database of release 1.0 with parasitics
 extracted by the kit's rules. Each arrival is taken midway between its
 early and late values, so the 5% derates cancel. Port registers are those
 that take a cache or memory controller input or drive such an output, and for
@@ -257,45 +257,44 @@ that take a cache or memory controller input or drive such an output, and for
 ======  ==========  ==============  ======  ========  =========  ========
 Corner  Clock       Clock pins      Pins    Min (ps)  Mean (ps)  Max (ps)
 ======  ==========  ==============  ======  ========  =========  ========
-SS      core_clk    registers       20,891  307.7     316.9      326.9
-SS      core_clk    SRAMs           16      307.5     312.8      324.4
-SS      core_clk    port registers  2,252   310.5     316.7      324.6
-SS      ring_clk    registers       122     64.8      65.5       65.9
-SS      ring_clk    port registers  71      64.8      65.5       65.9
-TT      core_clk    registers       20,891  226.2     233.9      241.7
-TT      core_clk    SRAMs           16      226.7     230.8      240.6
-TT      core_clk    port registers  2,252   228.5     233.8      241.7
-TT      ring_clk    registers       122     47.4      47.9       48.4
-TT      ring_clk    port registers  71      47.4      48.0       48.4
-FF      core_clk    registers       20,891  179.5     186.9      194.7
-FF      core_clk    SRAMs           16      180.7     184.4      193.0
-FF      core_clk    port registers  2,252   180.8     186.8      194.7
-FF      ring_clk    registers       122     37.9      38.4       38.9
-FF      ring_clk    port registers  71      37.9      38.5       38.9
+SS      core_clk    registers       20,891  295.5     305.9      315.4
+SS      core_clk    SRAMs           16      299.7     304.6      307.2
+SS      core_clk    port registers  2,252   298.8     305.3      312.3
+SS      ring_clk    registers       122     68.5      69.3       69.7
+SS      ring_clk    port registers  72      68.9      69.4       69.7
+TT      core_clk    registers       20,891  218.7     228.0      236.8
+TT      core_clk    SRAMs           16      222.9     229.0      232.5
+TT      core_clk    port registers  2,252   221.9     227.8      235.5
+TT      ring_clk    registers       122     49.6      50.3       50.8
+TT      ring_clk    port registers  72      50.1      50.4       50.8
+FF      core_clk    registers       20,891  175.1     183.9      193.2
+FF      core_clk    SRAMs           16      178.9     185.7      189.7
+FF      core_clk    port registers  2,252   178.2     183.9      192.3
+FF      ring_clk    registers       122     39.2      40.0       40.5
+FF      ring_clk    port registers  72      39.8      40.2       40.5
 ======  ==========  ==============  ======  ========  =========  ========
 
 The figures come from ``make insertion`` (``flow/insertion.tcl``), which
-loads one corner a session. Sign-off's clocks check, run on the same layout
-with its own extraction, gave a mean ``core_clk`` arrival at the registers
-of 318.2 ps at SS, 235.3 ps at TT and 188.5 ps at FF, 1.3 to 1.6 ps later
-than the table, and the table's ``ring_clk`` means to within 0.1 ps. It gave
-the same figures in shift mode as in functional mode.
+loads one corner a session, on the layout that commit f19ff00 builds and
+run 020 rebuilt. On the earlier layout of run 018, sign-off's clocks check
+gave mean ``core_clk`` arrivals 1.3 to 1.6 ps later than the same script,
+and its ``ring_clk`` means to within 0.1 ps, in both modes.
 
 5.3 Balancing
 -------------
 
 The port budgets of section 9 count from the mean arrival of ``core_clk`` at
-the block's registers, not from its clock pin. That mean is 316.9 ps at SS,
-233.9 ps at TT and 186.9 ps at FF after the edge at the clock pin. The chip
+the block's registers, not from its clock pin. That mean is 305.9 ps at SS,
+228.0 ps at TT and 183.9 ps at FF after the edge at the clock pin. The chip
 must therefore clock its own registers on the cache and memory controller
 channels that much later than the block's clock pin. Whatever the chip's
 tree differs from this at a corner is skew that comes out of the chip's
 share of the cycle (375 ps or 470 ps) on setup, and out of the zero minimum
-delay of section 9 on hold. The port registers lie within 8 ps of the mean
+delay of section 9 on hold. The port registers lie within 9 ps of the mean
 at every corner, and the specification allows 25 ps.
 
-``ring_clk`` has 5 ns outside the block on every ring port, so its 38 to
-66 ps of insertion needs no balancing beyond that budget.
+``ring_clk`` has 5 ns outside the block on every ring port, so its 39 to
+70 ps of insertion needs no balancing beyond that budget.
 
 6. Resets
 =========
@@ -442,23 +441,41 @@ uncertainty. The reset ports are asynchronous and bounded to one core period
 (937.5 ps) from the port to their synchronizer, with no hold check.
 ``scan_en`` and ``scan_mode`` are static in each mode.
 
-``make views`` writes the hand-off views into ``build/views``. They hold a
-netlist, a SPEF and a Liberty timing model for each of SS, TT and FF, the
-LEF abstract, the GDS and the SDC of each mode. The models are written from
-the functional constraints without the port driver, one corner a session,
-and carry the block's side of every port path as setup and hold arcs of
-each input and clock to output arcs of each output, against ``core_clk`` or
-``ring_clk``. They also
-carry the clock insertion as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of both clocks.
+``make views`` writes the hand-off views into ``build/views`` from the
+signed-off database. The table below lists them.
 
-The models written in run 018 must not be used yet. The views step extracts
-the wires and writes the SPEF but never reads it back, so the models were
-timed without any wire, as a warning in their logs says. Their ``core_clk``
-``max_clock_tree_path`` at SS reads 224 ps at the fastest input slew,
-against about 340 ps late on the extracted wires (section 5.2), and the
-step reported a worst hold slack of -32.0 ps at SS, where sign-off read
-+34.5 ps in runs 012 to 014.
+================================  ==============================================
+View                              Contents
+================================  ==============================================
+``meknes_lce.gds``                the routed layout, the SRAMs as abstracts
+``meknes_lce.v``                  the scan-inserted netlist
+``meknes_lce.CORNER.spef``        parasitics of SS, TT and FF, extracted from
+                                  the routed DEF as sign-off extracts them
+``meknes_lce.CORNER.lib``         timing model of each corner
+``meknes_lce.lef``                abstract of the L with the notch, the pin
+                                  channels and the reserved tracks open
+``meknes_lce.MODE.CORNER.sdc``    stand-alone SDC of ``func`` and ``shift`` at
+                                  each corner, every delay a number
+``meknes_lce.rules.rpt``          the product rules report
+================================  ==============================================
+
+The SDC is given for each corner because the port delays count from the
+register nearest the mean clock arrival, and that register differs by
+corner. A chip run must read the file of the corner it times. The models
+are written from the functional constraints without the port driver, one
+corner a session, and carry the block's side of every port path as setup and
+hold arcs of each input and clock to output arcs of each output, against
+``core_clk`` or ``ring_clk``, with the clock insertion as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+
+``make views-check`` reads each view back with the tool that would use it
+(run 017). The SDC with the netlist and SPEF reproduced sign-off's worst
+setup and hold in both modes at every corner to within 0.1 ps, the LEF and
+each model linked as one placed instance with all 1,282 pins and 2,558 arcs,
+and the GDS has one top cell on the 266.22 um box. The models were checked
+for pins, links and arcs only. Their delays were not compared with flat
+timing, they cover the functional mode only, and they leave out the
+exceptions of the clock crossings, so a chip run may find them tight there.
 
 10. Estimates
 =============
@@ -466,7 +483,8 @@ step reported a worst hold slack of -32.0 ps at SS, where sign-off read
 The SRAMs have a typical timing view only. Every corner uses it, with a 10%
 derate on the SRAMs' cell delays. Paths into and out of the SRAMs are
 therefore estimates, among them the store read path and hold at the SRAM
-inputs, which has 3.5 ps of margin at FF. Power takes 3 mW for each SRAM from
+inputs, to which the post-route ECO gives extra margin for the typical view
+(Meknes-LCE lane specification, section 9). Power takes 3 mW for each SRAM from
 the specification, so the power of run 014 (129.1 mW at TT) and the IR drop
 of section 4.3 are estimates as well.
 

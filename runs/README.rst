@@ -33,10 +33,16 @@ Run  Netlist and change          Stage        WNS (ps)  TNS (ps)  Hold      Over
 012  pair flip, slot free rate   sign-off     +55.4     0         +3.5      0         0      28,135
 013  clean clone of run 012      sign-off     +55.4     0         +3.5      0         0      28,135
 014  scattered streams in bench  sign-off     +55.4     0         +3.5      0         0      28,135
+019  post-route ECO, netlist     sign-off     +55.6     0         +14.3     0         0      28,161
+     of run 014                  (partial)
 ===  ==========================  ===========  ========  ========  ========  ========  =====  ===========
 
-Run 015 made no layout. It is a testbench run of the reset phase sweep,
-and its record stands beside the table without a row.
+Run 019 is the first run of the post-route ECO stage, on run 014's routed
+database, judged by every sign-off check but the bench, coverage, mutants
+and record; its slack and area are sign-off's. Records 015 to 018 are not
+layout runs: 015 is the reset phase sweep of the bench and the RTL fault it
+found, 016 the bench's ordering cases, 017 the hand-off views and their
+read-back, and 018 the figures of the integration notes.
 
 ``runs/signoff.csv`` is generated: sign-off writes it with the figures of a
 whole run made by ``make signoff``, which passes ``--record``, and it is
