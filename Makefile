@@ -233,9 +233,11 @@ insertion: $(FLOW_DIR)/6_final.odb flow/insertion.tcl
 # One whole sign-off run, then the project's own checks of what it does not
 # judge, all on the database that the ECO stage wrote. Every check runs even
 # after a failure; the target fails if any did.
-# RELEASE=1 applies the release bars in the same run.
+# The run records its figures in runs/signoff.csv. RELEASE=1 applies the
+# release bars instead, which compare the figures with that record, so a
+# release is signed off on a commit whose record an earlier run wrote.
 signoff: $(FLOW_DIR)/6_final.gds
-	signoff run signoff/$(DESIGN).toml --record $(if $(RELEASE),--release) -j $(THREADS) > $(BUILD)/signoff.log 2>&1; \
+	signoff run signoff/$(DESIGN).toml $(if $(RELEASE),--release,--record) -j $(THREADS) > $(BUILD)/signoff.log 2>&1; \
 	  status=$$?; tail -40 $(BUILD)/signoff.log; \
 	  failed=0; \
 	  for check in check-rules check-scan check-reset check-skew check-vt check-floorplan; do \

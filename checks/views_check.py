@@ -348,9 +348,13 @@ def loaded_drivers(netlist, pins):
     for pin in pins:
         instance, _, port = pin.rpartition("/")
         cell = re.search(r"\s\\?" + re.escape(instance) + r"\s*\((.*?)\);", text, re.S)
-        net = cell and re.search(r"\." + re.escape(port) + r"\(([^()]*)\)", cell.group(1))
-        if not net:
+        if not cell:
             loaded.append(pin)
+            continue
+
+        # An output left out of the instance's connections drives nothing.
+        net = re.search(r"\." + re.escape(port) + r"\(([^()]*)\)", cell.group(1))
+        if not net:
             continue
         name = net.group(1).strip()
         if len(re.findall(r"[(,{\s]" + re.escape(name) + r"[\s,)}]", text)) > 1:
