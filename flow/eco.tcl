@@ -106,6 +106,12 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
+# Hold buffers that drive long wires broke the slew limit at SS in sign-off
+# (run 020). The new wires are only estimated here, so slew and load are
+# mended with a margin, and hold is repaired again where that sped a path up.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -hold -hold_margin $hold_margin
+
 # Only new and resized cells move when placement is legalized.
 set locked {}
 foreach inst [$block getInsts] {
@@ -161,6 +167,7 @@ check_placement -verbose
 
 extract $build/6_1_eco_after.spef
 eco_report after
+report_check_types -max_slew -max_capacitance -violators > $build/6_eco_electrical.rpt
 
 # ----------------------------------------------------------------------------
 # Margin check
@@ -180,6 +187,10 @@ foreach corner {SS TT FF} {
     if {$slack < $wanted} {
         lappend misses "SRAM input hold $corner $slack below $wanted"
     }
+}
+set electrical [llength [regexp -all -inline {\(VIOLATED\)} [exec cat $build/6_eco_electrical.rpt]]]
+if {$electrical > 0} {
+    lappend misses "$electrical slew or capacitance violations"
 }
 if {[llength $misses] > 0} {
     puts "eco: margin missed: [join $misses {; }]"
