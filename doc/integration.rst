@@ -369,7 +369,8 @@ busy with an earlier one is dropped without a response, and a ring reset
 loses the access in progress, so the master needs a time-out. The ring pair
 testbench chains two lanes in this way, writes each lane alone and checks
 that the other keeps its values, and sends a request with ``hops`` of 2
-round the ring untaken. It passed in run 018.
+round the ring untaken. It runs in ``make test`` and passed in the CI run
+of commit 1837d44.
 
 8. Scan
 =======
@@ -378,19 +379,19 @@ Every flip-flop is on one of 17 chains. Chains 0 to 15 shift on
 ``core_clk`` and chain 16 on ``ring_clk``, so no chain crosses a domain.
 The scan flip-flops invert from ``SI`` to ``QN``, so a chain of odd length
 returns its data inverted. The table below gives the chains of the routed
-netlist as the scan shift check traced and shifted them in run 018.
+netlist as the scan shift check traced and shifted them in runs 020 and
+021.
 
 ==============  ========  ==========  ==========
 Chains          Clock     Length      Polarity
 ==============  ========  ==========  ==========
-0, 1, 3 to 14   core_clk  1,306       true
-2               core_clk  1,307       inverted
-15              core_clk  1,300       true
+0 to 14         core_clk  1,306       true
+15              core_clk  1,301       inverted
 16              ring_clk  122         true
 ==============  ========  ==========  ==========
 
 The tester shifts at 100 MHz on both clocks, so a load of the longest chain
-takes 1,307 cycles (13.07 us). The test pins are held as the table below
+takes 1,306 cycles (13.06 us). The test pins are held as the table below
 gives in each mode.
 
 ==========  =============  ===========  =====================================

@@ -577,6 +577,14 @@ Hold, every endpoint        5 ps        5 ps        5 ps
 Hold, SRAM inputs           36 ps       13 ps       25 ps
 ==========================  ==========  ==========  ==========
 
+The ECO also repairs slew and load on the nets of the cells it adds, with
+a margin of 20% on the kit's 320 ps slew limit and on each pin's load limit.
+The wires of those cells are only estimated until they are routed. Before
+the ECO repaired slew, two of its hold buffers reached 376 and 362 ps in
+sign-off's reading, 18% and 13% over the limit (the runs record of the
+first whole sign-off after the ECO). The error of the estimate on such
+wires is not known, so the margin is set above the larger of the two.
+
 The margins are slack beyond the functional constraints, with their 8 ps
 hold uncertainty, as the flow's extraction reads it. In sign-off's reading
 the SRAM inputs then keep at least 17 ps at FF and 28 ps at SS over the

@@ -76,17 +76,20 @@ On its routed database the stage read the figures below in the flow's own
 extraction. Two builds of commit 1837d44, at four and at eight threads, gave
 the same final netlist.
 
-=========================  ==========  ==========  ===========================
-Flow's reading             Before      After       Margin asked
-=========================  ==========  ==========  ===========================
-Setup, SS                  +45.5 ps    +45.1 ps    10 ps
-Hold, SS                   +29.8 ps    +39.3 ps    5 ps
-Hold, TT                   +17.4 ps    +23.2 ps    5 ps
-Hold, FF                   +4.1 ps     +14.2 ps    5 ps
-Hold at SRAM inputs, SS    +51.0 ps    +93.3 ps    36 ps
-Hold at SRAM inputs, TT    +21.1 ps    +65.1 ps    13 ps
-Hold at SRAM inputs, FF    +4.1 ps     +37.1 ps    25 ps
-=========================  ==========  ==========  ===========================
+The second column is the stage of run 020, the third the stage with the
+slew repair that run 020's miss called for (commit 9f87aae, run 021).
+
+=========================  ==========  ==========  ==========  ==============
+Flow's reading             Before      After, 020  After, 021  Margin asked
+=========================  ==========  ==========  ==========  ==============
+Setup, SS                  +45.5 ps    +45.1 ps    +45.2 ps    10 ps
+Hold, SS                   +29.8 ps    +39.3 ps    +39.3 ps    5 ps
+Hold, TT                   +17.4 ps    +23.2 ps    +23.2 ps    5 ps
+Hold, FF                   +4.1 ps     +14.2 ps    +14.2 ps    5 ps
+Hold at SRAM inputs, SS    +51.0 ps    +93.3 ps    +93.2 ps    36 ps
+Hold at SRAM inputs, TT    +21.1 ps    +65.1 ps    +59.1 ps    13 ps
+Hold at SRAM inputs, FF    +4.1 ps     +37.1 ps    +31.0 ps    25 ps
+=========================  ==========  ==========  ==========  ==============
 
 The worst paths, as ``build/flow/6_eco_before.rpt`` and
 ``6_eco_after.rpt`` give them, were these:
@@ -103,15 +106,21 @@ The worst paths, as ``build/flow/6_eco_before.rpt`` and
    after   FF min  u_store_ctrl.write_data[285] -> u_store_ctrl.entry[2].data[147] (SI)   14.2
    after   FF min  u_store_ctrl.write_data[481] -> u_store.u_pair0_bank1_word3.u_macro    37.1
 
-The repair found 54 endpoints below their margins, inserted 1,964 hold
-buffers and resized 351 cells (0.5% of the cell area). Legalization moved
-five cells more than 12 rows, the farthest 5.9 um. The incremental route
-rewired 4,209 nets and ended with no violation. The repair goes well past
-its margins: every hold endpoint at FF ended at 14 ps or more, although
-only those below 5 ps (and the SRAM inputs below 25 ps) had to move. The
-cause was not traced. It costs area and leakage, not timing, and the
-setup slack moved by 0.4 ps. Sign-off's reading of this database is that
-of run 020.
+The first hold repair found 54 endpoints below their margins, inserted
+1,964 hold buffers and resized 351 cells (0.5% of the cell area).
+Legalization moved five cells more than 12 rows, the farthest 5.9 um. In
+the stage of run 021 the slew repair then found 4 violations, resized 4
+cells and added one buffer, and the second hold repair added 234 buffers
+and resized 48 cells. The incremental route rewired 4,692 nets and ended
+with no violation. The repair goes well past its margins: every hold
+endpoint at FF ended at 14 ps or more, although only those below 5 ps (and
+the SRAM inputs below 25 ps) had to move. The second round says why: the
+router pads endpoints that meet hold narrowly "for coupling and variation",
+340 of them for up to 0.6% of the area, unless the hold margin is set just
+below zero. The first round printed no such line, so its overshoot is
+taken to have the same cause without proof. It costs area and leakage, not
+timing, and the setup slack moved by 0.4 ps. Sign-off's reading of these
+databases is that of runs 020 and 021.
 
 4. Not checked
 ==============
