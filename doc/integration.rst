@@ -276,7 +276,8 @@ FF      ring_clk    port registers  72      39.8      40.2       40.5
 
 The figures come from ``make insertion`` (``flow/insertion.tcl``), which
 loads one corner a session, on the layout that commit f19ff00 builds and
-run 020 rebuilt. On the earlier layout of run 018, sign-off's clocks check
+run 020 rebuilt. Run 021's layout differs from it only by the ECO's slew
+repair of five cells and the hold buffers that followed. On the earlier layout of run 018, sign-off's clocks check
 gave mean ``core_clk`` arrivals 1.3 to 1.6 ps later than the same script,
 and its ``ring_clk`` means to within 0.1 ps, in both modes.
 
