@@ -223,11 +223,11 @@ below holds the block's last figures and the share left to the chip at
 =====  ===========  ============  ======  =============================
 Rail   Limit        Block's drop  Run     Left for the chip's grid
 =====  ===========  ============  ======  =============================
-VDD    3% (21 mV)   1.58%         014     1.42% (9.9 mV)
-VSS    3% (21 mV)   1.72%         014     1.28% (9.0 mV)
+VDD    3% (21 mV)   1.59%         021     1.41% (9.9 mV)
+VSS    3% (21 mV)   1.73%         021     1.27% (8.9 mV)
 =====  ===========  ============  ======  =============================
 
-The block's figures were taken at the workload's power at TT (129.1 mW),
+The block's figures were taken at the workload's power at TT (129.4 mW),
 with 3 mW for each SRAM as the specification gives (section 10).
 
 5. Clocks
@@ -487,7 +487,7 @@ derate on the SRAMs' cell delays. Paths into and out of the SRAMs are
 therefore estimates, among them the store read path and hold at the SRAM
 inputs, to which the post-route ECO gives extra margin for the typical view
 (Meknes-LCE lane specification, section 9). Power takes 3 mW for each SRAM from
-the specification, so the power of run 014 (129.1 mW at TT) and the IR drop
+the specification, so the power of run 021 (129.4 mW at TT) and the IR drop
 of section 4.3 are estimates as well.
 
 The kit has no drawn layout of the SRAM, so the block's GDS holds it as an
