@@ -2,9 +2,9 @@
 .. 012_signoff.rst : pair flip, slot free rate and third whole sign-off
 .. ===========================================================================
 
-===========================================
+============================================
 Run 012: pair flip, slot free rate, sign-off
-===========================================
+============================================
 
 Run 012 is the first layout of the RTL with the pair flip bit and the faster
 slot free (Meknes-LCE lane specification, sections 3.1 and 3.4). Both came

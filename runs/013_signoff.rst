@@ -2,9 +2,9 @@
 .. 013_signoff.rst : whole sign-off run from a clean checkout
 .. ===========================================================================
 
-==================================
+====================================
 Run 013: sign-off from a clean clone
-==================================
+====================================
 
 Run 013 is ``make signoff`` at eight threads in a fresh clone of commit
 569e030, with an empty build folder. It rebuilt synthesis, floorplan,

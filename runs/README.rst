@@ -35,8 +35,10 @@ Run  Netlist and change          Stage        WNS (ps)  TNS (ps)  Hold      Over
 014  scattered streams in bench  sign-off     +55.4     0         +3.5      0         0      28,135
 019  post-route ECO, netlist     sign-off     +55.6     0         +14.3     0         0      28,161
      of run 014                  (partial)
-020  reset masks, ECO           sign-off     +55.0     0         +13.2     0         0      28,340
+020  reset masks, ECO            sign-off     +55.0     0         +13.2     0         0      28,340
 021  ECO slew repair             sign-off     +55.1     0         +13.2     0         0      28,359
+022  release 1.0, clean clone    sign-off     +55.1     0         +13.2     0         0      28,359
+     of 9514580                  (release)
 ===  ==========================  ===========  ========  ========  ========  ========  =====  ===========
 
 Run 019 is the first run of the post-route ECO stage, on run 014's routed
@@ -47,7 +49,10 @@ found, 016 the bench's ordering cases, 017 the hand-off views and their
 read-back, and 018 the figures of the integration notes. Run 020 failed
 sign-off on two slew misses of the ECO's hold buffers, and run 021, with the
 ECO's slew repair, ended SIGNOFF PASS; both ran from clean checkouts, and
-their slack and area are sign-off's.
+their slack and area are sign-off's. Run 022 is the release run of commit
+9514580 (``v1.0``): sign-off with the release bars, which compared its
+figures with run 021's record and found them equal, and the hand-off views
+built and read back in the same clone.
 
 ``runs/signoff.csv`` is generated: sign-off writes it with the figures of a
 whole run made by ``make signoff``, which passes ``--record``, and it is
