@@ -15,7 +15,7 @@ VIEWS_CHECK = $(KLAYOUT_PYTHON) checks/views_check.py --views $(VIEW_DIR) --desi
               --libs "$(VIEW_LIBS)" --lef-dir $(PLATFORM)/lef \
               --pnr "$(PNR)" --sta "$(STA) -no_splash -threads $(THREADS) -exit" --out $(BUILD)/views_check
 
-.PHONY: views-check views-check-selftest signoff-slack
+.PHONY: views-check views-check-selftest views-model-check views-model-check-selftest signoff-slack
 
 # ----------------------------------------------------------------------------
 # Sign-off's slack of the routed database
@@ -31,9 +31,21 @@ signoff-slack: $(FLOW_DIR)/6_final.def
 # router, placed as one instance in a chip, every block pin routed from the
 # die's edge, and two chip nets routed across the block on reserved tracks;
 # SDC of each mode and corner with the netlist and SPEF in OpenSTA, against
-# sign-off's worst setup and hold.
+# sign-off's worst setup and hold; each corner's model against flat timing
+# at every port.
 views-check: $(VIEW_GATE_LIBS)
 	$(VIEWS_CHECK)
 
 views-check-selftest: $(VIEW_GATE_LIBS)
 	$(VIEWS_CHECK) --selftest
+
+# ----------------------------------------------------------------------------
+# Timing models against flat timing
+# ----------------------------------------------------------------------------
+# The model items of views-check alone, one OpenSTA session a corner for the
+# netlist with its SPEF and one for the model.
+views-model-check: $(VIEW_GATE_LIBS)
+	$(VIEWS_CHECK) --models
+
+views-model-check-selftest: $(VIEW_GATE_LIBS)
+	$(VIEWS_CHECK) --models --selftest

@@ -29,6 +29,10 @@ NOTCH = 133.11
 # under that.
 TOLERANCE_PS = 0.1
 
+# Model slack against flat slack at every port, in ps, fixed before the
+# first comparison
+MODEL_BOUND_PS = 2.0
+
 # Longest tool session before it counts as failed, in s
 SESSION_LIMIT_S = 1800
 
@@ -399,6 +403,153 @@ def read_timing(items, args, figures, mode, corner, sdc, out, label="sdc"):
                                    + (f": {faults[0].strip()[:100]}" if faults else "") + f" ({seconds:.0f} s)")
 
 
+# ----------------------------------------------------------------------------
+# Timing models against flat timing
+# ----------------------------------------------------------------------------
+PORT_LINE = re.compile(r"^port (\S+) (input|output|inout) (\S+) (\S+)$")
+DELAY_LINE = re.compile(r"^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\w+)\}\] -(min|max) -add_delay "
+                        r"-reference_pin \[get_pins \{(.+?)\}\] (\[get_ports \{[^}]+\}\])$")
+
+
+def slack_value(text):
+    return None if text == "none" else float(text)
+
+
+def port_slacks(text):
+    """Setup and hold slack of each port, from the "port" lines of views_model.tcl."""
+    ports = {}
+    for line in text.splitlines():
+        if line.startswith("port "):
+            match = PORT_LINE.match(line)
+            if not match:
+                raise ValueError(f"unparsed line: {line[:100]}")
+            name, direction, setup, hold = match.groups()
+            ports[name] = (direction, slack_value(setup), slack_value(hold))
+    if not re.search(r"^ports done$", text, re.M):
+        raise ValueError("the port list is cut off")
+    return ports
+
+
+def reference_pins(sdc):
+    return sorted({match.group(5) for match in map(DELAY_LINE.match, open(sdc).read().splitlines()) if match})
+
+
+def model_constraints(sdc, references, path):
+    """The flat SDC with each port delay counted from the clock port instead of its reference pin."""
+    lines = []
+    for line in open(sdc).read().splitlines():
+        if line.startswith("current_design"):
+            continue
+        match = DELAY_LINE.match(line)
+        if match:
+            kind, value, clock, side, pin, ports = match.groups()
+            late, early = references[pin]
+            arrival = late if side == "max" else early
+
+            # An input starts that much later; an output is required that
+            # much later, so its delay outside shrinks by the same amount.
+            shifted = float(value) + (arrival if kind == "input" else -arrival)
+            line = f"set_{kind}_delay {shifted:.4f} -clock [get_clocks {{{clock}}}] -{side} -add_delay {ports}"
+        elif re.search(r"get_pins|get_cells|get_nets|reference_pin", line):
+            raise ValueError(f"names an object inside the block: {line[:100]}")
+        lines.append(line)
+    with open(path, "w") as out:
+        out.write("\n".join(lines) + "\n")
+
+
+def flat_ports(args, mode, corner, out):
+    """Port slack and reference arrivals of the netlist with its SPEF; raises where the session fails."""
+    sdc = os.path.join(args.views, f"{args.design}.{mode}.{corner}.sdc")
+    pins = reference_pins(sdc)
+    log = os.path.join(out, f"model_flat_{mode}_{corner}.log")
+    status, text, seconds = run(shlex.split(args.sta) + [os.path.join(args.checks, "views_model.tcl")], log,
+                                env=tool_env({"CHECK_SIDE": "flat", "CHECK_LIBS": args.libs.replace("CORNER", corner),
+                                              "CHECK_NETLIST": os.path.join(args.views, f"{args.design}.v"),
+                                              "CHECK_SPEF": os.path.join(args.views, f"{args.design}.{corner}.spef"),
+                                              "CHECK_SDC": sdc, "CHECK_TOP": args.design,
+                                              "CHECK_REFERENCE_PINS": " ".join(f"{{{pin}}}" for pin in pins)}))
+    if status != 0:
+        raise ValueError(f"flat session ended {status} ({log})")
+    references = {pin: (float(late), float(early))
+                  for pin, late, early in re.findall(r"^reference (\S+) (\S+) (\S+)$", text, re.M)}
+    if not pins or sorted(references) != pins:
+        raise ValueError(f"reference arrivals {sorted(references)} for pins {pins} ({log})")
+    return {"sdc": sdc, "ports": port_slacks(text), "references": references, "faults": warnings(text),
+            "seconds": seconds}
+
+
+def model_ports(args, mode, corner, model, flat, out, tag=""):
+    """Port slack of one model instance under the flat run's constraints; raises where the session fails."""
+    netlist = os.path.join(out, "model_top.v")
+    top_netlist(lef_pins(os.path.join(args.views, f"{args.design}.lef")), netlist)
+    sdc = os.path.join(out, f"model_{mode}_{corner}{tag}.sdc")
+    model_constraints(flat["sdc"], flat["references"], sdc)
+    log = os.path.join(out, f"model_{mode}_{corner}{tag}.log")
+    status, text, seconds = run(shlex.split(args.sta) + [os.path.join(args.checks, "views_model.tcl")], log,
+                                env=tool_env({"CHECK_SIDE": "model",
+                                              "CHECK_LIBS": args.libs.replace("CORNER", corner) + " " + os.path.abspath(model),
+                                              "CHECK_NETLIST": netlist, "CHECK_SDC": sdc, "CHECK_TOP": "views_top"}))
+    if status != 0:
+        raise ValueError(f"model session ended {status} ({log})")
+    return {"ports": port_slacks(text), "faults": warnings(text), "seconds": seconds}
+
+
+def compare_ports(flat, model):
+    """Model slack less flat slack of every port and check, and what kept a port from comparison."""
+    rows = []
+    faults = []
+    untimed = 0
+    for name, (direction, *ours) in sorted(flat.items()):
+        if name not in model:
+            faults.append(f"{name} not in the model run")
+            continue
+        for check, flat_slack, model_slack in zip(("setup", "hold"), ours, model[name][1:]):
+            if flat_slack is None and model_slack is None:
+                untimed += 1
+            elif flat_slack is None or model_slack is None:
+                faults.append(f"{name} {check} timed in the {'model' if flat_slack is None else 'flat'} run only")
+            else:
+                rows.append((name, direction, check, flat_slack, model_slack, model_slack - flat_slack))
+    faults.extend(f"{name} not in the flat run" for name in sorted(set(model) - set(flat)))
+    return rows, faults, untimed
+
+
+def write_comparison(rows, path):
+    with open(path, "w") as out:
+        out.write(f"{'port':<28} {'direction':<9} {'check':<5} {'flat (ps)':>11} {'model (ps)':>11} {'difference':>10}\n")
+        for name, direction, check, flat_slack, model_slack, difference in \
+                sorted(rows, key=lambda row: -abs(row[5])):
+            out.write(f"{name:<28} {direction:<9} {check:<5} {flat_slack:>11.4f} {model_slack:>11.4f} {difference:>+10.4f}\n")
+
+
+def read_model(items, args, mode, corner, model, out, flat=None, label="model", tag=""):
+    """Model slack against flat slack at every port; returns the compared rows."""
+    name = f"{mode} {corner}"
+    try:
+        flat = flat or flat_ports(args, mode, corner, out)
+        modelled = model_ports(args, mode, corner, model, flat, out, tag)
+    except (OSError, ValueError, KeyError, AttributeError) as error:
+        items.add(label, name, False, f"cannot compare: {error}")
+        return None
+    rows, faults, untimed = compare_ports(flat["ports"], modelled["ports"])
+    write_comparison(rows, os.path.join(out, f"model_{mode}_{corner}{tag}.rpt"))
+    faults = flat["faults"] + modelled["faults"] + faults
+    worst = {}
+    for check in ("setup", "hold"):
+        checked = [row for row in rows if row[2] == check]
+        worst[check] = max(checked, key=lambda row: abs(row[5])) if checked else None
+    over = [row for row in rows if abs(row[5]) > MODEL_BOUND_PS]
+    ok = not faults and not over and all(worst.values())
+    figures = [f"{len(flat['ports'])} ports, {len(rows)} slacks compared, {untimed} untimed in both runs"]
+    for check, row in worst.items():
+        if row:
+            figures.append(f"worst {check} {row[5]:+.3f} ps at {row[0]} ({row[3]:.3f} flat, {row[4]:.3f} model)")
+    figures.append(f"{len(over)} over {MODEL_BOUND_PS} ps")
+    figures.append(f"{len(faults)} faults" + (f": {faults[0].strip()[:100]}" if faults else ""))
+    items.add(label, name, ok, ", ".join(figures) + f" ({flat['seconds']:.0f} + {modelled['seconds']:.0f} s)")
+    return rows
+
+
 def read_gds(items, path, design, label="gds"):
     try:
         layout = db.Layout()
@@ -475,7 +626,81 @@ def signoff_figures(items, args):
 # ----------------------------------------------------------------------------
 # Self-test
 # ----------------------------------------------------------------------------
-def selftest(args, out):
+def shift_arc(text, pin, timing_type, tables, shift):
+    """A Liberty text with every value of the named tables of one pin's arc moved by shift."""
+    start = re.search(r"\bpin\s*\(\s*\"?" + re.escape(pin) + r"\"?\s*\)\s*\{", text)
+    if not start:
+        raise ValueError(f"no pin {pin}")
+    end = group_end(text, start.end())
+    body = text[start.end():end]
+    for arc in re.finditer(r"\btiming\s*\(\s*\)\s*\{", body):
+        arc_end = group_end(body, arc.end())
+        group = body[arc.end():arc_end]
+        if not re.search(r"timing_type\s*:\s*\"?" + timing_type + r"\b", group):
+            continue
+
+        def move(match):
+            numbers = re.sub(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?",
+                             lambda number: f"{float(number.group(0)) + shift:.6g}", match.group(2))
+            return match.group(1) + numbers + match.group(3)
+        pattern = r"(\b(?:" + "|".join(tables) + r")\s*\([^)]*\)\s*\{[^}]*?values\s*\()([^)]*)(\))"
+        moved, count = re.subn(pattern, move, group)
+        if count != len(tables):
+            raise ValueError(f"{pin} {timing_type}: {count} of {len(tables)} tables found")
+        body = body[:arc.end()] + moved + body[arc_end:]
+        return text[:start.end()] + body + text[end:]
+    raise ValueError(f"no {timing_type} arc on {pin}")
+
+
+def group_end(text, position):
+    """Index of the brace that closes the group opened just before position."""
+    depth = 1
+    for match in re.compile(r"[{}]").finditer(text, position):
+        depth += 1 if match.group(0) == "{" else -1
+        if depth == 0:
+            return match.start()
+    raise ValueError("unbalanced braces")
+
+
+def selftest_models(args, out, expect, caught):
+    """Arcs of the SS model moved by 10 ps must move the port's difference by as much."""
+    lib = os.path.join(args.views, f"{args.design}.SS.lib")
+    try:
+        flat = flat_ports(args, "func", "SS", out)
+    except (OSError, ValueError, KeyError) as error:
+        print(f"selftest flat SS session failed: {error}", flush=True)
+        caught.append(("flat SS session", False))
+        return
+    baseline = {(row[0], row[2]): row[5] for row in read_model(Items(), args, "func", "SS", lib, out, flat=flat) or []}
+
+    text = open(lib).read()
+    damages = (("setup arc of cache_fill_ready 10 ps late", "cache_fill_ready", "setup_rising",
+                ("rise_constraint", "fall_constraint"), {"setup": -10.0}),
+               ("clock to cache_evict_ready 10 ps late", "cache_evict_ready", "rising_edge",
+                ("cell_rise", "cell_fall"), {"setup": -10.0, "hold": 10.0}))
+    for number, (name, pin, timing_type, tables, moves) in enumerate(damages):
+        damaged = os.path.join(out, f"SS_damaged_{number}.lib")
+        with open(damaged, "w") as copy:
+            copy.write(shift_arc(text, pin, timing_type, tables, 10.0))
+        probe = Items()
+        rows = read_model(probe, args, "func", "SS", damaged, out, flat=flat, tag=f"_damaged_{number}")
+        after = {(row[0], row[2]): row[5] for row in rows or []}
+        moved = {check: after.get((pin, check), 0.0) - baseline.get((pin, check), 0.0) for check in moves}
+        found = (bool(probe.missed()) and bool(baseline)
+                 and all(abs(moved[check] - value) < 0.5 and abs(after.get((pin, check), 0.0)) > MODEL_BOUND_PS
+                         for check, value in moves.items()))
+        caught.append((name, found))
+        print(f"selftest {name:<36} {'caught' if found else 'NOT CAUGHT'}, difference moved "
+              + ", ".join(f"{check} {value:+.3f} ps" for check, value in moved.items()), flush=True)
+
+    truncated = os.path.join(out, "SS_truncated.lib")
+    with open(truncated, "w") as copy:
+        copy.write(text[:len(text) // 2])
+    expect("model cut off halfway", lambda probe: read_model(probe, args, "func", "SS", truncated, out, flat=flat,
+                                                             tag="_truncated"))
+
+
+def selftest(args, out, models_only=False):
     """Each damaged copy must be caught by the read that it aims at."""
     caught = []
     os.makedirs(out, exist_ok=True)
@@ -486,6 +711,12 @@ def selftest(args, out):
         found = bool(probe.missed())
         caught.append((name, found))
         print(f"selftest {name:<36} {'caught' if found else 'NOT CAUGHT'}", flush=True)
+
+    selftest_models(args, out, expect, caught)
+    if models_only:
+        missed = [name for name, found in caught if not found]
+        print(f"{len(caught) - len(missed)} passed, {len(missed)} failed")
+        return 1 if missed else 0
 
     committed = {os.path.basename(path).split(".")[0]: path for path in args.committed}
     expect("committed SDC as hand-off", lambda probe: read_sdc_text(probe, committed["func"], committed["func"], "func"))
@@ -564,29 +795,35 @@ def main():
     parser.add_argument("--sta", required=True, help="OpenSTA command line")
     parser.add_argument("--out", required=True)
     parser.add_argument("--selftest", action="store_true")
+    parser.add_argument("--models", action="store_true", help="only the timing models against flat timing")
     args = parser.parse_args()
     args.checks = os.path.dirname(os.path.abspath(__file__))
     os.makedirs(args.out, exist_ok=True)
 
     if args.selftest:
-        sys.exit(selftest(args, os.path.join(args.out, "selftest")))
+        sys.exit(selftest(args, os.path.join(args.out, "selftest"), args.models))
 
     items = Items()
-    figures = signoff_figures(items, args)
     view = lambda suffix: os.path.join(args.views, f"{args.design}.{suffix}")
 
-    read_gds(items, view("gds"), args.design)
-    read_rules(items, view("rules.rpt"))
-    read_route(items, args, view("lef"), args.out)
-    read_pins(items, args, view("lef"), view(f"{args.corners[0]}.lib"), args.out)
+    if not args.models:
+        figures = signoff_figures(items, args)
+        read_gds(items, view("gds"), args.design)
+        read_rules(items, view("rules.rpt"))
+        read_route(items, args, view("lef"), args.out)
+        read_pins(items, args, view("lef"), view(f"{args.corners[0]}.lib"), args.out)
+        for corner in args.corners:
+            read_block(items, args, view("lef"), view(f"{corner}.lib"), corner, args.out)
+        for mode, committed in zip(args.modes, args.committed):
+            for corner in args.corners:
+                read_sdc_text(items, view(f"{mode}.{corner}.sdc"), committed, f"{mode} {corner}")
+        for mode in args.modes:
+            for corner in args.corners:
+                read_timing(items, args, figures, mode, corner, view(f"{mode}.{corner}.sdc"), args.out)
+
+    # The models are written from the functional constraints alone.
     for corner in args.corners:
-        read_block(items, args, view("lef"), view(f"{corner}.lib"), corner, args.out)
-    for mode, committed in zip(args.modes, args.committed):
-        for corner in args.corners:
-            read_sdc_text(items, view(f"{mode}.{corner}.sdc"), committed, f"{mode} {corner}")
-    for mode in args.modes:
-        for corner in args.corners:
-            read_timing(items, args, figures, mode, corner, view(f"{mode}.{corner}.sdc"), args.out)
+        read_model(items, args, "func", corner, view(f"{corner}.lib"), args.out)
 
     missed = items.missed()
     print(f"{len(items.rows) - len(missed)} passed, {len(missed)} failed")
