@@ -33,8 +33,12 @@ set ::sta_recovery_removal_checks_enabled 1
 set ::sta_gated_clock_checks_enabled 1
 
 read_sdc $::env(CHECK_SDC)
+# The annotation report also builds the graph with its parasitics. Without
+# it the first arrival query below ended the session in a segmentation
+# fault (OpenSTA 3.1.0).
 if {$side eq "flat"} {
     read_spef $::env(CHECK_SPEF)
+    report_parasitic_annotation
 }
 
 # The model's delay arcs carry no derate, so the SDC's derates apply to them
