@@ -626,8 +626,12 @@ def signoff_figures(items, args):
 # ----------------------------------------------------------------------------
 # Self-test
 # ----------------------------------------------------------------------------
-def shift_arc(text, pin, timing_type, tables, shift):
-    """A Liberty text with every value of the named tables of one pin's arc moved by shift."""
+def shift_arc(text, pin, timing_type, tables, shift, early=False):
+    """A Liberty text with every value of the named tables of one pin's arc moved by shift.
+
+    The model gives an output's early clock-to-output times in a second arc
+    that carries an sdf_cond; early picks that arc.
+    """
     start = re.search(r"\bpin\s*\(\s*\"?" + re.escape(pin) + r"\"?\s*\)\s*\{", text)
     if not start:
         raise ValueError(f"no pin {pin}")
@@ -636,7 +640,7 @@ def shift_arc(text, pin, timing_type, tables, shift):
     for arc in re.finditer(r"\btiming\s*\(\s*\)\s*\{", body):
         arc_end = group_end(body, arc.end())
         group = body[arc.end():arc_end]
-        if not re.search(r"timing_type\s*:\s*\"?" + timing_type + r"\b", group):
+        if not re.search(r"timing_type\s*:\s*\"?" + timing_type + r"\b", group) or ("sdf_cond" in group) != early:
             continue
 
         def move(match):
@@ -663,7 +667,7 @@ def group_end(text, position):
 
 
 def selftest_models(args, out, expect, caught):
-    """Arcs of the SS model moved by 10 ps must move the port's difference by as much."""
+    """Arcs of the SS model moved by 10 ps must move the port's difference by as much, derated."""
     lib = os.path.join(args.views, f"{args.design}.SS.lib")
     try:
         flat = flat_ports(args, "func", "SS", out)
@@ -673,15 +677,20 @@ def selftest_models(args, out, expect, caught):
         return
     baseline = {(row[0], row[2]): row[5] for row in read_model(Items(), args, "func", "SS", lib, out, flat=flat) or []}
 
+    # The 5% derates of the functional constraints scale the clock-to-output
+    # arcs, so 10 ps there moves setup by 10.5 ps and hold by 9.5 ps. The
+    # setup arc takes no derate.
     text = open(lib).read()
-    damages = (("setup arc of cache_fill_ready 10 ps late", "cache_fill_ready", "setup_rising",
-                ("rise_constraint", "fall_constraint"), {"setup": -10.0}),
-               ("clock to cache_evict_ready 10 ps late", "cache_evict_ready", "rising_edge",
-                ("cell_rise", "cell_fall"), {"setup": -10.0, "hold": 10.0}))
-    for number, (name, pin, timing_type, tables, moves) in enumerate(damages):
+    damages = (("setup arc of cache_fill_ready 10 ps up", "cache_fill_ready", "setup_rising",
+                ("rise_constraint", "fall_constraint"), False, {"setup": -10.0}),
+               ("late clock to cache_evict_ready 10 ps up", "cache_evict_ready", "rising_edge",
+                ("cell_rise", "cell_fall"), False, {"setup": -10.5}),
+               ("early clock to cache_evict_ready 10 ps up", "cache_evict_ready", "rising_edge",
+                ("cell_rise", "cell_fall"), True, {"hold": 9.5}))
+    for number, (name, pin, timing_type, tables, early, moves) in enumerate(damages):
         damaged = os.path.join(out, f"SS_damaged_{number}.lib")
         with open(damaged, "w") as copy:
-            copy.write(shift_arc(text, pin, timing_type, tables, 10.0))
+            copy.write(shift_arc(text, pin, timing_type, tables, 10.0, early))
         probe = Items()
         rows = read_model(probe, args, "func", "SS", damaged, out, flat=flat, tag=f"_damaged_{number}")
         after = {(row[0], row[2]): row[5] for row in rows or []}
