@@ -474,10 +474,32 @@ hold arcs of each input and clock to output arcs of each output, against
 (run 017). The SDC with the netlist and SPEF reproduced sign-off's worst
 setup and hold in both modes at every corner to within 0.1 ps, the LEF and
 each model linked as one placed instance with all 1,282 pins and 2,558 arcs,
-and the GDS has one top cell on the 266.22 um box. The models were checked
-for pins, links and arcs only. Their delays were not compared with flat
-timing, they cover the functional mode only, and they leave out the
-exceptions of the clock crossings, so a chip run may find them tight there.
+and the GDS has one top cell on the 266.22 um box.
+
+Each model was also timed against flat timing of the netlist and SPEF at
+every port, with the same clocks, derates, drivers and loads, and with the
+port budgets above counted from the clock port (run 023). The table below
+gives the largest differences, model slack less flat slack, against a
+bound of 2 ps.
+
+======  ================  ======================================  =====================
+Corner  Outputs, largest  Inputs, largest                         ``core_rst_n`` setup
+======  ================  ======================================  =====================
+SS      0.81 ps           -8.95 ps (``ring_in_valid`` setup)      +215.1 ps
+TT      0.73 ps           -5.96 ps (``cache_fill_ready`` hold)    +157.0 ps
+FF      0.65 ps           -4.70 ps (``ring_in_valid`` setup)      +123.5 ps
+======  ================  ======================================  =====================
+
+Six or seven inputs of each corner miss the bound, the model being
+pessimistic but for the hold of ``mc_return_data[249]`` and
+``cache_evict_valid``, which it gives up to 2.4 ps high at FF. The flat
+path of ``core_rst_n`` under its 937.5 ps maximum delay ends at a gate held
+by ``scan_mode`` in this mode, and the model carries only the reset's
+register path, which agrees within 0.2 ps at SS. A chip run applies its
+derates to the model as to any other cell, because the model's delay arcs
+carry none and its setup and hold arcs already include the block's. The
+models cover the functional mode only, and they leave out the exceptions of
+the clock crossings, so a chip run may find them tight there.
 
 10. Estimates
 =============
