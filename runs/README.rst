@@ -52,7 +52,9 @@ ECO's slew repair, ended SIGNOFF PASS; both ran from clean checkouts, and
 their slack and area are sign-off's. Run 022 is the release run of commit
 9514580 (``v1.0``): sign-off with the release bars, which compared its
 figures with run 021's record and found them equal, and the hand-off views
-built and read back in the same clone.
+built and read back in the same clone. Record 023 is not a layout run: it
+times each corner's timing model of the release against flat timing at the
+ports.
 
 ``runs/signoff.csv`` is generated: sign-off writes it with the figures of a
 whole run made by ``make signoff``, which passes ``--record``, and it is
