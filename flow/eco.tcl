@@ -7,7 +7,11 @@ source [file join [file dirname [info script]] outline.tcl]
 source [file join [file dirname [info script]] rules.tcl]
 
 read_views {SS TT FF}
-read_db $build/5_route.odb
+set start $build/5_route.odb
+if {[info exists ::env(FLOW_ECO_START)]} {
+    set start $::env(FLOW_ECO_START)
+}
+read_db $start
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -103,6 +107,13 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# A functional change enters here, so that its cells count as new and its
+# paths are repaired with the rest.
+if {[info exists ::env(FLOW_ECO_EDIT)]} {
+    source $::env(FLOW_ECO_EDIT)
+}
+
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
@@ -172,30 +183,57 @@ report_check_types -max_slew -max_capacitance -violators > $build/6_eco_electric
 # ----------------------------------------------------------------------------
 # Margin check
 # ----------------------------------------------------------------------------
-set misses {}
+# A missed margin stops the stage unless the project's pending list holds
+# it under repair:ITEM, with its figure and cause.
+set misses [dict create]
 set slack [worst_slack_at SS max]
 if {$slack < $setup_margin} {
-    lappend misses "setup SS $slack below $setup_margin"
+    dict set misses setup_SS "setup SS $slack below $setup_margin"
 }
 foreach corner {SS TT FF} {
     set slack [worst_slack_at $corner min]
     if {$slack < $hold_margin} {
-        lappend misses "hold $corner $slack below $hold_margin"
+        dict set misses hold_$corner "hold $corner $slack below $hold_margin"
     }
     set wanted [expr {$hold_margin + [dict get $sram_hold_extra $corner]}]
     set slack [worst_slack_at $corner min $sram_data]
     if {$slack < $wanted} {
-        lappend misses "SRAM input hold $corner $slack below $wanted"
+        dict set misses sram_hold_$corner "SRAM input hold $corner $slack below $wanted"
     }
 }
 set electrical [llength [regexp -all -inline {\(VIOLATED\)} [exec cat $build/6_eco_electrical.rpt]]]
 if {$electrical > 0} {
-    lappend misses "$electrical slew or capacitance violations"
+    dict set misses electrical "$electrical slew or capacitance violations"
 }
-if {[llength $misses] > 0} {
-    puts "eco: margin missed: [join $misses {; }]"
-} else {
+
+set pending {}
+set pending_file [file join [file dirname [info script]] .. signoff pending]
+if {[file exists $pending_file]} {
+    foreach line [split [exec cat $pending_file] "\n"] {
+        if {[regexp {^repair:(\S+)\s+\S} $line -> item]} {
+            lappend pending $item
+        }
+    }
+}
+set unlisted 0
+dict for {item text} $misses {
+    if {$item in $pending} {
+        puts "eco: margin missed, listed as pending: $text"
+    } else {
+        puts "eco: margin missed: $text"
+        incr unlisted
+    }
+}
+if {[dict size $misses] == 0} {
     puts "eco: every margin met"
+}
+
+# A database that misses an unlisted margin is kept under another name, so
+# that the next make does not take it for the final one.
+if {$unlisted > 0} {
+    write_db $build/6_eco_missed.odb
+    puts "eco: $unlisted missed margins are not listed in signoff/pending"
+    exit 1
 }
 
 write_db      $build/6_final.odb
