@@ -72,15 +72,21 @@ SYNTH_LIBS := $(LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
               $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
               $(LIB_DIR)/fakeram_256x64.lib
 
-synth: $(SYNTH_DIR)/$(DESIGN).v
-$(SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/synth.sha
-	@mkdir -p $(SYNTH_DIR)
+# Every netlist, the ECO's too, comes from this one recipe: $(1) is the
+# output folder and $(2) the sources.
+define synthesize
+	@mkdir -p $(1)
 	SYNTH_LIBS="$(SYNTH_LIBS)" \
 	SYNTH_DONT_USE="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* *ASRHQN* DHL* DLL* *_R" \
 	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=medium \
-	$(SYNTHESIZE) $(DESIGN) $(SYNTH_DIR) $(FUNC_SDC) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -A3 "cells$$" $(SYNTH_DIR)/synth.log | head -4 || true
+	$(SYNTHESIZE) $(DESIGN) $(1) $(FUNC_SDC) $(2) > $(1)/synth.log 2>&1 \
+	  || { tail -30 $(1)/synth.log; exit 1; }
+	@grep -A3 "cells$$" $(1)/synth.log | head -4 || true
+endef
+
+synth: $(SYNTH_DIR)/$(DESIGN).v
+$(SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/synth.sha
+	$(call synthesize,$(SYNTH_DIR),$(RTL))
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -122,16 +128,20 @@ $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb flow/extract.tcl
 # The GDS merges the routed DEF with the kit's cell layouts; the SRAM has no
 # drawn layout in the kit and stays an abstract, as sign-off expects.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-gds: $(FLOW_DIR)/6_final.gds
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
-	$(KLAYOUT_PYTHON) flow/gds.py --def $(FLOW_DIR)/6_final.def --out $@ --top $(DESIGN) \
+define merge_gds
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(1)/6_final.def --out $(1)/6_final.gds --top $(DESIGN) \
 	    --tech $(PLATFORM)/KLayout/asap7.lyt \
 	    --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	          $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	          $(PLATFORM)/lef/fakeram_256x64.lef \
 	    --gds $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds \
 	          $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds \
-	    --allow-empty fakeram > $(FLOW_DIR)/6_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/6_gds.log; exit 1; }
+	    --allow-empty fakeram > $(1)/6_gds.log 2>&1 || { tail -20 $(1)/6_gds.log; exit 1; }
+endef
+
+gds: $(FLOW_DIR)/6_final.gds
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
+	$(call merge_gds,$(FLOW_DIR))
 
 # The README's picture: placement only, cells coloured by unit
 picture: $(FLOW_DIR)/6_final.def flow/picture.py
@@ -264,6 +274,7 @@ early: $(FLOW_DIR)/3_place.odb
 include checks/views.mk
 include tb/bench.mk
 include tools/equiv.mk
+include eco/eco.mk
 
 test ci: signoff-ci bench-ring-pair place check-floorplan check-floorplan-selftest early equiv
 
