@@ -209,6 +209,70 @@ one changed the design.
      - testbench run ``ring``, last part (requests sent in the first cycle after
        each response, and a probe of frames that follow a request)
 
+The change after release 1.0 that adds forced raw coding (Meknes-LCE lane
+specification, section 10) was reviewed in the same way by a reviewer who had
+no part in it. The reviewer had the requirements, the plan of the change and
+the released design's documents and RTL, and showed three faults. Each was
+fixed in the plan before the change was written, and the table below lists
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With the bit set, only the format is forced. A line of sixteen equal
+       words (94 bits, format 1) is marked format 0, but the packer never
+       reads the format and still emits the header, one literal and fifteen
+       indices. The line drains as two beats and returns as format 0, and
+       its fill gives the header as word 0, the value as word 1 and zero in
+       words 2 to 15. Every compressible line comes back wrong.
+     - high
+     - The length scan's own raw decision is forced
+       (``raw = ~fmt2 | store_raw``), which sets format 0 and the raw header,
+       literal mask and merge shifts. About 102 stage flip-flops change their
+       next state, so the ECO edits every one of them rather than the
+       format alone.
+     - testbench run ``store_raw`` (sustained workload with the bit set over
+       compressible and incompressible lines, every line format 0 in two
+       beats on ``mc_write``, every fetch returning the evicted data
+       exactly, 2.0 cycles a line each way as FIGURE lines), testbench run
+       ``coding_toggle`` (the bit toggled many times in mid-traffic, every
+       line returned exactly and its format checked against the boundary
+       rule), and the equivalence proof of the ECO netlist against the
+       patched RTL (``make equiv-eco``)
+   * - E2
+     - The bit does not take the packer, the unpacker or the decoder out of
+       the data path. A raw line still crosses the packer's merge tree with
+       fixed shifts and the unpacker on the way back. A fault planted in the
+       packer's 128-bit shift corrupted 33 fills of 200 forced-raw lines, and
+       lines already stored compressed can only be read through the decoder.
+     - medium
+     - No bypass is added. The specification and the interface state the
+       bit's scope: it removes the match array, the classifier, the
+       dictionary and the data-dependent shifts from the stored data, and
+       not the fixed-shift path that incompressible lines already use.
+     - the statement of scope in Meknes-LCE interface, section 5, and
+       testbench run ``coding_mix`` (lines stored before and after the bit is
+       set, fetched from the store and from DRAM)
+   * - E3
+     - With ``store_raw`` in ``CONTROL``, software sets it by writing 0x6 and
+       a later routine flush writes 0x3. The bit falls to 0 and new lines are
+       coded again with nothing to show it.
+     - medium
+     - ``store_raw`` is bit 0 of a register of its own, ``CODING`` at index
+       11, which no other write changes.
+     - testbench run ``coding_register`` (``CODING`` set, a flush through
+       ``CONTROL``, both read back and later lines still stored raw; the bit
+       cleared by a core reset and kept by a ring reset; an access to
+       ``CODING`` in the first cycle after each reset; the unmapped-index
+       case at an index still outside the map)
+
 2. Status
 =========
 
@@ -261,4 +325,10 @@ S5       ``rates`` failed on the previous RTL (2.17 to 2.39 cycles a line
 S6       ``ring`` passes: 240 chained requests each answered once.
          The probe of frames that break the one-request rule saw every
          frame and the response intact in 32 of 32 cases
+E1       not yet run; the results of ``store_raw``, ``coding_toggle`` and
+         ``make equiv-eco`` are recorded with the release 1.1 run
+E2       not yet run; the result of ``coding_mix`` is recorded with the
+         release 1.1 run
+E3       not yet run; the result of ``coding_register`` is recorded with
+         the release 1.1 run
 =======  ===================================================================

@@ -179,8 +179,8 @@ The registers are 32 bits wide and are reached over the ring by an 8-bit
 index. Their map, fields and reset values are given in Meknes-LCE unit
 boundaries, section 8. The rules below hold for every access.
 
-* A read of an index outside the map returns zero with status 2, and a write
-  to it changes nothing and answers with status 2.
+* A read of an index outside the map (12 to 255) returns zero with status 2,
+  and a write to it changes nothing and answers with status 2.
 * A write to a read-only register changes nothing and answers with status 0.
 * ``ERRORS`` is cleared by writing 1 to a bit. An error event in the same
   cycle as the clear of its bit leaves the bit set.
@@ -191,6 +191,35 @@ boundaries, section 8. The rules below hold for every access.
   use, because an eviction is refused while fewer than two slots are free, so
   a higher watermark is never reached and only the idle timeout would drain
   the store.
+* ``CODING`` (index 11) is read-write and holds ``store_raw`` in bit 0. Bits
+  31 to 1 read zero, and writing them has no effect. ``store_raw`` is reset
+  to 0 by a core reset and is changed only by a write of ``CODING``. A ring
+  reset and a write of any other register leave it unchanged, so a flush
+  written to ``CONTROL`` never ends forced raw coding.
+
+While ``CODING.store_raw`` is 1 every line that the lane codes is stored as
+format 0, whatever its data, and leaves on ``mc_write`` as two beats equal to
+its two beats on ``cache_evict`` (section 3). Lines coded before, in the store
+or in DRAM, keep their format. A fetch returns every line exactly as it was
+evicted, whichever value coded it.
+
+``store_raw`` is a register of the core domain. A write loads it at the
+``core_clk`` edge at which the core side of the ring handshake raises its
+acknowledge, before the write's response word leaves the node. The outcome
+for the lines around a write is given by the rules below.
+
+* A line whose beat 0 is accepted on ``cache_evict`` at or after the edge at
+  which the write's response word leaves on ``ring_out`` is coded with the
+  new value.
+* A line whose beat 0 is accepted before that edge may be coded with either
+  value, and the order is free.
+
+``store_raw`` removes the match array, the classifier, the dictionary and
+the data-dependent merge shifts from the stored data. It does not remove the
+packer's and unpacker's shift networks, which still carry every line with the
+fixed shifts of a raw line, and lines already stored compressed, in the store
+or in DRAM, still need the decoder. No bypass of these is provided
+(Meknes-LCE lane specification, section 10.2).
 
 6. Ring
 =======
@@ -338,7 +367,8 @@ of traffic, and of an access in the first cycle after it.
    beat 0 has been accepted on ``cache_evict`` or ``mc_write``. The cache's
    and the memory controller's ends are reset in the same cycles. Every line
    in the lane is lost, outstanding fetches get no fill, and the registers
-   return to their reset values.
+   return to their reset values. ``CODING.store_raw`` returns to 0, so lines
+   evicted after the reset are compressed again.
 2. In the first cycle after the core reset ends every ``ready`` and every
    ``valid`` of the lane is low, so no transfer takes place at the edge that
    ends it. A ``valid`` offered in that cycle is held by its sender and is
@@ -349,8 +379,10 @@ of traffic, and of an access in the first cycle after it.
    status 1. It has no lasting effect, since the core reset restores every
    register.
 4. A ring reset leaves the core, its traffic, the store and every register
-   unchanged. Frames in the node are lost, and an access in progress may or
-   may not have reached the registers and gets no response.
+   unchanged, ``CODING`` included. Frames in the node are lost, and an access
+   in progress may or may not have reached the registers and gets no
+   response. A write of ``CODING`` cut off in this way may or may not have
+   changed ``store_raw``, which a read then shows.
 5. After a ring reset the node treats the next valid word as the command word
    of a new frame. A request taken in the first cycle after the reset ends is
    held until the handshake with the core has returned to idle, and is then

@@ -59,7 +59,9 @@ record of the first synthesis). Section 9 gives the planned size that follows.
 
 The RTL and the outline are frozen. A later change to either is made as an
 ECO: its RTL or test change is a patch that the build applies to a copy,
-and the frozen design still rebuilds from this description.
+and the frozen design still rebuilds from this description. Release 1.1 is
+the first such change, a register bit that stores every new line raw
+(section 10).
 
 2. Line format
 ==============
@@ -81,7 +83,9 @@ that is not in the dictionary, so the decoder rebuilds the dictionary as the
 first ``DICT_ENTRIES`` literals of the line.
 
 With k literals and i indices the coded size is 32 + 32k + i x ``INDEX_BITS``
-bits. The format follows from that size, as the table below shows.
+bits. While ``CODING.store_raw`` is 0 the format follows from that size, as
+the table below shows. While it is 1 every new line is stored as format 0,
+whatever its coded size (section 10).
 
 ======  ===============  =======  ==========================================
 Format  Coded size       Sectors  Stored as
@@ -217,7 +221,8 @@ consecutive cycles.
 
 A raw line costs two ``mc_write`` cycles, the same as its two eviction beats,
 so with raw lines at full rate the drain only keeps pace with the evictions.
-The store level falls only when lines compress or evictions pause. A format 1
+The store level falls only when lines compress or evictions pause. While
+``CODING.store_raw`` is 1 no line is compressed (section 10.4). A format 1
 line leaves in one cycle, so compressible traffic drains at up to twice the
 eviction rate. A full store of raw lines drains in 1,024 cycles (about
 0.96 us).
@@ -237,8 +242,10 @@ in the cycle after beat 0. The compressor is a fixed pipeline of 5 stages
 that never stalls, made of the match array (1), the classifier (1), the
 length scan (1) and the packer (2). The match array holds 16 zero detectors
 and the 16 x 15 / 2 = 120 equality comparators of every word against every
-earlier word. The packed line enters a write buffer of ``WB_DEPTH`` (6) lines
-that absorbs bank contention.
+earlier word. The length scan decides the format and the packer's shifts
+for the line, and takes ``store_raw`` from the register file (section 10.1).
+The packed line enters a write buffer of ``WB_DEPTH`` (6) lines that absorbs
+bank contention.
 
 Each beat 0 spends a write-buffer credit, and the store write returns it.
 From the credit's use to its return is about 8 cycles with the planned stage
@@ -337,20 +344,22 @@ cycles, since it is the reset of the cache slice. Transfers in flight are
 abandoned on both sides, and every line in the lane is lost. The directory
 returns every slot to free, so the SRAM contents are no longer reachable, and
 outstanding fetches get no fill. The registers return to their reset values,
-including the counters and sticky errors. Every ``valid`` and ``ready``
-driven by the lane is low while the core reset is asserted, and no core port
-accepts a transfer until the reset has ended. The ring node keeps running and
-answers every access for the lane with status 1 until the core is out of
-reset. Before a planned core reset, software stops evictions, writes the flush
-command, waits for the empty status and for the fills of outstanding fetches,
-and only then asserts the reset.
+including the counters and sticky errors, and ``CODING.store_raw`` returns to
+0, so lines evicted after the reset are compressed again. Every ``valid`` and
+``ready`` driven by the lane is low while the core reset is asserted, and no
+core port accepts a transfer until the reset has ended. The ring node keeps
+running and answers every access for the lane with status 1 until the core is
+out of reset. Before a planned core reset, software stops evictions, writes
+the flush command, waits for the empty status and for the fills of outstanding
+fetches, and only then asserts the reset.
 
 A ring reset alone resets the ring node and its half of the handshake. The
-core keeps running, with its traffic, store and registers unchanged. Frames
-held in the node are lost, ``ring_out_valid`` is low during the reset, and
-no frame on ``ring_in`` is taken or forwarded until the reset ends. The
-handshake returns to idle on both sides. An access that was in progress may
-or may not have reached the registers, and it gets no response.
+core keeps running, with its traffic, store and registers unchanged,
+``CODING`` included. Frames held in the node are lost, ``ring_out_valid`` is
+low during the reset, and no frame on ``ring_in`` is taken or forwarded until
+the reset ends. The handshake returns to idle on both sides. An access that
+was in progress may or may not have reached the registers, and it gets no
+response.
 
 No port accepts a transfer while the logic behind it is in reset. The state of
 each port during and after each reset, and the outcome of an access in the
@@ -620,3 +629,136 @@ for most of the difference. The design is neither padded nor cut to the
 estimate. The limits' size setting of 100,000 holds the synthesized count to
 at most 150,000 cells, and the outline of section 6.1 was sized from the
 measured count.
+
+10. Forced raw coding
+=====================
+
+Release 1.1 adds one function to the design of release 1.0. A register bit,
+``store_raw``, makes the lane store every new line raw (format 0). It lets a
+fault in the data-dependent logic of the coder that is found after tape-out
+be switched off in the field. Such a fault then costs DRAM bandwidth and
+power-down residency, but never data.
+
+10.1 Function
+-------------
+
+``store_raw`` is bit 0 of the register ``CODING`` at index 11, which is
+reset to 0 by the core reset. Its access rules are given in Meknes-LCE
+interface, section 5.
+
+The length scan decides whether a line is raw from its payload length, and
+that decision sets both the format and the packer's controls. While
+``store_raw`` is 1 the decision is forced for every line:
+
+   raw = ~fmt2 | store_raw
+
+Here ``fmt2`` is high when the coded size is at most 512 bits. A raw line
+gets format 0, word 0 in place of the header, words 1 to 15 as literals and
+fixed merge shifts that place each word at its own position, so the packer
+passes it through unchanged, exactly as it does an incompressible line in
+release 1.0. The directory records format 0, the drain sends two beats, and
+the decompressor and fill path are not changed, since every stored and
+returned line carries its own format.
+
+Forcing the format code alone is not enough, because the packer never reads
+the format and would store the packed image marked as format 0. A line of
+sixteen equal words, for example, codes to 94 bits (format 1). Marked raw,
+it would drain as two beats and return as format 0, and its fill would carry
+the header (``0x55555556``) as word 0, the value as word 1 and zero in words
+2 to 15. Every compressible line would come back wrong.
+
+Lines coded before the bit changes keep their format, in the store and in
+DRAM, and are decoded as before. The bit changes the format of new lines
+only, never the data that a fetch returns.
+
+10.2 Scope
+----------
+
+The bit takes the match array, the classifier, the dictionary and the
+data-dependent merge shifts out of the stored data. It does not take the
+packer's and unpacker's shift networks out of the data path. Every line
+still crosses the packer's merge tree on its way to the store and the
+unpacker on its way back, with the fixed raw shifts that incompressible
+lines use in release 1.0. Lines already stored compressed, in the store or
+in DRAM, still need the decoder. A fault in those shift networks or in the
+decoder is therefore not masked by the bit, and no bypass is added.
+
+10.3 Change of the bit in traffic
+---------------------------------
+
+``CODING`` is a register of the core domain and is written over the ring
+through the handshake of Meknes-LCE unit boundaries, section 6. The bit
+loads at the ``core_clk`` edge that raises the core side's acknowledge, so
+it has its new value before the response word of the write leaves the node.
+A line is coded with the value that the bit holds when the length scan's
+stage register loads the line, at least three edges after its beat 1 and
+four after its beat 0.
+
+At the ports this gives the outcome below.
+
+* A line whose beat 0 is accepted on ``cache_evict`` at or after the edge at
+  which the write's response word leaves on ``ring_out`` is coded with the
+  new value.
+* A line accepted before that edge may be coded with either value, and the
+  order is free.
+* Every line, whichever value coded it, is returned by a fetch exactly as it
+  was evicted, whether the fetch is served from the store or from DRAM.
+
+10.4 Budgets
+------------
+
+A raw line is written into the store and drained in one pair cycle each, as
+a format 2 line is, so the pair-cycle budget of section 3.2 is unchanged.
+Every line costs two ``mc_write`` cycles, however. With ``store_raw`` at 1
+the drain therefore only keeps pace with evictions at full rate (section
+3.4), and the store level falls only when evictions pause. Throughput stays
+one line every two cycles in each direction while ``mc_write_ready`` is
+high.
+
+The bit changes only when software writes it, but its path from the
+register file into the length scan is timed as an ordinary single-cycle
+path at 937.5 ps, with no timing exception.
+
+10.5 Delivery
+-------------
+
+Release 1.0's RTL, testbench and layout scripts stay as they are, so that
+the build still makes the release database from them. The RTL change is a
+patch under ``eco/`` that the build applies to a copy of the frozen sources
+in ``build/``, and any testbench change is made the same way. The patch adds
+``CODING`` and its read path to ``lce_regfile``, takes ``store_raw`` through
+the top and ``lce_compressor`` to ``lce_length_scan``, and forces the raw
+decision there. The patched copy is synthesized with the release's script
+and settings.
+
+The layout change is an ECO on the routed database of release 1.0. The
+forced decision alters the next state of 102 flip-flops of the length
+scan's stage register, which the table below lists.
+
+========================  ====  ===========================================
+Register                  Bits  Raw value
+========================  ====  ===========================================
+``out_head``              32    word 0 of the line in place of the tags
+``out_lit``               16    words 1 to 15 marked as literals
+``out_l1`` to ``out_l4``  52    fixed merge shifts of a raw line
+``out_format``            2     format 0
+========================  ====  ===========================================
+
+The patched netlist would give these registers new fan-in cones, most of the
+length scan's roughly 900 gates. The ECO makes a smaller edit instead, which
+equivalence with the patched RTL must prove. It places one gate in front of
+the D input of each of the 102 flip-flops, which selects the raw value while
+``store_raw`` is 1 (word 0 of the line for ``out_head``, a constant for the
+others) and leaves the released logic unchanged while it is 0. It also adds
+``CODING`` with its decode, next-state and read logic, and removes no cell.
+The new flip-flop is a scan flip-flop stitched into the nearest chain of
+``core_clk``, which grows by one. New cells are placed legally in free sites
+near their loads with the padding rule kept, the other cells stay locked, and
+only the nets of new, resized or moved cells are routed again before the
+filler is restored. The ports, pins, outline and power grid are those of
+release 1.0.
+
+The ECO'd netlist is proven equivalent to the patched RTL, and the ECO'd
+design is signed off with a configuration of its own that holds the same
+limits as release 1.0 and a list of what the ECO may change. The result is
+release 1.1. The sign-off of release 1.0 stays runnable.

@@ -103,6 +103,13 @@ format 0, with every unused bit zero), ``out_format[1:0]``, ``out_addr`` and
 packer (2). First occurrences are found in the match array's stage, so that
 the classifier's rank counts start from a register.
 
+The compressor also takes ``store_raw`` (``CODING`` bit 0) from the register
+file and passes it to the length scan. There it forces the raw decision
+(``raw = ~fmt2 | store_raw``), which sets format 0, word 0 as the header,
+words 1 to 15 as literals and the fixed merge shifts of a raw line, so the
+packer gives the line unchanged. The length scan samples ``store_raw`` when
+its stage register loads the line.
+
 3.3 Store controller and store
 ------------------------------
 
@@ -238,7 +245,10 @@ sides; the core side acts only on a request that it has seen low since its
 own reset.
 
 ``lce_regfile`` takes ``req_valid``, ``req_write``, ``req_addr[7:0]``,
-``req_wdata[31:0]`` for one cycle and answers ``req_rdata`` in the next.
+``req_wdata[31:0]`` for one cycle and answers ``req_rdata`` in the next. A
+write of ``CODING`` loads ``store_raw`` at the edge that ends the
+``req_valid`` cycle, which is the edge at which the core side raises its
+acknowledge.
 
 7. Clocking, reset and test
 ===========================
@@ -259,7 +269,8 @@ top; ``scan_out[16:0]`` is tied low in the RTL.
 ===============
 
 Registers are addressed by index (``addr[7:0]``) and are 32 bits wide. An
-index not in the table reads zero and answers with status 2 (unmapped).
+index not in the table (12 to 255) reads zero and answers with status 2
+(unmapped).
 
 =====  ================  ======  ========================================================
 Index  Name              Access  Fields (reset value)
@@ -280,7 +291,13 @@ Index  Name              Access  Fields (reset value)
 8      ``HITS``          RO      fetches served from the store
 9      ``MISSES``        RO      fetches sent to ``mc_read``
 10     ``DRAINED``       RO      lines accepted on ``mc_write``
+11     ``CODING``        RW      bit 0 ``store_raw`` (0), 1 stores every new line raw as
+                                 format 0; bits 31:1 read zero
 =====  ================  ======  ========================================================
+
+Every register is reset by the core reset and kept by a ring reset.
+``store_raw`` changes only on a write of ``CODING``, so no write of
+``CONTROL`` touches it.
 
 Counters are 32 bits and wrap. ``empty`` is high when no slot is in use and
 no line is in the eviction input, the compressor, the write buffer or the
@@ -306,6 +323,9 @@ Eviction input to directory: ``alloc_valid``, ``alloc_addr[26:0]``; back:
 
 Eviction input to compressor: ``line_valid``, ``line_data[511:0]``,
 ``line_addr[26:0]``, ``line_slot[5:0]``.
+
+Register file to compressor: ``store_raw`` (register), which the compressor
+passes on to the length scan as an input of the same name.
 
 Compressor to store controller: ``packed_valid``, ``packed_data[511:0]``,
 ``packed_format[1:0]``, ``packed_addr[26:0]``, ``packed_slot[5:0]``.
@@ -375,7 +395,8 @@ Store controller to store, for pair p in 0 and 1: ``pair_ce[p]``,
 ``pair_rdata_p[511:0]``.
 
 Register file: ``flush_start`` (pulse), ``timeout_enable``,
-``watermark_high[6:0]``, ``watermark_low[6:0]``, ``idle_timeout[15:0]`` out;
+``watermark_high[6:0]``, ``watermark_low[6:0]``, ``idle_timeout[15:0]``,
+``store_raw`` out;
 ``status_empty``, ``slots_in_use[6:0]``, ``drain_urgent``, ``drain_all``,
 ``error_events[5:0]`` (pulses, bit order of ``ERRORS``), ``event_evict``,
 ``event_fetch``, ``event_hit``, ``event_miss``, ``event_drained`` in.

@@ -24,6 +24,13 @@ FORMAT_ONE     = 1
 FORMAT_TWO     = 2
 FORMAT_INVALID = 3
 
+INDEX_CONTROL  = 1
+INDEX_CODING   = 11
+LAST_INDEX     = 11
+
+STATUS_DONE     = 0
+STATUS_UNMAPPED = 2
+
 
 def index_bits(dict_entries):
     if dict_entries <= 4:
@@ -52,9 +59,14 @@ def beat_count(line_format):
 # Line format
 # ============================================================================
 
-def compress(words, dict_entries=4):
-    """Return (format, size_bits, image) for a line of 16 words."""
+def compress(words, dict_entries=4, store_raw=False):
+    """Return (format, size_bits, image) for a line of 16 words.
+
+    With store_raw set the line is stored raw whatever its coded size.
+    """
     assert len(words) == WORDS
+    if store_raw:
+        return FORMAT_RAW, LINE_BITS, join_words(words)
     width = index_bits(dict_entries)
     dictionary = []
     header = 0
@@ -158,22 +170,30 @@ class StoreModel:
     The model gives the outcomes that every order must keep: a fill returns
     the newest evicted data of its line, and mc_write carries the newest
     data of the line in its compressed form.
+
+    A line is coded with the value of CODING.store_raw when it is evicted.
+    A line evicted while a write of CODING is still in progress may be coded
+    with either value, which the caller gives as store_raw.
     """
 
     def __init__(self, dict_entries=4):
         self.dict_entries = dict_entries
+        self.store_raw = False
         self.buffered = {}
+        self.coding = {}
         self.memory = {}
         self.newest = {}
 
-    def evict(self, addr, words):
+    def evict(self, addr, words, store_raw=None):
         self.buffered[addr] = list(words)
+        self.coding[addr] = self.store_raw if store_raw is None else store_raw
         self.newest[addr] = list(words)
 
     def drain(self, addr):
         """Return (format, beats) as mc_write carries them, and update memory."""
         words = self.buffered.pop(addr)
-        line_format, _, image = compress(words, self.dict_entries)
+        store_raw = self.coding.pop(addr)
+        line_format, _, image = compress(words, self.dict_entries, store_raw)
         self.memory[addr] = (line_format, image)
         return line_format, sector_beats(line_format, image)
 
@@ -202,9 +222,29 @@ class StoreModel:
             image |= beat << (SECTOR_BITS * number)
         return decompress(line_format, image, self.dict_entries, beats=len(beats))
 
+    def flush(self):
+        """Drain every buffered line and return their (address, format, beats)."""
+        return [(addr,) + self.drain(addr) for addr in list(self.buffered)]
+
+    def write_register(self, index, value):
+        """Return the status of a ring write. Only CODING and CONTROL.flush are kept."""
+        if index > LAST_INDEX:
+            return STATUS_UNMAPPED
+        if index == INDEX_CODING:
+            self.store_raw = bool(value & 1)
+        elif index == INDEX_CONTROL and value & 1:
+            self.flush()
+        return STATUS_DONE
+
+    def read_coding(self):
+        return int(self.store_raw)
+
     def core_reset(self):
-        """A core reset loses every buffered line; memory keeps what it took."""
+        """A core reset loses every buffered line and clears store_raw; memory
+        keeps what it took."""
         self.buffered.clear()
+        self.coding.clear()
+        self.store_raw = False
         self.newest = {addr: decompress(*self.memory[addr], self.dict_entries) for addr in self.memory}
 
 
@@ -242,6 +282,14 @@ def self_test(count, seed):
     expect(compress(line, 4) == (FORMAT_ONE, 98, 0x1A | (0xA << 32) | (0xB << 64) | (1 << 96)), "index image")
     line = list(range(1, WORDS + 1))
     expect(compress(line, 8) == (FORMAT_RAW, LINE_BITS, join_words(line)), "raw image")
+
+    # Forced raw coding stores the line itself. Its packed image marked as
+    # format 0 would fill with the header and the value in words 0 and 1.
+    line = [0x12345678] * WORDS
+    expect(compress(line, 4, store_raw=True) == (FORMAT_RAW, LINE_BITS, join_words(line)), "forced raw image")
+    _, size_bits, packed = compress(line, 4)
+    expect(size_bits == 94, "all-equal size at DICT_ENTRIES=4")
+    expect(decompress(FORMAT_RAW, packed, 4) == [0x55555556, 0x12345678] + [0] * 14, "packed image read as raw")
 
     for dict_entries in (4, 8, 16):
         width = index_bits(dict_entries)
@@ -299,6 +347,13 @@ def self_test(count, seed):
                 expect(words[position:] == [0] * (WORDS - position), f"tag 3 zeros {label}")
                 expect(errors == {"return_tag"}, f"tag 3 error {label}")
 
+            # forced raw coding
+            raw_format, raw_size, raw_image = compress(line, dict_entries, store_raw=True)
+            expect((raw_format, raw_size, raw_image) == (FORMAT_RAW, LINE_BITS, join_words(line)), f"forced raw {label}")
+            raw_beats = sector_beats(raw_format, raw_image)
+            expect(raw_beats == [join_words(line[:8]), join_words(line[8:])], f"forced raw beats {label}")
+            expect(decompress(raw_format, raw_image, dict_entries, beats=len(raw_beats)) == line, f"forced raw return {label}")
+
         # size of a format 1 or 2 line follows from its code counts
         expect(HEADER_BITS + WORD_BITS * 7 in sizes, f"size 256 at DICT_ENTRIES={dict_entries}")
         expect(HEADER_BITS + WORD_BITS * 15 in sizes, f"size 512 at DICT_ENTRIES={dict_entries}")
@@ -327,6 +382,39 @@ def self_test(count, seed):
     store.evict(300, first)
     store.core_reset()
     expect(store.fetch(300) == ("miss", None), "buffered line lost at core reset")
+
+    # CODING and forced raw coding
+    store = StoreModel(4)
+    equal = [0x12345678] * WORDS
+    distinct = randomizer.sample(range(1, 1 << WORD_BITS), WORDS)
+    expect(store.read_coding() == 0, "CODING after reset")
+    store.evict(400, equal)
+    expect(store.write_register(INDEX_CODING, 0xFFFFFFFF) == STATUS_DONE, "write of CODING")
+    expect(store.read_coding() == 1, "CODING holds bit 0 only")
+    expect(store.write_register(INDEX_CONTROL, 0x3) == STATUS_DONE, "flush through CONTROL")
+    expect(store.read_coding() == 1, "store_raw kept by a flush")
+    expect(store.memory[400][0] == FORMAT_ONE, "line evicted before the write stays compressed")
+    for addr, words in ((401, equal), (402, distinct), (403, [0] * WORDS)):
+        store.evict(addr, words)
+        expect(store.expected_fill(addr) == words, f"hit of a forced raw line {addr}")
+        line_format, beats = store.drain(addr)
+        expect((line_format, beats) == (FORMAT_RAW, [join_words(words[:8]), join_words(words[8:])]),
+               f"forced raw drain {addr}")
+        expect(store.expected_fill(addr) == words, f"miss of a forced raw line {addr}")
+    expect(store.expected_fill(400) == equal, "miss of a line stored before the write")
+
+    # a line in the boundary window may be coded with either value
+    store.evict(404, equal, store_raw=False)
+    expect(store.drain(404)[0] == FORMAT_ONE, "old value in the window")
+    expect(store.expected_fill(404) == equal, "line coded with the old value")
+
+    expect(store.write_register(LAST_INDEX + 1, 0) == STATUS_UNMAPPED, "write of the first unmapped index")
+    expect(store.write_register(255, 0) == STATUS_UNMAPPED, "write of index 255")
+    expect(store.read_coding() == 1, "store_raw kept by unmapped writes")
+    store.core_reset()
+    expect(store.read_coding() == 0, "store_raw cleared by a core reset")
+    store.evict(405, equal)
+    expect(store.drain(405)[0] == FORMAT_ONE, "compressed again after a core reset")
 
     for text in failures[:20]:
         print("FAIL", text)
