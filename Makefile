@@ -237,23 +237,36 @@ insertion: $(FLOW_DIR)/6_final.odb flow/insertion.tcl
 	done
 	@cat $(INSERTION_DIR)/insertion_SS.rpt; for corner in TT FF; do tail -n +4 $(INSERTION_DIR)/insertion_$$corner.rpt; done
 
+include eco/eco.mk
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # One whole sign-off run, then the project's own checks of what it does not
-# judge, all on the database that the ECO stage wrote. Every check runs even
-# after a failure; the target fails if any did.
+# judge, on the database that the configuration names. Every check runs
+# even after a failure; the target fails if any did.
 # The run records its figures in runs/signoff.csv. RELEASE=1 applies the
 # release bars instead, which compare the figures with that record, so a
 # release is signed off on a commit whose record an earlier run wrote.
-signoff: $(FLOW_DIR)/6_final.gds
-	signoff run signoff/$(DESIGN).toml $(if $(RELEASE),--release,--record) -j $(THREADS) > $(BUILD)/signoff.log 2>&1; \
-	  status=$$?; tail -40 $(BUILD)/signoff.log; \
+# $(1) configuration, $(2) layout folder, $(3) design description.
+define sign_off
+	signoff run signoff/$(1).toml $(if $(RELEASE),--release,--record) -j $(THREADS) > $(BUILD)/signoff_$(1).log 2>&1; \
+	  status=$$?; tail -40 $(BUILD)/signoff_$(1).log; \
 	  failed=0; \
 	  for check in check-rules check-scan check-reset check-skew check-vt check-floorplan; do \
-	    $(MAKE) --no-print-directory $$check PLACED_DEF=$(FLOW_DIR)/6_final.def || failed=1; \
+	    $(MAKE) --no-print-directory $$check PLACED_DEF=$(2)/6_final.def RULES_DEF=$(2)/6_final.def \
+	      SCAN_NETLIST=$(2)/6_final.v VT_INPUT=$(2)/6_final.v SKEW_DEF=$(2)/6_final.def \
+	      SKEW_SPEF=$(2)/6_final.spef RESET_DESIGN=$(3) || failed=1; \
 	  done; \
 	  exit $$(( status | failed ))
+endef
+
+# Release 1.1 is release 1.0's database with the store_raw ECO.
+signoff: $(ECO_FLOW_DIR)/6_final.gds $(ECO_FLOW_DIR)/6_final.spef $(ECO_SYNTH_DIR)/$(DESIGN).v
+	$(call sign_off,$(DESIGN)_$(ECO),$(ECO_FLOW_DIR),eco/design.json)
+
+signoff-1.0: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.spef
+	$(call sign_off,$(DESIGN),$(FLOW_DIR),design.json)
 
 # ----------------------------------------------------------------------------
 # Protocol models
@@ -274,9 +287,8 @@ early: $(FLOW_DIR)/3_place.odb
 include checks/views.mk
 include tb/bench.mk
 include tools/equiv.mk
-include eco/eco.mk
 
-test ci: signoff-ci bench-ring-pair place check-floorplan check-floorplan-selftest early equiv
+test ci: signoff-ci signoff-ci-eco bench-ring-pair place check-floorplan check-floorplan-selftest early equiv
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/stamps

@@ -8,6 +8,7 @@ PYTHON        ?= python3
 OPENROAD      ?= openroad
 CHECK_LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
 SIM_MODELS    ?= tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v
+RESET_DESIGN  ?= design.json
 
 # Routed database first, else the placed or clock tree one
 SCAN_NETLIST  ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.v $(FLOW_DIR)/3_place.v) $(FLOW_DIR)/6_final.v)
@@ -41,11 +42,11 @@ check-scan-selftest:
 # ----------------------------------------------------------------------------
 check-reset:
 	$(PYTHON) checks/reset_check.py --simulate "$(SIMULATE) $(SIM_FLAGS)" --models "$(SIM_MODELS)" \
-	    --out $(BUILD)/reset_check
+	    --design $(RESET_DESIGN) --out $(BUILD)/reset_check
 
 check-reset-selftest:
 	$(PYTHON) checks/reset_check.py --simulate "$(SIMULATE) $(SIM_FLAGS)" --models "$(SIM_MODELS)" \
-	    --out $(BUILD)/reset_check --selftest
+	    --design $(RESET_DESIGN) --out $(BUILD)/reset_check --selftest
 
 # ----------------------------------------------------------------------------
 # Clock skew and port register spread

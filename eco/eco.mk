@@ -67,3 +67,19 @@ $(ECO_FLOW_DIR)/6_final.spef: $(ECO_FLOW_DIR)/6_final.odb flow/extract.tcl
 eco-gds: $(ECO_FLOW_DIR)/6_final.gds
 $(ECO_FLOW_DIR)/6_final.gds: $(ECO_FLOW_DIR)/6_final.odb flow/gds.py
 	$(call merge_gds,$(ECO_FLOW_DIR))
+
+# ----------------------------------------------------------------------------
+# Equivalence of the ECO's netlist
+# ----------------------------------------------------------------------------
+# The two proofs of the release, against the patched synthesis and the
+# patched RTL.
+equiv-eco: $(ECO_FLOW_DIR)/6_final.odb $(ECO_SYNTH_DIR)/$(DESIGN).v
+	$(MAKE) --no-print-directory equiv EQUIV_NET=$(ECO_FLOW_DIR)/6_final.v SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	    RTL="$(ECO_RTL)" EQUIV_DIR=$(ECO_DIR)/equiv
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# The ECO's mutants run with make signoff, not here, to keep CI short.
+signoff-ci-eco: $(ECO_DIR)/sources.done
+	signoff run signoff/$(DESIGN)_$(ECO).toml --only design,bench -j $(THREADS) --out $(BUILD)/signoff_ci_eco

@@ -83,6 +83,31 @@ proc eco_report {label} {
     puts [exec head -7 $file]
 }
 
+# Misses of the margins, keyed by item. The SRAM clock's extra uncertainty
+# is taken off while they are measured and put back after.
+proc margin_misses {} {
+    global sram_clock sram_data hold_uncertainty setup_margin hold_margin sram_hold_extra
+    set_clock_uncertainty -hold $hold_uncertainty $sram_clock
+    set misses [dict create]
+    set slack [worst_slack_at SS max]
+    if {$slack < $setup_margin} {
+        dict set misses setup_SS "setup SS $slack below $setup_margin"
+    }
+    foreach corner {SS TT FF} {
+        set slack [worst_slack_at $corner min]
+        if {$slack < $hold_margin} {
+            dict set misses hold_$corner "hold $corner $slack below $hold_margin"
+        }
+        set wanted [expr {$hold_margin + [dict get $sram_hold_extra $corner]}]
+        set slack [worst_slack_at $corner min $sram_data]
+        if {$slack < $wanted} {
+            dict set misses sram_hold_$corner "SRAM input hold $corner $slack below $wanted"
+        }
+    }
+    set_clock_uncertainty -hold [expr {$hold_uncertainty + [dict get $sram_hold_extra FF]}] $sram_clock
+    return $misses
+}
+
 proc extract {spef} {
     global platform
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -114,14 +139,26 @@ if {[info exists ::env(FLOW_ECO_EDIT)]} {
     source $::env(FLOW_ECO_EDIT)
 }
 
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Setup and hold are repaired only where a margin is missed, because the
+# hold repair also pads endpoints that already meet theirs.
+set misses [margin_misses]
+set repair_setup [dict exists $misses setup_SS]
+set repair_hold [expr {[llength [dict keys $misses *hold*]] > 0}]
+puts "eco repairs: setup $repair_setup, hold $repair_hold"
+if {$repair_setup} {
+    repair_timing -setup -setup_margin $setup_margin
+}
+if {$repair_hold} {
+    repair_timing -hold -hold_margin $hold_margin
+}
 
 # Hold buffers that drive long wires broke the slew limit at SS in sign-off
 # (run 020). The new wires are only estimated here, so slew and load are
 # mended with a margin, and hold is repaired again where that sped a path up.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -hold -hold_margin $hold_margin
+if {$repair_hold} {
+    repair_timing -hold -hold_margin $hold_margin
+}
 
 # Only new and resized cells move when placement is legalized.
 set locked {}
@@ -185,22 +222,7 @@ report_check_types -max_slew -max_capacitance -violators > $build/6_eco_electric
 # ----------------------------------------------------------------------------
 # A missed margin stops the stage unless the project's pending list holds
 # it under repair:ITEM, with its figure and cause.
-set misses [dict create]
-set slack [worst_slack_at SS max]
-if {$slack < $setup_margin} {
-    dict set misses setup_SS "setup SS $slack below $setup_margin"
-}
-foreach corner {SS TT FF} {
-    set slack [worst_slack_at $corner min]
-    if {$slack < $hold_margin} {
-        dict set misses hold_$corner "hold $corner $slack below $hold_margin"
-    }
-    set wanted [expr {$hold_margin + [dict get $sram_hold_extra $corner]}]
-    set slack [worst_slack_at $corner min $sram_data]
-    if {$slack < $wanted} {
-        dict set misses sram_hold_$corner "SRAM input hold $corner $slack below $wanted"
-    }
-}
+set misses [margin_misses]
 set electrical [llength [regexp -all -inline {\(VIOLATED\)} [exec cat $build/6_eco_electrical.rpt]]]
 if {$electrical > 0} {
     dict set misses electrical "$electrical slew or capacitance violations"

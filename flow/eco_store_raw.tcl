@@ -20,7 +20,7 @@ set registers [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isSequential]} continue
     set name [$inst getName]
-    regsub {\$_[A-Z0-9_]+_$} $name {} base
+    regsub {\$_[A-Z0-9_]+_$} [string map {\\ {}} $name] {} base
     dict set registers $base $inst
 }
 
@@ -136,33 +136,36 @@ for {set bit 0} {$bit < 8} {incr bit} {
     set addr_n($bit) [pin_net [register "u_ring_node.access_addr\[$bit\]"] QN]
 }
 
-# The core reset leaves its synchronizer through an AO22 that selects the
-# port in scan mode; its output is the active-low reset, fanned out by
-# buffers.
-set stage2_n [pin_net [register u_core_reset.u_sync.stage2] QN]
-set reset_gate ""
-foreach iterm [$stage2_n getITerms] {
-    set inst [$iterm getInst]
-    if {![string match AO22* [[$inst getMaster] getName]]} continue
-    foreach pin [$inst getITerms] {
-        set net [$pin getNet]
-        if {$net ne "NULL" && [$net getName] eq "scan_mode"} {
-            set reset_gate $inst
-        }
+# The core reset is the synchronizer's output, or the port itself in scan
+# mode. Synthesis spread that select over the reset's fanout, so the edit
+# builds it once more for the new register.
+proc port_net {name} {
+    global block
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "eco: no port $name"
     }
+    return [$bterm getNet]
 }
-if {$reset_gate eq ""} {
-    error "eco: core reset select not found"
-}
-set reset_n_nets [list [pin_net $reset_gate Y]]
-for {set i 0} {$i < [llength $reset_n_nets]} {incr i} {
-    foreach iterm [[lindex $reset_n_nets $i] getITerms] {
+
+proc only_load {net master} {
+    set found {}
+    foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-            lappend reset_n_nets [pin_net $inst Y]
+        if {[$iterm isInputSignal] && [string match $master [[$inst getMaster] getName]]} {
+            lappend found $inst
         }
     }
+    if {[llength $found] != 1} {
+        error "eco: [llength $found] $master cells on [$net getName], expected one"
+    }
+    return [lindex $found 0]
 }
+
+set stage2_n    [pin_net [register u_core_reset.u_sync.stage2] QN]
+set scan_mode   [port_net scan_mode]
+set scan_mode_n [pin_net [only_load $scan_mode INV*] Y]
+set reset_port  [pin_net [only_load [port_net core_rst_n] BUF*] Y]
 
 # ----------------------------------------------------------------------------
 # CODING register
@@ -237,17 +240,9 @@ add_cell NOR2x1_ASAP7_75t_L eco1_read \
 # ----------------------------------------------------------------------------
 # Reset clears it, a write of the index loads data bit 0, and otherwise it
 # holds.
-set reset_n ""
-foreach net $reset_n_nets {
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {$reset_n eq "" || [distance $inst $here] < $nearest} {
-            set reset_n $net
-            set nearest [distance $inst $here]
-        }
-    }
-}
+set reset_n [add_net eco1_core_reset_n]
+add_cell AO22x1_ASAP7_75t_L eco1_core_reset \
+    [list A1 $scan_mode_n A2 $stage2_n B1 $scan_mode B2 $reset_port Y $reset_n] $here
 add_cell AOI22x1_ASAP7_75t_L eco1_coding_select \
     [list A1 $write_hit A2 $data0_n B1 $write_miss B2 $raw_n Y $coding_next] $here
 add_cell AND2x2_ASAP7_75t_L eco1_coding_reset \
