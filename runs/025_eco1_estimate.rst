@@ -58,3 +58,11 @@ Figure            Estimate  Goal
 ``cells_moved``   0         10
 ``nets_rerouted`` 266       340
 ================  ========  =====
+
+The first two runs of the script stopped on its own queries before any
+edit: register names carry escaped brackets in the database, and the core
+reset has no single net of its own there. The edit was changed to build
+the reset's scan select once more (one AO22 of the synchronizer's output,
+``scan_mode`` and the buffered port), so it has 117 cells, and the reset's
+one net becomes four (269 in all). The goals were kept. The first complete
+run is recorded with the release 1.1 sign-off (run 026).
