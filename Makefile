@@ -143,12 +143,15 @@ gds: $(FLOW_DIR)/6_final.gds
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
 	$(call merge_gds,$(FLOW_DIR))
 
-# The README's picture: placement only, cells coloured by unit
-picture: $(FLOW_DIR)/6_final.def flow/picture.py
-	$(KLAYOUT_PYTHON) flow/picture.py --def $(FLOW_DIR)/6_final.def --out doc/layout.png \
+include eco/eco.mk
+
+# The README's picture of the released layout: placement only, cells
+# coloured by unit
+picture: $(ECO_FLOW_DIR)/6_final.def flow/picture.py
+	$(KLAYOUT_PYTHON) flow/picture.py --def $(ECO_FLOW_DIR)/6_final.def --out doc/layout.png \
 	    --lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	          $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x64.lef \
-	    > $(FLOW_DIR)/6_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/6_picture.log; exit 1; }
+	    > $(ECO_FLOW_DIR)/6_picture.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/6_picture.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -236,8 +239,6 @@ insertion: $(FLOW_DIR)/6_final.odb flow/insertion.tcl
 	    || { tail -20 $(INSERTION_DIR)/insertion_$$corner.log; exit 1; }; \
 	done
 	@cat $(INSERTION_DIR)/insertion_SS.rpt; for corner in TT FF; do tail -n +4 $(INSERTION_DIR)/insertion_$$corner.rpt; done
-
-include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
