@@ -37,7 +37,7 @@ export PLACE_DENSITY    ?= 0.62
 export TMPDIR           := /tmp
 
 
-.PHONY: all test ci synth floorplan place cts route spef gds picture views signoff model signoff-ci early equiv clean FORCE \
+.PHONY: all test ci ci-function ci-layout synth floorplan place cts route spef gds picture views signoff model signoff-ci early equiv clean FORCE \
         pin-table insertion
 all: place
 
@@ -289,7 +289,15 @@ include checks/views.mk
 include tb/bench.mk
 include tools/equiv.mk
 
-test ci: signoff-ci signoff-ci-eco bench-ring-pair place check-floorplan check-floorplan-selftest early equiv
+# The simulations and the layout checks run side by side, each in order.
+test ci:
+	$(MAKE) --no-print-directory -j2 ci-function ci-layout
+
+ci-function:
+	$(MAKE) --no-print-directory signoff-ci signoff-ci-eco bench-ring-pair
+
+ci-layout:
+	$(MAKE) --no-print-directory place check-floorplan check-floorplan-selftest early equiv
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/stamps

@@ -212,7 +212,8 @@ def main():
     passed = failed = 0
     try:
         design = json.load(open(options.design))
-        root = os.path.dirname(os.path.abspath(options.design))
+        # Sources are named from the project's root, as sign-off reads them.
+        root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
         files = [os.path.join(root, path) for path in design["files"]] + \
                 [os.path.abspath(model) for model in options.models.split()]
         for path in files:
