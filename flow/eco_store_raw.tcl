@@ -80,12 +80,13 @@ proc add_net {name} {
     return [odb::dbNet_create $block $name]
 }
 
-# Moves a register's D pin onto a new net and returns the old one.
-proc cut_d {inst name} {
+# Moves a register's D pin onto a new net, named after the gate that will
+# drive it, and returns the old net and the new one.
+proc cut_d {inst gate} {
     set iterm [$inst findITerm D]
     set old [$iterm getNet]
     $iterm disconnect
-    set net [add_net $name]
+    set net [add_net ${gate}_d]
     $iterm connect $net
     return [list $old $net]
 }
