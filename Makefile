@@ -294,10 +294,10 @@ test ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-layout
 
 ci-function:
-	$(MAKE) --no-print-directory signoff-ci signoff-ci-eco bench-ring-pair
+	$(MAKE) --no-print-directory -j1 signoff-ci signoff-ci-eco bench-ring-pair
 
 ci-layout:
-	$(MAKE) --no-print-directory place check-floorplan check-floorplan-selftest early equiv
+	$(MAKE) --no-print-directory -j1 place check-floorplan check-floorplan-selftest early equiv
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/stamps
