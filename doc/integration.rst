@@ -380,19 +380,21 @@ Every flip-flop is on one of 17 chains. Chains 0 to 15 shift on
 ``core_clk`` and chain 16 on ``ring_clk``, so no chain crosses a domain.
 The scan flip-flops invert from ``SI`` to ``QN``, so a chain of odd length
 returns its data inverted. The table below gives the chains of the routed
-netlist as the scan shift check traced and shifted them in runs 020 and
-021.
+netlist of release 1.1 as the scan shift check traced and shifted them in
+run 026. The ``CODING`` flip-flop of release 1.1 entered chain 2, which is
+one longer than in release 1.0 and now returns its data inverted.
 
-==============  ========  ==========  ==========
-Chains          Clock     Length      Polarity
-==============  ========  ==========  ==========
-0 to 14         core_clk  1,306       true
-15              core_clk  1,301       inverted
-16              ring_clk  122         true
-==============  ========  ==========  ==========
+==================  ========  ==========  ==========
+Chains              Clock     Length      Polarity
+==================  ========  ==========  ==========
+0, 1 and 3 to 14    core_clk  1,306       true
+2                   core_clk  1,307       inverted
+15                  core_clk  1,301       inverted
+16                  ring_clk  122         true
+==================  ========  ==========  ==========
 
 The tester shifts at 100 MHz on both clocks, so a load of the longest chain
-takes 1,306 cycles (13.06 us). The test pins are held as the table below
+takes 1,307 cycles (13.07 us). The test pins are held as the table below
 gives in each mode.
 
 ==========  =============  ===========  =====================================
@@ -516,3 +518,39 @@ The kit has no drawn layout of the SRAM, so the block's GDS holds it as an
 abstract and the chip must merge the SRAM's layout. Sign-off's LVS traced
 metal to the cells' pins, since the kit has no LVS deck, and its DRC ran the
 deck on 146 of the die's 729 windows.
+
+11. Release 1.1
+===============
+
+Release 1.1 adds one register to release 1.0 and nothing else. It was made
+as an ECO on the routed database of release 1.0, so the outline, the pins
+and their order, the supply straps on M8 and M9 and the place of every cell
+of release 1.0 are unchanged, and the chip's floorplan, power grid and ring
+wiring need no change. Sign-off's comparison with the release 1.0 database
+is given in run 026.
+
+``CODING`` at index 11 holds one read-write bit, ``store_raw`` (bit 0), and
+its other bits read zero. The core reset clears it and a ring reset leaves
+it, and no write of ``CONTROL`` changes it. While the bit is 1 the lane
+stores every new line raw (format 0), so each line costs two ``mc_write``
+beats. Throughput stays one line every two cycles in each direction while
+``mc_write_ready`` is high, but the store level falls only while evictions
+pause, so the chip should expect twice the DRAM write bandwidth of fully
+compressible traffic and fewer power-down periods. Index 11 now answers
+with status 0, and indices 12 to 255 remain outside the map.
+
+The bit changes the coding of new lines only. A line whose beat 0 is
+accepted on ``cache_evict`` at or after the edge at which the write's
+response word leaves on ``ring_out`` is coded with the new value, and a line
+accepted earlier may be coded with either. Every line is returned by a fetch
+exactly as it was evicted, whichever value coded it (Meknes-LCE interface,
+section 5).
+
+The bit takes the match array, the classifier, the dictionary and the
+data-dependent shifts out of the stored data. Every line still crosses the
+packer's and the unpacker's shift networks with the fixed shifts of a raw
+line, and lines stored compressed before the bit was set, in the store or
+in DRAM, are still read through the decoder. Setting the bit therefore
+contains a fault of the coder's data-dependent logic, but not one of those
+shift networks or of the decoder.
+
