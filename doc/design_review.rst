@@ -325,10 +325,21 @@ S5       ``rates`` failed on the previous RTL (2.17 to 2.39 cycles a line
 S6       ``ring`` passes: 240 chained requests each answered once.
          The probe of frames that break the one-request rule saw every
          frame and the response intact in 32 of 32 cases
-E1       not yet run; the results of ``store_raw``, ``coding_toggle`` and
-         ``make equiv-eco`` are recorded with the release 1.1 run
-E2       not yet run; the result of ``coding_mix`` is recorded with the
-         release 1.1 run
-E3       not yet run; the result of ``coding_register`` is recorded with
-         the release 1.1 run
+E1       ``store_raw`` passes inside the ``workload`` entry: 1,200 lines
+         written once each as format 0 in two beats, every fetch exact,
+         2.000 cycles a line both ways; ``coding_toggle`` passes inside
+         ``backpressure``: 24 writes, 1,728 lines returned exactly, each
+         line's format within the boundary rule (sign-off bench check, run
+         026). ``make equiv-eco`` proved the ECO netlist equal to the
+         patched synthesis and RTL; a copy of the edit with a wrong raw
+         value was found not equivalent (run 026). A copy of the RTL patch
+         that forces the format alone fails these runs
+E2       ``coding_mix`` passes inside ``formats``: 104 lines coded before
+         and after the bit is set, fetched from the store and from DRAM,
+         each returned exactly (sign-off bench check, run 026)
+E3       ``coding_register`` passes inside ``ring``: the bit kept across a
+         flush and a ring reset, cleared by a core reset, read back in the
+         first access after each reset, index 12 unmapped (sign-off bench
+         check, run 026). Copies of the RTL patch in which a write of
+         ``CONTROL`` or a ring reset clears the bit fail it
 =======  ===================================================================

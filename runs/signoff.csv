@@ -15,3 +15,19 @@ meknes_lce,setup_slack_ns,0.055091
 meknes_lce,synth_cells,76541
 meknes_lce,timed_endpoints,87861
 meknes_lce,wire_length_um,1.09739e+06
+meknes_lce_eco1,bench_evict_cycles_per_line,2
+meknes_lce_eco1,bench_fetch_cycles_per_line,2
+meknes_lce_eco1,bench_hit_latency_cycles,8
+meknes_lce_eco1,cell_area_um2,17135.8
+meknes_lce_eco1,core_area_um2,69727.7
+meknes_lce_eco1,die_area_um2,70873.1
+meknes_lce_eco1,excepted_endpoints,4138
+meknes_lce_eco1,exceptions,16
+meknes_lce_eco1,hold_slack_ns,0.013215
+meknes_lce_eco1,max_delays_ns,10.9375
+meknes_lce_eco1,period_ns,0.9375
+meknes_lce_eco1,power_mw,130.993
+meknes_lce_eco1,setup_slack_ns,0.055096
+meknes_lce_eco1,synth_cells,76803
+meknes_lce_eco1,timed_endpoints,87866
+meknes_lce_eco1,wire_length_um,1.09827e+06
