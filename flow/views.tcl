@@ -22,6 +22,10 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $views/$design.$corner.spef
 
+if {[info exists ::env(FLOW_VIEWS_HOOK)]} {
+    source $::env(FLOW_VIEWS_HOOK)
+}
+
 # ----------------------------------------------------------------------------
 # Netlist
 # ----------------------------------------------------------------------------
