@@ -148,7 +148,8 @@ picture: $(FLOW_DIR)/6_final.def flow/picture.py
 # clock gate arcs enabled by flow/gate_arcs.py). Parasitics and the SDC of
 # each mode come from OpenROAD, netlist and timing models from the router,
 # one session a corner. The models are written from constraints without the
-# port driver, which would otherwise count into every arc. The LEF abstract
+# port driver, which would otherwise count into every arc, and their early
+# side sees the input port nets shorted (flow/port_nets.py). The LEF abstract
 # covers the L alone and leaves the reserved M6 and M7 tracks open: every
 # fourth kit track from the fourth (offset 0.016 um, pitch 0.064 um), with a
 # minimum wire's half width (0.016 um) and spacing (0.032 um) free on either
@@ -195,9 +196,14 @@ views: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $
 	done
 	sed '/set_driving_cell/d' $(FUNC_SDC) > $(VIEW_LOGS)/$(DESIGN).model.sdc
 	for corner in $(VIEW_CORNERS); do \
+	  $(PYTHON) flow/port_nets.py --spef $(VIEW_DIR)/$(DESIGN).$$corner.spef \
+	    --out $(VIEW_LOGS)/$(DESIGN).$$corner.ports.spef > $(VIEW_LOGS)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEW_LOGS)/views_$$corner.log; exit 1; }; \
 	  VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_LIBS="$(subst CORNER,$${corner},$(VIEW_LIBS))" \
 	  VIEW_SDC=$(abspath $(VIEW_LOGS))/$(DESIGN).model.sdc \
-	    $(PNR) flow/views.tcl > $(VIEW_LOGS)/views_$$corner.log 2>&1 \
+	  VIEW_PORT_SPEF=$(abspath $(VIEW_LOGS))/$(DESIGN).$$corner.ports.spef \
+	  VIEW_MODEL=$(abspath $(VIEW_DIR))/$(DESIGN).$$corner.lib \
+	    $(PNR) flow/views.tcl >> $(VIEW_LOGS)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEW_LOGS)/views_$$corner.log; exit 1; }; \
 	done
 	$(PYTHON) flow/abstract.py --def $(FLOW_DIR)/6_final.def --out $(VIEW_DIR)/$(DESIGN).lef --name $(DESIGN) \

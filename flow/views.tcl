@@ -22,6 +22,10 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $views/$design.$corner.spef
 
+# The model gives each input its port net as one lumped load, so its early
+# side is written with the input port nets shorted, which no driver outruns.
+read_spef -min $::env(VIEW_PORT_SPEF)
+
 if {[info exists ::env(FLOW_VIEWS_HOOK)]} {
     source $::env(FLOW_VIEWS_HOOK)
 }
@@ -40,4 +44,4 @@ if {$corner eq "SS"} {
 # ----------------------------------------------------------------------------
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-write_timing_model -library_name ${design}_$corner $views/$design.$corner.lib
+write_timing_model -library_name ${design}_$corner $::env(VIEW_MODEL)
