@@ -147,9 +147,12 @@ picture: $(FLOW_DIR)/6_final.def flow/picture.py
 # with the libraries that sign-off reads at each corner (regular and low Vt,
 # clock gate arcs enabled by flow/gate_arcs.py). Parasitics and the SDC of
 # each mode come from OpenROAD, netlist and timing models from the router,
-# one session a corner. The models are written from constraints without the
-# port driver, which would otherwise count into every arc, and their early
-# side sees the input port nets shorted (flow/port_nets.py). The LEF abstract
+# one session a corner. The models are written from the functional
+# constraints with the port driver on the data inputs only: on a clock port
+# the router counts it into every arc. Their early side sees the input port
+# nets shorted (flow/port_nets.py), and flow/model_guard.py then holds their
+# clock to output arcs to the arrivals that sign-off's timer gives over a
+# range of clock slews (flow/views_probe.tcl). The LEF abstract
 # covers the L alone and leaves the reserved M6 and M7 tracks open: every
 # fourth kit track from the fourth (offset 0.016 um, pitch 0.064 um), with a
 # minimum wire's half width (0.016 um) and spacing (0.032 um) free on either
@@ -194,7 +197,9 @@ views: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $
 	  for session in $$sessions; do wait $$session || failed=1; done; \
 	  [ -z "$$failed" ] || { tail -20 $(VIEW_LOGS)/sdc_*_$$corner.log; exit 1; }; \
 	done
-	sed '/set_driving_cell/d' $(FUNC_SDC) > $(VIEW_LOGS)/$(DESIGN).model.sdc
+	sed 's/^\(set_driving_cell .*\) \[all_inputs\]$$/\1 [all_inputs -no_clocks]/' $(FUNC_SDC) \
+	    > $(VIEW_LOGS)/$(DESIGN).model.sdc
+	grep -q '^set_driving_cell .* \[all_inputs -no_clocks\]$$' $(VIEW_LOGS)/$(DESIGN).model.sdc
 	for corner in $(VIEW_CORNERS); do \
 	  $(PYTHON) flow/port_nets.py --spef $(VIEW_DIR)/$(DESIGN).$$corner.spef \
 	    --out $(VIEW_LOGS)/$(DESIGN).$$corner.ports.spef > $(VIEW_LOGS)/views_$$corner.log 2>&1 \
@@ -202,9 +207,17 @@ views: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $
 	  VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_LIBS="$(subst CORNER,$${corner},$(VIEW_LIBS))" \
 	  VIEW_SDC=$(abspath $(VIEW_LOGS))/$(DESIGN).model.sdc \
 	  VIEW_PORT_SPEF=$(abspath $(VIEW_LOGS))/$(DESIGN).$$corner.ports.spef \
-	  VIEW_MODEL=$(abspath $(VIEW_DIR))/$(DESIGN).$$corner.lib \
-	    $(PNR) flow/views.tcl >> $(VIEW_LOGS)/views_$$corner.log 2>&1 \
+	  VIEW_MODEL=$(abspath $(VIEW_LOGS))/$(DESIGN).$$corner.raw.lib VIEW_DESIGN=$(DESIGN) \
+	  VIEW_PROBES=$(abspath $(VIEW_LOGS))/$(DESIGN).$$corner.probes; \
+	  export VIEW_CORNER VIEW_DIR VIEW_LIBS VIEW_SDC VIEW_PORT_SPEF VIEW_MODEL VIEW_DESIGN VIEW_PROBES; \
+	  $(PNR) flow/views.tcl >> $(VIEW_LOGS)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEW_LOGS)/views_$$corner.log; exit 1; }; \
+	  $(STA) -no_splash -threads $(THREADS) -exit flow/views_probe.tcl > $(VIEW_LOGS)/probe_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEW_LOGS)/probe_$$corner.log; exit 1; }; \
+	  $(PYTHON) flow/model_guard.py --model $$VIEW_MODEL --probes $$VIEW_PROBES --sdc $$VIEW_SDC \
+	    --out $(VIEW_DIR)/$(DESIGN).$$corner.lib >> $(VIEW_LOGS)/views_$$corner.log 2>&1 \
+	    || { tail -5 $(VIEW_LOGS)/views_$$corner.log; exit 1; }; \
+	  tail -2 $(VIEW_LOGS)/views_$$corner.log; \
 	done
 	$(PYTHON) flow/abstract.py --def $(FLOW_DIR)/6_final.def --out $(VIEW_DIR)/$(DESIGN).lef --name $(DESIGN) \
 	    --box $$(sed -n 's/^set box_width *//p' flow/outline.tcl) $$(sed -n 's/^set box_height *//p' flow/outline.tcl) \
