@@ -25,10 +25,6 @@ PNR         = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 # The router holds clock trunks to their layers by a setting of its own.
 export FLOW_PRE_ROUTE_HOOK = $(abspath tools/hooks/pre_route.tcl)
 
-# The timing models are written with the router's timer set to time gate
-# inputs one by one, as sign-off's timer does.
-export FLOW_VIEWS_HOOK = $(abspath tools/hooks/views_model.tcl)
-
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
