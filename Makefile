@@ -210,7 +210,8 @@ views: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $
 	  VIEW_MODEL=$(abspath $(VIEW_LOGS))/$(DESIGN).$$corner.raw.lib VIEW_DESIGN=$(DESIGN) \
 	  VIEW_PROBES=$(abspath $(VIEW_LOGS))/$(DESIGN).$$corner.probes; \
 	  export VIEW_CORNER VIEW_DIR VIEW_LIBS VIEW_SDC VIEW_PORT_SPEF VIEW_MODEL VIEW_DESIGN VIEW_PROBES; \
-	  $(PNR) flow/views.tcl >> $(VIEW_LOGS)/views_$$corner.log 2>&1 \
+	  FLOW_VIEWS_HOOK=$(abspath tools/hooks/views_model.tcl) \
+	    $(PNR) flow/views.tcl >> $(VIEW_LOGS)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEW_LOGS)/views_$$corner.log; exit 1; }; \
 	  $(STA) -no_splash -threads $(THREADS) -exit flow/views_probe.tcl > $(VIEW_LOGS)/probe_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEW_LOGS)/probe_$$corner.log; exit 1; }; \
