@@ -30,7 +30,8 @@ NOTCH = 133.11
 TOLERANCE_PS = 0.1
 
 # Model slack against flat slack at every port, in ps, fixed before the
-# first comparison
+# first comparison. Apart from that bound, a model slack above the flat one
+# is a miss at any size: the model must never be optimistic.
 MODEL_BOUND_PS = 2.0
 
 # Longest tool session before it counts as failed, in s
@@ -539,12 +540,15 @@ def read_model(items, args, mode, corner, model, out, flat=None, label="model", 
         checked = [row for row in rows if row[2] == check]
         worst[check] = max(checked, key=lambda row: abs(row[5])) if checked else None
     over = [row for row in rows if abs(row[5]) > MODEL_BOUND_PS]
-    ok = not faults and not over and all(worst.values())
+    optimistic = sorted((row for row in rows if row[5] > 0), key=lambda row: -row[5])
+    ok = not faults and not over and not optimistic and all(worst.values())
     figures = [f"{len(flat['ports'])} ports, {len(rows)} slacks compared, {untimed} untimed in both runs"]
     for check, row in worst.items():
         if row:
             figures.append(f"worst {check} {row[5]:+.3f} ps at {row[0]} ({row[3]:.3f} flat, {row[4]:.3f} model)")
     figures.append(f"{len(over)} over {MODEL_BOUND_PS} ps")
+    figures.append(f"{len(optimistic)} optimistic"
+                   + (f", most {optimistic[0][5]:+.3f} ps at {optimistic[0][0]} {optimistic[0][2]}" if optimistic else ""))
     figures.append(f"{len(faults)} faults" + (f": {faults[0].strip()[:100]}" if faults else ""))
     items.add(label, name, ok, ", ".join(figures) + f" ({flat['seconds']:.0f} + {modelled['seconds']:.0f} s)")
     return rows
@@ -667,7 +671,8 @@ def group_end(text, position):
 
 
 def selftest_models(args, out, expect, caught):
-    """Arcs of the SS model moved by 10 ps must move the port's difference by as much, derated."""
+    """Arcs of the SS model moved by 10 ps must move the port's difference by as much, derated, and a
+    hold arc moved 1 ps down must show as optimistic though within the bound."""
     lib = os.path.join(args.views, f"{args.design}.SS.lib")
     try:
         flat = flat_ports(args, "func", "SS", out)
@@ -679,28 +684,46 @@ def selftest_models(args, out, expect, caught):
 
     # The 5% derates of the functional constraints scale the clock-to-output
     # arcs, so 10 ps there moves setup by 10.5 ps and hold by 9.5 ps. The
-    # setup arc takes no derate.
+    # setup and hold arcs take no derate.
     text = open(lib).read()
     damages = (("setup arc of cache_fill_ready 10 ps up", "cache_fill_ready", "setup_rising",
-                ("rise_constraint", "fall_constraint"), False, {"setup": -10.0}),
+                ("rise_constraint", "fall_constraint"), False, 10.0, {"setup": -10.0}),
                ("late clock to cache_evict_ready 10 ps up", "cache_evict_ready", "rising_edge",
-                ("cell_rise", "cell_fall"), False, {"setup": -10.5}),
+                ("cell_rise", "cell_fall"), False, 10.0, {"setup": -10.5}),
                ("early clock to cache_evict_ready 10 ps up", "cache_evict_ready", "rising_edge",
-                ("cell_rise", "cell_fall"), True, {"hold": 9.5}))
-    for number, (name, pin, timing_type, tables, early, moves) in enumerate(damages):
+                ("cell_rise", "cell_fall"), True, 10.0, {"hold": 9.5}),
+               ("hold arc of cache_fill_ready to +0.5 ps", "cache_fill_ready", "hold_rising",
+                ("rise_constraint", "fall_constraint"), False, None, {"hold": None}))
+    for number, (name, pin, timing_type, tables, early, shift, moves) in enumerate(damages):
+        # The last damage lowers the hold arc until the model is 0.5 ps
+        # optimistic there, inside the bound.
+        small = shift is None
+        if small:
+            shift = min(baseline.get((pin, "hold"), 0.0), 0.0) - 0.5
+            moves = {"hold": -shift}
         damaged = os.path.join(out, f"SS_damaged_{number}.lib")
         with open(damaged, "w") as copy:
-            copy.write(shift_arc(text, pin, timing_type, tables, 10.0, early))
+            copy.write(shift_arc(text, pin, timing_type, tables, shift, early))
         probe = Items()
         rows = read_model(probe, args, "func", "SS", damaged, out, flat=flat, tag=f"_damaged_{number}")
         after = {(row[0], row[2]): row[5] for row in rows or []}
         moved = {check: after.get((pin, check), 0.0) - baseline.get((pin, check), 0.0) for check in moves}
-        found = (bool(probe.missed()) and bool(baseline)
-                 and all(abs(moved[check] - value) < 0.5 and abs(after.get((pin, check), 0.0)) > MODEL_BOUND_PS
-                         for check, value in moves.items()))
+
+        # A small move is caught only as a new optimistic slack: the
+        # baseline must have been pessimistic there, and the one slack that
+        # turned must be the damaged one.
+        if small:
+            turned = sorted(key for key, value in after.items() if value > 0 and baseline.get(key, 1.0) <= 0)
+            shown = (turned == [(pin, check) for check in moves]
+                     and all(0 < after[pin, check] <= MODEL_BOUND_PS for check in moves))
+        else:
+            shown = all(abs(after.get((pin, check), 0.0)) > MODEL_BOUND_PS for check in moves)
+        found = (bool(probe.missed()) and bool(baseline) and shown
+                 and all(abs(moved[check] - value) < 0.5 for check, value in moves.items()))
         caught.append((name, found))
-        print(f"selftest {name:<36} {'caught' if found else 'NOT CAUGHT'}, difference moved "
-              + ", ".join(f"{check} {value:+.3f} ps" for check, value in moved.items()), flush=True)
+        print(f"selftest {name:<41} {'caught' if found else 'NOT CAUGHT'}, difference moved "
+              + ", ".join(f"{check} {value:+.3f} ps to {after.get((pin, check), 0.0):+.3f} ps"
+                          for check, value in moved.items()), flush=True)
 
     truncated = os.path.join(out, "SS_truncated.lib")
     with open(truncated, "w") as copy:
