@@ -339,6 +339,34 @@ that.
 ``scan_mode`` bypasses both synchronizers, so it must be low in functional
 operation (section 8).
 
+The block's constraints bound each reset to 937.5 ps from its port to every
+pin that it reaches in functional mode. Besides the synchronizer, each reset
+reaches the gate of the ``scan_mode`` bypass beside it, where ``scan_mode``
+stops it, and flat timing ends a path there with no clock. A Liberty model
+holds checks against a clock only, so the timing models carry each reset as
+a setup arc of its synchronizer on the reset's clock, which credits the
+reset with that clock's insertion delay, and leave the path to the bypass
+gate out. A chip run must therefore bound its own path from the reset source
+to each reset pin of the block as the table below gives. The bound is the
+flat slack of the path to the bypass gate at SS with the port driver of
+section 9, which is the least of the three corners, rounded down. The
+figures are those of run 024 on the release 1.0 layout; for another layout,
+``make views-model-check`` writes the flat slack of every port into
+``build/views_check/model_func_CORNER.rpt``.
+
+==============  ==========================  ===================================
+Reset           Chip path to the pin, max   Block path to the bypass gate, SS
+==============  ==========================  ===================================
+``core_rst_n``  882 ps                      54.7 ps (``_077530_/A``)
+``ring_rst_n``  907 ps                      29.6 ps (``_095727_/A2``)
+==============  ==========================  ===================================
+
+Without this bound a chip run can accept a ``core_rst_n`` path up to 215 ps
+too long at SS, since the model's arc of ``core_rst_n`` has that much more
+slack than the bypass gate. The arc of ``ring_rst_n`` has less slack than
+its bypass gate path at every corner (0.2 ps less at SS), so for that reset
+the bound only restates what the arc gives.
+
 7. Register ring
 ================
 
@@ -464,11 +492,25 @@ View                              Contents
 The SDC is given for each corner because the port delays count from the
 register nearest the mean clock arrival, and that register differs by
 corner. A chip run must read the file of the corner it times. The models
-are written from the functional constraints without the port driver, one
-corner a session, and carry the block's side of every port path as setup and
-hold arcs of each input and clock to output arcs of each output, against
-``core_clk`` or ``ring_clk``, with the clock insertion as
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+are written from the functional constraints, one corner a session, and carry
+the block's side of every port path as setup and hold arcs of each input and
+clock to output arcs of each output, against ``core_clk`` or ``ring_clk``,
+with the clock insertion as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs. The port driver stays on the data inputs and
+is taken off the clock ports, into whose arcs the router would count it. The
+router times each input of a gate on its own, as sign-off's timer does.
+
+A model input carries its whole port net as one lumped load, so a chip run
+times the driver into that load, and the model adds the wire's own delay.
+For the early side of the models (hold arcs and early clock to output arcs)
+the input port nets are therefore shorted, because no driver reaches the far
+end of an RC net sooner than it charges the same load lumped. The clock to
+output arcs are then held to the arrivals that sign-off's timer gives at
+clock slews from 0 to 40 ps: each late table is raised, and each early one
+lowered, by the most that it missed them by. Sign-off's timer passes the
+slews of pins held by ``scan_mode`` into gates that output paths share, which
+the router does not, and the largest move was 3.77 ps, on the fall arc of
+``mc_write_valid`` at SS.
 
 ``make views-check`` reads each view back with the tool that would use it
 (run 017). The SDC with the netlist and SPEF reproduced sign-off's worst
@@ -478,28 +520,30 @@ and the GDS has one top cell on the 266.22 um box.
 
 Each model was also timed against flat timing of the netlist and SPEF at
 every port, with the same clocks, derates, drivers and loads, and with the
-port budgets above counted from the clock port (run 023). The table below
-gives the largest differences, model slack less flat slack, against a
-bound of 2 ps.
+port budgets above counted from the clock port (run 024). The table below
+gives the range of the differences, model slack less flat slack, at every
+output and at every input but ``core_rst_n``, against a bound of 2 ps.
 
-======  ================  ======================================  =====================
-Corner  Outputs, largest  Inputs, largest                         ``core_rst_n`` setup
-======  ================  ======================================  =====================
-SS      0.81 ps           -8.95 ps (``ring_in_valid`` setup)      +215.1 ps
-TT      0.73 ps           -5.96 ps (``cache_fill_ready`` hold)    +157.0 ps
-FF      0.65 ps           -4.70 ps (``ring_in_valid`` setup)      +123.5 ps
-======  ================  ======================================  =====================
+======  ==================  ==================  ===========  =====================
+Corner  Outputs             Inputs              Over 2 ps    ``core_rst_n`` setup
+======  ==================  ==================  ===========  =====================
+SS      -1.11 to -0.14 ps   -6.58 to -0.04 ps   29 slacks    +214.9 ps
+TT      -1.10 to -0.16 ps   -6.67 to -0.04 ps   30 slacks    +156.8 ps
+FF      -1.18 to -0.15 ps   -6.24 to -0.12 ps   30 slacks    +123.2 ps
+======  ==================  ==================  ===========  =====================
 
-Six or seven inputs of each corner miss the bound, the model being
-pessimistic but for the hold of ``mc_return_data[249]`` and
-``cache_evict_valid``, which it gives up to 2.4 ps high at FF. The flat
-path of ``core_rst_n`` under its 937.5 ps maximum delay ends at a gate held
-by ``scan_mode`` in this mode, and the model carries only the reset's
-register path, which agrees within 0.2 ps at SS. A chip run applies its
-derates to the model as to any other cell, because the model's delay arcs
-carry none and its setup and hold arcs already include the block's. The
-models cover the functional mode only, and they leave out the exceptions of
-the clock crossings, so a chip run may find them tight there.
+No slack of a model is above flat timing but that of ``core_rst_n``, whose
+missing path section 6 gives the chip. The inputs over the bound are all
+pessimistic. They are the hold of 26 or 27 inputs on port nets of 3.8 to
+12.6 fF, by up to 6.7 ps, where the early side sees the net lumped, and the
+setup of three or four of the same inputs, by up to 3.1 ps, where the chip's
+driver into the lumped load is slower than into the RC net. A chip run
+applies its derates to the model as to any other cell, because the model's
+delay arcs carry none and its setup and hold arcs already include the
+block's. The models cover the functional mode only, and they leave out the
+exceptions of the clock crossings, so a chip run may find them tight there.
+The models of release 1.0, written without these steps, differed by up to
+8.95 ps and gave the hold of two inputs up to 2.4 ps high (run 023).
 
 10. Estimates
 =============

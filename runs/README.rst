@@ -54,7 +54,8 @@ their slack and area are sign-off's. Run 022 is the release run of commit
 figures with run 021's record and found them equal, and the hand-off views
 built and read back in the same clone. Record 023 is not a layout run: it
 times each corner's timing model of the release against flat timing at the
-ports.
+ports. Record 024 traces the differences that it found and rebuilds the
+models of the same database with the mended views scripts.
 
 ``runs/signoff.csv`` is generated: sign-off writes it with the figures of a
 whole run made by ``make signoff``, which passes ``--record``, and it is
