@@ -1,5 +1,5 @@
 # ============================================================================
-# views_probe.tcl : output arrivals of a corner over clock slews and loads
+# views_probe.tcl : output arrivals of a corner over clock slews
 # ============================================================================
 # Runs in sign-off's timer on the hand-off netlist and the corner's SPEF,
 # under the constraints that the timing model is written from, with the
@@ -25,9 +25,9 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Arrivals
 # ----------------------------------------------------------------------------
-# Clock slews from an ideal edge to twice what the port driver of the
-# integration notes gives at the clock pins, with the constraints' own load
-# on every output. The load stays as read: the timer keeps a net's reduced
+# Clock slews from an ideal edge to 40 ps, past what the port driver of the
+# integration notes gives at the clock pins at any corner, with the
+# constraints' own load on every output. The load stays as read: the timer keeps a net's reduced
 # parasitics, so a load set after the SPEF was not seen.
 set clock_ports {}
 foreach clock [all_clocks] {

@@ -11,8 +11,9 @@ and changes how the timing models are written. The views were rebuilt from
 the release 1.0 database (run 022) by ``make views THREADS=2`` at commit
 a7fb822, in 43 minutes; two threads were used because the SDC step runs
 two sessions side by side. ``make views-model-check THREADS=3`` (7.5
-minutes) and ``make views-model-check-selftest THREADS=3`` (3 minutes) ran
-at commit 9bdf37e, which changes only the check. The netlist, LEF, GDS,
+minutes), ``make views-model-check-selftest THREADS=3`` (3 minutes) and
+``make views-check THREADS=4`` ran at commit 9bdf37e, which changes only
+the check. The netlist, LEF, GDS,
 SDC and SPEF came out byte for byte as the release's, so only the models
 differ. Causes were traced at FF and SS in scratch sessions of both timers
 on the release views.
@@ -133,7 +134,10 @@ the shorted port nets cost, and the setup of three or four of the same
 inputs (``cache_evict_valid``, ``mc_return_data[249]``,
 ``mc_return_data[183]``, ``mc_write_ready``), by up to 3.08 ps, where the
 driver into the lumped load is slower than into the RC net. These stay as
-listed misses, so the three model items still miss.
+listed misses, so the three model items still miss. ``make views-check
+THREADS=4``, with the sign-off slack of the release build, passed the other
+29 items as at release 1.0 (19 minutes), the LEF linking with each new model
+as one placed instance with 1,282 pins and 2,558 arcs.
 
 4. What failed or went unchecked
 ================================
