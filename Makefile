@@ -173,6 +173,9 @@ picture: $(ECO_FLOW_DIR)/6_final.def flow/picture.py
 # it on their layer, a minimum spacing (0.024 um) wider than the pin on each
 # side. The rule report is kept whatever it finds, and views-check judges its
 # counts.
+# Release 1.1's views come from the ECO'd database.
+VIEW_FLOW_DIR := $(ECO_FLOW_DIR)
+VIEW_CONFIG  := $(DESIGN)_$(ECO)
 VIEW_DIR     := $(BUILD)/views
 VIEW_LOGS    := $(BUILD)/views_logs
 VIEW_CORNERS := SS TT FF
@@ -193,9 +196,10 @@ $(VIEW_GATES)/%.lib: $(LIB_DIR)/%.lib flow/gate_arcs.py
 	@mkdir -p $(@D)
 	$(PYTHON) flow/gate_arcs.py $< $@
 
-views: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(VIEW_GATE_LIBS)
+views: $(VIEW_FLOW_DIR)/6_final.odb $(VIEW_FLOW_DIR)/6_final.def $(VIEW_FLOW_DIR)/6_final.gds $(VIEW_GATE_LIBS)
 	@mkdir -p $(VIEW_DIR) $(VIEW_LOGS)
 	rm -f $(VIEW_DIR)/*
+	export FLOW_BUILD=$(abspath $(VIEW_FLOW_DIR)); \
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_LIBS="$(subst CORNER,$${corner},$(VIEW_LIBS))" \
 	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/views_spef.tcl > $(VIEW_LOGS)/spef_$$corner.log 2>&1 \
@@ -213,6 +217,7 @@ views: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $
 	sed 's/^\(set_driving_cell .*\) \[all_inputs\]$$/\1 [all_inputs -no_clocks]/' $(FUNC_SDC) \
 	    > $(VIEW_LOGS)/$(DESIGN).model.sdc
 	grep -q '^set_driving_cell .* \[all_inputs -no_clocks\]$$' $(VIEW_LOGS)/$(DESIGN).model.sdc
+	export FLOW_BUILD=$(abspath $(VIEW_FLOW_DIR)); \
 	for corner in $(VIEW_CORNERS); do \
 	  $(PYTHON) flow/port_nets.py --spef $(VIEW_DIR)/$(DESIGN).$$corner.spef \
 	    --out $(VIEW_LOGS)/$(DESIGN).$$corner.ports.spef > $(VIEW_LOGS)/views_$$corner.log 2>&1 \
@@ -233,13 +238,13 @@ views: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $
 	    || { tail -5 $(VIEW_LOGS)/views_$$corner.log; exit 1; }; \
 	  tail -2 $(VIEW_LOGS)/views_$$corner.log; \
 	done
-	$(PYTHON) flow/abstract.py --def $(FLOW_DIR)/6_final.def --out $(VIEW_DIR)/$(DESIGN).lef --name $(DESIGN) \
+	$(PYTHON) flow/abstract.py --def $(VIEW_FLOW_DIR)/6_final.def --out $(VIEW_DIR)/$(DESIGN).lef --name $(DESIGN) \
 	    --box $$(sed -n 's/^set box_width *//p' flow/outline.tcl) $$(sed -n 's/^set box_height *//p' flow/outline.tcl) \
 	    --notch $$(sed -n 's/^set notch_width *//p' flow/outline.tcl) $$(sed -n 's/^set notch_height *//p' flow/outline.tcl) \
 	    --reserved M6:H:0.208:0.256:0.016:0.032 M7:V:0.208:0.256:0.016:0.032 \
 	    --access M4:0.024:0.024 M5:0.024:0.024 --layers M1 M2 M3 M4 M5 M6 M7 M8 M9
-	cp $(FLOW_DIR)/6_final.gds $(VIEW_DIR)/$(DESIGN).gds
-	-$(MAKE) --no-print-directory check-rules RULES_DEF=$(FLOW_DIR)/6_final.def RULES_STAGE=routed \
+	cp $(VIEW_FLOW_DIR)/6_final.gds $(VIEW_DIR)/$(DESIGN).gds
+	-$(MAKE) --no-print-directory check-rules RULES_DEF=$(VIEW_FLOW_DIR)/6_final.def RULES_STAGE=routed \
 	    > $(VIEW_DIR)/$(DESIGN).rules.rpt 2>&1
 
 # ----------------------------------------------------------------------------

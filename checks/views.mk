@@ -4,6 +4,8 @@
 
 BUILD          ?= build
 FLOW_DIR       ?= $(BUILD)/flow
+VIEW_FLOW_DIR  ?= $(FLOW_DIR)
+VIEW_CONFIG    ?= $(DESIGN)
 VIEW_DIR       ?= $(BUILD)/views
 STA            ?= sta
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -11,7 +13,7 @@ SIGNOFF_SLACK  ?= $(BUILD)/signoff_slack
 
 VIEWS_CHECK = $(KLAYOUT_PYTHON) checks/views_check.py --views $(VIEW_DIR) --design $(DESIGN) \
               --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) --committed $(VIEW_MODES:%=constraints/%.sdc) \
-              --def $(FLOW_DIR)/6_final.def --signoff $(SIGNOFF_SLACK)/report.json \
+              --def $(VIEW_FLOW_DIR)/6_final.def --signoff $(SIGNOFF_SLACK)/report.json \
               --libs "$(VIEW_LIBS)" --lef-dir $(PLATFORM)/lef \
               --pnr "$(PNR)" --sta "$(STA) -no_splash -threads $(THREADS) -exit" --out $(BUILD)/views_check
 
@@ -21,8 +23,8 @@ VIEWS_CHECK = $(KLAYOUT_PYTHON) checks/views_check.py --views $(VIEW_DIR) --desi
 # Sign-off's slack of the routed database
 # ----------------------------------------------------------------------------
 # The figures that the SDC read-back must reproduce, from the same DEF.
-signoff-slack: $(FLOW_DIR)/6_final.def
-	signoff run signoff/$(DESIGN).toml --only slack -j $(THREADS) --out $(SIGNOFF_SLACK)
+signoff-slack: $(VIEW_FLOW_DIR)/6_final.def
+	signoff run signoff/$(VIEW_CONFIG).toml --only slack -j $(THREADS) --out $(SIGNOFF_SLACK)
 
 # ----------------------------------------------------------------------------
 # Read-back

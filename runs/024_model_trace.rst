@@ -33,8 +33,8 @@ A1, B1 and C1 are tied:
    router, one by one       0.750  11.357  24.984  5361.833 v _084419_/Y (OA332x1_ASAP7_75t_L)
 
 The hold path of the same port passes an AO32x1 with A2 and A3 tied, 17.03
-ps in flat timing and 14.49 ps in the router. With ``set_joint_inputs 0``
-alone, the four untraced differences of run 023 closed at every corner:
+ps in flat timing and 14.49 ps in the router. With the router's joint
+timing of gate inputs switched off alone, the four untraced differences of run 023 closed at every corner:
 ``ring_in_valid`` came within 0.42 ps, ``cache_fill_ready`` within 0.26 ps,
 and ``mc_write_ready`` setup within 2.0 ps (from -5.12 ps at SS). The gates
 on the last two paths were not looked at one by one. What is left at
@@ -81,8 +81,8 @@ at SS), 0.8 ps tighter than its register path.
 2. Fixes
 ========
 
-* The router's hook ``tools/hooks/views_model.tcl`` sets
-  ``set_joint_inputs 0`` before the models are written.
+* The router's hook ``tools/hooks/views_model.tcl`` switches its joint
+  timing of gate inputs off before the models are written.
 * The early side of each model is written with the input port nets shorted
   (``flow/port_nets.py``, read with ``read_spef -min``). No driver reaches
   the far end of an RC net sooner than it charges the same load lumped, so
