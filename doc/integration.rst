@@ -350,16 +350,20 @@ gate out. A chip run must therefore bound its own path from the reset source
 to each reset pin of the block as the table below gives. The bound is the
 flat slack of the path to the bypass gate at SS with the port driver of
 section 9, which is the least of the three corners, rounded down. The
-figures are those of run 024 on the release 1.0 layout; for another layout,
+figures are those of the release 1.1 layout (run 027); for another layout,
 ``make views-model-check`` writes the flat slack of every port into
 ``build/views_check/model_func_CORNER.rpt``.
 
 ==============  ==========================  ===================================
 Reset           Chip path to the pin, max   Block path to the bypass gate, SS
 ==============  ==========================  ===================================
-``core_rst_n``  882 ps                      54.7 ps (``_077530_/A``)
+``core_rst_n``  875 ps                      62.3 ps (``_077530_/A``)
 ``ring_rst_n``  907 ps                      29.6 ps (``_095727_/A2``)
 ==============  ==========================  ===================================
+
+The bound of ``core_rst_n`` was 882 ps on release 1.0. The ECO of release
+1.1 added a load on the port's input buffer, the reset select of
+``CODING``, which slowed the buffer by about 7 ps.
 
 Without this bound a chip run can accept a ``core_rst_n`` path up to 215 ps
 too long at SS, since the model's arc of ``core_rst_n`` has that much more
@@ -522,16 +526,17 @@ and the GDS has one top cell on the 266.22 um box.
 
 Each model was also timed against flat timing of the netlist and SPEF at
 every port, with the same clocks, derates, drivers and loads, and with the
-port budgets above counted from the clock port (run 024). The table below
-gives the range of the differences, model slack less flat slack, at every
-output and at every input but ``core_rst_n``, against a bound of 2 ps.
+port budgets above counted from the clock port. The table below gives the
+range of the differences on the views of release 1.1 (run 027), model slack
+less flat slack, at every output and at every input but ``core_rst_n``,
+against a bound of 2 ps.
 
 ======  ==================  ==================  ===========  =====================
 Corner  Outputs             Inputs              Over 2 ps    ``core_rst_n`` setup
 ======  ==================  ==================  ===========  =====================
-SS      -1.11 to -0.14 ps   -6.58 to -0.04 ps   29 slacks    +214.9 ps
-TT      -1.10 to -0.16 ps   -6.67 to -0.04 ps   30 slacks    +156.8 ps
-FF      -1.18 to -0.15 ps   -6.24 to -0.12 ps   30 slacks    +123.2 ps
+SS      -1.11 to -0.14 ps   -6.58 to -0.04 ps   29 slacks    +214.6 ps
+TT      -1.12 to -0.16 ps   -6.67 to -0.04 ps   30 slacks    +156.1 ps
+FF      -1.18 to -0.15 ps   -6.25 to -0.11 ps   30 slacks    +122.5 ps
 ======  ==================  ==================  ===========  =====================
 
 No slack of a model is above flat timing but that of ``core_rst_n``, whose
@@ -597,4 +602,11 @@ line, and lines stored compressed before the bit was set, in the store or
 in DRAM, are still read through the decoder. Setting the bit therefore
 contains a fault of the coder's data-dependent logic, but not one of those
 shift networks or of the decoder.
+
+The views of release 1.1 are written from the ECO'd database by the scripts
+of run 024, whose models differ from those of release 1.0 as section 9
+describes. The LEF abstract is the same file as in release 1.0. The
+netlist, SPEF, GDS and models carry the ECO's cells, and the SDC files name
+other reference registers for the port budgets, so a chip run must take
+every view of release 1.1 together.
 

@@ -40,6 +40,7 @@ Run  Netlist and change          Stage        WNS (ps)  TNS (ps)  Hold      Over
 022  release 1.0, clean clone    sign-off     +55.1     0         +13.2     0         0      28,359
 026  store_raw ECO on release   sign-off     +55.1     0         +13.2     0         0      28,372
      1.0 (release 1.1)
+027  release 1.1, clean clone    sign-off     +55.1     0         +13.2     0         0      28,372
      of 9514580                  (release)
 ===  ==========================  ===========  ========  ========  ========  ========  =====  ===========
 
@@ -57,7 +58,12 @@ figures with run 021's record and found them equal, and the hand-off views
 built and read back in the same clone. Record 023 is not a layout run: it
 times each corner's timing model of the release against flat timing at the
 ports. Record 024 traces the differences that it found and rebuilds the
-models of the same database with the mended views scripts.
+models of the same database with the mended views scripts. Record 025 is
+the estimate of the store_raw ECO, written before its first run. Run 026 is
+that ECO on the rebuilt release 1.0 database, signed off with its own
+configuration and ``--record``, and run 027 the release run of commit
+190e48e (``v1.1``) from a clean clone, with the views of release 1.1 built
+and read back there; the slack and area of both are sign-off's.
 
 ``runs/signoff.csv`` is generated: sign-off writes it with the figures of a
 whole run made by ``make signoff``, which passes ``--record``, and it is
