@@ -50,14 +50,14 @@ and the new paths from ``CODING`` cross about 220 um of the die, so up to
 
 The goals are therefore:
 
-================  ========  =====
-Figure            Estimate  Goal
-================  ========  =====
-``cells_added``   116       150
-``cells_removed`` 0         0
-``cells_moved``   0         10
-``nets_rerouted`` 266       340
-================  ========  =====
+=================  ========  =====
+Figure             Estimate  Goal
+=================  ========  =====
+``cells_added``    116       150
+``cells_removed``  0         0
+``cells_moved``    0         10
+``nets_rerouted``  266       340
+=================  ========  =====
 
 The first two runs of the script stopped on its own queries before any
 edit: register names carry escaped brackets in the database, and the core

@@ -2,9 +2,9 @@
 .. 026_eco1_signoff.rst : the store_raw ECO and its sign-off
 .. ===========================================================================
 
-==========================================
+===========================================
 Run 026: the store_raw ECO and its sign-off
-==========================================
+===========================================
 
 Release 1.1 adds the ``CODING`` register (Meknes-LCE specification,
 section 10) to the routed database of release 1.0 by an ECO. Run 026 is
@@ -97,14 +97,14 @@ M8 and M9 layers showed no change but the one that the configuration lists,
 the new flip-flop as a sink of a ``core_clk`` leaf net. Its figures against
 the goals set from the estimate (run 025) are given in the table below.
 
-================  ========  ====  ========
-Figure            Estimate  Goal  Measured
-================  ========  ====  ========
-``cells_added``   116       150   120
-``cells_removed`` 0         0     0
-``cells_moved``   0         10    0
-``nets_rerouted`` 266       340   274
-================  ========  ====  ========
+=================  ========  ====  ========
+Figure             Estimate  Goal  Measured
+=================  ========  ====  ========
+``cells_added``    116       150   120
+``cells_removed``  0         0     0
+``cells_moved``    0         10    0
+``nets_rerouted``  266       340   274
+=================  ========  ====  ========
 
 The project's checks on the ECO'd database passed: product rules 3 of 3,
 scan shift 18 of 18 (21,014 flip-flops, chain 2 now 1,307 long and
@@ -120,7 +120,7 @@ The table below sets the sign-off figures of the ECO'd design against run
 ==============================  ===============  ===============
 Figure                          Run 022 (1.0)    Run 026 (1.1)
 ==============================  ===============  ===============
-Setup, func, SS / TT / FF        +55.1 / +162.9   +55.1 / +162.9
+Setup, func, SS / TT / FF       +55.1 / +162.9   +55.1 / +162.9
                                 / +223.6 ps      / +222.7 ps
 Setup, shift, SS / TT / FF      +467.0 / +608.5  +459.5 / +603.4
                                 / +686.4 ps      / +681.9 ps

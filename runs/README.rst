@@ -38,10 +38,11 @@ Run  Netlist and change          Stage        WNS (ps)  TNS (ps)  Hold      Over
 020  reset masks, ECO            sign-off     +55.0     0         +13.2     0         0      28,340
 021  ECO slew repair             sign-off     +55.1     0         +13.2     0         0      28,359
 022  release 1.0, clean clone    sign-off     +55.1     0         +13.2     0         0      28,359
-026  store_raw ECO on release   sign-off     +55.1     0         +13.2     0         0      28,372
+     of 9514580                  (release)
+026  store_raw ECO on release    sign-off     +55.1     0         +13.2     0         0      28,372
      1.0 (release 1.1)
 027  release 1.1, clean clone    sign-off     +55.1     0         +13.2     0         0      28,372
-     of 9514580                  (release)
+     of 190e48e                  (release)
 ===  ==========================  ===========  ========  ========  ========  ========  =====  ===========
 
 Run 019 is the first run of the post-route ECO stage, on run 014's routed
