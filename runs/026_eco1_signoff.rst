@@ -139,9 +139,11 @@ Utilization of the L            54.5%            54.6%
 DRC, router violations          clean, 0         clean, 0
 ==============================  ===============  ===============
 
-Setup in shift mode lost up to 7.5 ps, on the new read path from
-``u_ring_node.access_addr[5]`` into ``u_regfile.req_rdata[0]``, which is
-timed there at the shift clock. Functional setup and every hold figure
+Setup in shift mode lost up to 7.5 ps on the paths from
+``u_ring_node.access_addr[5]``, whose output now also drives the decode of
+index 11, into ``u_regfile.req_rdata[12]`` at SS and the new read path of
+``u_regfile.req_rdata[0]`` at TT and FF. Shift mode times these paths
+between the two clocks at the shift period. Functional setup and every hold figure
 moved by less than 1 ps. Power is taken on the ``workload`` entry, which in
 the patched bench also runs the stream with ``store_raw`` set, so it covers
 a workload almost twice as long and is not the same measurement as run
