@@ -20,9 +20,9 @@ SHIFT_SDC  := constraints/shift.sdc
 FLOORPLAN_TCL := flow/settings.tcl flow/outline.tcl flow/rules.tcl flow/floorplan.tcl \
                  flow/macros.tcl flow/pins.tcl flow/grid.tcl
 PLACE_TCL     := $(FLOORPLAN_TCL) flow/scan.tcl flow/place.tcl
-CTS_TCL       := $(PLACE_TCL) flow/cts.tcl
+CTS_TCL       := $(PLACE_TCL) flow/repairs.tcl flow/cts.tcl
 ROUTE_TCL     := $(CTS_TCL) flow/route.tcl tools/hooks/pre_route.tcl
-ECO_TCL       := $(FLOORPLAN_TCL) flow/eco.tcl tools/hooks/pre_route.tcl
+ECO_TCL       := $(FLOORPLAN_TCL) flow/repairs.tcl flow/eco.tcl tools/hooks/pre_route.tcl
 
 SYNTH_DIR  := $(BUILD)/synth
 FLOW_DIR   := $(BUILD)/flow

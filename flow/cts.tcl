@@ -50,8 +50,12 @@ report_clock_skew
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] repairs.tcl]
+repairs_start $build/4_cts_repairs.tsv
 repair_timing -setup -setup_margin 20
+repairs_log setup
 repair_timing -hold -hold_margin 20
+repairs_log hold
 detailed_placement
 check_placement -verbose
 

@@ -139,6 +139,11 @@ if {[info exists ::env(FLOW_ECO_EDIT)]} {
     source $::env(FLOW_ECO_EDIT)
 }
 
+# Each repair step's new and resized cells are listed, so that a later
+# stage can tell the hold repair's cells from the slew and load repair's.
+source [file join [file dirname [info script]] repairs.tcl]
+repairs_start $build/6_eco_repairs.tsv
+
 # Setup and hold are repaired only where a margin is missed, because the
 # hold repair also pads endpoints that already meet theirs.
 set misses [margin_misses]
@@ -147,17 +152,21 @@ set repair_hold [expr {[llength [dict keys $misses *hold*]] > 0}]
 puts "eco repairs: setup $repair_setup, hold $repair_hold"
 if {$repair_setup} {
     repair_timing -setup -setup_margin $setup_margin
+    repairs_log setup
 }
 if {$repair_hold} {
     repair_timing -hold -hold_margin $hold_margin
+    repairs_log hold
 }
 
 # Hold buffers that drive long wires broke the slew limit at SS in sign-off
 # (run 020). The new wires are only estimated here, so slew and load are
 # mended with a margin, and hold is repaired again where that sped a path up.
 repair_design -slew_margin 20 -cap_margin 20
+repairs_log slew_load
 if {$repair_hold} {
     repair_timing -hold -hold_margin $hold_margin
+    repairs_log hold_again
 }
 
 # Only new and resized cells move when placement is legalized.
@@ -229,7 +238,7 @@ if {$electrical > 0} {
 }
 
 set pending {}
-set pending_file [file join [file dirname [info script]] .. signoff pending]
+set pending_file [file join [file dirname [info script]] .. tb pending]
 if {[file exists $pending_file]} {
     foreach line [split [exec cat $pending_file] "\n"] {
         if {[regexp {^repair:(\S+)\s+\S} $line -> item]} {
@@ -254,7 +263,7 @@ if {[dict size $misses] == 0} {
 # that the next make does not take it for the final one.
 if {$unlisted > 0} {
     write_db $build/6_eco_missed.odb
-    puts "eco: $unlisted missed margins are not listed in signoff/pending"
+    puts "eco: $unlisted missed margins are not listed in tb/pending"
     exit 1
 }
 

@@ -40,11 +40,16 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+source [file join [file dirname [info script]] repairs.tcl]
+repairs_start $build/5_1_repairs.tsv
 repair_timing -setup -setup_margin 10
+repairs_log setup
 repair_timing -hold -hold_margin 20
+repairs_log hold
 
 # Hold buffers that drive long wires break the slew limit; mend them.
 repair_design
+repairs_log slew_load
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_after.rpt
