@@ -6,7 +6,7 @@ ECO            := eco1
 ECO_DIR        := $(BUILD)/$(ECO)
 ECO_SYNTH_DIR  := $(ECO_DIR)/synth
 ECO_FLOW_DIR   := $(ECO_DIR)/flow
-ECO_PATCHES    := eco/rtl.patch $(wildcard eco/tb.patch)
+ECO_PATCHES    := eco/rtl.patch eco/tb.patch eco/tb_ring_pair.patch
 ECO_RTL        := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 ECO_EDIT_TCL   := flow/eco_store_raw.tcl
 
@@ -29,6 +29,15 @@ $(ECO_DIR)/sources.done: $(STAMPS)/eco_sources.sha
 	touch $@
 
 $(ECO_RTL): $(ECO_DIR)/sources.done
+
+# ----------------------------------------------------------------------------
+# Two-lane ring bench on the patched copy
+# ----------------------------------------------------------------------------
+# The locked bench target reads release 1.0's sources; these values point
+# it at release 1.1's RTL and the ring bench patched for its CODING register.
+bench-ring-pair: private RTL = $(ECO_RTL)
+bench-ring-pair: private RING_PAIR_TB = $(ECO_DIR)/tb/lce_tb_ring_master.sv $(ECO_DIR)/tb/lce_tb_ring_pair.sv
+bench-ring-pair: $(ECO_DIR)/sources.done
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched copy
