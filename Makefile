@@ -144,6 +144,7 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
 	$(call merge_gds,$(FLOW_DIR))
 
 include eco/eco.mk
+include eco/eco2.mk
 
 # The README's picture of the released layout: placement only, cells
 # coloured by unit
@@ -287,8 +288,12 @@ define sign_off
 	  exit $$(( status | failed ))
 endef
 
-# Release 1.1 is release 1.0's database with the store_raw ECO.
-signoff: $(ECO_FLOW_DIR)/6_final.gds $(ECO_FLOW_DIR)/6_final.spef $(ECO_SYNTH_DIR)/$(DESIGN).v
+# Release 1.2 is release 1.1's database with the hold buffer recovery, and
+# release 1.1 is release 1.0's with the store_raw ECO.
+signoff: $(ECO2_FLOW_DIR)/6_final.gds $(ECO2_FLOW_DIR)/6_final.spef $(ECO_SYNTH_DIR)/$(DESIGN).v
+	$(call sign_off,$(DESIGN)_$(ECO2),$(ECO2_FLOW_DIR),eco/design.json)
+
+signoff-1.1: $(ECO_FLOW_DIR)/6_final.gds $(ECO_FLOW_DIR)/6_final.spef $(ECO_SYNTH_DIR)/$(DESIGN).v
 	$(call sign_off,$(DESIGN)_$(ECO),$(ECO_FLOW_DIR),eco/design.json)
 
 signoff-1.0: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.spef
