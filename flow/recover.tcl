@@ -36,13 +36,18 @@ if {[info exists ::env(FLOW_PRE_ROUTE_HOOK)]} {
 # Margins
 # ----------------------------------------------------------------------------
 # The specification's ECO margins (Meknes-LCE specification, section 9), on
-# the flow's extraction. A scratch run may tighten the final check alone.
+# the flow's extraction. A scratch run may tighten the final check or the
+# put-back rounds alone, to see each act.
 set setup_margin 10
 set hold_margin  5
 set limit_share  0.8
 set check_hold_margin $hold_margin
 if {[info exists ::env(FLOW_CHECK_HOLD_MARGIN)]} {
     set check_hold_margin $::env(FLOW_CHECK_HOLD_MARGIN)
+}
+set put_back_margin $hold_margin
+if {[info exists ::env(FLOW_PUT_BACK_MARGIN)]} {
+    set put_back_margin $::env(FLOW_PUT_BACK_MARGIN)
 }
 
 # ----------------------------------------------------------------------------
@@ -488,7 +493,7 @@ route_changed 1
 # again, for at most three rounds.
 for {set round 1} {$round <= 3} {incr round} {
     extract $build/6_2_recover_after.spef
-    set misses [hold_misses $hold_margin]
+    set misses [hold_misses $put_back_margin]
     if {[dict size $misses] == 0} break
     puts "recover: round $round, [dict size $misses] endpoints below the hold margin"
     remove_fillers
