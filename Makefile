@@ -324,7 +324,7 @@ test ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-layout
 
 ci-function:
-	$(MAKE) --no-print-directory -j1 signoff-ci signoff-ci-eco bench-ring-pair
+	$(MAKE) --no-print-directory -j1 signoff-ci signoff-ci-eco signoff-ci-eco2 bench-ring-pair
 
 ci-layout:
 	$(MAKE) --no-print-directory -j1 place check-floorplan check-floorplan-selftest early equiv

@@ -48,3 +48,41 @@ $(ECO2_FLOW_DIR)/6_final.gds: $(ECO2_FLOW_DIR)/6_final.odb flow/gds.py
 equiv-eco2: $(ECO2_FLOW_DIR)/6_final.odb $(ECO_SYNTH_DIR)/$(DESIGN).v
 	$(MAKE) --no-print-directory equiv EQUIV_NET=$(ECO2_FLOW_DIR)/6_final.v SYNTH_DIR=$(ECO_SYNTH_DIR) \
 	    RTL="$(ECO_RTL)" EQUIV_DIR=$(ECO2_DIR)/equiv
+
+# ----------------------------------------------------------------------------
+# Starting and final figures
+# ----------------------------------------------------------------------------
+# Hold spread and repair cells of a database, one session a mode, and
+# sign-off's power table of a run by group and unit.
+HOLD_FLOW_DIR  ?= $(ECO2_FLOW_DIR)
+POWER_SIGNOFF  ?= $(BUILD)/signoff/$(DESIGN)_$(ECO2)
+POWER_BEFORE   ?=
+
+.PHONY: hold-table power-breakdown
+
+hold-table: $(HOLD_FLOW_DIR)/6_final.odb $(HOLD_FLOW_DIR)/6_final.spef $(REPAIR_LISTS)
+	for mode in func shift capture; do \
+	  FLOW_BUILD=$(abspath $(HOLD_FLOW_DIR)) FLOW_HOLD_MODE=$$mode \
+	  FLOW_REPAIR_LISTS="cts $(abspath $(FLOW_DIR))/4_cts_repairs.tsv route $(abspath $(FLOW_DIR))/5_1_repairs.tsv \
+	                     eco $(abspath $(FLOW_DIR))/6_eco_repairs.tsv" \
+	    $(PNR) flow/hold_table.tcl > $(HOLD_FLOW_DIR)/hold_table_$$mode.log 2>&1 \
+	    || { tail -20 $(HOLD_FLOW_DIR)/hold_table_$$mode.log; exit 1; }; \
+	  cat $(HOLD_FLOW_DIR)/hold_table_$$mode.rpt; \
+	done
+
+power-breakdown:
+	$(PYTHON) checks/power_breakdown.py --macro-mw 3 \
+	    --instances $(or $(POWER_BEFORE),$(POWER_SIGNOFF))/power/instances.tsv \
+	    --netlist $(or $(POWER_BEFORE),$(POWER_SIGNOFF))/layout/final.v \
+	    $(if $(POWER_BEFORE),--compare $(POWER_SIGNOFF)/power/instances.tsv \
+	      --compare-netlist $(POWER_SIGNOFF)/layout/final.v) \
+	    --repairs $(REPAIR_LISTS)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Release 1.2 keeps release 1.1's design and bench, which CI runs with that
+# configuration; its own configuration is read and checked here.
+.PHONY: signoff-ci-eco2
+signoff-ci-eco2:
+	signoff validate signoff/$(DESIGN)_$(ECO2).toml
