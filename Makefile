@@ -174,13 +174,15 @@ picture: $(ECO_FLOW_DIR)/6_final.def flow/picture.py
 # it on their layer, a minimum spacing (0.024 um) wider than the pin on each
 # side. The rule report is kept whatever it finds, and views-check judges its
 # counts.
-# Release 1.1's views come from the ECO'd database.
-VIEW_FLOW_DIR := $(ECO_FLOW_DIR)
-VIEW_CONFIG  := $(DESIGN)_$(ECO)
+# Release 1.2's views come from the recovered database, with an SDC of the
+# capture mode beside those of func and shift. The SDC sessions of a corner
+# run side by side, one a mode and each at THREADS.
+VIEW_FLOW_DIR := $(ECO2_FLOW_DIR)
+VIEW_CONFIG  := $(DESIGN)_$(ECO2)
 VIEW_DIR     := $(BUILD)/views
 VIEW_LOGS    := $(BUILD)/views_logs
 VIEW_CORNERS := SS TT FF
-VIEW_MODES   := func shift
+VIEW_MODES   := func shift capture
 VIEW_GATES   := $(VIEW_LOGS)/liberty
 
 # CORNER stands for the corner in each name.

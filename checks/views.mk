@@ -10,14 +10,15 @@ VIEW_DIR       ?= $(BUILD)/views
 STA            ?= sta
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 SIGNOFF_SLACK  ?= $(BUILD)/signoff_slack
+VIEW_CHECK_DIR ?= $(BUILD)/views_check
 
 VIEWS_CHECK = $(KLAYOUT_PYTHON) checks/views_check.py --views $(VIEW_DIR) --design $(DESIGN) \
               --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) --committed $(VIEW_MODES:%=constraints/%.sdc) \
               --def $(VIEW_FLOW_DIR)/6_final.def --signoff $(SIGNOFF_SLACK)/report.json \
               --libs "$(VIEW_LIBS)" --lef-dir $(PLATFORM)/lef \
-              --pnr "$(PNR)" --sta "$(STA) -no_splash -threads $(THREADS) -exit" --out $(BUILD)/views_check
+              --pnr "$(PNR)" --sta "$(STA) -no_splash -threads $(THREADS) -exit" --out $(VIEW_CHECK_DIR)
 
-.PHONY: views-check views-check-selftest views-model-check views-model-check-selftest signoff-slack
+.PHONY: views-check views-check-selftest views-model-check views-model-check-selftest reset-bound signoff-slack
 
 # ----------------------------------------------------------------------------
 # Sign-off's slack of the routed database
@@ -51,3 +52,11 @@ views-model-check: $(VIEW_GATE_LIBS)
 
 views-model-check-selftest: $(VIEW_GATE_LIBS)
 	$(VIEWS_CHECK) --models --selftest
+
+# ----------------------------------------------------------------------------
+# Chip bound of the reset ports
+# ----------------------------------------------------------------------------
+# Flat setup slack of each reset port under the functional constraints, one
+# OpenSTA session a corner, and the least of them rounded down to the ps.
+reset-bound: $(VIEW_GATE_LIBS)
+	$(VIEWS_CHECK) --reset-bound

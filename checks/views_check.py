@@ -9,6 +9,7 @@
 import argparse
 import hashlib
 import json
+import math
 import os
 import re
 import shlex
@@ -628,6 +629,44 @@ def signoff_figures(items, args):
 
 
 # ----------------------------------------------------------------------------
+# Chip bound of the reset ports
+# ----------------------------------------------------------------------------
+RESETS = ("core_rst_n", "ring_rst_n")
+
+
+def reset_bound(args, out):
+    """Flat setup slack of each reset port at every corner; the least, rounded down, is the chip's bound."""
+    slacks = {reset: {} for reset in RESETS}
+    failed = False
+    for corner in args.corners:
+        try:
+            flat = flat_ports(args, "func", corner, out)
+        except (OSError, ValueError, KeyError) as error:
+            print(f"reset      {corner}  cannot time the netlist: {error}", flush=True)
+            failed = True
+            continue
+        if flat["faults"]:
+            print(f"reset      {corner}  {len(flat['faults'])} warnings: {flat['faults'][0].strip()[:100]}", flush=True)
+            failed = True
+        for reset in RESETS:
+            setup = flat["ports"].get(reset, (None, None, None))[1]
+            if setup is None:
+                print(f"reset      {reset:<12} {corner}  no timed path", flush=True)
+                failed = True
+                continue
+            slacks[reset][corner] = setup
+            print(f"reset      {reset:<12} {corner}  flat setup slack {setup:.3f} ps ({flat['seconds']:.0f} s)", flush=True)
+    if failed:
+        print("no bound: a corner or a reset port was not timed")
+        return 1
+    for reset, corners in slacks.items():
+        corner = min(corners, key=corners.get)
+        print(f"bound      {reset:<12} {math.floor(corners[corner])} ps, from {corners[corner]:.3f} ps at {corner} "
+              f"of {' '.join(args.corners)}")
+    return 0
+
+
+# ----------------------------------------------------------------------------
 # Self-test
 # ----------------------------------------------------------------------------
 def shift_arc(text, pin, timing_type, tables, shift, early=False):
@@ -732,6 +771,39 @@ def selftest_models(args, out, expect, caught):
                                                              tag="_truncated"))
 
 
+def selftest_capture(args, out, committed, figures, expect, caught):
+    """Capture SDC without its reset cases, and sign-off's capture figures at SS one moved by 1 ps and one
+    taken out."""
+    written = os.path.join(args.views, f"{args.design}.capture.SS.sdc")
+    uncased = os.path.join(out, "capture_SS_uncased.sdc")
+    with open(uncased, "w") as copy:
+        copy.write(re.sub(r"^set_case_analysis 1 \[get_ports \{(core|ring)_rst_n\}\]\n", "", open(written).read(),
+                          flags=re.M))
+    expect("capture SDC without the reset cases",
+           lambda probe: read_sdc_text(probe, uncased, committed, "capture SS"))
+
+    # Both figures go wrong in one session. Each must miss for its own reason:
+    # the moved one by its difference, the missing one by its absence.
+    setup, hold = "setup_slack_capture_SS_ns", "hold_slack_capture_SS_ns"
+    damaged = dict(figures)
+    if setup in damaged:
+        damaged[setup] += 0.001
+    damaged.pop(hold, None)
+    probe = Items()
+    read_timing(probe, args, damaged, "capture", "SS", written, out)
+    rows = {row[1]: row for row in probe.rows}
+    moved = rows.get("setup capture SS")
+    difference = re.search(r"\(difference ([-+][\d.]+)", moved[3]) if moved else None
+    for name, found in (("capture setup figure 1 ps off",
+                         setup in figures and difference is not None and not moved[2]
+                         and abs(abs(float(difference.group(1))) - 1.0) < 0.1),
+                        ("capture hold figure missing",
+                         "hold capture SS" in rows and not rows["hold capture SS"][2]
+                         and "no sign-off figure" in rows["hold capture SS"][3])):
+        caught.append((name, found))
+        print(f"selftest {name:<36} {'caught' if found else 'NOT CAUGHT'}", flush=True)
+
+
 def selftest(args, out, models_only=False):
     """Each damaged copy must be caught by the read that it aims at."""
     caught = []
@@ -768,6 +840,9 @@ def selftest(args, out, models_only=False):
     figures = json.load(open(args.signoff)).get("figures", {})
     expect("setup uncertainty 10 ps more",
            lambda probe: read_timing(probe, args, figures, "func", "SS", looser, out))
+
+    if "capture" in committed:
+        selftest_capture(args, out, committed["capture"], figures, expect, caught)
 
     lef = os.path.join(args.views, f"{args.design}.lef")
     text = open(lef).read()
@@ -828,10 +903,13 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--selftest", action="store_true")
     parser.add_argument("--models", action="store_true", help="only the timing models against flat timing")
+    parser.add_argument("--reset-bound", action="store_true", help="only the chip's bound of each reset port")
     args = parser.parse_args()
     args.checks = os.path.dirname(os.path.abspath(__file__))
     os.makedirs(args.out, exist_ok=True)
 
+    if args.reset_bound:
+        sys.exit(reset_bound(args, args.out))
     if args.selftest:
         sys.exit(selftest(args, os.path.join(args.out, "selftest"), args.models))
 

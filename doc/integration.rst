@@ -350,9 +350,9 @@ gate out. A chip run must therefore bound its own path from the reset source
 to each reset pin of the block as the table below gives. The bound is the
 flat slack of the path to the bypass gate at SS with the port driver of
 section 9, which is the least of the three corners, rounded down. The
-figures are those of the release 1.1 layout (run 027); for another layout,
-``make views-model-check`` writes the flat slack of every port into
-``build/views_check/model_func_CORNER.rpt``.
+figures are those of the release 1.1 layout (run 027). For another layout,
+``make reset-bound`` times the hand-off netlist and SPEF flat under the
+functional SDC of each corner and prints both bounds.
 
 ==============  ==========================  ===================================
 Reset           Chip path to the pin, max   Block path to the bypass gate, SS
@@ -490,8 +490,9 @@ View                              Contents
 ``meknes_lce.CORNER.lib``         timing model of each corner
 ``meknes_lce.lef``                abstract of the L with the notch, the pin
                                   channels and the reserved tracks open
-``meknes_lce.MODE.CORNER.sdc``    stand-alone SDC of ``func`` and ``shift`` at
-                                  each corner, every delay a number
+``meknes_lce.MODE.CORNER.sdc``    stand-alone SDC of ``func``, ``shift`` and
+                                  ``capture`` at each corner, every delay a
+                                  number
 ``meknes_lce.rules.rpt``          the product rules report
 ================================  ==============================================
 
