@@ -273,6 +273,85 @@ them.
        ``CODING`` in the first cycle after each reset; the unmapped-index
        case at an index still outside the map)
 
+The change after release 1.1 that times scan capture and takes back the hold
+buffers that no mode needs (Meknes-LCE lane specification, section 12) was
+reviewed in the same way, by a reviewer who had no part in it and had the
+requirements, the plan of the change and the released design's constraints,
+ECO stage and records. The six faults shown were fixed in the plan before the
+change was made, and the table below lists them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - With the shift mode's 2 ns outside, ``mc_return_data[194]`` into
+       ``u_return_input`` misses setup against the 937.5 ps capture clock
+       by over 1 ns, and against a 10 ns tester clock by about 1.7 ns, as
+       does every functional port.
+     - high
+     - In ``capture`` the functional ports keep their functional budgets,
+       counted from the mean arrival of their clock.
+     - the capture mode's port paths in the starting run on release 1.1's
+       database and in sign-off of release 1.2, and the capture SDC's port
+       delays read back by ``make views-check``
+   * - C2
+     - With ``scan_mode`` high the raw ``core_rst_n`` reaches every reset
+       register and clock-gate enable of the core, and ``ring_rst_n`` the
+       ring node's 122 registers, while the reset crossings are listed for
+       ``func`` only.
+     - high
+     - The capture SDC holds both reset ports at 1 by case analysis, because
+       the tester holds them inactive through capture, and the integration
+       notes say so.
+     - sign-off's crossing and constraint checks in ``capture`` with no
+       unlisted crossing, and the capture row of the integration notes
+   * - C3
+     - At FF ``ring_clk`` reaches its registers at about 40 ps and
+       ``core_clk`` at 175 to 193 ps, so a ring-to-core path shorter than
+       about 135 ps captures the new value if both clocks pulse together.
+     - high
+     - A capture pulses one domain or masks the other domain's registers,
+       so the crossings stay those of ``func``. The integration notes give
+       the chip's test this rule.
+     - the capture rule of the integration notes, and the capture mode's
+       crossings in sign-off
+   * - C4
+     - ``hold41749/Y`` (376 ps) and ``hold41750/Y`` (362 ps) were over the
+       320 ps slew limit at SS in run 020 before the slew repair sized them
+       up. Sizing them back passes every hold and setup test.
+     - medium
+     - The slew and load repair's cells are not candidates, and every
+       candidate keeps the specification's 20% slew and load margins at
+       every corner.
+     - the recovery stage's electrical report at every corner, and sign-off's
+       electrical check
+   * - C5
+     - Joined nets are routed only at the end, so no sign-off reading exists
+       during the edit, and the SRAM margins already hold the 8 ps by which
+       sign-off reads lower there.
+     - medium
+     - Candidates are decided on the flow's extraction with the
+       specification's margins. After routing the stage extracts again,
+       times every mode at every corner and puts back the buffers of any
+       endpoint below its margin.
+     - the stage's margin report after the final extraction, which fails
+       the stage on a miss, and sign-off's hold in all three modes
+   * - C6
+     - Equivalence holds ``scan_en`` at 0, so a stitch buffer removed and
+       joined to the wrong pin passes, as would a removed inverter pair or a
+       restructured gate.
+     - medium
+     - The ``[frozen]`` table keeps ``logic``; equivalence proves function
+       and the scan shift check proves every chain.
+     - sign-off's frozen check with ``logic``, and the scan shift run
+       through every chain of release 1.2's database
+
 2. Status
 =========
 
@@ -342,4 +421,28 @@ E3       ``coding_register`` passes inside ``ring``: the bit kept across a
          first access after each reset, index 12 unmapped (sign-off bench
          check, run 026). Copies of the RTL patch in which a write of
          ``CONTROL`` or a ring reset clears the bit fail it
+C1       The capture mode's port paths keep their functional budgets and
+         pass at every corner: worst input path ``mc_write_ready`` +56.8 ps
+         on release 1.1's database (run 028) and +62.7 ps on release 1.2's
+         (run 030), both at SS. The views check reads back the capture
+         SDC's port delays (``make views-check``)
+C2       With both reset ports held at 1, sign-off's crossing check found no
+         unlisted crossing and no unclocked register in ``capture``, and its
+         constraint check every path bounded (runs 028 and 030); the
+         integration notes, section 8, give the rule
+C3       The integration notes, section 8, give the chip's test the rule of
+         one clock domain a capture; the crossing check passed in
+         ``capture`` with the crossings of ``func`` (runs 028 and 030)
+C4       The slew and load repair's 10 cells were not candidates; the
+         recovery stage's electrical reports at SS, TT and FF list no
+         violation, and sign-off's electrical check passed 19 of 19 items
+         (run 030)
+C5       The stage's final check on a new extraction found every margin met
+         in all three modes at every corner; tightened to 6 ps in a scratch
+         run it stopped the stage, and its put-back rounds, tightened to
+         5.5 ps, put 11 buffers back (run 030). Sign-off's hold passed in
+         all three modes, worst +2.2 ps at FF (run 030)
+C6       Sign-off's frozen check with ``logic`` passed 10 of 10 items, and
+         the scan shift check shifted all 17 chains of release 1.2's netlist
+         (run 030)
 =======  ===================================================================

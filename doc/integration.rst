@@ -436,15 +436,43 @@ functional  0              0            ``core_clk`` 937.5 ps, ``ring_clk``
                                         10 ns
 shift       1              1            both clocks 10 ns, 2 ns outside on
                                         every port
-capture     1              0            not constrained
+capture     1              0            ``core_clk`` 937.5 ps, ``ring_clk``
+                                        10 ns, functional port budgets,
+                                        both resets held high
 ==========  =============  ===========  =====================================
 
 ``scan_en`` is also the test enable of every clock gate, so every gated
 register shifts. ``scan_mode`` bypasses the reset synchronizers, so the
 tester controls the resets from the ports and holds both high while it
 shifts. No chain ends on the first stage of a synchronizer. The SRAMs are
-not on the chains. No mode of the constraints covers capture, so capture
-with ``scan_mode`` high is not timed by the block.
+not on the chains.
+
+Capture is timed at speed, launch off capture, at the functional periods
+and uncertainty, so one mode covers transition and stuck-at patterns. The
+functional ports keep their functional budgets in capture, counted from
+the mean arrival of their clock as in the functional mode. The chip's test
+must keep two rules that the capture constraints rest on:
+
+* Both reset ports are held high (inactive) through every capture. With
+  ``scan_mode`` high a reset port reaches the reset registers and clock
+  gate enables directly, and no crossing scheme covers it.
+* A capture pulses ``core_clk`` or ``ring_clk``, never both on one tester
+  pulse, or it masks the registers of the other domain. At FF ``ring_clk``
+  reaches its registers at about 40 ps and ``core_clk`` its own at 175 to
+  197 ps, so a shared pulse would capture ring-to-core paths shorter than
+  about 135 ps early. The crossings are therefore those of the functional
+  mode.
+
+The table below gives sign-off's worst capture slack of release 1.2 (run
+030), which equals that of the functional mode at every corner.
+
+======  ==========  ==========  =============================  ============================
+Corner  Setup       Hold        Worst input port, setup        Worst output port, setup
+======  ==========  ==========  =============================  ============================
+SS      +55.2 ps    +14.0 ps    ``mc_write_ready`` +62.7 ps    ``scan_out[8]`` +170.1 ps
+TT      +167.6 ps   +8.4 ps     ``mc_write_ready`` +167.6 ps   ``scan_out[8]`` +252.9 ps
+FF      +226.7 ps   +2.2 ps     ``mc_write_ready`` +226.7 ps   ``scan_out[8]`` +299.4 ps
+======  ==========  ==========  =============================  ============================
 
 9. Port timing
 ==============

@@ -43,6 +43,8 @@ Run  Netlist and change          Stage        WNS (ps)  TNS (ps)  Hold      Over
      1.0 (release 1.1)
 027  release 1.1, clean clone    sign-off     +55.1     0         +13.2     0         0      28,372
      of 190e48e                  (release)
+030  hold recovery on release    sign-off     +55.2     0         +2.2      0         0      26,740
+     1.1 (release 1.2)
 ===  ==========================  ===========  ========  ========  ========  ========  =====  ===========
 
 Run 019 is the first run of the post-route ECO stage, on run 014's routed
@@ -64,7 +66,14 @@ the estimate of the store_raw ECO, written before its first run. Run 026 is
 that ECO on the rebuilt release 1.0 database, signed off with its own
 configuration and ``--record``, and run 027 the release run of commit
 190e48e (``v1.1``) from a clean clone, with the views of release 1.1 built
-and read back there; the slack and area of both are sign-off's.
+and read back there; the slack and area of both are sign-off's. Record 028
+gives the starting figures of release 1.2 on release 1.1's database (power
+by group and unit, repair cells, hold spread, the SRAM correlation and the
+first timing of the capture mode), and record 029 the estimate of the hold
+recovery, written before its first complete run. Run 030 is that recovery
+on the rebuilt release 1.1 database, signed off with its own configuration
+and ``--record``; its slack and area are sign-off's, and its hold is the
+worst of the three modes.
 
 ``runs/signoff.csv`` is generated: sign-off writes it with the figures of a
 whole run made by ``make signoff``, which passes ``--record``, and it is
