@@ -620,7 +620,11 @@ def signoff_figures(items, args):
     inputs = report.get("inputs", {})
     ours = {"def": sha256(args.def_file)}
     ours.update({os.path.basename(path): sha256(path) for path in args.committed})
-    theirs = {"def": next((digest for name, digest in inputs.items() if name.endswith(".def")), None)}
+    # A configuration with a [frozen] start lists two DEFs; the one that
+    # counts is the DEF of these views.
+    theirs = {"def": next((digest for name, digest in inputs.items()
+                           if name.endswith(".def") and os.path.realpath(name) == os.path.realpath(args.def_file)),
+                          None)}
     theirs.update({os.path.basename(name): digest for name, digest in inputs.items() if name.endswith(".sdc")})
     same = all(theirs.get(key) == value for key, value in ours.items())
     items.add("signoff", "report", same and "figures" in report,
