@@ -45,6 +45,8 @@ Run  Netlist and change          Stage        WNS (ps)  TNS (ps)  Hold      Over
      of 190e48e                  (release)
 030  hold recovery on release    sign-off     +55.2     0         +2.2      0         0      26,740
      1.1 (release 1.2)
+031  release 1.0, whole run of  sign-off     +55.1     0         +13.2     0         0      28,359
+     its configuration
 ===  ==========================  ===========  ========  ========  ========  ========  =====  ===========
 
 Run 019 is the first run of the post-route ECO stage, on run 014's routed
@@ -73,7 +75,9 @@ first timing of the capture mode), and record 029 the estimate of the hold
 recovery, written before its first complete run. Run 030 is that recovery
 on the rebuilt release 1.1 database, signed off with its own configuration
 and ``--record``; its slack and area are sign-off's, and its hold is the
-worst of the three modes.
+worst of the three modes. Run 031 is the whole sign-off of release 1.0's
+configuration on its rebuilt database, which ended SIGNOFF PASS with the
+recorded figures unchanged.
 
 ``runs/signoff.csv`` is generated: sign-off writes it with the figures of a
 whole run made by ``make signoff``, which passes ``--record``, and it is
