@@ -45,8 +45,8 @@ Run  Netlist and change          Stage        WNS (ps)  TNS (ps)  Hold      Over
      of 190e48e                  (release)
 030  hold recovery on release    sign-off     +55.2     0         +2.2      0         0      26,740
      1.1 (release 1.2)
-031  release 1.0, whole run of  sign-off     +55.1     0         +13.2     0         0      28,359
-     its configuration
+031  release 1.0, whole run      sign-off     +55.1     0         +13.2     0         0      28,359
+     of its configuration
 ===  ==========================  ===========  ========  ========  ========  ========  =====  ===========
 
 Run 019 is the first run of the post-route ECO stage, on run 014's routed
