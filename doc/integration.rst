@@ -352,7 +352,8 @@ flat slack of the path to the bypass gate at SS with the port driver of
 section 9, which is the least of the three corners, rounded down. The
 figures are those of the release 1.1 layout (run 027). For another layout,
 ``make reset-bound`` times the hand-off netlist and SPEF flat under the
-functional SDC of each corner and prints both bounds.
+functional SDC of each corner and prints both bounds. On the views of
+release 1.2 it gave the same bounds (875.313 and 907.893 ps at SS).
 
 ==============  ==========================  ===================================
 Reset           Chip path to the pin, max   Block path to the bypass gate, SS
