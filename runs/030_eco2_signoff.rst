@@ -141,8 +141,10 @@ of 10 items: ports, pins, pin order, outline, placement (the removals
 allowed by the ``hold*`` exception), clock tree, ``logic``, and the M8 and
 M9 layers unchanged, and no listed exception without a change. With
 ``logic`` kept, the netlists differ only in buffers and sizes (C6).
-Equivalence with release 1.1's synthesis and RTL passed, and the scan
-shift check shifted every chain of the new netlist (section 5). The table
+Sign-off's equivalence with release 1.1's synthesis and RTL passed, both
+proofs of ``make equiv-eco2`` found the netlist equivalent to release
+1.1's synthesis and to its patched RTL, and the scan shift check shifted
+every chain of the new netlist (section 5). The table
 below sets the ECO's figures against the goals of the estimate (run 029).
 
 =================  ==============  =================  ========

@@ -47,6 +47,8 @@ Run  Netlist and change          Stage        WNS (ps)  TNS (ps)  Hold      Over
      1.1 (release 1.2)
 031  release 1.0, whole run      sign-off     +55.1     0         +13.2     0         0      28,359
      of its configuration
+032  release 1.2, clean clone    sign-off     +55.2     0         +2.2      0         0      26,740
+     of 511ee59                  (release)
 ===  ==========================  ===========  ========  ========  ========  ========  =====  ===========
 
 Run 019 is the first run of the post-route ECO stage, on run 014's routed
@@ -77,7 +79,9 @@ on the rebuilt release 1.1 database, signed off with its own configuration
 and ``--record``; its slack and area are sign-off's, and its hold is the
 worst of the three modes. Run 031 is the whole sign-off of release 1.0's
 configuration on its rebuilt database, which ended SIGNOFF PASS with the
-recorded figures unchanged.
+recorded figures unchanged. Run 032 is the release run of commit 511ee59
+from a clean clone: its record check found run 030's figures again, and
+the release bars failed on the one open goal of the recovery.
 
 ``runs/signoff.csv`` is generated: sign-off writes it with the figures of a
 whole run made by ``make signoff``, which passes ``--record``, and it is
