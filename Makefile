@@ -148,11 +148,11 @@ include eco/eco2.mk
 
 # The README's picture of the released layout: placement only, cells
 # coloured by unit
-picture: $(ECO_FLOW_DIR)/6_final.def flow/picture.py
-	$(KLAYOUT_PYTHON) flow/picture.py --def $(ECO_FLOW_DIR)/6_final.def --out doc/layout.png \
+picture: $(ECO2_FLOW_DIR)/6_final.def flow/picture.py
+	$(KLAYOUT_PYTHON) flow/picture.py --def $(ECO2_FLOW_DIR)/6_final.def --out doc/layout.png \
 	    --lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	          $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x64.lef \
-	    > $(ECO_FLOW_DIR)/6_picture.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/6_picture.log; exit 1; }
+	    > $(ECO2_FLOW_DIR)/6_picture.log 2>&1 || { tail -20 $(ECO2_FLOW_DIR)/6_picture.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -6,7 +6,7 @@ ECO2           := eco2
 ECO2_DIR       := $(BUILD)/$(ECO2)
 ECO2_FLOW_DIR  := $(ECO2_DIR)/flow
 CAPTURE_SDC    := constraints/capture.sdc
-RECOVER_TCL    := $(FLOORPLAN_TCL) flow/recover.tcl tools/hooks/pre_route.tcl
+RECOVER_TCL    := $(FLOORPLAN_TCL) flow/recover.tcl flow/recover_timing.tcl flow/recover_check.tcl tools/hooks/pre_route.tcl
 REPAIR_LISTS   := $(FLOW_DIR)/4_cts_repairs.tsv $(FLOW_DIR)/5_1_repairs.tsv $(FLOW_DIR)/6_eco_repairs.tsv
 
 .PHONY: eco2 eco2-spef eco2-gds equiv-eco2 signoff-1.1
@@ -23,12 +23,22 @@ $(eval $(call stamp,eco2_layout,$(ECO_FLOW_DIR)/6_final.odb $(REPAIR_LISTS) $(FU
 eco2: $(ECO2_FLOW_DIR)/6_final.odb
 $(ECO2_FLOW_DIR)/6_final.odb: $(STAMPS)/eco2_layout.sha
 	@mkdir -p $(ECO2_FLOW_DIR)
+	rm -f $(ECO2_FLOW_DIR)/6_final.odb $(ECO2_FLOW_DIR)/6_check_*.log
 	FLOW_BUILD=$(abspath $(ECO2_FLOW_DIR)) FLOW_ECO_START=$(abspath $(ECO_FLOW_DIR))/6_final.odb \
 	FLOW_REPAIR_LISTS="$(abspath $(REPAIR_LISTS))" \
 	  $(PNR) flow/recover.tcl > $(ECO2_FLOW_DIR)/6_recover.log 2>&1 \
 	  || { grep '^recover' $(ECO2_FLOW_DIR)/6_recover.log; tail -30 $(ECO2_FLOW_DIR)/6_recover.log; exit 1; }
-	@sed -n '/^recover before:/,/^recover: [em]/p;/^recover:/p' $(ECO2_FLOW_DIR)/6_recover.log \
+	@sed -n '/^recover before:/,/^recover: /p;/^recover:/p' $(ECO2_FLOW_DIR)/6_recover.log \
 	  | grep -v '^wrote\|^\[' | uniq || true
+	for round in 1 2 3 4; do \
+	  FLOW_BUILD=$(abspath $(ECO2_FLOW_DIR)) FLOW_CHECK_ROUND=$$round \
+	    $(PNR) flow/recover_check.tcl > $(ECO2_FLOW_DIR)/6_check_$$round.log 2>&1 \
+	    || { grep '^recover' $(ECO2_FLOW_DIR)/6_check_$$round.log; tail -30 $(ECO2_FLOW_DIR)/6_check_$$round.log; exit 1; }; \
+	  test -f $(ECO2_FLOW_DIR)/6_recover_again || break; \
+	done
+	@sed -n '/^recover after:/,/^recover: [em]/p;/^recover:/p' $(ECO2_FLOW_DIR)/6_check_*.log \
+	  | grep -v '^wrote\|^\[' | uniq || true
+	test -f $(ECO2_FLOW_DIR)/6_final.odb
 
 eco2-spef: $(ECO2_FLOW_DIR)/6_final.spef
 $(ECO2_FLOW_DIR)/6_final.spef: $(ECO2_FLOW_DIR)/6_final.odb flow/extract.tcl
@@ -58,7 +68,7 @@ HOLD_FLOW_DIR  ?= $(ECO2_FLOW_DIR)
 POWER_SIGNOFF  ?= $(BUILD)/signoff/$(DESIGN)_$(ECO2)
 POWER_BEFORE   ?=
 
-.PHONY: hold-table power-breakdown
+.PHONY: hold-table power-breakdown rerouted-nets
 
 hold-table: $(HOLD_FLOW_DIR)/6_final.odb $(HOLD_FLOW_DIR)/6_final.spef $(REPAIR_LISTS)
 	for mode in func shift capture; do \
@@ -77,6 +87,12 @@ power-breakdown:
 	    $(if $(POWER_BEFORE),--compare $(POWER_SIGNOFF)/power/instances.tsv \
 	      --compare-netlist $(POWER_SIGNOFF)/layout/final.v) \
 	    --repairs $(REPAIR_LISTS)
+
+# Nets that the removals changed, and the most removals that the goal on
+# nets allows with the runs of removed buffers as found
+rerouted-nets: $(ECO2_FLOW_DIR)/6_final.odb
+	$(PYTHON) eco/rerouted_nets.py --start $(ECO_FLOW_DIR)/6_final.v --final $(ECO2_FLOW_DIR)/6_final.v \
+	    --config signoff/$(DESIGN)_$(ECO2).toml
 
 # ----------------------------------------------------------------------------
 # Continuous integration

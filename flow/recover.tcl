@@ -2,131 +2,10 @@
 # recover.tcl : hold buffer recovery on the routed database
 # ============================================================================
 
-source [file join [file dirname [info script]] settings.tcl]
-source [file join [file dirname [info script]] outline.tcl]
-source [file join [file dirname [info script]] rules.tcl]
-
-set modes   {func shift capture}
-set corners {SS TT FF}
-set constraints [file normalize [file join [file dirname [info script]] .. constraints]]
-
-# ----------------------------------------------------------------------------
-# Views and database
-# ----------------------------------------------------------------------------
-read_lef $tech_lef
-foreach lef $cell_lefs {
-    read_lef $lef
-}
-foreach corner $corners {
-    foreach lib [corner_libs $corner] {
-        read_liberty $lib
-    }
-}
-read_db $::env(FLOW_ECO_START)
-source $platform/setRC.tcl
-set_dont_use $dont_use
-
-set_routing_layers -signal $signal_layers
-route_trunks_high
-if {[info exists ::env(FLOW_PRE_ROUTE_HOOK)]} {
-    source $::env(FLOW_PRE_ROUTE_HOOK)
-}
-
-# ----------------------------------------------------------------------------
-# Margins
-# ----------------------------------------------------------------------------
-# The specification's ECO margins (Meknes-LCE specification, section 9), on
-# the flow's extraction. A scratch run may tighten the final check or the
-# put-back rounds alone, to see each act.
-set setup_margin 10
-set hold_margin  5
-set limit_share  0.8
-set check_hold_margin $hold_margin
-if {[info exists ::env(FLOW_CHECK_HOLD_MARGIN)]} {
-    set check_hold_margin $::env(FLOW_CHECK_HOLD_MARGIN)
-}
-set put_back_margin $hold_margin
-if {[info exists ::env(FLOW_PUT_BACK_MARGIN)]} {
-    set put_back_margin $::env(FLOW_PUT_BACK_MARGIN)
-}
-
-# ----------------------------------------------------------------------------
-# Modes and corners
-# ----------------------------------------------------------------------------
-set ::clock_tree_built 1
-foreach mode $modes {
-    read_sdc -mode $mode $constraints/$mode.sdc
-}
-
-proc extract {spef} {
-    global platform
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $spef
-    read_spef -name flow $spef
-}
+set start_db $::env(FLOW_ECO_START)
+source [file join [file dirname [info script]] recover_timing.tcl]
 
 extract $build/6_2_recover_before.spef
-foreach mode $modes {
-    foreach corner $corners {
-        define_scene ${mode}_$corner -mode $mode -liberty [corner_libs $corner] -spef flow
-    }
-}
-foreach mode $modes {
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-}
-set_mode func
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-proc worst_slack {scene delay} {
-    set worst ""
-    foreach path [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 1] {
-        set slack [get_property $path slack]
-        if {$worst eq "" || $slack < $worst} {
-            set worst $slack
-        }
-    }
-    return $worst
-}
-
-proc recover_report {label} {
-    global build modes corners
-    set file $build/6_recover_$label.rpt
-    set out [open $file w]
-    foreach mode $modes {
-        foreach corner $corners {
-            set scene ${mode}_$corner
-            puts $out [format "%-8s %-3s setup %8.1f  hold %6.1f" $mode $corner \
-                           [worst_slack $scene max] [worst_slack $scene min]]
-        }
-    }
-    close $out
-    report_check_types -max_slew -max_capacitance -violators >> $file
-    puts "recover $label:"
-    puts [exec cat $file]
-}
-
-# Hold misses by endpoint, over every mode and corner
-proc hold_misses {margin} {
-    global modes corners
-    set misses [dict create]
-    foreach mode $modes {
-        foreach corner $corners {
-            foreach path [find_timing_paths -scenes ${mode}_$corner -path_delay min \
-                              -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
-                set pin [get_full_name [get_property $path endpoint]]
-                set slack [get_property $path slack]
-                if {![dict exists $misses $pin] || $slack < [dict get $misses $pin]} {
-                    dict set misses $pin $slack
-                }
-            }
-        }
-    }
-    return $misses
-}
-
 recover_report before
 
 # ----------------------------------------------------------------------------
@@ -154,8 +33,7 @@ foreach file $::env(FLOW_REPAIR_LISTS) {
     close $in
 }
 
-# The SRAM inputs keep their paths as they are: sign-off reads hold there
-# below the flow's extraction, and the cause was not found.
+# Cells on SRAM input paths, counted for the report
 set sram_cone [dict create]
 set queue {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -252,7 +130,7 @@ if {[info exists ::env(FLOW_RECOVER_LIMIT)]} {
 }
 set tried 0
 set removed {}
-set kept_sram 0
+set removed_sram 0
 set kept_timing 0
 set kept_port 0
 set put_back 0
@@ -261,7 +139,9 @@ set put_back 0
 # That delay is read on the worst early path through them, and the buffer is
 # removed only where the slack left is a guard above the margin. On 600
 # removals in release 1.1's database the slack read after a removal was never
-# more than 0.9 ps below this prediction (run 029).
+# more than 0.9 ps below this prediction (run 029). That reading keeps the
+# joined net's parasitics from before the edit, so the check after routing
+# still finds a few endpoints below the margin and puts their buffers back.
 set removal_guard 1.0
 
 proc loads_of {name} {
@@ -271,14 +151,6 @@ proc loads_of {name} {
         lappend loads [get_full_name $pin]
     }
     return $loads
-}
-
-# Puts a removed buffer back in front of the same loads, at its old place.
-proc put_back {master location loads} {
-    global put_back
-    insert_buffer -buffer_cell $master -load_pins [get_pins $loads] -location $location \
-        -buffer_name hold_back -net_name hold_back_net
-    incr put_back
 }
 
 # Stage delay of a buffer on the worst early path through its loads, and the
@@ -340,10 +212,6 @@ foreach name $hold_buffers {
     if {$limit >= 0 && $tried >= $limit} break
     if {[dict exists $slew_load $name]} continue
     if {[llength [get_cells -quiet $name]] == 0} continue
-    if {[dict exists $sram_cone $name]} {
-        incr kept_sram
-        continue
-    }
     set in_net  [get_nets -of_objects [get_pins $name/A]]
     set out_net [get_nets -of_objects [get_pins $name/Y]]
     set drivers [get_pins -quiet -of_objects $in_net -filter "direction == output"]
@@ -366,13 +234,15 @@ foreach name $hold_buffers {
     incr tried
     if {[try_removal $name]} {
         lappend removed $name
+        if {[dict exists $sram_cone $name]} {
+            incr removed_sram
+        }
     } else {
         incr kept_timing
     }
 }
-puts "recover: [llength $removed] hold buffers removed of $tried tried;\
-      kept $kept_timing for timing or limits, $kept_sram on SRAM input paths, $kept_port at ports;\
-      $put_back put back"
+puts "recover: [llength $removed] hold buffers removed of $tried tried, $removed_sram of them on SRAM input paths;\
+      kept $kept_timing for timing or limits, $kept_port at ports; $put_back put back"
 
 # ----------------------------------------------------------------------------
 # Sizing back
@@ -389,7 +259,7 @@ set sized_back {}
 set kept_size 0
 dict for {name master} $resized_from {
     if {$limit >= 0 && [llength $sized_back] + $kept_size >= $limit} break
-    if {[dict exists $slew_load $name] || [dict exists $sram_cone $name] || ![string match hold* $name]} continue
+    if {[dict exists $slew_load $name] || ![string match hold* $name]} continue
     set inst [get_cells -quiet $name]
     if {[llength $inst] == 0 || [get_property $inst ref_name] eq $master} continue
     if {[cell_area [get_property $inst ref_name]] <= [cell_area $master]} continue
@@ -433,136 +303,10 @@ puts "recover: [llength $sized_back] cells sized back; kept $kept_size for timin
 # ----------------------------------------------------------------------------
 # Placement and routing of the changed cells
 # ----------------------------------------------------------------------------
-proc legalize_changed {} {
-    global before
-    set block [ord::get_db_block]
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
-        }
-    }
-    apply_padding
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-}
-
-# Nets of new, resized or moved cells lose their wires; nets that a removal
-# joined lost them already.
-proc route_changed {label} {
-    global before build
-    set block [ord::get_db_block]
-    set touched [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            dict set touched [$net getName] $net
-        }
-    }
-    foreach net [dict values $touched] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "recover: [dict size $touched] nets of changed cells to route again"
-    global_route -end_incremental -congestion_report_file $build/6_2_recover_congestion_$label.rpt
-    detailed_route -output_drc $build/6_2_recover_drc_$label.rpt -verbose 1
-}
-
 legalize_changed
 route_changed 1
-
-# ----------------------------------------------------------------------------
-# Final check, with buffers put back where an endpoint misses
-# ----------------------------------------------------------------------------
-# The joined nets were only estimated during the edit, so every mode and
-# corner is timed again on a new extraction. An endpoint below its margin
-# gets a hold buffer back in front of it, and the changed nets are routed
-# again, for at most three rounds.
-for {set round 1} {$round <= 3} {incr round} {
-    extract $build/6_2_recover_after.spef
-    set misses [hold_misses $put_back_margin]
-    if {[dict size $misses] == 0} break
-    puts "recover: round $round, [dict size $misses] endpoints below the hold margin"
-    remove_fillers
-    global_route -start_incremental
-    dict for {pin slack} $misses {
-        set box [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]] getBBox]
-        put_back BUFx2_ASAP7_75t_L [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] [list $pin]
-    }
-    legalize_changed
-    route_changed [expr {$round + 1}]
-}
-puts "recover: $put_back hold buffers put back"
-
 filler_placement $fill_cells
 global_connect
-check_placement -verbose
-
-extract $build/6_2_recover_after.spef
-recover_report after
-foreach corner $corners {
-    report_check_types -max_slew -max_capacitance -max_fanout -scenes [list func_$corner shift_$corner capture_$corner] \
-        > $build/6_recover_electrical_$corner.rpt
-}
-
-# ----------------------------------------------------------------------------
-# Margin check
-# ----------------------------------------------------------------------------
-# A missed margin stops the stage unless the project's pending list holds
-# it under repair:ITEM, with its figure and cause.
-set misses [dict create]
-foreach mode $modes {
-    foreach corner $corners {
-        set scene ${mode}_$corner
-        set slack [worst_slack $scene min]
-        if {$slack < $check_hold_margin} {
-            dict set misses hold_${mode}_$corner "hold $mode $corner $slack below $check_hold_margin"
-        }
-        set slack [worst_slack $scene max]
-        if {$slack < $setup_margin} {
-            dict set misses setup_${mode}_$corner "setup $mode $corner $slack below $setup_margin"
-        }
-    }
-}
-set electrical [llength [regexp -all -inline {\(VIOLATED\)} [exec cat {*}[glob $build/6_recover_electrical_*.rpt]]]]
-if {$electrical > 0} {
-    dict set misses electrical "$electrical slew, capacitance or fanout violations"
-}
-
-set pending {}
-set pending_file [file join [file dirname [info script]] .. tb pending]
-if {[file exists $pending_file]} {
-    foreach line [split [exec cat $pending_file] "\n"] {
-        if {[regexp {^repair:(\S+)\s+\S} $line -> item]} {
-            lappend pending $item
-        }
-    }
-}
-set unlisted 0
-dict for {item text} $misses {
-    if {$item in $pending} {
-        puts "recover: margin missed, listed as pending: $text"
-    } else {
-        puts "recover: margin missed: $text"
-        incr unlisted
-    }
-}
-if {[dict size $misses] == 0} {
-    puts "recover: every margin met"
-}
 
 set out [open $build/6_recover_cells.tsv w]
 puts $out "change\tinstance\tmaster"
@@ -574,12 +318,4 @@ foreach name $sized_back {
 }
 close $out
 
-if {$unlisted > 0} {
-    write_db $build/6_recover_missed.odb
-    puts "recover: $unlisted missed margins are not listed in tb/pending"
-    exit 1
-}
-
-write_db      $build/6_final.odb
-write_def     $build/6_final.def
-write_verilog $build/6_final.v
+write_db $build/6_2_recover.odb
