@@ -15,7 +15,7 @@ import klayout.lay as lay
 
 # Units by instance name prefix, first match wins
 UNITS = [
-    ("Release 1.1 ECO",                "#00ff00", ["eco1_", "u_regfile.store_raw"]),
+    ("ECO cells, 1.1 and 1.2",         "#00ff00", ["eco1_", "u_regfile.store_raw", "hold_back"]),
     ("Eviction input",                 "#e6194b", ["u_evict_input."]),
     ("Match array, classifier",        "#f58231", ["u_compressor.u_match.", "u_compressor.u_class."]),
     ("Length scan, packer",            "#ffd700", ["u_compressor."]),
