@@ -423,9 +423,9 @@ E3       ``coding_register`` passes inside ``ring``: the bit kept across a
          ``CONTROL`` or a ring reset clears the bit fail it
 C1       The capture mode's port paths keep their functional budgets and
          pass at every corner: worst input path ``mc_write_ready`` +56.8 ps
-         on release 1.1's database (run 028) and +62.7 ps on release 1.2's
-         (run 030), both at SS. The views check reads back the capture
-         SDC's port delays (``make views-check``)
+         on release 1.1's database (run 028), +62.7 ps on release 1.2's in
+         run 030 and +59.5 ps in run 033, all at SS. The views check reads
+         back the capture SDC's port delays (``make views-check``)
 C2       With both reset ports held at 1, sign-off's crossing check found no
          unlisted crossing and no unclocked register in ``capture``, and its
          constraint check every path bounded (runs 028 and 030); the
@@ -436,13 +436,17 @@ C3       The integration notes, section 8, give the chip's test the rule of
 C4       The slew and load repair's 10 cells were not candidates; the
          recovery stage's electrical reports at SS, TT and FF list no
          violation, and sign-off's electrical check passed 19 of 19 items
-         (run 030)
-C5       The stage's final check on a new extraction found every margin met
-         in all three modes at every corner; tightened to 6 ps in a scratch
-         run it stopped the stage, and its put-back rounds, tightened to
-         5.5 ps, put 11 buffers back (run 030). Sign-off's hold passed in
-         all three modes, worst +2.2 ps at FF (run 030)
+         (runs 030 and 033)
+C5       Run 030's final check read a stale extraction and missed the 5 ps
+         margin at FF (+2.2 ps on a fresh reading). Since run 033 the check
+         runs in a session of its own on a new extraction: it found 30
+         endpoints below the margin, put their buffers back, then one more,
+         and then every margin met in all three modes at every corner
+         (+5.0 ps at FF). Tightened to 6 ps in a scratch run it stopped the
+         stage (run 033); the put-back rounds, tightened to 5.5 ps, put 11
+         buffers back in run 030's scratch run. Sign-off's hold passed in
+         all three modes, worst +2.6 ps at FF (run 033)
 C6       Sign-off's frozen check with ``logic`` passed 10 of 10 items, and
          the scan shift check shifted all 17 chains of release 1.2's netlist
-         (run 030)
+         (runs 030 and 033)
 =======  ===================================================================

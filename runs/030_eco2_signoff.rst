@@ -114,6 +114,16 @@ router's extractor, and on unshared clock branches the two part by up to
 about 3 ps (run 028, section 4). The specification's margins are defined
 on the flow's extraction, and every sign-off hold slack stays positive.
 
+Run 033 later found that explanation incomplete. The stage read its final
+extraction under the name of its first, which its timing scenes never saw,
+so its +5.0 ps rested on the parasitics read before the edit. A fresh
+session on the same final extraction reads +2.2 ps at FF, so the recovery
+of this run missed the 5 ps margin at FF on the flow's extraction. That
++2.2 ps lies at another endpoint than sign-off's +2.2 ps, and the two
+extractions still differ: at sign-off's worst endpoint
+(``u_compressor.u_pack.out_data[161]`` scan input) the fresh session reads
++5.1 ps (run 033, section 1).
+
 The power table of run 027 against run 030 (``make power-breakdown``)
 gives the change by group, in mW. All of it is in the combinational logic,
 where the hold buffers are: their power fell from 2.98 to 1.42 mW.

@@ -49,6 +49,8 @@ Run  Netlist and change          Stage        WNS (ps)  TNS (ps)  Hold      Over
      of its configuration
 032  release 1.2, clean clone    sign-off     +55.2     0         +2.2      0         0      26,740
      of 511ee59                  (release)
+033  recovery checked in fresh   sign-off     +55.2     0         +2.6      0         0      26,650
+     sessions, SRAM paths taken
 ===  ==========================  ===========  ========  ========  ========  ========  =====  ===========
 
 Run 019 is the first run of the post-route ECO stage, on run 014's routed
@@ -81,7 +83,11 @@ worst of the three modes. Run 031 is the whole sign-off of release 1.0's
 configuration on its rebuilt database, which ended SIGNOFF PASS with the
 recorded figures unchanged. Run 032 is the release run of commit 511ee59
 from a clean clone: its record check found run 030's figures again, and
-the release bars failed on the one open goal of the recovery.
+the release bars failed on the one open goal of the recovery. Run 033 is
+the recovery with its margin check in sessions of its own and the SRAM
+input paths' hold buffers as candidates, signed off with ``--record`` on
+commit 1e6d6c1; its hold is the worst of the three modes, and its record
+also corrects the final check of run 030.
 
 ``runs/signoff.csv`` is generated: sign-off writes it with the figures of a
 whole run made by ``make signoff``, which passes ``--record``, and it is
