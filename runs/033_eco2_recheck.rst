@@ -11,7 +11,7 @@ eco2 eco2-spef eco2-gds``) on the release 1.1 database of the earlier runs,
 and again on a new machine from commit 1e6d6c1, whose changes to 8a0169d
 touch only documents: there ``make eco2`` rebuilt releases 1.0, 1.1 and 1.2
 from an empty build folder, and a clean clone of commit 0568652 built the
-same three (section 7). Every build wrote the same netlist and DEF (sha256
+same three (run 034). Every build wrote the same netlist and DEF (sha256
 c5f8398e... of ``6_final.v``, 886cdb46... of ``6_final.def``). ``make
 signoff THREADS=8`` on commit 1e6d6c1 then signed it off. Two
 things changed in the recovery stage. Its margin check now times the
@@ -108,14 +108,14 @@ endpoint with the SRAM inputs less their extra margin, against 5 ps, and
 the SRAM column gives the SRAM inputs' own slack. ``shift`` and
 ``capture`` read as ``func`` in hold, and ``capture`` as ``func`` in setup.
 
-======  ================  ================  ============  ==============
-Corner  Setup func        Setup shift       Hold          SRAM hold
-        before, after     before, after     before, after before, after
-======  ================  ================  ============  ==============
-SS      +45.1, +45.1      +443.1, +442.5    +39.3, +14.4  +93.2, +76.3
-TT      +169.6, +176.9    +592.0, +591.4    +23.2, +8.9   +59.1, +44.7
-FF      +229.9, +235.1    +673.2, +672.5    +11.0, +5.0   +31.0, +25.1
-======  ================  ================  ============  ==============
+======  ================  ================  ==============  ==============
+Corner  Setup func        Setup shift       Hold            SRAM hold
+        before, after     before, after     before, after   before, after
+======  ================  ================  ==============  ==============
+SS      +45.1, +45.1      +443.1, +442.5    +39.3, +14.4    +93.2, +76.3
+TT      +169.6, +176.9    +592.0, +591.4    +23.2, +8.9     +59.1, +44.7
+FF      +229.9, +235.1    +673.2, +672.5    +11.0, +5.0     +31.0, +25.1
+======  ================  ================  ==============  ==============
 
 A scratch run of the check alone on the stage's database, with its final
 margin tightened to 6 ps (``FLOW_CHECK_HOLD_MARGIN=6``, round 4), stopped

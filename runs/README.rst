@@ -51,6 +51,8 @@ Run  Netlist and change          Stage        WNS (ps)  TNS (ps)  Hold      Over
      of 511ee59                  (release)
 033  recovery checked in fresh   sign-off     +55.2     0         +2.6      0         0      26,650
      sessions, SRAM paths taken
+034  release 1.2, clean clone    sign-off     +55.2     0         +2.6      0         0      26,650
+     of 82cc5dd                  (release)
 ===  ==========================  ===========  ========  ========  ========  ========  =====  ===========
 
 Run 019 is the first run of the post-route ECO stage, on run 014's routed
@@ -87,7 +89,10 @@ the release bars failed on the one open goal of the recovery. Run 033 is
 the recovery with its margin check in sessions of its own and the SRAM
 input paths' hold buffers as candidates, signed off with ``--record`` on
 commit 1e6d6c1; its hold is the worst of the three modes, and its record
-also corrects the final check of run 030.
+also corrects the final check of run 030. Run 034 is the release run of
+commit 82cc5dd from a clean clone, with the views of release 1.2 built and
+read back there: its record check found run 033's figures again, and the
+release bars failed on the one open goal.
 
 ``runs/signoff.csv`` is generated: sign-off writes it with the figures of a
 whole run made by ``make signoff``, which passes ``--record``, and it is
