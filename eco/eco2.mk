@@ -68,7 +68,7 @@ HOLD_FLOW_DIR  ?= $(ECO2_FLOW_DIR)
 POWER_SIGNOFF  ?= $(BUILD)/signoff/$(DESIGN)_$(ECO2)
 POWER_BEFORE   ?=
 
-.PHONY: hold-table power-breakdown rerouted-nets
+.PHONY: hold-table power-breakdown rerouted-nets removal-bound
 
 hold-table: $(HOLD_FLOW_DIR)/6_final.odb $(HOLD_FLOW_DIR)/6_final.spef $(REPAIR_LISTS)
 	for mode in func shift capture; do \
@@ -93,6 +93,17 @@ power-breakdown:
 rerouted-nets: $(ECO2_FLOW_DIR)/6_final.odb
 	$(PYTHON) eco/rerouted_nets.py --start $(ECO_FLOW_DIR)/6_final.v --final $(ECO2_FLOW_DIR)/6_final.v \
 	    --config signoff/$(DESIGN)_$(ECO2).toml
+
+# The most removals that timing and the nets goal allow together, from the
+# hold slack and stage delay of every hold buffer of release 1.1
+BOUND_DIR := $(ECO2_DIR)/bound
+removal-bound: $(ECO_FLOW_DIR)/6_final.odb
+	@mkdir -p $(BOUND_DIR)
+	FLOW_BUILD=$(abspath $(BOUND_DIR)) FLOW_ECO_START=$(abspath $(ECO_FLOW_DIR))/6_final.odb \
+	  $(PNR) flow/recover_bound.tcl > $(BOUND_DIR)/bound.log 2>&1 \
+	  || { tail -20 $(BOUND_DIR)/bound.log; exit 1; }
+	grep '^bound:' $(BOUND_DIR)/bound.log
+	$(PYTHON) eco/removal_bound.py --table $(BOUND_DIR)/bound_buffers.tsv --config signoff/$(DESIGN)_$(ECO2).toml
 
 # ----------------------------------------------------------------------------
 # Continuous integration
