@@ -244,8 +244,10 @@ The rest of sign-off's 41,545 are the nets of the 750 cells sized back and
 of the 36 buffers put back. At the specification's margins almost every
 chain's slack leaves room for one buffer's delay, so removals stand alone:
 with the runs of two or more as found, each further removal costs two nets,
-and at most 14,436 of this run's removals fit within 27,000 nets. The goal
-on nets cannot be met together with that of at least 18,000 removals. Both
+and at most 14,436 of this run's removals fit within 27,000 nets. Record
+035 bounds every other choice of removals from release 1.1's slack and
+stage delays, at 14,718. The goal on nets cannot be met together with that
+of at least 18,000 removals. Both
 goals are kept as written before the first run, and the miss is listed in
 ``tb/pending``, whose row now gives this run's figure and bound. Sign-off
 of release 1.2 therefore ends ``SIGNOFF OPEN``, and the release bars, which

@@ -92,7 +92,9 @@ commit 1e6d6c1; its hold is the worst of the three modes, and its record
 also corrects the final check of run 030. Run 034 is the release run of
 commit 82cc5dd from a clean clone, with the views of release 1.2 built and
 read back there: its record check found run 033's figures again, and the
-release bars failed on the one open goal.
+release bars failed on the one open goal. Record 035 is not a layout run: it bounds
+the hold buffer removals that the recovery's nets goal allows, from release
+1.1's hold slack and stage delays.
 
 ``runs/signoff.csv`` is generated: sign-off writes it with the figures of a
 whole run made by ``make signoff``, which passes ``--record``, and it is
