@@ -85,4 +85,6 @@ A further clean clone of commit 1e6d6c1, whose later commits change only
 records, the picture and the text of a pending row, ran ``.ci/run`` with
 an empty home folder and a cleared environment but for the tool paths. It
 passed in 15.6 minutes at seven threads, beside run 033's sign-off at
-eight.
+eight. Clean clones of commits 82f02f6 and 57cefb7 ran it again on an idle
+machine with only the system's command path and an empty home folder: both
+passed, in 12.0 and 12.4 minutes.
