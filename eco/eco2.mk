@@ -18,7 +18,26 @@ REPAIR_LISTS   := $(FLOW_DIR)/4_cts_repairs.tsv $(FLOW_DIR)/5_1_repairs.tsv $(FL
 # resized; the lists come with that database.
 $(REPAIR_LISTS): $(FLOW_DIR)/6_final.odb
 
-$(eval $(call stamp,eco2_layout,$(ECO_FLOW_DIR)/6_final.odb $(REPAIR_LISTS) $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(RECOVER_TCL),$(ECO_FLOW_DIR)/6_final.odb $(REPAIR_LISTS)))
+# Order of the removals (flow/recover.tcl): "runs" spends the fewest nets,
+# whole runs of adjacent hold buffers first and single buffers only until
+# the removals and the recovered cell area reach the goals of the sign-off
+# configuration: at least 18,000 removals, and at most 15,736 um2 from
+# release 1.1's 17,135.8 (run 027), with 20 um2 kept for buffers put back.
+# "list" takes every buffer that timing allows in the repair steps' order,
+# as runs 030 and 033 did.
+RECOVER_ORDER    ?= runs
+RECOVER_REMOVALS := 18000
+RECOVER_AREA     := 1420
+RECOVER_OPTIONS  := $(ECO2_DIR)/recover_options
+
+# The options are a stage input: their file is rewritten only when they change.
+$(RECOVER_OPTIONS): FORCE
+	@mkdir -p $(@D)
+	@echo "order=$(RECOVER_ORDER) removals=$(RECOVER_REMOVALS) area=$(RECOVER_AREA)" > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+$(eval $(call stamp,eco2_layout,$(ECO_FLOW_DIR)/6_final.odb $(REPAIR_LISTS) $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(RECOVER_TCL) $(RECOVER_OPTIONS),$(ECO_FLOW_DIR)/6_final.odb $(REPAIR_LISTS) $(RECOVER_OPTIONS)))
 
 eco2: $(ECO2_FLOW_DIR)/6_final.odb
 $(ECO2_FLOW_DIR)/6_final.odb: $(STAMPS)/eco2_layout.sha
@@ -26,6 +45,7 @@ $(ECO2_FLOW_DIR)/6_final.odb: $(STAMPS)/eco2_layout.sha
 	rm -f $(ECO2_FLOW_DIR)/6_final.odb $(ECO2_FLOW_DIR)/6_check_*.log
 	FLOW_BUILD=$(abspath $(ECO2_FLOW_DIR)) FLOW_ECO_START=$(abspath $(ECO_FLOW_DIR))/6_final.odb \
 	FLOW_REPAIR_LISTS="$(abspath $(REPAIR_LISTS))" \
+	FLOW_RECOVER_ORDER=$(RECOVER_ORDER) FLOW_RECOVER_REMOVALS=$(RECOVER_REMOVALS) FLOW_RECOVER_AREA=$(RECOVER_AREA) \
 	  $(PNR) flow/recover.tcl > $(ECO2_FLOW_DIR)/6_recover.log 2>&1 \
 	  || { grep '^recover' $(ECO2_FLOW_DIR)/6_recover.log; tail -30 $(ECO2_FLOW_DIR)/6_recover.log; exit 1; }
 	@sed -n '/^recover before:/,/^recover: /p;/^recover:/p' $(ECO2_FLOW_DIR)/6_recover.log \
@@ -95,7 +115,8 @@ rerouted-nets: $(ECO2_FLOW_DIR)/6_final.odb
 	    --config signoff/$(DESIGN)_$(ECO2).toml
 
 # The most removals that timing and the nets goal allow together, from the
-# hold slack and stage delay of every hold buffer of release 1.1
+# hold slack and stage delay of every hold buffer of release 1.1, and what
+# the runs order can reach
 BOUND_DIR := $(ECO2_DIR)/bound
 removal-bound: $(ECO_FLOW_DIR)/6_final.odb
 	@mkdir -p $(BOUND_DIR)
@@ -103,7 +124,8 @@ removal-bound: $(ECO_FLOW_DIR)/6_final.odb
 	  $(PNR) flow/recover_bound.tcl > $(BOUND_DIR)/bound.log 2>&1 \
 	  || { tail -20 $(BOUND_DIR)/bound.log; exit 1; }
 	grep '^bound:' $(BOUND_DIR)/bound.log
-	$(PYTHON) eco/removal_bound.py --table $(BOUND_DIR)/bound_buffers.tsv --config signoff/$(DESIGN)_$(ECO2).toml
+	$(PYTHON) eco/removal_bound.py --table $(BOUND_DIR)/bound_buffers.tsv --config signoff/$(DESIGN)_$(ECO2).toml \
+	    --runs-first --netlist $(ECO_FLOW_DIR)/6_final.v
 
 # ----------------------------------------------------------------------------
 # Continuous integration

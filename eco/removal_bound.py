@@ -104,6 +104,73 @@ def options(members, buffers, parent):
     return best, True
 
 
+def runs_first(trees, buffers, parent, goal_removed, goal_nets, masters):
+    """What a recovery that removes whole runs first can reach."""
+    runs = []
+    singles = []
+    for members in trees.values():
+        candidates = [name for name in members if not buffers[name][2]]
+        best = ()
+        best_left = -1e30
+        if 2 <= len(candidates) <= ENUMERATE:
+            for size in range(len(candidates), 1, -1):
+                for chosen in itertools.combinations(candidates, size):
+                    if runs_of(members, set(chosen), parent) != 1:
+                        continue
+                    left = min(buffers[name][3] for name in chosen) - DELAY_SHARE * sum(buffers[name][4] for name in chosen)
+                    if left >= MARGIN_PS and left > best_left:
+                        best, best_left = chosen, left
+                if best:
+                    break
+        if best:
+            runs.append(best)
+            continue
+        alone = [name for name in candidates
+                 if buffers[name][5] and buffers[name][3] - DELAY_SHARE * buffers[name][4] >= MARGIN_PS]
+        if alone:
+            singles.append(max(alone, key=lambda name: masters.get(name, 0.0)))
+    in_runs = sum(len(run) for run in runs)
+    singles.sort(key=lambda name: -masters.get(name, 0.0))
+    wanted = max(0, goal_removed - in_runs)
+    taken = singles[:wanted]
+    nets = in_runs + len(runs) + 2 * len(taken)
+    print(f"runs first, to {goal_removed} removals")
+    rows = [
+        ("runs of two or more that timing allows", len(runs)),
+        ("buffers in them", in_runs),
+        ("trees with a single removal only", len(singles)),
+        ("single removals taken", len(taken)),
+        ("removals", in_runs + len(taken)),
+        ("nets changed by removals", nets),
+    ]
+    if masters:
+        area = sum(masters.get(name, 0.0) for run in runs for name in run) + sum(masters.get(name, 0.0) for name in taken)
+        rows.append(("area of removed buffers, um2", round(area)))
+    for label, value in rows:
+        print(f"{label:<48}{value:>8}")
+    if in_runs + len(taken) < goal_removed:
+        print(f"removal_bound: runs first reach only {in_runs + len(taken)} removals")
+    print(f"removal_bound: runs first need about {nets} nets against the goal of {goal_nets}")
+
+
+def read_masters(path):
+    """Area of each hold buffer from a netlist, in um2."""
+    import re
+    sizes = {"BUFx2_ASAP7_75t_L": 0.324 * 0.27, "BUFx3_ASAP7_75t_L": 0.378 * 0.27, "BUFx4_ASAP7_75t_L": 0.432 * 0.27}
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    masters = {}
+    for cell, name in re.findall(r"^\s*(BUF\w+)\s+(hold\w+)\s*\(", text, re.M):
+        if cell not in sizes:
+            fail(f"{path}: no area for {cell}")
+        masters[name] = sizes[cell]
+    if not masters:
+        fail(f"no hold buffer in {path}")
+    return masters
+
+
 def main():
     global MARGIN_PS, DELAY_SHARE
     parser = argparse.ArgumentParser()
@@ -112,6 +179,9 @@ def main():
     parser.add_argument("--margin", type=float, default=MARGIN_PS, help="slack kept after the removals, ps")
     parser.add_argument("--delay-share", type=float, default=DELAY_SHARE,
                         help="share of the stage delay that a removal takes off the slack")
+    parser.add_argument("--runs-first", action="store_true",
+                        help="also estimate a recovery that removes whole runs first, to the removals goal")
+    parser.add_argument("--netlist", help="netlist of the start, for the area of the removed buffers")
     args = parser.parse_args()
     MARGIN_PS, DELAY_SHARE = args.margin, args.delay_share
     goal_removed, goal_nets = goals(args.config)
@@ -181,6 +251,8 @@ def main():
     print(f"margin {MARGIN_PS} ps, {DELAY_SHARE:.0%} of each stage delay")
     for label, value in rows:
         print(f"{label:<48}{value:>8}")
+    if args.runs_first:
+        runs_first(trees, buffers, parent, goal_removed, goal_nets, read_masters(args.netlist) if args.netlist else {})
     if removals < goal_removed:
         print(f"removal_bound: at most {int(removals)} removals fit within {goal_nets} nets, below the goal of {goal_removed}")
     else:

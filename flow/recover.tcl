@@ -208,38 +208,287 @@ proc try_removal {name} {
     return 0
 }
 
-foreach name $hold_buffers {
-    if {$limit >= 0 && $tried >= $limit} break
-    if {[dict exists $slew_load $name]} continue
-    if {[llength [get_cells -quiet $name]] == 0} continue
+# The first check of a candidate: a hold buffer that the slew and load
+# repair did not place, driven by one cell, with no port on its nets.
+proc eligible {name} {
+    global slew_load
+    if {[dict exists $slew_load $name]} {
+        return gone
+    }
+    if {[llength [get_cells -quiet $name]] == 0} {
+        return gone
+    }
     set in_net  [get_nets -of_objects [get_pins $name/A]]
     set out_net [get_nets -of_objects [get_pins $name/Y]]
     set drivers [get_pins -quiet -of_objects $in_net -filter "direction == output"]
     if {[llength $drivers] != 1 || [llength [get_ports -quiet -of_objects $in_net]] > 0
         || [llength [get_ports -quiet -of_objects $out_net]] > 0} {
-        incr kept_port
-        continue
+        return port
     }
+    return ok
+}
+
+# Removes one eligible buffer where its stage delay leaves the guard above
+# the margin and the checks after the removal pass.
+proc try_candidate {name} {
+    global hold_margin removal_guard tried removed removed_sram sram_cone kept_timing removed_area
     set loads [loads_of $name]
     set stage [stage_delay $name $loads]
     if {$stage eq ""} {
         incr kept_timing
-        continue
+        return 0
     }
     lassign $stage hold delay
     if {$hold - $delay < $hold_margin + $removal_guard} {
         incr kept_timing
-        continue
+        return 0
     }
+    set master [get_property [get_cells $name] ref_name]
     incr tried
     if {[try_removal $name]} {
         lappend removed $name
+        set removed_area [expr {$removed_area + [cell_area_um2 $master]}]
         if {[dict exists $sram_cone $name]} {
             incr removed_sram
         }
-    } else {
-        incr kept_timing
+        return 1
     }
+    incr kept_timing
+    return 0
+}
+
+proc cell_area_um2 {master} {
+    set cell [[ord::get_db] findMaster $master]
+    return [expr {[ord::dbu_to_microns [$cell getWidth]] * [ord::dbu_to_microns [$cell getHeight]]}]
+}
+
+# Order of the candidates (make's RECOVER_ORDER):
+# - list: the repair steps' order, every buffer that timing allows (runs 030
+#   and 033);
+# - runs: the fewest nets. A removed buffer deletes one net, and each run of
+#   removed buffers that follow one another on a path changes one more, so
+#   whole runs of adjacent hold buffers go first, the longest first (most
+#   removals per changed net), where the least slack among their buffers
+#   less the sum of their stage delays keeps the guard above the margin.
+#   Single buffers follow, those that join or extend a removed run first and
+#   the larger ones first, only until the removals and the recovered area
+#   reach make's RECOVER_REMOVALS and RECOVER_AREA, the goals' figures.
+set order list
+if {[info exists ::env(FLOW_RECOVER_ORDER)]} {
+    set order $::env(FLOW_RECOVER_ORDER)
+}
+if {$order ni {list runs}} {
+    error "recover: unknown order $order"
+}
+set removed_area 0.0
+set want_removals -1
+set want_area -1
+if {$order eq "runs"} {
+    if {![info exists ::env(FLOW_RECOVER_REMOVALS)] || ![info exists ::env(FLOW_RECOVER_AREA)]} {
+        error "recover: the runs order needs FLOW_RECOVER_REMOVALS and FLOW_RECOVER_AREA"
+    }
+    set want_removals $::env(FLOW_RECOVER_REMOVALS)
+    set want_area $::env(FLOW_RECOVER_AREA)
+}
+puts "recover: order $order"
+
+if {$order eq "list"} {
+    foreach name $hold_buffers {
+        if {$limit >= 0 && $tried >= $limit} break
+        set state [eligible $name]
+        if {$state eq "port"} {
+            incr kept_port
+        }
+        if {$state ne "ok"} continue
+        try_candidate $name
+    }
+} else {
+    # Trees of eligible hold buffers: a buffer's parent is the hold buffer
+    # that drives it.
+    set is_hold [dict create]
+    foreach name $hold_buffers {
+        dict set is_hold $name 1
+    }
+    set members {}
+    set parent [dict create]
+    set children [dict create]
+    foreach name $hold_buffers {
+        set state [eligible $name]
+        if {$state eq "port"} {
+            incr kept_port
+        }
+        if {$state ne "ok"} continue
+        lappend members $name
+        set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name/A]] -filter "direction == output"]
+        set from [get_full_name [get_cells -of_objects $driver]]
+        if {[dict exists $is_hold $from]} {
+            dict set parent $name $from
+            dict lappend children $from $name
+        }
+    }
+    set eligible_set [dict create]
+    foreach name $members {
+        dict set eligible_set $name 1
+    }
+    set trees [dict create]
+    foreach name $members {
+        set root $name
+        while {[dict exists $parent $root] && [dict exists $eligible_set [dict get $parent $root]]} {
+            set root [dict get $parent $root]
+        }
+        dict lappend trees $root $name
+    }
+
+    # Stage delay and slack of every eligible buffer before any removal,
+    # for the choice of runs
+    set reading [dict create]
+    foreach name $members {
+        set stage [stage_delay $name [loads_of $name]]
+        if {$stage ne ""} {
+            dict set reading $name $stage
+        }
+    }
+
+    # The longest connected set of each tree that the reading allows, the
+    # most slack left first among sets of one size; trees of more than 12
+    # buffers give no run.
+    set runs {}
+    dict for {root tree} $trees {
+        set size [llength $tree]
+        if {$size < 2 || $size > 12} continue
+        set best {}
+        set best_left -1e30
+        for {set mask 1} {$mask < (1 << $size)} {incr mask} {
+            set chosen {}
+            for {set bit 0} {$bit < $size} {incr bit} {
+                if {$mask & (1 << $bit)} {
+                    lappend chosen [lindex $tree $bit]
+                }
+            }
+            if {[llength $chosen] < 2 || [llength $chosen] < [llength $best]} continue
+            set tops 0
+            set least 1e30
+            set total 0.0
+            set timed 1
+            foreach name $chosen {
+                if {!([dict exists $parent $name] && [dict get $parent $name] in $chosen)} {
+                    incr tops
+                }
+                if {![dict exists $reading $name]} {
+                    set timed 0
+                    break
+                }
+                lassign [dict get $reading $name] hold delay
+                set least [expr {min($least, $hold)}]
+                set total [expr {$total + $delay}]
+            }
+            if {!$timed || $tops != 1} continue
+            set left [expr {$least - $total}]
+            if {$left < $hold_margin + $removal_guard} continue
+            if {[llength $chosen] > [llength $best] || $left > $best_left} {
+                set best $chosen
+                set best_left $left
+            }
+        }
+        if {[llength $best] >= 2} {
+            lappend runs [list [llength $best] $best_left $best]
+        }
+    }
+    set runs [lsort -real -decreasing -index 1 $runs]
+    set runs [lsort -integer -decreasing -index 0 $runs]
+    puts "recover: [llength $runs] runs of two or more buffers chosen, holding\
+          [tcl::mathop::+ 0 {*}[lmap run $runs {lindex $run 0}]] buffers"
+
+    # Runs, each read again after the removals before it, top buffer first
+    set runs_whole 0
+    set runs_cut 0
+    set done [dict create]
+    foreach run $runs {
+        set chosen [lindex $run 2]
+        set least 1e30
+        set total 0.0
+        set timed 1
+        foreach name $chosen {
+            set stage [stage_delay $name [loads_of $name]]
+            if {$stage eq ""} {
+                set timed 0
+                break
+            }
+            lassign $stage hold delay
+            set least [expr {min($least, $hold)}]
+            set total [expr {$total + $delay}]
+        }
+        if {!$timed || $least - $total < $hold_margin + $removal_guard} {
+            incr runs_cut
+            continue
+        }
+        set depth [dict create]
+        foreach name $chosen {
+            set level 0
+            set up $name
+            while {[dict exists $parent $up] && [dict get $parent $up] in $chosen} {
+                set up [dict get $parent $up]
+                incr level
+            }
+            lappend depth [list $level $name]
+        }
+        set whole 1
+        foreach pair [lsort -integer -index 0 $depth] {
+            set name [lindex $pair 1]
+            dict set done $name 1
+            set master [get_property [get_cells $name] ref_name]
+            incr tried
+            if {[try_removal $name]} {
+                lappend removed $name
+                set removed_area [expr {$removed_area + [cell_area_um2 $master]}]
+                if {[dict exists $sram_cone $name]} {
+                    incr removed_sram
+                }
+            } else {
+                incr kept_timing
+                set whole 0
+                break
+            }
+        }
+        if {$whole} {
+            incr runs_whole
+        } else {
+            incr runs_cut
+        }
+    }
+    puts "recover: [llength $removed] buffers removed in $runs_whole whole runs; $runs_cut runs cut or left"
+
+    # Single buffers: nets that a removal costs, less one for each removed
+    # neighbour that it joins; then the larger buffers first.
+    set removed_set [dict create]
+    foreach name $removed {
+        dict set removed_set $name 1
+    }
+    set singles {}
+    foreach name $members {
+        if {[dict exists $done $name]} continue
+        set cost 2
+        if {[dict exists $parent $name] && [dict exists $removed_set [dict get $parent $name]]} {
+            incr cost -1
+        }
+        if {[dict exists $children $name]} {
+            foreach child [dict get $children $name] {
+                if {[dict exists $removed_set $child]} {
+                    incr cost -1
+                }
+            }
+        }
+        lappend singles [list $cost [cell_area_um2 [get_property [get_cells $name] ref_name]] $name]
+    }
+    set singles [lsort -real -decreasing -index 1 $singles]
+    set singles [lsort -integer -increasing -index 0 $singles]
+    set from_runs [llength $removed]
+    foreach single $singles {
+        if {[llength $removed] >= $want_removals && $removed_area >= $want_area} break
+        try_candidate [lindex $single 2]
+    }
+    puts "recover: [expr {[llength $removed] - $from_runs}] single buffers removed;\
+          [format %.1f $removed_area] um2 of hold buffers removed"
 }
 puts "recover: [llength $removed] hold buffers removed of $tried tried, $removed_sram of them on SRAM input paths;\
       kept $kept_timing for timing or limits, $kept_port at ports; $put_back put back"
@@ -248,7 +497,8 @@ puts "recover: [llength $removed] hold buffers removed of $tried tried, $removed
 # Sizing back
 # ----------------------------------------------------------------------------
 # Hold repair also sized cells down to slow a path; only the hold buffers
-# that it sized up are taken back. Port buffers and the buffers of other
+# that it sized up are taken back, in the runs order only while the area
+# recovered is short of RECOVER_AREA. Port buffers and the buffers of other
 # repair steps that it resized keep their size.
 proc cell_area {master} {
     set cell [[ord::get_db] findMaster $master]
@@ -259,6 +509,7 @@ set sized_back {}
 set kept_size 0
 dict for {name master} $resized_from {
     if {$limit >= 0 && [llength $sized_back] + $kept_size >= $limit} break
+    if {$want_area >= 0 && $removed_area >= $want_area} break
     if {[dict exists $slew_load $name] || ![string match hold* $name]} continue
     set inst [get_cells -quiet $name]
     if {[llength $inst] == 0 || [get_property $inst ref_name] eq $master} continue
@@ -293,6 +544,7 @@ dict for {name master} $resized_from {
     }
     if {$kept && [candidate_kept "" $loads 0 $nets]} {
         lappend sized_back $name
+        set removed_area [expr {$removed_area + [cell_area_um2 $sized] - [cell_area_um2 $master]}]
     } else {
         replace_cell $inst $sized
         incr kept_size
