@@ -352,6 +352,70 @@ change was made, and the table below lists them.
      - sign-off's frozen check with ``logic``, and the scan shift run
        through every chain of release 1.2's database
 
+The change after release 1.2, the 9600 speed grade, and the nets goal of
+release 1.2 (Meknes-LCE lane specification, section 13) were reviewed in
+the same way, by a reviewer who had the requirements, the whole plan and
+the project's records. The four faults shown were fixed in the plan. They
+are listed below as 3.S1 to 3.S4, to keep them apart from the second
+review's S1 to S6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 3.S1
+     - Port budgets scaled with the period give the block time that the
+       neighbours' wires and clock-to-output do not give back. The worst
+       input path, ``mc_write_ready`` into the drain (+59.5 ps at 937.5
+       ps), reads about -45 ps at 833.3 ps against the specification's 470
+       ps outside, while a scaled budget showed +7 ps.
+     - high
+     - The grade keeps 375 ps, 470 ps and 5 ns outside, which leaves 430
+       and 335 ps inside on the cache and memory-controller channels.
+     - sign-off's port budget check on the grade in ``func`` and
+       ``capture``, and a record of the ``mc_write_ready`` path before and
+       after its fix
+   * - 3.S2
+     - Deriving the nets goal of release 1.2 again from the miss gives a
+       goal near 50,000 nets, which the 41,545 of run 033 passes; the
+       share of single-buffer paths behind it comes from a record written
+       because of the miss, so the goal would follow the result.
+     - high
+     - The goal of 27,000 stands. A third attempt of a different kind
+       removes whole runs of adjacent buffers first and spends the fewest
+       nets for the other goals; the miss stays listed with its best
+       figure and the bound of record 035, and release 1.2 goes out from
+       the best database as not signed off.
+     - the third recovery run with its goals table, and the release run of
+       1.2 ending SIGNOFF OPEN on that item alone
+   * - 3.S3
+     - Registering the directory's format lookup for the fetch makes a
+       fetch's hold on its slot visible a cycle later, so a drain can free
+       the slot and an eviction reuse it before the fetch reads it. The
+       bench is known to miss a slot freed early.
+     - high
+     - A patch that adds or moves a register in the eviction input,
+       directory, fetch unit, store controller or drain first brings the
+       pipeline model to the new timing and passes ``make model``; each
+       counterexample becomes a bench case in a patch of its own.
+     - ``make model`` on the changed model, and the replayed
+       counterexamples in the bench
+   * - 3.S4
+     - The grade's power estimate scaled release 1.2's whole 129.3 mW, of
+       which 31.0 mW are standard cells, 50.3 mW the SRAM views and 48 mW
+       sign-off's added SRAM figure, leaving about 57 mW of unearned room
+       for SLVT leakage or hold buffers.
+     - medium
+     - The estimate is stated in sign-off's groups, about 35 mW of
+       standard cells, 56.5 mW of SRAM views and 48 mW added, and the
+       grade is judged by group against it.
+     - the grade's power breakdown by group beside release 1.2's
+
 2. Status
 =========
 
@@ -424,7 +488,7 @@ E3       ``coding_register`` passes inside ``ring``: the bit kept across a
 C1       The capture mode's port paths keep their functional budgets and
          pass at every corner: worst input path ``mc_write_ready`` +56.8 ps
          on release 1.1's database (run 028), +62.7 ps on release 1.2's in
-         run 030 and +59.5 ps in run 033, all at SS. The views check reads
+         run 030, +59.5 ps in run 033 and +57.0 ps in run 036, all at SS. The views check reads
          back the capture SDC's port delays (``make views-check``)
 C2       With both reset ports held at 1, sign-off's crossing check found no
          unlisted crossing and no unclocked register in ``capture``, and its
@@ -436,7 +500,7 @@ C3       The integration notes, section 8, give the chip's test the rule of
 C4       The slew and load repair's 10 cells were not candidates; the
          recovery stage's electrical reports at SS, TT and FF list no
          violation, and sign-off's electrical check passed 19 of 19 items
-         (runs 030 and 033)
+         (runs 030, 033 and 036)
 C5       Run 030's final check read a stale extraction and missed the 5 ps
          margin at FF (+2.2 ps on a fresh reading). Since run 033 the check
          runs in a session of its own on a new extraction: it found 30
@@ -445,8 +509,15 @@ C5       Run 030's final check read a stale extraction and missed the 5 ps
          (+5.0 ps at FF). Tightened to 6 ps in a scratch run it stopped the
          stage (run 033); the put-back rounds, tightened to 5.5 ps, put 11
          buffers back in run 030's scratch run. Sign-off's hold passed in
-         all three modes, worst +2.6 ps at FF (run 033)
+         all three modes, worst +2.6 ps at FF (run 033). In run 036 the
+         first check found every margin met (+5.3 ps at FF) and put no
+         buffer back; sign-off's worst hold was +3.6 ps at FF
 C6       Sign-off's frozen check with ``logic`` passed 10 of 10 items, and
          the scan shift check shifted all 17 chains of release 1.2's netlist
-         (runs 030 and 033)
+         (runs 030, 033 and 036)
+3.S2     The third recovery (run 036) removed whole runs first: 33,451 nets
+         against 27,000, the least of the three attempts (39,634 and 41,545),
+         with every margin and every other goal met. Sign-off of run 036 and
+         the release run from a clean checkout (run 037) ended SIGNOFF OPEN
+         on ``nets_rerouted`` alone
 =======  ===================================================================

@@ -466,14 +466,14 @@ must keep two rules that the capture constraints rest on:
   mode.
 
 The table below gives sign-off's worst capture slack of release 1.2 (run
-033), which equals that of the functional mode at every corner.
+036), which equals that of the functional mode at every corner.
 
 ======  ==========  ==========  =============================  ============================
 Corner  Setup       Hold        Worst input port, setup        Worst output port, setup
 ======  ==========  ==========  =============================  ============================
-SS      +55.2 ps    +14.2 ps    ``mc_write_ready`` +59.5 ps    ``scan_out[8]`` +172.6 ps
-TT      +167.6 ps   +8.6 ps     ``mc_write_ready`` +167.6 ps   ``scan_out[8]`` +252.5 ps
-FF      +226.3 ps   +2.6 ps     ``mc_write_ready`` +226.3 ps   ``scan_out[8]`` +299.4 ps
+SS      +55.1 ps    +14.1 ps    ``mc_write_ready`` +57.0 ps    ``scan_out[8]`` +173.0 ps
+TT      +165.2 ps   +8.5 ps     ``mc_write_ready`` +165.2 ps   ``scan_out[8]`` +252.7 ps
+FF      +225.2 ps   +3.6 ps     ``mc_write_ready`` +225.2 ps   ``scan_out[8]`` +299.3 ps
 ======  ==========  ==========  =============================  ============================
 
 9. Port timing

@@ -53,6 +53,8 @@ Run  Netlist and change          Stage        WNS (ps)  TNS (ps)  Hold      Over
      sessions, SRAM paths taken
 034  release 1.2, clean clone    sign-off     +55.2     0         +2.6      0         0      26,650
      of 82cc5dd                  (release)
+036  recovery with whole runs    sign-off     +55.1     0         +3.6      0         0      26,856
+     of buffers first
 ===  ==========================  ===========  ========  ========  ========  ========  =====  ===========
 
 Run 019 is the first run of the post-route ECO stage, on run 014's routed
@@ -94,7 +96,11 @@ commit 82cc5dd from a clean clone, with the views of release 1.2 built and
 read back there: its record check found run 033's figures again, and the
 release bars failed on the one open goal. Record 035 is not a layout run: it bounds
 the hold buffer removals that the recovery's nets goal allows, from release
-1.1's hold slack and stage delays.
+1.1's hold slack and stage delays. Run 036 is the third attempt at the
+recovery, which removes whole runs of adjacent hold buffers first and
+single ones only up to the removal and area goals, signed off with
+``--record`` on commit 5966439; its hold is the worst of the three modes,
+and its database is release 1.2's.
 
 ``runs/signoff.csv`` is generated: sign-off writes it with the figures of a
 whole run made by ``make signoff``, which passes ``--record``, and it is

@@ -34,16 +34,16 @@ meknes_lce_eco1,wire_length_um,1.09827e+06
 meknes_lce_eco2,bench_evict_cycles_per_line,2
 meknes_lce_eco2,bench_fetch_cycles_per_line,2
 meknes_lce_eco2,bench_hit_latency_cycles,8
-meknes_lce_eco2,cell_area_um2,15413.9
+meknes_lce_eco2,cell_area_um2,15619.9
 meknes_lce_eco2,core_area_um2,69727.7
 meknes_lce_eco2,die_area_um2,70873.1
 meknes_lce_eco2,excepted_endpoints,4358
 meknes_lce_eco2,exceptions,24
-meknes_lce_eco2,hold_slack_ns,0.002569
+meknes_lce_eco2,hold_slack_ns,0.003555
 meknes_lce_eco2,max_delays_ns,10.9375
 meknes_lce_eco2,period_ns,0.9375
-meknes_lce_eco2,power_mw,129.271
-meknes_lce_eco2,setup_slack_ns,0.055153
+meknes_lce_eco2,power_mw,129.473
+meknes_lce_eco2,setup_slack_ns,0.055109
 meknes_lce_eco2,synth_cells,76803
 meknes_lce_eco2,timed_endpoints,131795
-meknes_lce_eco2,wire_length_um,1.0862e+06
+meknes_lce_eco2,wire_length_um,1.08655e+06
