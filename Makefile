@@ -317,6 +317,7 @@ early: $(FLOW_DIR)/3_place.odb
 
 -include checks/checks.mk
 -include checks/own.mk
+-include checks/census.mk
 include checks/views.mk
 include tb/bench.mk
 include tools/equiv.mk
