@@ -15,7 +15,7 @@ PYTHON         ?= python3
 # to read up to 39 ps less than sign-off's table on the same parasitics.
 CENSUS_TIMER   ?= $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: census
+.PHONY: census grade-power
 
 # ----------------------------------------------------------------------------
 # Setup endpoints below the grade's margin
@@ -37,3 +37,17 @@ census:
 	$(PYTHON) flow/census.py --dir $(CENSUS_DIR) --signoff $(CENSUS_SIGNOFF) --modes $(CENSUS_MODES) \
 	    --worst $(CENSUS_WORST) > $(CENSUS_DIR)/census.rpt; \
 	  status=$$?; cat $(CENSUS_DIR)/census.rpt; exit $$status
+
+# ----------------------------------------------------------------------------
+# Power and IR drop by group
+# ----------------------------------------------------------------------------
+# Sign-off's power table of the same run, its dynamic part scaled to the
+# grade's clock, and the SLVT leakage from the kit's Liberty.
+GRADE_SIGNOFF  ?= $(CENSUS_SIGNOFF)
+GRADE_PERIOD   ?= $(shell sed -n 's/^create_clock -name core_clk -period \([0-9.]*\) .*/\1/p' $(FUNC_SDC))
+GRADE_SLVT     ?= 0.25
+
+grade-power:
+	$(PYTHON) checks/grade_power.py --instances $(GRADE_SIGNOFF)/power/instances.tsv \
+	    --netlist $(GRADE_SIGNOFF)/layout/final.v --report $(GRADE_SIGNOFF)/report.json --lib-dir $(LIB_DIR) \
+	    --period $(GRADE_PERIOD) --grade-period $(CENSUS_PERIOD) --slvt-share $(GRADE_SLVT) --macro-mw 3
