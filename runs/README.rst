@@ -95,6 +95,10 @@ read back there: its record check found run 033's figures again, and the
 release bars failed on the one open goal. Record 035 is not a layout run: it bounds
 the hold buffer removals that the recovery's nets goal allows, from release
 1.1's hold slack and stage delays.
+Record 038 is not a layout run either: from run 033's sign-off it counts
+the setup endpoints at SS that an 833.3 ps core period fails, by unit and
+path class, with the worst paths' depth and delay, and estimates that
+grade's power and IR drop by sign-off's groups.
 
 ``runs/signoff.csv`` is generated: sign-off writes it with the figures of a
 whole run made by ``make signoff``, which passes ``--record``, and it is
