@@ -100,7 +100,11 @@ the hold buffer removals that the recovery's nets goal allows, from release
 recovery, which removes whole runs of adjacent hold buffers first and
 single ones only up to the removal and area goals, signed off with
 ``--record`` on commit 5966439; its hold is the worst of the three modes,
-and its database is release 1.2's.
+and its database is release 1.2's. Record 038 is not a layout run either:
+from run 033's sign-off it counts the setup endpoints at SS that an 833.3
+ps core period fails, by unit and path class, with the worst paths' depth
+and delay, and estimates that grade's power and IR drop by sign-off's
+groups.
 
 ``runs/signoff.csv`` is generated: sign-off writes it with the figures of a
 whole run made by ``make signoff``, which passes ``--record``, and it is
