@@ -6,11 +6,20 @@
 source /opt/signoff/sdc.tcl
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# A speed grade's own SDC, read before this one, sets the core period; the
+# released grade's figures stand without it.
+if {![info exists core_period]} {
+    set core_period 937.5
+}
+
+# ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 # Capture is at speed, launch off capture, so both clocks keep their
 # functional periods. A slower stuck-at capture only relaxes setup.
-create_clock -name core_clk -period 937.5 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 set_clock_uncertainty -setup 28 [all_clocks]
@@ -92,14 +101,16 @@ set_output_delay {*}$ring_outside -min 0    [get_ports {ring_out_valid ring_out_
 # ----------------------------------------------------------------------------
 # Scan data pins
 # ----------------------------------------------------------------------------
-# As in functional mode, half a period of their chain's clock outside.
+# As in functional mode, half a period of their chain's clock outside,
+# rounded up to a whole picosecond.
+set scan_outside [expr {ceil($core_period / 2)}]
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
                               scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
                               scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay  {*}$core_outside -max 469  $core_scan_in
+set_input_delay  {*}$core_outside -max $scan_outside $core_scan_in
 set_input_delay  {*}$core_outside -min 0    $core_scan_in
-set_output_delay {*}$core_outside -max 469  $core_scan_out
+set_output_delay {*}$core_outside -max $scan_outside $core_scan_out
 set_output_delay {*}$core_outside -min 0    $core_scan_out
 set_input_delay  {*}$ring_outside -max 5000 [get_ports {scan_in[16]}]
 set_input_delay  {*}$ring_outside -min 0    [get_ports {scan_in[16]}]
@@ -113,9 +124,9 @@ set_output_delay {*}$ring_outside -min 0    [get_ports {scan_out[16]}]
 # no path is launched and captured on one tester pulse and the crossings
 # stay those of functional mode: the handshake holds its address, data and
 # acknowledge while the synchronized request or acknowledge is high.
-set_max_delay 937.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Same handshake, the other direction.
-set_max_delay 937.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # The clocks are never pulsed together in capture, so hold across them is
 # not timed.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -6,6 +6,15 @@
 source /opt/signoff/sdc.tcl
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# A speed grade's own SDC, read before this one, sets the core period; the
+# released grade's figures stand without it.
+if {![info exists core_period]} {
+    set core_period 937.5
+}
+
+# ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 create_clock -name core_clk -period 10000 [get_ports core_clk]
@@ -89,9 +98,9 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 # ----------------------------------------------------------------------------
 # No chain crosses a clock domain; the handshake paths keep the functional
 # bound of one core period.
-set_max_delay 937.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Same handshake, the other direction.
-set_max_delay 937.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # The clocks have no phase relation, so hold across them is not timed.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Same, the other direction.
