@@ -24,9 +24,53 @@ CTS_TCL       := $(PLACE_TCL) flow/repairs.tcl flow/cts.tcl
 ROUTE_TCL     := $(CTS_TCL) flow/route.tcl tools/hooks/pre_route.tcl
 ECO_TCL       := $(FLOORPLAN_TCL) flow/repairs.tcl flow/eco.tcl tools/hooks/pre_route.tcl
 
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# The released grade (8533, core clock 937.5 ps) builds in build/ as it
+# always has. Another grade synthesizes release 1.1's function into a folder
+# of its own, and each of its constraints is its own SDC followed by the
+# mode's, which then takes the grade's core period.
+RELEASED_GRADE := 8533
+GRADE          ?= $(RELEASED_GRADE)
+SYNTH_VTS      ?= LVT
+SLVT           ?= $(if $(filter $(RELEASED_GRADE),$(GRADE)),none,slack)
+
+ifeq ($(GRADE),$(RELEASED_GRADE))
 SYNTH_DIR  := $(BUILD)/synth
 FLOW_DIR   := $(BUILD)/flow
 STAMPS     := $(BUILD)/stamps
+SYNTH_RTL  := $(RTL)
+GRADE_DEPS :=
+SIGNOFF_NAME := $(DESIGN)
+EARLY_DIR  := $(BUILD)/signoff_early
+else
+GRADE_SDC  := constraints/grade_$(GRADE).sdc
+ifeq ($(wildcard $(GRADE_SDC)),)
+$(error GRADE $(GRADE) has no $(GRADE_SDC))
+endif
+GRADE_DIR  ?= $(BUILD)/$(GRADE)
+SYNTH_DIR  := $(GRADE_DIR)/synth
+FLOW_DIR   := $(GRADE_DIR)/flow
+STAMPS     := $(GRADE_DIR)/stamps
+SYNTH_RTL  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+FUNC_SDC   := $(GRADE_DIR)/constraints/func.sdc
+SHIFT_SDC  := $(GRADE_DIR)/constraints/shift.sdc
+GRADE_DEPS := $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/eco1/sources.done
+SIGNOFF_NAME := $(DESIGN)_$(GRADE)
+EARLY_DIR  := $(GRADE_DIR)/signoff_early
+
+$(GRADE_DIR)/constraints/%.sdc: $(GRADE_SDC) constraints/%.sdc
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+# The release targets below read and write the released grade's folders.
+RELEASE_GOALS := eco% eco2% equiv-eco% views% signoff signoff-1.% signoff-ci% picture pin-table insertion \
+                 hold-table power-breakdown rerouted-nets removal-bound reset-bound test ci ci-function ci-layout
+ifneq ($(filter $(RELEASE_GOALS),$(MAKECMDGOALS)),)
+$(error $(filter $(RELEASE_GOALS),$(MAKECMDGOALS)) build the released grade; leave GRADE unset)
+endif
+endif
 
 export FLOW_HOME
 export FLOW_BUILD       := $(abspath $(FLOW_DIR))
@@ -34,11 +78,13 @@ export FLOW_NETLIST_DIR := $(abspath $(SYNTH_DIR))
 export FLOW_SDC         := $(abspath $(FUNC_SDC))
 export FLOW_SHIFT_SDC   := $(abspath $(SHIFT_SDC))
 export PLACE_DENSITY    ?= 0.62
+export FLOW_GRADE       := $(GRADE)
+export FLOW_SLVT        := $(SLVT)
 export TMPDIR           := /tmp
 
 
 .PHONY: all test ci ci-function ci-layout synth floorplan place cts route spef gds picture views signoff model signoff-ci early equiv clean FORCE \
-        pin-table insertion
+        pin-table insertion paths
 all: place
 
 # ----------------------------------------------------------------------------
@@ -54,7 +100,7 @@ $(STAMPS)/$(1).sha: $(3) FORCE
 	@rm -f $$@.new
 endef
 
-$(eval $(call stamp,synth,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk))
+$(eval $(call stamp,synth,$(SYNTH_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(GRADE_DEPS)))
 $(eval $(call stamp,floorplan,$(SYNTH_DIR)/$(DESIGN).v $(FUNC_SDC) $(FLOORPLAN_TCL),$(SYNTH_DIR)/$(DESIGN).v))
 $(eval $(call stamp,place,$(FLOW_DIR)/2_floorplan.odb $(FUNC_SDC) $(PLACE_TCL),$(FLOW_DIR)/2_floorplan.odb))
 $(eval $(call stamp,cts,$(FLOW_DIR)/3_place.odb $(FUNC_SDC) $(CTS_TCL),$(FLOW_DIR)/3_place.odb))
@@ -64,11 +110,12 @@ $(eval $(call stamp,eco,$(FLOW_DIR)/5_route.odb $(FUNC_SDC) $(ECO_TCL),$(FLOW_DI
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-SYNTH_LIBS := $(LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
-              $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
-              $(LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
-              $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
-              $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+# SYNTH_VTS names the threshold flavours that synthesis may choose from.
+SYNTH_LIBS := $(foreach vt,$(SYNTH_VTS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
               $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
               $(LIB_DIR)/fakeram_256x64.lib
 
@@ -86,7 +133,7 @@ endef
 
 synth: $(SYNTH_DIR)/$(DESIGN).v
 $(SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/synth.sha
-	$(call synthesize,$(SYNTH_DIR),$(RTL))
+	$(call synthesize,$(SYNTH_DIR),$(SYNTH_RTL))
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -119,6 +166,14 @@ $(FLOW_DIR)/6_final.odb: $(STAMPS)/eco.sha
 	  || { tail -30 $(FLOW_DIR)/6_eco.log; exit 1; }
 	@sed -n '/^eco before:/,/^eco: [em]/p' $(FLOW_DIR)/6_eco.log | grep -v '^wrote\|^\[' || true
 
+# Failing setup endpoints of a stage, counted by path class
+PATHS_STAGE ?= 3_place
+paths: $(FLOW_DIR)/$(PATHS_STAGE).odb flow/paths.tcl flow/path_classes.py
+	FLOW_PATHS_STAGE=$(PATHS_STAGE) $(PNR) flow/paths.tcl > $(FLOW_DIR)/$(PATHS_STAGE).paths.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/$(PATHS_STAGE).paths.log; exit 1; }
+	@grep -A1 '^worst slack\|^tns\|^paths:' $(FLOW_DIR)/$(PATHS_STAGE).paths.log | grep -v '^--' || true
+	$(PYTHON) flow/path_classes.py $(FLOW_DIR)/$(PATHS_STAGE).paths.tsv
+
 # Wire parasitics of the routed database, for the project's own checks
 spef: $(FLOW_DIR)/6_final.spef
 $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb flow/extract.tcl
@@ -143,6 +198,8 @@ gds: $(FLOW_DIR)/6_final.gds
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
 	$(call merge_gds,$(FLOW_DIR))
 
+# The release ECOs keep their stamps beside the released grade's.
+STAMPS := $(BUILD)/stamps
 include eco/eco.mk
 include eco/eco2.mk
 
@@ -313,7 +370,7 @@ signoff-ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_ci
 
 early: $(FLOW_DIR)/3_place.odb
-	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff_early
+	signoff run signoff/$(SIGNOFF_NAME).toml --early $(FLOW_DIR)/3_place.def --out $(EARLY_DIR)
 
 -include checks/checks.mk
 -include checks/own.mk
