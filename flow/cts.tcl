@@ -32,8 +32,8 @@ set_wire_rc -clock -layer M5
 # the registers. Moving them onto register leaves put some SRAMs behind a
 # clock gate, and the nearest ungated leaves lay 70 to 150 um away.
 clock_tree_synthesis \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list $clock_buffers \
+    -root_buf $clock_root \
     -sink_clustering_size 24 \
     -sink_clustering_max_diameter 40 \
     -max_skew 20
@@ -52,12 +52,19 @@ report_clock_skew
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] repairs.tcl]
 repairs_start $build/4_cts_repairs.tsv
-repair_timing -setup -setup_margin 20
+if {$slvt eq "slack"} {
+    slvt_by_slack 20
+} else {
+    repair_timing -setup -setup_margin 20
+}
 repairs_log setup
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin $hold_margin_cts {*}$hold_options
 repairs_log hold
 detailed_placement
 check_placement -verbose
+if {$grade ne "8533"} {
+    check_clock_vt
+}
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -155,7 +155,7 @@ if {$repair_setup} {
     repairs_log setup
 }
 if {$repair_hold} {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_options
     repairs_log hold
 }
 
@@ -165,7 +165,7 @@ if {$repair_hold} {
 repair_design -slew_margin 20 -cap_margin 20
 repairs_log slew_load
 if {$repair_hold} {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_options
     repairs_log hold_again
 }
 

@@ -44,6 +44,11 @@ estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 1.08 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1.08 TIEHIx1_ASAP7_75t_L/H
+
+# A grade with SLVT by slack repairs setup here, with ideal clocks.
+if {$slvt eq "slack"} {
+    slvt_by_slack 20
+}
 detailed_placement
 check_placement -verbose
 

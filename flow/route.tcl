@@ -44,7 +44,7 @@ source [file join [file dirname [info script]] repairs.tcl]
 repairs_start $build/5_1_repairs.tsv
 repair_timing -setup -setup_margin 10
 repairs_log setup
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin $hold_margin_route {*}$hold_options
 repairs_log hold
 
 # Hold buffers that drive long wires break the slew limit; mend them.

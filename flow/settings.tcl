@@ -45,6 +45,37 @@ set fill_cells   {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L D
 set scan_flop    SDFHx1_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# The released grade keeps SLVT out of the layout (none). A faster grade
+# gives it to cells on failing paths and takes it back where slack allows
+# (slack); with free, every step may choose it, as in the trial layouts.
+set grade        [expr {[info exists ::env(FLOW_GRADE)] ? $::env(FLOW_GRADE) : "8533"}]
+set slvt         [expr {[info exists ::env(FLOW_SLVT)] ? $::env(FLOW_SLVT) : "none"}]
+if {$slvt eq "free"} {
+    set dont_use [lsearch -all -inline -not -exact $dont_use *_SL]
+}
+
+# The released grade pads hold to 20 ps at the clock tree and route stages,
+# which left every FF endpoint at 14 ps or more. A new grade repairs only the
+# endpoints below the specification's 5 ps.
+if {$grade eq "8533"} {
+    set hold_margin_cts   20
+    set hold_margin_route 20
+    set hold_options      {}
+} else {
+    set hold_margin_cts   5
+    set hold_margin_route 5
+    set hold_options      {-hold_missed_only}
+}
+
+# Clock tree cells are LVT in every grade, because a tree of mixed Vt moves
+# its insertion delay differently at each corner.
+set clock_vt      L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root    BUFx16f_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
 # Layers
 # ----------------------------------------------------------------------------
 set signal_layers  M2-M7
@@ -74,5 +105,45 @@ proc read_views {corners} {
         foreach lib [corner_libs $corner] {
             read_liberty -corner $corner $lib
         }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# SLVT by slack
+# ----------------------------------------------------------------------------
+# Setup is repaired with LVT cells first. SLVT is then open to threshold
+# swaps alone, on the paths that still miss the margin, and power recovery
+# takes it back where slack allows. Clock tree cells are kept out of it.
+proc slvt_by_slack {margin} {
+    global dont_use
+    repair_timing -setup -setup_margin $margin -skip_vt_swap
+    set worst [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
+    puts "slvt: worst setup slack [format %.1f $worst] after LVT repair, margin $margin"
+    if {$worst < $margin} {
+        unset_dont_use [get_lib_cells */*_SL]
+        repair_timing -setup -setup_margin $margin -sequence vt_swap
+        set_dont_use $dont_use
+        repair_timing -recover_power 100 -setup_margin $margin
+    }
+}
+
+# Clock tree cells by Vt: a cell of another Vt stops the stage.
+proc check_clock_vt {} {
+    global clock_vt
+    set others {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || [$master isSequential]} continue
+            if {![string match *_ASAP7_75t_$clock_vt [$master getName]]} {
+                lappend others "[[$iterm getInst] getName] ([$master getName])"
+            }
+        }
+    }
+    puts "clock tree Vt: [llength $others] cells not of Vt $clock_vt"
+    if {[llength $others] > 0} {
+        error "clock tree cells of another Vt: [lrange $others 0 9]"
     }
 }
