@@ -84,7 +84,7 @@ export TMPDIR           := /tmp
 
 
 .PHONY: all test ci ci-function ci-layout synth floorplan place cts route spef gds picture views signoff model signoff-ci early equiv clean FORCE \
-        pin-table insertion paths
+        pin-table insertion paths modes
 all: place
 
 # ----------------------------------------------------------------------------
@@ -173,6 +173,15 @@ paths: $(FLOW_DIR)/$(PATHS_STAGE).odb flow/paths.tcl flow/path_classes.py
 	  || { tail -30 $(FLOW_DIR)/$(PATHS_STAGE).paths.log; exit 1; }
 	@grep -A1 '^worst slack\|^tns\|^paths:' $(FLOW_DIR)/$(PATHS_STAGE).paths.log | grep -v '^--' || true
 	$(PYTHON) flow/path_classes.py $(FLOW_DIR)/$(PATHS_STAGE).paths.tsv
+
+# Setup and hold of each mode on the routed database, one session a mode
+CAPTURE_SDC_FLOW := $(if $(GRADE_DIR),$(GRADE_DIR)/constraints/capture.sdc,constraints/capture.sdc)
+modes: $(FLOW_DIR)/6_final.odb flow/modes.tcl $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC_FLOW)
+	for mode in func shift capture; do \
+	  FLOW_MODE=$$mode FLOW_MODE_SDC=$(abspath $(if $(GRADE_DIR),$(GRADE_DIR)/constraints,constraints))/$$mode.sdc \
+	    $(PNR) flow/modes.tcl > $(FLOW_DIR)/6_mode_$$mode.log 2>&1 || { tail -20 $(FLOW_DIR)/6_mode_$$mode.log; exit 1; }; \
+	  tail -n +2 $(FLOW_DIR)/6_mode_$$mode.rpt; \
+	done
 
 # Wire parasitics of the routed database, for the project's own checks
 spef: $(FLOW_DIR)/6_final.spef

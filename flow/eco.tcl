@@ -38,6 +38,14 @@ set hold_margin       5
 set sram_hold_extra   {FF 20 SS 31 TT 8}
 set hold_uncertainty  8
 
+# A new grade repairs only the endpoints below 2 ps over the margin, and to
+# that figure, because routing the repaired nets again took up to 2.3 ps
+# of hold at FF from endpoints that had just met it.
+set hold_target $hold_margin
+if {$grade ne "8533"} {
+    set hold_target [expr {$hold_margin + 2}]
+}
+
 set macros     [get_cells -hier -filter "ref_name == fakeram_256x64"]
 set sram_clock [get_pins -of_objects $macros -filter "name == clk"]
 set sram_data  [get_pins -of_objects $macros -filter "direction == input && name != clk"]
@@ -155,7 +163,7 @@ if {$repair_setup} {
     repairs_log setup
 }
 if {$repair_hold} {
-    repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+    repair_timing -hold -hold_margin $hold_target {*}$hold_options
     repairs_log hold
 }
 
@@ -165,7 +173,7 @@ if {$repair_hold} {
 repair_design -slew_margin 20 -cap_margin 20
 repairs_log slew_load
 if {$repair_hold} {
-    repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+    repair_timing -hold -hold_margin $hold_target {*}$hold_options
     repairs_log hold_again
 }
 

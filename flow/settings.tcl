@@ -56,6 +56,12 @@ if {$slvt eq "free"} {
     set dont_use [lsearch -all -inline -not -exact $dont_use *_SL]
 }
 
+# Gaps beside SLVT cells take the SLVT fill and decap cells.
+if {$slvt ne "none"} {
+    lappend fill_cells FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL \
+                       DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL
+}
+
 # The released grade pads hold to 20 ps at the clock tree and route stages,
 # which left every FF endpoint at 14 ps or more. A new grade repairs only the
 # endpoints below the specification's 5 ps.
