@@ -19,6 +19,10 @@ if {[info exists ::env(FLOW_HOLD_OUT)]} {
     set out $::env(FLOW_HOLD_OUT)
 }
 set sdc [file normalize [file join [file dirname [info script]] .. constraints $mode.sdc]]
+# A speed grade gives its own copy, with the grade's SDC in front.
+if {[info exists ::env(FLOW_HOLD_SDC_DIR)]} {
+    set sdc [file normalize [file join $::env(FLOW_HOLD_SDC_DIR) $mode.sdc]]
+}
 if {![file exists $sdc]} {
     error "hold table: no constraints for mode $mode ($sdc)"
 }

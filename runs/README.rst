@@ -53,6 +53,11 @@ Run  Netlist and change          Stage        WNS (ps)  TNS (ps)  Hold      Over
      sessions, SRAM paths taken
 034  release 1.2, clean clone    sign-off     +55.2     0         +2.6      0         0      26,650
      of 82cc5dd                  (release)
+039  9600 grade, LVT synthesis   placement    -39.9     -3,843.8  n/a       n/a       n/a    25,505
+039  9600 grade, LVT and SLVT    placement    -11.7     -27.8     n/a       n/a       n/a    25,536
+     synthesis
+040  9600 grade, SLVT by slack   clock tree   -4.2      -4.2      +5.0      n/a       n/a    26,695
+040  9600 grade, SLVT by slack   routing      +22.2     0         +6.0      0         0      26,924
 ===  ==========================  ===========  ========  ========  ========  ========  =====  ===========
 
 Run 019 is the first run of the post-route ECO stage, on run 014's routed
@@ -95,6 +100,14 @@ read back there: its record check found run 033's figures again, and the
 release bars failed on the one open goal. Record 035 is not a layout run: it bounds
 the hold buffer removals that the recovery's nets goal allows, from release
 1.1's hold slack and stage delays.
+
+Runs 039 and 040 are the 9600 speed grade (core clock 833.3 ps), built
+with ``make GRADE=9600`` into ``build/9600`` at four threads. Run 039
+placed two trial syntheses with the released placement step, which does
+not repair setup; its slack is at SS with ideal clocks. Run 040 is the
+first complete layout with SLVT given by slack, and its routing row is the
+post-route repair's reading on the flow's extraction, with hold at FF.
+Neither run has been judged by sign-off.
 
 ``runs/signoff.csv`` is generated: sign-off writes it with the figures of a
 whole run made by ``make signoff``, which passes ``--record``, and it is
