@@ -57,6 +57,7 @@ SYNTH_RTL  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("
 FUNC_SDC   := $(GRADE_DIR)/constraints/func.sdc
 SHIFT_SDC  := $(GRADE_DIR)/constraints/shift.sdc
 GRADE_DEPS := $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/eco1/sources.done
+GRADE_HASHED  = $(SYNTH_LIBS)
 SIGNOFF_NAME := $(DESIGN)_$(GRADE)
 EARLY_DIR  := $(GRADE_DIR)/signoff_early
 
@@ -100,7 +101,6 @@ $(STAMPS)/$(1).sha: $(3) FORCE
 	@rm -f $$@.new
 endef
 
-$(eval $(call stamp,synth,$(SYNTH_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(GRADE_DEPS)))
 $(eval $(call stamp,floorplan,$(SYNTH_DIR)/$(DESIGN).v $(FUNC_SDC) $(FLOORPLAN_TCL),$(SYNTH_DIR)/$(DESIGN).v))
 $(eval $(call stamp,place,$(FLOW_DIR)/2_floorplan.odb $(FUNC_SDC) $(PLACE_TCL),$(FLOW_DIR)/2_floorplan.odb))
 $(eval $(call stamp,cts,$(FLOW_DIR)/3_place.odb $(FUNC_SDC) $(CTS_TCL),$(FLOW_DIR)/3_place.odb))
@@ -118,6 +118,8 @@ SYNTH_LIBS := $(foreach vt,$(SYNTH_VTS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_
                 $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
               $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
               $(LIB_DIR)/fakeram_256x64.lib
+
+$(eval $(call stamp,synth,$(strip $(SYNTH_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(GRADE_HASHED)),$(GRADE_DEPS)))
 
 # Every netlist, the ECO's too, comes from this one recipe: $(1) is the
 # output folder and $(2) the sources.
