@@ -16,6 +16,8 @@ at four threads on the committed flow of commit 75863d1:
 
 The netlist is trial A's of run 039 (76,579 cells, sha256 3dced0e6... of
 ``build/9600/synth/meknes_lce.v``). Every stage wrote its database. The
+routed netlist and DEF have the sha256 fed8c773... and fd724699..., and a
+second build of the same scripts wrote both again. The
 grade's steps differ from the released flow in four places, all set by
 ``GRADE`` in ``flow/settings.tcl``:
 
@@ -61,7 +63,10 @@ threshold swaps then took 5,771 cells to SLVT in their first pass and left
 one endpoint at -4.2 ps. Power recovery found no slack to take back
 because that endpoint still failed, and kept nothing (its changes were
 taken back whole). The route stage gave no SLVT, because the bar on SLVT is
-back in force after the clock tree. The final share is 4.9% (4,779 of
+back in force after the clock tree. A trial that asked power recovery at
+the route stage, after its repairs, to take SLVT back with a 10 ps margin
+changed no cell: the same clock gate path stood at +9.8 ps on the global
+routes, below that margin. The trial was not kept. The final share is 4.9% (4,779 of
 97,917 instances), well inside the plan's 25% and the specification's 32%.
 The area of the post-route row is the 15,440 um2 of standard cells that
 the hold table counts, with the 11,484 um2 of macros and tap cells that
