@@ -1,17 +1,6 @@
 # ============================================================================
-# lane.toml : modes, ports, macros and crossings of every configuration
+# lane.toml : ports, macros and crossings of every configuration
 # ============================================================================
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
 # ----------------------------------------------------------------------------
 # Port budgets beyond the limits
 # ----------------------------------------------------------------------------

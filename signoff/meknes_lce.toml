@@ -1,7 +1,7 @@
 # ============================================================================
 # meknes_lce.toml : sign-off configuration of release 1.0
 # ============================================================================
-include = ["signoff/meknes_lce.limits.toml", "signoff/lane.toml"]
+include = ["signoff/meknes_lce.limits.toml", "signoff/lane.toml", "signoff/modes.toml"]
 design  = "design.json"
 patience = 3
 

@@ -1,7 +1,7 @@
 # ============================================================================
 # meknes_lce_eco1.toml : sign-off configuration of release 1.1
 # ============================================================================
-include = ["signoff/meknes_lce.limits.toml", "signoff/lane.toml"]
+include = ["signoff/meknes_lce.limits.toml", "signoff/lane.toml", "signoff/modes.toml"]
 design  = "eco/design.json"
 patience = 3
 

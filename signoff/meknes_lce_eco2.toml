@@ -1,7 +1,8 @@
 # ============================================================================
 # meknes_lce_eco2.toml : sign-off configuration of release 1.2
 # ============================================================================
-include = ["signoff/meknes_lce.limits.toml", "signoff/lane.toml", "signoff/capture.toml"]
+include = ["signoff/meknes_lce.limits.toml", "signoff/lane.toml", "signoff/modes.toml",
+           "signoff/capture.toml"]
 design  = "eco/design.json"
 patience = 3
 
