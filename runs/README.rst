@@ -58,6 +58,8 @@ Run  Netlist and change          Stage        WNS (ps)  TNS (ps)  Hold      Over
      synthesis
 040  9600 grade, SLVT by slack   clock tree   -4.2      -4.2      +5.0      n/a       n/a    26,695
 040  9600 grade, SLVT by slack   routing      +22.2     0         +6.0      0         0      26,924
+041  releases 1.0 to 1.2, clean  routing      n/r       n/r       n/r       n/r       n/r    n/r
+     clone of the grade branch
 ===  ==========================  ===========  ========  ========  ========  ========  =====  ===========
 
 Run 019 is the first run of the post-route ECO stage, on run 014's routed
@@ -107,7 +109,9 @@ placed two trial syntheses with the released placement step, which does
 not repair setup; its slack is at SS with ideal clocks. Run 040 is the
 first complete layout with SLVT given by slack, and its routing row is the
 post-route repair's reading on the flow's extraction, with hold at FF.
-Neither run has been judged by sign-off.
+Neither run has been judged by sign-off. Run 041 rebuilt releases 1.0
+to 1.2 in a clean clone of the grade's branch with the netlists and DEFs
+of their records, and compared the stand-alone SDC of each mode at SS.
 
 ``runs/signoff.csv`` is generated: sign-off writes it with the figures of a
 whole run made by ``make signoff``, which passes ``--record``, and it is
