@@ -85,7 +85,7 @@ export TMPDIR           := /tmp
 
 
 .PHONY: all test ci ci-function ci-layout synth floorplan place cts route spef gds picture views signoff model signoff-ci early equiv clean FORCE \
-        pin-table insertion paths modes
+        pin-table insertion paths modes signoff-grade
 all: place
 
 # ----------------------------------------------------------------------------
@@ -368,6 +368,11 @@ signoff-1.1: $(ECO_FLOW_DIR)/6_final.gds $(ECO_FLOW_DIR)/6_final.spef $(ECO_SYNT
 
 signoff-1.0: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.spef
 	$(call sign_off,$(DESIGN),$(FLOW_DIR),design.json)
+
+# A speed grade alone, with its own configuration: make GRADE=9600 signoff-grade
+signoff-grade: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.spef
+	$(if $(GRADE_DIR),,$(error signoff-grade needs GRADE other than $(RELEASED_GRADE)))
+	$(call sign_off,$(SIGNOFF_NAME),$(FLOW_DIR),eco/design.json)
 
 # ----------------------------------------------------------------------------
 # Protocol models
