@@ -55,6 +55,13 @@ Run  Netlist and change          Stage        WNS (ps)  TNS (ps)  Hold      Over
      of 82cc5dd                  (release)
 036  recovery with whole runs    sign-off     +55.1     0         +3.6      0         0      26,856
      of buffers first
+039  9600 grade, LVT synthesis   placement    -39.9     -3,843.8  n/a       n/a       n/a    25,505
+039  9600 grade, LVT and SLVT    placement    -11.7     -27.8     n/a       n/a       n/a    25,536
+     synthesis
+040  9600 grade, SLVT by slack   clock tree   -4.2      -4.2      +5.0      n/a       n/a    26,695
+040  9600 grade, SLVT by slack   routing      +22.2     0         +6.0      0         0      26,924
+041  releases 1.0 to 1.2, clean  routing      n/r       n/r       n/r       n/r       n/r    n/r
+     clone of the grade branch
 ===  ==========================  ===========  ========  ========  ========  ========  =====  ===========
 
 Run 019 is the first run of the post-route ECO stage, on run 014's routed
@@ -105,6 +112,16 @@ from run 033's sign-off it counts the setup endpoints at SS that an 833.3
 ps core period fails, by unit and path class, with the worst paths' depth
 and delay, and estimates that grade's power and IR drop by sign-off's
 groups.
+
+Runs 039 and 040 are the 9600 speed grade (core clock 833.3 ps), built
+with ``make GRADE=9600`` into ``build/9600`` at four threads. Run 039
+placed two trial syntheses with the released placement step, which does
+not repair setup; its slack is at SS with ideal clocks. Run 040 is the
+first complete layout with SLVT given by slack, and its routing row is the
+post-route repair's reading on the flow's extraction, with hold at FF.
+Neither run has been judged by sign-off. Run 041 rebuilt releases 1.0
+to 1.2 in a clean clone of the grade's branch with the netlists and DEFs
+of their records, and compared the stand-alone SDC of each mode at SS.
 
 ``runs/signoff.csv`` is generated: sign-off writes it with the figures of a
 whole run made by ``make signoff``, which passes ``--record``, and it is
