@@ -84,7 +84,7 @@ export FLOW_SLVT        := $(SLVT)
 export TMPDIR           := /tmp
 
 
-.PHONY: all test ci ci-function ci-layout synth floorplan place cts route spef gds picture views signoff model signoff-ci early equiv clean FORCE \
+.PHONY: all test ci ci-function ci-layout ci-grade synth floorplan place cts route spef gds picture views signoff model signoff-ci early equiv clean FORCE \
         pin-table insertion paths modes signoff-grade
 all: place
 
@@ -93,12 +93,13 @@ all: place
 # ----------------------------------------------------------------------------
 # A stage is redone when the content of its inputs changes, not their dates:
 # each stamp is rewritten only when the sums of its inputs differ.
+# The sums go to a file of the shell's own, since CI's branches may check
+# one stamp at the same time.
 define stamp
 $(STAMPS)/$(1).sha: $(3) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@cmp -s $$@.new $$@ || mv $$@.new $$@
-	@rm -f $$@.new
+	@new=$$@.$$$$$$$$.new; sha256sum $(2) > $$$$new && { cmp -s $$$$new $$@ || mv $$$$new $$@; }; status=$$$$?; \
+	  rm -f $$$$new; exit $$$$status
 endef
 
 $(eval $(call stamp,floorplan,$(SYNTH_DIR)/$(DESIGN).v $(FUNC_SDC) $(FLOORPLAN_TCL),$(SYNTH_DIR)/$(DESIGN).v))
@@ -111,13 +112,17 @@ $(eval $(call stamp,eco,$(FLOW_DIR)/5_route.odb $(FUNC_SDC) $(ECO_TCL),$(FLOW_DI
 # Synthesis
 # ----------------------------------------------------------------------------
 # SYNTH_VTS names the threshold flavours that synthesis may choose from.
-SYNTH_LIBS := $(foreach vt,$(SYNTH_VTS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-                $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-                $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
-              $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
-              $(LIB_DIR)/fakeram_256x64.lib
+vt_libs = $(foreach vt,$(1),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+          $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+          $(LIB_DIR)/fakeram_256x64.lib
+SYNTH_LIBS := $(call vt_libs,$(SYNTH_VTS))
+
+# The grade's layout gives SLVT by slack, so its proofs read SLVT as well.
+GRADE_EQUIV_LIBS := $(call vt_libs,LVT SLVT)
 
 $(eval $(call stamp,synth,$(strip $(SYNTH_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(GRADE_HASHED)),$(GRADE_DEPS)))
 
@@ -395,15 +400,24 @@ include checks/views.mk
 include tb/bench.mk
 include tools/equiv.mk
 
-# The simulations and the layout checks run side by side, each in order.
+# The simulations, the released grade's layout checks and the 9600 grade's
+# flow through placement run side by side, each in order.
+CI_GRADE   := 9600
+CI_THREADS := $(shell echo $$(( $(THREADS) > 8 ? 4 : ($(THREADS) + 1) / 2 )))
+
 test ci:
-	$(MAKE) --no-print-directory -j2 ci-function ci-layout
+	$(MAKE) --no-print-directory eco-sources
+	$(MAKE) --no-print-directory -j3 ci-function ci-layout ci-grade
 
 ci-function:
 	$(MAKE) --no-print-directory -j1 signoff-ci signoff-ci-eco signoff-ci-eco2 bench-ring-pair
 
 ci-layout:
 	$(MAKE) --no-print-directory -j1 place check-floorplan check-floorplan-selftest early equiv
+
+ci-grade: $(BUILD)/eco1/sources.done
+	$(MAKE) --no-print-directory -j1 GRADE=$(CI_GRADE) THREADS=$(CI_THREADS) place early equiv \
+	    EQUIV_DIR=$(BUILD)/$(CI_GRADE)/equiv EQUIV_LIBS="$(GRADE_EQUIV_LIBS)" RTL="$(ECO_RTL)"
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/stamps
