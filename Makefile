@@ -84,7 +84,7 @@ export FLOW_SLVT        := $(SLVT)
 export TMPDIR           := /tmp
 
 
-.PHONY: all test ci ci-function ci-layout ci-grade synth floorplan place cts route spef gds picture views signoff model signoff-ci early equiv clean FORCE \
+.PHONY: all test ci ci-function ci-layout ci-grade signoff-1.2 synth floorplan place cts route spef gds picture views signoff model signoff-ci early equiv clean FORCE \
         pin-table insertion paths modes signoff-grade
 all: place
 
@@ -364,8 +364,15 @@ define sign_off
 endef
 
 # Release 1.2 is release 1.1's database with the hold buffer recovery, and
-# release 1.1 is release 1.0's with the store_raw ECO.
-signoff: $(ECO2_FLOW_DIR)/6_final.gds $(ECO2_FLOW_DIR)/6_final.spef $(ECO_SYNTH_DIR)/$(DESIGN).v
+# release 1.1 is release 1.0's with the store_raw ECO. make signoff signs off
+# release 1.2 and then the 9600 grade, each run whatever the other gave.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-1.2 || status=1; \
+	$(MAKE) --no-print-directory GRADE=$(CI_GRADE) signoff-grade || status=1; \
+	exit $$status
+
+signoff-1.2: $(ECO2_FLOW_DIR)/6_final.gds $(ECO2_FLOW_DIR)/6_final.spef $(ECO_SYNTH_DIR)/$(DESIGN).v
 	$(call sign_off,$(DESIGN)_$(ECO2),$(ECO2_FLOW_DIR),eco/design.json)
 
 signoff-1.1: $(ECO_FLOW_DIR)/6_final.gds $(ECO_FLOW_DIR)/6_final.spef $(ECO_SYNTH_DIR)/$(DESIGN).v
