@@ -60,6 +60,8 @@ Run  Netlist and change          Stage        WNS (ps)  TNS (ps)  Hold      Over
 040  9600 grade, SLVT by slack   routing      +22.2     0         +6.0      0         0      26,924
 041  releases 1.0 to 1.2, clean  routing      n/r       n/r       n/r       n/r       n/r    n/r
      clone of the grade branch
+042  run 040, sign-off's timing   sign-off     +16.5     0         +4.5      n/r       n/r    n/r
+                                 (partial)
 ===  ==========================  ===========  ========  ========  ========  ========  =====  ===========
 
 Run 019 is the first run of the post-route ECO stage, on run 014's routed
@@ -112,6 +114,8 @@ post-route repair's reading on the flow's extraction, with hold at FF.
 Neither run has been judged by sign-off. Run 041 rebuilt releases 1.0
 to 1.2 in a clean clone of the grade's branch with the netlists and DEFs
 of their records, and compared the stand-alone SDC of each mode at SS.
+Run 042 is sign-off's timing group, its early run and the project's own
+checks on run 040's databases; its slack is sign-off's, with hold at FF.
 
 ``runs/signoff.csv`` is generated: sign-off writes it with the figures of a
 whole run made by ``make signoff``, which passes ``--record``, and it is
