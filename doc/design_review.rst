@@ -515,9 +515,23 @@ C5       Run 030's final check read a stale extraction and missed the 5 ps
 C6       Sign-off's frozen check with ``logic`` passed 10 of 10 items, and
          the scan shift check shifted all 17 chains of release 1.2's netlist
          (runs 030, 033 and 036)
+3.S1     The grade keeps the specification's 375 ps, 470 ps and 5 ns outside
+         (its locked limits). From release 1.2's sign-off, ``mc_write_ready``
+         would read -44.7 ps at 833.3 ps (record 038), and -39.9 ps worst in
+         the LVT trial at placement (run 039). On the grade's first layout
+         sign-off's timing checks passed in ``func`` and ``capture`` with
+         the path at +16.5 ps at SS (runs 040 and 042). The grade's whole
+         sign-off, with its port budget check among the rest, is not run
 3.S2     The third recovery (run 036) removed whole runs first: 33,451 nets
          against 27,000, the least of the three attempts (39,634 and 41,545),
          with every margin and every other goal met. Sign-off of run 036 and
          the release run from a clean checkout (run 037) ended SIGNOFF OPEN
          on ``nets_rerouted`` alone
+3.S3     Not applied: the grade met timing without an RTL change (runs 039
+         and 040), so no register moved in the ordering units and no patch
+         or model change was made
+3.S4     The estimate is stated by sign-off's groups from release 1.2's
+         power table: 34.9 mW of standard cells, 56.3 mW of SRAM views and
+         48 mW added, 139.2 mW in all (record 038). The grade's own power by
+         group waits for its whole sign-off, which is not run
 =======  ===================================================================

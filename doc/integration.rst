@@ -354,7 +354,7 @@ figures are those of the release 1.1 layout (run 027). For another layout,
 ``make reset-bound`` times the hand-off netlist and SPEF flat under the
 functional SDC of each corner and prints both bounds. On the views of
 release 1.2 it gave the same bounds (875.313 and 907.893 ps at SS, runs 032
-and 034).
+and 034, and 875.337 and 907.893 ps on run 036's database, run 037).
 
 ==============  ==========================  ===================================
 Reset           Chip path to the pin, max   Block path to the bypass gate, SS

@@ -341,7 +341,20 @@ VSS     1.74%, 12.2 mV  1.87%    1.95%  3%
 The estimate stays below 2% per rail, with more than a third of the limit
 to spare.
 
-7. Not checked and open
+7. Release 1.2's final database
+===============================
+
+Release 1.2 went out from run 036's recovery, whose hold buffer removals
+differ from run 033's. ``make census THREADS=4`` on commit 241a508 read
+run 036's sign-off in the same way. It found 852 endpoints below the
+margin in ``func`` (773 from input ports, 769 of them from
+``mc_write_ready``, 63 directory compares, 6 length scan and packer, 1
+match array, 1 decompressor and 8 other), and 850 in ``capture``, all of
+them also in ``func``. The worst path is the same format lookup, +55.1
+ps, -49.1 ps at the grade, and ``mc_write_ready`` reads +57.0 ps, -47.2
+ps at the grade. The conclusions above hold for the released database.
+
+8. Not checked and open
 =======================
 
 * The census shifts each endpoint's slack of release 1.2 by 104.2 ps on

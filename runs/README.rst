@@ -55,6 +55,8 @@ Run  Netlist and change          Stage        WNS (ps)  TNS (ps)  Hold      Over
      of 82cc5dd                  (release)
 036  recovery with whole runs    sign-off     +55.1     0         +3.6      0         0      26,856
      of buffers first
+037  release 1.2, clean clone    sign-off     +55.1     0         +3.6      0         0      26,856
+     of 5f8af23
 039  9600 grade, LVT synthesis   placement    -39.9     -3,843.8  n/a       n/a       n/a    25,505
 039  9600 grade, LVT and SLVT    placement    -11.7     -27.8     n/a       n/a       n/a    25,536
      synthesis
@@ -109,7 +111,10 @@ the hold buffer removals that the recovery's nets goal allows, from release
 recovery, which removes whole runs of adjacent hold buffers first and
 single ones only up to the removal and area goals, signed off with
 ``--record`` on commit 5966439; its hold is the worst of the three modes,
-and its database is release 1.2's. Record 038 is not a layout run either:
+and its database is release 1.2's. Run 037 is the release run of commit
+5f8af23 from a clean clone, with the views of release 1.2 built and read
+back there: its sign-off ended open on the nets goal alone and wrote
+figures equal to run 036's record. Record 038 is not a layout run either:
 from run 033's sign-off it counts the setup endpoints at SS that an 833.3
 ps core period fails, by unit and path class, with the worst paths' depth
 and delay, and estimates that grade's power and IR drop by sign-off's
