@@ -50,6 +50,14 @@ driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 4
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The bench runs its core clock at the released period unless told, and
+# power must be taken at the grade's.
+[power]
+workload = "test=workload +period_ns=0.8333"
+
+# ----------------------------------------------------------------------------
 # Release 1.2 database
 # ----------------------------------------------------------------------------
 # The chip places either grade in one site from one LEF abstract, so the
