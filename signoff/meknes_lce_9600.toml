@@ -55,7 +55,7 @@ load_ff    = 4
 # The bench runs its core clock at the released period unless told, and
 # power must be taken at the grade's.
 [power]
-workload = "test=workload +period_ns=0.8333"
+workload = "+test=workload +seed=3 +period_ns=0.8333"
 
 # ----------------------------------------------------------------------------
 # Release 1.2 database
