@@ -532,6 +532,8 @@ C6       Sign-off's frozen check with ``logic`` passed 10 of 10 items, and
          or model change was made
 3.S4     The estimate is stated by sign-off's groups from release 1.2's
          power table: 34.9 mW of standard cells, 56.3 mW of SRAM views and
-         48 mW added, 139.2 mW in all (record 038). The grade's own power by
-         group waits for its whole sign-off, which is not run
+         48 mW added, 139.2 mW in all (record 038). Sign-off's power check
+         on the grade's first layout at 833.3 ps read 34.7 mW of standard
+         cells, 55.8 mW of SRAM views and 48 mW added, 138.5 mW in all,
+         beside release 1.2's 129.5 mW (run 043)
 =======  ===================================================================

@@ -66,6 +66,8 @@ Run  Netlist and change          Stage        WNS (ps)  TNS (ps)  Hold      Over
      clone of the grade branch
 042  run 040, sign-off's timing   sign-off     +16.5     0         +4.5      n/r       n/r    n/r
                                  (partial)
+043  run 040, LEF, power and    sign-off     n/r       n/r       n/r       n/r       n/r    n/r
+     IR drop                     (partial)
 ===  ==========================  ===========  ========  ========  ========  ========  =====  ===========
 
 Run 019 is the first run of the post-route ECO stage, on run 014's routed
@@ -131,6 +133,8 @@ to 1.2 in a clean clone of the grade's branch with the netlists and DEFs
 of their records, and compared the stand-alone SDC of each mode at SS.
 Run 042 is sign-off's timing group, its early run and the project's own
 checks on run 040's databases; its slack is sign-off's, with hold at FF.
+Run 043 compares the grade's LEF abstract with release 1.2's and runs
+sign-off's power and IR checks alone on the grade's database.
 
 ``runs/signoff.csv`` is generated: sign-off writes it with the figures of a
 whole run made by ``make signoff``, which passes ``--record``, and it is
