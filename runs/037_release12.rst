@@ -107,7 +107,7 @@ ring bench, release 1.0's flow through placement with the floorplan check
 and its self-test, its early sign-off and both proofs, and beside them the
 9600 grade's flow through placement, its early sign-off (4 items passed)
 and both proofs. Clean clones of the later commits 5a662c5, cbf8f79 and
-ffa9fb3 ran it again in the same way and passed in 13.7, 13.5 and 13.9
+ffa9fb3 ran it again in the same way and passed in 13.7, 13.5 and 11.1
 minutes; the commits after ffa9fb3 change only documents and records.
 
 Another clean clone of commit 9bb5a62 ran ``make eco2 THREADS=8`` from an
