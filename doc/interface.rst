@@ -124,9 +124,16 @@ cycles between the two beats of a line, and ``cache_evict_ready`` is always
 high for beat 1 once beat 0 has been taken.
 
 ``cache_evict_ready`` is high for beat 0 only when a write-buffer credit is
-held (``WB_DEPTH`` = 6) and at least two slots are free. It is therefore low
-when the store is close to full and while the write buffer is full, for
-example while ``mc_write_ready`` is held low.
+held (``WB_DEPTH`` = 7) and at least two slots are free, not counting the
+line before it. That line's slot is counted a few cycles after its beat 0,
+and the margin of two slots covers it, so no line is taken without a slot and
+all 64 slots can be in use. ``cache_evict_ready`` is therefore low when the
+store is close to full and while the write buffer is full, for example while
+``mc_write_ready`` is held low.
+
+``cache_evict_ready`` is also low while a hit that waits for a fill credit
+holds the store write of its line (section 7, rule 3). ``cache_fill_ready``
+must therefore not wait for an eviction to be taken.
 
 4.2 Fetch and fill
 ------------------
@@ -187,10 +194,11 @@ boundaries, section 8. The rules below hold for every access.
 * The counters are 32 bits, wrap, and are cleared by a core reset.
 * Writing 1 to ``CONTROL.flush`` starts a flush. Writing 0 has no effect, and a
   flush cannot be cancelled. The bit reads 1 until ``STATUS.empty`` is high.
-* ``WATERMARK`` must satisfy low < high <= 63. At most 63 slots can be in
-  use, because an eviction is refused while fewer than two slots are free, so
-  a higher watermark is never reached and only the idle timeout would drain
-  the store.
+* ``WATERMARK`` must satisfy low < high <= 63. Beat 0 is refused once 63
+  slots are in use, and the 64th is taken only by a line whose beat 0 comes
+  before the slot of the line ahead of it is counted, as back-to-back lines
+  of new regions do (section 4.1). A high watermark of 64 is therefore not
+  always reached, and only the idle timeout would then drain the store.
 * ``CODING`` (index 11) is read-write and holds ``store_raw`` in bit 0. Bits
   31 to 1 read zero, and writing them has no effect. ``store_raw`` is reset
   to 0 by a core reset and is changed only by a write of ``CODING``. A ring
