@@ -244,13 +244,13 @@ length scan (1) and the packer (2). The match array holds 16 zero detectors
 and the 16 x 15 / 2 = 120 equality comparators of every word against every
 earlier word. The length scan decides the format and the packer's shifts
 for the line, and takes ``store_raw`` from the register file (section 10.1).
-The packed line enters a write buffer of ``WB_DEPTH`` (6) lines that absorbs
+The packed line enters a write buffer of ``WB_DEPTH`` (7) lines that absorbs
 bank contention.
 
 Each beat 0 spends a write-buffer credit, and the store write returns it.
 From the credit's use to its return is about 8 cycles with the planned stage
-counts, so 4 credits keep one line every two cycles moving and the other 2
-cover 4 cycles of bank contention. This is an estimate from the planned
+counts, so 4 credits keep one line every two cycles moving and the other 3
+cover 6 cycles of bank contention. This is an estimate from the planned
 stages.
 
 4.2 Fetch path and latency
