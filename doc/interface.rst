@@ -143,13 +143,16 @@ at a time in the order they are accepted, and ``cache_fetch_ready`` stays low
 while the fetch being looked up waits (rule 2 of section 7, a busy store read
 or ``mc_read`` register, or 64 outstanding misses). A hit is served from the
 store. Its first fill transfer is at the tenth edge after the fetch transfer
-when no other access wants its bank pair and ``cache_fill_ready`` is high. A
-miss is sent to ``mc_read`` with the fetch's address and id.
+when no other access wants its bank pair, no fill of another fetch holds
+``cache_fill`` at that edge and ``cache_fill_ready`` is high. A miss is sent
+to ``mc_read`` with the fetch's address and id.
 
-Each fill is two beats with the same ``cache_fill_id`` on both. Fills of hits
+Each fill is two beats with the same ``cache_fill_id`` on both, transferred
+one after the other with no beat of another fill between them. Fills of hits
 keep the order of their fetches among themselves, and so do fills of misses.
-A fill of a hit can overtake a fill of an earlier miss. ``cache_fill_id``
-names the fetch that a fill answers.
+A fill of a hit can overtake a fill of an earlier miss, and a fill of a miss
+can delay the fills of later hits. ``cache_fill_id`` names the fetch that a
+fill answers.
 
 The fill buffer holds ``FILL_DEPTH`` lines. While ``cache_fill_ready`` is low
 the buffer fills, then store reads stop and ``mc_return_ready`` goes low, and

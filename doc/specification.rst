@@ -258,11 +258,13 @@ stages.
 
 A fetch is looked up in the cycle after its transfer. A hit reads the store
 from the second edge after the transfer, and a miss is sent to ``mc_read``
-and its id pushed onto the return tracker. The latency of a
-buffered line is fixed, because the decompressor cannot stall between the
-store and the fill register. The table below gives the path of a hit with no
-bank contention. Edge n is counted from the edge at which the macro address
-register loads.
+and its id pushed onto the return tracker. The path of a buffered line from
+the store to the fill register has a fixed latency, because the decompressor
+cannot stall there. The ``cache_fill`` port is shared with the fills of
+misses, however, so a hit's fill can wait behind another fill (Meknes-LCE
+interface, section 4.2). The table below gives the path of a hit with no
+bank contention and no other fill on ``cache_fill``. Edge n is counted from
+the edge at which the macro address register loads.
 
 ====  =============================================  ===========================
 Edge  Register loaded                                Placed in
