@@ -216,14 +216,16 @@ evicted, whichever value coded it.
 
 ``store_raw`` is a register of the core domain. A write loads it at the
 ``core_clk`` edge at which the core side of the ring handshake raises its
-acknowledge, before the write's response word leaves the node. The outcome
-for the lines around a write is given by the rules below.
+acknowledge, before the first word of the write's response leaves the node.
+The outcome for the lines around a write is given by the rules below.
 
+* A line whose beat 1 is accepted on ``cache_evict`` before the write's
+  command word reaches the node is coded with the old value.
 * A line whose beat 0 is accepted on ``cache_evict`` at or after the edge at
-  which the write's response word leaves on ``ring_out`` is coded with the
-  new value.
-* A line whose beat 0 is accepted before that edge may be coded with either
-  value, and the order is free.
+  which the first word of the write's response leaves on ``ring_out`` is
+  coded with the new value.
+* A line between the two may be coded with either value, and the order is
+  free.
 
 ``store_raw`` removes the match array, the classifier, the dictionary and
 the data-dependent merge shifts from the stored data. It does not remove the
@@ -253,11 +255,12 @@ Bits   Field       Meaning
 
 A node forwards a request whose ``hops`` is not zero with ``hops`` reduced by
 one, and forwards responses unchanged. It takes a request that arrives with
-``hops`` zero and sends a response in its place. The response keeps the
-request's ``addr`` and has ``hops`` zero. Word 1 of a response holds the value
-read, or the written value for a write. A read answered with status 1 or 2
-returns zero. The node forwards every word two ``ring_clk`` cycles after it
-arrives, and sends its own response only when no word is arriving.
+``hops`` zero and sends a response in its place. A request is taken when its
+data word arrives. The response keeps the request's ``addr`` and has
+``hops`` zero. Word 1 of a response holds the value read, or the written
+value for a write. A read answered with status 1 or 2 returns zero. The node
+forwards every word two ``ring_clk`` cycles after it arrives, and sends its
+own response only when no word is arriving.
 
 The ring master keeps one request on the ring at a time and sends the next
 only after the response to the last has come back. A request that reaches the

@@ -691,16 +691,16 @@ decoder is therefore not masked by the bit, and no bypass is added.
 ``CODING`` is a register of the core domain and is written over the ring
 through the handshake of Meknes-LCE unit boundaries, section 6. The bit
 loads at the ``core_clk`` edge that raises the core side's acknowledge, so
-it has its new value before the response word of the write leaves the node.
-A line is coded with the value that the bit holds when the length scan's
-stage register loads the line, at least three edges after its beat 1 and
-four after its beat 0.
+it has its new value before the first word of the write's response leaves
+the node. A line is coded with the value that the bit holds when the length
+scan's stage register loads the line, at least three edges after its beat 1
+and four after its beat 0.
 
 At the ports this gives the outcome below.
 
 * A line whose beat 0 is accepted on ``cache_evict`` at or after the edge at
-  which the write's response word leaves on ``ring_out`` is coded with the
-  new value.
+  which the first word of the write's response leaves on ``ring_out`` is
+  coded with the new value.
 * A line accepted before that edge may be coded with either value, and the
   order is free.
 * Every line, whichever value coded it, is returned by a fetch exactly as it
