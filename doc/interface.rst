@@ -348,8 +348,13 @@ tag 3 in a header        ``return_tag``                words before the first ta
 =======================  ============================  =========================================
 
 Headers are checked for tag 3 on returns of format 1 and 2 only. A return
-whose header describes more payload than its sectors hold is decoded with the
-missing bits read as zero, and sets no error.
+delivered as zero (format 3 or a wrong beat count) is not checked for tag 3.
+A return whose header describes more payload than its sectors hold is
+decoded with the missing bits read as zero, and sets no error.
+
+Each bit is set within three cycles of the beat that shows its case, except
+``return_tag``, which is set when the line is decoded, before the first beat
+of its fill.
 
 8. Resets
 =========
