@@ -158,15 +158,19 @@ Write completion (``wr_done``): clears the pending bit and records the format.
 
 Drain side: ``drain_urgent`` is set when the slots in use reach the high
 watermark and held until they fall to the low watermark. ``drain_all`` is set
-by the flush command and by the idle timeout, and held until no slot is in
-use. While either is set the drain takes the oldest closed slot, or, with
+by the flush command and by the idle timeout, and held until the lane is
+empty, with no slot in use and no line in the eviction input. A flush that
+meets an eviction at its start or end therefore drains that line and then
+ends. While either is set the drain takes the oldest closed slot, or, with
 none closed, closes the lowest numbered open slot at or after a rotating
 pointer. The drain gets ``drain_slot`` with its region, valid, pending and
 format bits; it reports each line sent (``drain_line_done``, line index) once
 ``mc_write`` has accepted its last beat, which clears that valid bit if it is
 still set. A draining slot with no valid line, no line in the drain's
 buffer and no fetch read held on it (``fetch_hold_valid``,
-``fetch_hold_slot``) is freed.
+``fetch_hold_slot``) is freed. A slot whose lines have all been evicted
+again into a newer slot holds no valid line, but it stays in use, and counts
+in ``STATUS``, until the drain takes and frees it.
 
 5. Fetch and fill
 =================
