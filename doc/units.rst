@@ -283,29 +283,40 @@ Index  Name              Access  Fields (reset value)
 1      ``CONTROL``       RW      bit 0 ``flush`` (write 1 starts a flush, reads 1 until
                                  the store is empty), bit 1 ``timeout_enable`` (1)
 2      ``WATERMARK``     RW      bits 6:0 ``high`` (48), bits 14:8 ``low`` (16)
-3      ``IDLE_TIMEOUT``  RW      bits 15:0 cycles without an eviction before the store
-                                 drains (1024)
+3      ``IDLE_TIMEOUT``  RW      bits 15:0 idle cycles before the store drains (1024)
 4      ``STATUS``        RO      bit 0 ``empty``, bits 14:8 slots in use, bit 16
                                  ``drain_urgent``, bit 17 ``drain_all``
 5      ``ERRORS``        RW1C    bit 0 ``return_unexpected``, bit 1 ``return_id``, bit 2
                                  ``return_format``, bit 3 ``return_framing``, bit 4
                                  ``return_tag``, bit 5 ``evict_framing``
-6      ``EVICTIONS``     RO      lines accepted on ``cache_evict``
+6      ``EVICTIONS``     RO      lines accepted on ``cache_evict``, each counted when
+                                 its last beat is accepted
 7      ``FETCHES``       RO      fetches accepted on ``cache_fetch``
 8      ``HITS``          RO      fetches served from the store
 9      ``MISSES``        RO      fetches sent to ``mc_read``
-10     ``DRAINED``       RO      lines accepted on ``mc_write``
+10     ``DRAINED``       RO      lines accepted on ``mc_write``, each counted when its
+                                 last beat is accepted
 11     ``CODING``        RW      bit 0 ``store_raw`` (0), 1 stores every new line raw as
-                                 format 0; bits 31:1 read zero
+                                 format 0
 =====  ================  ======  ========================================================
 
-Every register is reset by the core reset and kept by a ring reset.
-``store_raw`` changes only on a write of ``CODING``, so no write of
-``CONTROL`` touches it.
+Bits not listed read zero, and writing them has no effect. Every register
+is reset by the core reset and kept by a ring reset. ``store_raw`` changes
+only on a write of ``CODING``, so no write of ``CONTROL`` touches it.
 
 Counters are 32 bits and wrap. ``empty`` is high when no slot is in use and
 no line is in the eviction input, the compressor, the write buffer or the
 drain buffer.
+
+The idle count starts again at beat 1 of every line accepted on
+``cache_evict``, and the cycles between the two beats of a line count. It
+runs whatever the value of ``timeout_enable``, and stops once it reaches or
+passes ``IDLE_TIMEOUT``. While ``timeout_enable`` is 1 and a slot is in
+use, the store drains (``drain_all``) as soon as the count reaches or passes
+``IDLE_TIMEOUT``. A value written below the count already reached therefore
+drains the store at once, and a value of 0 drains it whenever it holds a
+line. Clearing ``timeout_enable`` does not stop a drain that the timeout has
+started.
 
 Ring protocol: the ring master keeps one request on the ring at a time and
 sends the next only after the response to the last has come back. Response
