@@ -207,7 +207,9 @@ Meknes-LCE ordering model.
 The drain starts when the slots in use reach the high watermark (48 of 64 at
 reset) and stops when they fall to the low watermark (16). It takes the oldest
 closed region first. The idle timeout (1,024 cycles at reset, about 0.96 us)
-and the flush command drain every slot. The drain reads both sectors of a
+and the flush command drain every slot. With ``mc_write_ready`` high, the
+first beat of a drain started by the idle timeout leaves on ``mc_write``
+about 8 cycles after the count expires. The drain reads both sectors of a
 line in one pair cycle into its read register, passes it on to a one-line
 buffer and sends 1 or 2 beats on ``mc_write``. A read is issued only while at
 most one line is held in those stages, so ``mc_write_ready`` can fall at any
@@ -226,6 +228,11 @@ The store level falls only when lines compress or evictions pause. While
 line leaves in one cycle, so compressible traffic drains at up to twice the
 eviction rate. A full store of raw lines drains in 1,024 cycles (about
 0.96 us).
+
+These rates hold for steady streams. When scattered evictions follow a dense
+stream, new regions are taken only as fast as the drain empties the dense
+stream's 8-line slots, and emptying them from a store at the high watermark
+takes several hundred cycles.
 
 4. Units and pipeline
 =====================
