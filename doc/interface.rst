@@ -352,9 +352,9 @@ delivered as zero (format 3 or a wrong beat count) is not checked for tag 3.
 A return whose header describes more payload than its sectors hold is
 decoded with the missing bits read as zero, and sets no error.
 
-Each bit is set within three cycles of the beat that shows its case, except
-``return_tag``, which is set when the line is decoded, before the first beat
-of its fill.
+Each error bit of the table is set within three cycles of the beat that
+shows its case, except ``return_tag``, which is set when the line is decoded,
+before the first beat of its fill.
 
 8. Resets
 =========
