@@ -144,17 +144,24 @@ while the fetch being looked up waits (rule 2 of section 7, a busy store read
 or ``mc_read`` register, or 64 outstanding misses). A hit is served from the
 store. Its first fill transfer is at the tenth edge after the fetch transfer
 when no other access wants its bank pair, no fill of another fetch holds
-``cache_fill`` at that edge and ``cache_fill_ready`` is high. A miss is sent
-to ``mc_read`` with the fetch's address and id.
+``cache_fill`` at that edge and ``cache_fill_ready`` is high. At most
+``FILL_DEPTH`` - 1 fills can be ahead of it and each delays it by up to two
+cycles, so with no bank contention and ``cache_fill_ready`` high its first
+fill transfer comes no later than the 24th edge. A miss is sent to
+``mc_read`` with the fetch's address and id.
 
 Each fill is two beats with the same ``cache_fill_id`` on both, transferred
 one after the other with no beat of another fill between them. Fills of hits
 keep the order of their fetches among themselves, and so do fills of misses.
 A fill of a hit can overtake a fill of an earlier miss, and a fill of a miss
-can delay the fills of later hits. ``cache_fill_id`` names the fetch that a
-fill answers.
+can delay the fills of later hits. A hit overtakes a miss only while the
+miss's return waits for a fill credit, and later hits cannot hold that return
+back. While ``cache_fill_ready`` is high, the first fill transfer of a miss
+comes no later than the 26th edge after the last beat of its return, however
+many fetches follow it. ``cache_fill_id`` names the fetch that a fill
+answers.
 
-The fill buffer holds ``FILL_DEPTH`` lines. While ``cache_fill_ready`` is low
+The fill buffer holds ``FILL_DEPTH`` (8) lines. While ``cache_fill_ready`` is low
 the buffer fills, then store reads stop and ``mc_return_ready`` goes low, and
 the fetch channel stalls behind them. No data is lost or reordered by
 backpressure on any channel.
@@ -396,7 +403,10 @@ of traffic, and of an access in the first cycle after it.
 3. A ring access taken while the core is in reset, or whose handshake with
    the core was in progress when the core reset began, is answered with
    status 1. It has no lasting effect, since the core reset restores every
-   register.
+   register. The node sees every core reset, however short, for at least two
+   ``ring_clk`` periods, starting 2 or 3 ``ring_clk`` edges after the core
+   enters reset, and an access taken in that time is answered with status 1
+   and has no effect, even when the core reset has already ended.
 4. A ring reset leaves the core, its traffic, the store and every register
    unchanged, ``CODING`` included. Frames in the node are lost, and an access
    in progress may or may not have reached the registers and gets no

@@ -91,8 +91,8 @@ whatever its coded size (section 10).
 Format  Coded size       Sectors  Stored as
 ======  ===============  =======  ==========================================
 1       up to 256 bits   1        header and payload, unused bits zero
-2       257 to 512 bits  2        header and payload, unused bits zero
-0       above 512 bits   2        the 512 bits of the line unchanged (raw)
+2       257 to 511 bits  2        header and payload, unused bits zero
+0       512 bits or more 2        the 512 bits of the line unchanged (raw)
 3       never written    none     an error when it arrives on a return
 ======  ===============  =======  ==========================================
 
@@ -100,9 +100,11 @@ With ``DICT_ENTRIES`` = 4 an index takes 2 bits, and the sizes work out as
 follows. An all-zero line takes 32 bits. Format 1 holds at most 7 literals
 (7 literals and 9 zero words take exactly 256 bits, and one index more makes
 258), and a line of 4 values that each occur four times takes
-32 + 128 + 24 = 184 bits. Format 2 holds up to 15 literals. The largest coded
-line, 16 literals, takes 544 bits, so a line is stored raw only when it has
-16 literals, or 15 literals and one index (514 bits). A repeat of a value
+32 + 128 + 24 = 184 bits. Format 2 holds up to 14 literals, and its largest
+line, 14 literals and two indices, takes 484 bits. A line of 15 literals takes
+at least 512 bits (15 literals and one zero word take exactly 512), and the
+largest coded line, 16 literals, takes 544 bits, so a line is stored raw
+exactly when it has 15 or 16 literals. A repeat of a value
 outside the dictionary is a literal, so a line of only 5 distinct values can
 be stored raw. The format 0 to 2 boundaries are the cases that the
 testbench's formats run must reach.
@@ -298,7 +300,13 @@ decompressor and returns it when beat 1 of its fill is accepted. For a store
 hit that loop runs from the grant to beat 1 at edge 9, and the credit can be
 granted again about one cycle later. At one hit every two cycles, 5 lines are
 then in the loop, so the fill buffer needs at least 5 credits to sustain the
-stated fetch rate on hits.
+stated fetch rate on hits. A return holds its credit from its first beat
+until its beat 1 is accepted, including a wait of up to one cycle for the
+decompressor entry. With hits and misses mixed at one fetch every two cycles
+the fill port is busy in every cycle, and the two loops together need 8
+credits. The last free credit goes to a store read that asks for it until one
+has been granted while a return waited. The next free credit is then owed to
+the return, so a return is passed by at most two store reads.
 
 4.3 Returns
 -----------
@@ -661,7 +669,7 @@ that decision sets both the format and the packer's controls. While
 
    raw = ~fmt2 | store_raw
 
-Here ``fmt2`` is high when the coded size is at most 512 bits. A raw line
+Here ``fmt2`` is high when the coded size is below 512 bits. A raw line
 gets format 0, word 0 in place of the header, words 1 to 15 as literals and
 fixed merge shifts that place each word at its own position, so the packer
 passes it through unchanged, exactly as it does an incompressible line in

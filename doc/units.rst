@@ -185,7 +185,7 @@ pushes its id onto the return tracker, a FIFO in command order. A hit keeps
 its slot, row, pair and format, holds its slot against freeing and its row
 against writes (``fetch_hold_write``, ``fetch_hold_pair``,
 ``fetch_hold_row``), and requests a store read (``rd_valid``, ``rd_pair``,
-``rd_row``, ``rd_id``, ``rd_format``) once it holds a fill credit. A pending
+``rd_row``, ``rd_id``, ``rd_format``) once a fill credit is free for it. A pending
 hit also waits until every eviction accepted up to its lookup has been
 written, counting write completions, and takes its format from the last
 write to its line. A later eviction of the line can therefore never reach
@@ -220,10 +220,11 @@ register, the four decode stages follow, and the fill output register loads
 seven edges after the macro address register. The first fill transfer is
 then at the eighth edge.
 
-Fill credits: the fill buffer holds ``FILL_DEPTH`` lines (default 6). A store
+Fill credits: the fill buffer holds ``FILL_DEPTH`` lines (default 8). A store
 hit holds its credit for about ten cycles, from the grant to the acceptance
 of its beat 1, so five credits are the least that keep one hit every two
-cycles; the sixth covers the registered credit count. A store
+cycles. The sixth covers the registered credit count, and the last two cover
+the longer loop of a return when misses are mixed in. A store
 read or a return line takes a credit before it enters, and a line's credit
 returns when its beat 1 is accepted on ``cache_fill``. Beat 0 carries words 0
 to 7, beat 1 words 8 to 15 with ``last`` high.
@@ -240,10 +241,13 @@ place. Types: 0 idle (``ring_in_valid`` low), 1 read, 2 write, 3 response.
 The ring node passes an access to the core domain by a four-phase
 request and acknowledge through ``lce_sync``; address, write data and read
 data are held stable while the request or acknowledge is high. The core side
-keeps a ready flag that its reset clears and that sets once it has seen the
-request low; the flag, synchronized into ``ring_clk``, tells the ring side
-that the core can answer. A synchronized core reset would miss a reset
-shorter than a ring cycle and leave a request unanswered. While the flag is
+keeps a ready flag that its reset clears. The flag is synchronized into
+``ring_clk``, where it tells the ring side that the core can answer, and from
+there back into ``core_clk``. It sets again only when that returned copy and
+the request are both low, so the ring side sees every core reset, however
+short, as the flag low for at least two ``ring_clk`` periods. The core side
+carries out a request only while the returned copy is high, so an access
+answered with status 1 never reaches the registers. While the flag is
 low a taken frame gets an error response at once. A ring reset returns the handshake to idle on both
 sides; the core side acts only on a request that it has seen low since its
 own reset.
@@ -376,8 +380,12 @@ Fill credits, decompressor to fetch unit and return input:
 tracker check). Both may pulse in one cycle only if two credits are free;
 the decompressor reports ``fill_credit_two`` for that. The fetch unit shows
 its request as ``fill_credit_store_wants`` (its ``rd_valid``, or a fetch in
-its register that did not miss), and the return input leaves the last
-credit to it.
+its register that did not miss). The return input leaves the last credit to
+it until a store read has been granted while a return waited, and then
+raises ``fill_credit_return_owed`` (register) and takes the next free credit.
+While ``fill_credit_return_owed`` is high the fetch unit neither requests a
+read nor keeps its port open on the last credit, and it reads
+``fill_credit_two`` for that.
 
 Return tracker, fetch unit to return input: ``tracker_valid`` (not empty),
 ``tracker_id[5:0]`` (head), and back ``tracker_pop`` (pulse in the cycle
