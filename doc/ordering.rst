@@ -17,7 +17,8 @@ rules: a message model, in which every agent acts on one message at a time in
 any order, and a pipeline model, which steps the directory, write buffer, pair
 arbiters, drain and fetch unit cycle by cycle with their tables. Both describe
 the RTL as built, with a fetch settled at its first lookup and a drain that
-takes the next slot before the last one is freed. ``make model`` runs both,
+takes slots ahead of its walk and starts the next walk before the last slot
+is freed. ``make model`` runs both,
 and ``make model-faults`` runs each model once for every broken rule listed
 in section 5.
 
@@ -47,11 +48,12 @@ Rule  Statement
 5     A write completion clears the pending bit only when no younger write
       of the same slot and line is still queued. The directory keeps every
       allocation in a queue, in allocation order, until its write.
-6     The drain may take the next slot once it has read the last valid line
-      of the current one (``drain_walk_done``). Slots taken are kept oldest
-      first, and only the oldest is freed, once it is fully read and has no
-      valid or pending line, no line in the drain and no fetch read held on
-      it.
+6     The drain takes slots ahead of its walk into a queue, and the next
+      walk starts at the edge that ends the cycle in which the current one
+      reads its last valid line (``drain_walk_done``). Slots taken are kept
+      oldest first, and only the oldest is freed, once it is fully read and
+      has no valid or pending line, no line in the drain and no fetch read
+      held on it.
 7     The first lookup settles a fetch. A miss stays a miss. A hit, pending
       or not, keeps its slot, row, pair and format, and holds writes to that
       row until its read is granted. A pending hit also waits until every
@@ -76,7 +78,8 @@ waits. The write count makes a pending hit wait for the last write of its
 line up to the lookup without a second lookup.
 
 Rule 6 lets the drain read one slot while the slot before it still has lines
-on their way to ``mc_write``. Freeing only the oldest slot taken keeps the
+on their way to ``mc_write``, and a slot of one line can be walked in every
+cycle. A slot in the queue is already draining, so no allocation reaches it. Freeing only the oldest slot taken keeps the
 free in walk order, so the slot whose line is the drain's oldest is the one
 tested against ``drain_busy``. Rule 4 then needs the slot named with the line,
 since the slot being read is by then another one.
@@ -152,15 +155,15 @@ models (rumur 2025.02.02, 4 threads, limit 300 s per model).
 ==============  ==========  ============  ========
 Model           States      Rules fired   Time
 ==============  ==========  ============  ========
-lce_messages    6,208,400   21,100,096    129 s
-lce_pipeline    740,320     5,062,368     263 s
+lce_messages    6,208,400   21,100,096    123 s
+lce_pipeline    735,808     4,834,112     216 s
 ==============  ==========  ============  ========
 
 Both report no error. The pipeline model spends most of its time on the
-liveness check, which runs on one thread, and has 37 s of margin to the
-limit. The messages model was run before the pair flip bit was added and is
-unchanged by it, since it does not model the pairs. The pipeline figures are
-those of its run after that change, made beside other jobs.
+liveness check, which runs on one thread, and has 84 s of margin to the
+limit. Both runs were made after the drain's slot queue was added to the
+pipeline model, beside other jobs. The messages model is unchanged by it,
+since it drains one slot at a time.
 
 5. Counterexamples
 ==================
@@ -168,8 +171,8 @@ those of its run after that change, made beside other jobs.
 Each broken rule below is set by a switch of the model and gives the error in
 the last column in ``make model-faults`` (messages model M, pipeline model P).
 That target passes only when every run stops on an error. The whole target
-took 106 s on the models with the pair flip bit, and every counterexample
-was at most 11 steps long in the run before it.
+took 96 s on the models with the drain's slot queue, and every counterexample
+was at most 11 steps long, counting the reset.
 
 ====================  ======  ====  =========================================
 Switch                Models  Rule  Error
@@ -321,11 +324,19 @@ following:
   counterpart.
 * The drain sends a line in one transfer and holds one line at a time. Beats,
   the drain's read pipeline and its line buffer are not modelled, so
-  ``drain_busy`` names one slot.
-* With 2 slots the pipeline model takes at most two slots for the drain, one
-  walked and waiting for its free and one being read. The RTL keeps up to 8.
-  The watermark test on the slots not taken is made from the current state,
-  where the RTL registers it.
+  ``drain_busy`` names one slot. The RTL reads up to four lines ahead, and
+  under ``drain_urgent`` takes a pair from a write only while it holds at
+  most one line, which the model's drain always does.
+* With 2 slots the pipeline model takes at most two slots for the drain:
+  one walked and waiting for its free and one being read, or one being read
+  and one queued. Its queue holds one slot, against two in the RTL, which
+  keeps up to 8 taken. A walk that ends while the walked slot before it is
+  not yet freed waits at its end in the model. The watermark test on the
+  slots not taken is made from the current state, where the RTL registers
+  it.
+* The model starts a slot taken by an idle drain at the same edge, as the
+  RTL does. The model's walk steps over one line a cycle, where the RTL skips
+  every line that is no longer valid in one cycle.
 * The model frees the oldest slot in the cycle in which it is found empty.
   The RTL frees it one cycle later, and tests the next oldest in the cycle of
   a free. A slot that is fully read and empty takes no allocation, lookup hit

@@ -104,6 +104,8 @@ var
   buffer_slot  : Slot;
   tail_on      : boolean;
   tail_slot    : Slot;
+  queue_on     : boolean;
+  queue_slot   : Slot;
 
   -- fetch unit
   fetch        : FetchState;
@@ -226,6 +228,8 @@ begin
   undefine buffer_slot;
   tail_on      := false;
   undefine tail_slot;
+  queue_on     := false;
+  undefine queue_slot;
 
   fetch        := F_IDLE;
   undefine fetch_line;
@@ -278,6 +282,10 @@ var
   head         : Write;
   select_on    : boolean;
   select_slot  : Slot;
+  direct       : boolean;
+  walk_end     : boolean;
+  to_tail      : boolean;
+  from_queue   : boolean;
   free_on      : boolean;
   free_slot    : Slot;
   line_done    : boolean;
@@ -290,7 +298,6 @@ var
   written      : boolean;
   unwritten    : Count;
   drain_skip   : boolean;
-  walk_done    : boolean;
   taken        : InUse;
 begin
 
@@ -388,9 +395,9 @@ begin
     end;
   end;
 
-  -- free and drain selection, from the registers of this cycle. The drain
-  -- takes the next slot once it has read the current one, and the slot
-  -- walked before it, the oldest taken, is the only one that can be freed.
+  -- free and drain selection, from the registers of this cycle. A slot is
+  -- taken ahead into the queue while another is walked, and the slot
+  -- walked before, the oldest taken, is the only one that can be freed.
   fetch_hold := fetch = F_READ;
   free_on := false;
   if tail_on then
@@ -400,12 +407,12 @@ begin
              & !(fetch_hold & fetch_slot = tail_slot);
     free_slot := tail_slot;
   end;
-  walk_done := drain_on & drain_walk = REGION_LINES;
   taken := 0;
   if tail_on then taken := taken + 1; end;
   if drain_on then taken := taken + 1; end;
+  if queue_on then taken := taken + 1; end;
   select_on := false;
-  if (!drain_on | (walk_done & (!tail_on | free_on)))
+  if !queue_on
      & ((drain_urgent & in_use_count() - taken > LOW_MARK) | drain_all) then
     if close_count > 0 then
       select_on := true;
@@ -419,6 +426,16 @@ begin
       end;
     end;
   end;
+  direct := select_on & !drain_on;
+
+  -- The walk ends in the cycle of its last read, or when it finds no line
+  -- left, and the walked slot waits as the tail for its free. With the tail
+  -- still held, the walk waits at its end.
+  walk_end := drain_on
+            & (drain_walk = REGION_LINES
+               | (drain_walk = REGION_LINES - 1 & (drain_grant | drain_skip)));
+  to_tail := walk_end & (!tail_on | free_on);
+  from_queue := queue_on & (!drain_on | to_tail);
 
   -- ==== closing edge ====
 
@@ -533,13 +550,21 @@ begin
     undefine tail_slot;
   end;
 
-  -- a walked slot waits as the tail for its free
-  if walk_done & !tail_on then
+  -- a walked slot waits as the tail for its free, and the queued slot
+  -- starts at the same edge
+  if to_tail then
     tail_on := true;
     tail_slot := drain_slot;
     drain_on := false;
     undefine drain_slot;
     undefine drain_walk;
+  end;
+  if from_queue then
+    drain_on := true;
+    drain_slot := queue_slot;
+    drain_walk := 0;
+    queue_on := false;
+    undefine queue_slot;
   end;
 
   -- lookup result. A hit keeps its slot and line, and a pending hit waits
@@ -637,9 +662,14 @@ begin
       rotate := (select_slot + 1) % SLOTS;
     end;
     slot[select_slot].state := DRAINING;
-    drain_on := true;
-    drain_slot := select_slot;
-    drain_walk := 0;
+    if direct then
+      drain_on := true;
+      drain_slot := select_slot;
+      drain_walk := 0;
+    else
+      queue_on := true;
+      queue_slot := select_slot;
+    end;
   end;
 
   -- watermarks and flush
@@ -684,5 +714,5 @@ invariant "a line absent from the store is newest in memory"
   end;
 
 liveness "the store can always drain to empty"
-  fetch = F_IDLE & wb_count = 0 & !compress_on & !drain_on & !tail_on
+  fetch = F_IDLE & wb_count = 0 & !compress_on & !drain_on & !tail_on & !queue_on
   & (forall s : Slot do slot[s].state = FREE end);
