@@ -180,8 +180,8 @@ use of the other pair, so strided streams and scattered evictions keep two
 cycles a line in both directions at once.
 
 Bank priority is fetch read, then write, then drain. While the drain is urgent
-(section 3.4) the drain goes ahead of the write, and the fetch read stays
-first.
+(section 3.4) and holds at most one line ahead of ``mc_write``, the drain
+goes ahead of the write, and the fetch read stays first.
 
 3.3 Directory
 -------------
@@ -212,16 +212,19 @@ closed region first. The idle timeout (1,024 cycles at reset, about 0.96 us)
 and the flush command drain every slot. With ``mc_write_ready`` high, the
 first beat of a drain started by the idle timeout leaves on ``mc_write``
 about 8 cycles after the count expires. The drain reads both sectors of a
-line in one pair cycle into its read register, passes it on to a one-line
-buffer and sends 1 or 2 beats on ``mc_write``. A read is issued only while at
-most one line is held in those stages, so ``mc_write_ready`` can fall at any
-cycle without a line being lost. Bursts follow each other without a gap.
+line in one pair cycle into its read register, passes it on to a line
+buffer of three entries and sends 1 or 2 beats on ``mc_write``. A read is
+issued only while at most three lines are held in the read pipeline, the
+read register and the buffer together, so one-beat lines leave on
+consecutive cycles and ``mc_write_ready`` can fall at any cycle without a
+line being lost. Bursts follow each other without a gap.
 
 Scattered evictions put one line in each slot, so the drain must select,
 read and free a slot every two cycles only to keep pace. The directory
-therefore keeps up to 8 slots taken by the drain, oldest first, and in the
-cycle that it frees one it tests the next, so that slots can be freed in
-consecutive cycles.
+therefore keeps up to 8 slots taken by the drain, oldest first, takes up to
+two of them ahead of the walk and starts the next walk in the cycle after the
+last one reads its last line. In the cycle that it frees a slot it tests the
+next, so that slots can be freed in consecutive cycles.
 
 A raw line costs two ``mc_write`` cycles, the same as its two eviction beats,
 so with raw lines at full rate the drain only keeps pace with the evictions.

@@ -119,7 +119,8 @@ fetch read and to the urgent drain in the same stretch; six lost one cycle
 in 900 in the sustained workload. Every
 cycle the arbiter of each pair grants one access in this order: fetch read,
 then write, then drain. When ``drain_urgent`` is high (slots in use at or
-above the high watermark), the drain wins over the write. A write clears the
+above the high watermark) and the drain holds at most one line ahead of
+``mc_write`` (``dr_low``), the drain wins over the write. A write clears the
 line's pending bit (``wr_done``, ``wr_slot``, ``wr_addr``) and pulses
 ``wb_release``. The head of the write buffer only may be written, into the
 pair that its address selects.
@@ -158,15 +159,17 @@ Write completion (``wr_done``): clears the pending bit and records the format.
 
 Drain side: ``drain_urgent`` is set when the slots in use reach the high
 watermark and held until they fall to the low watermark. ``drain_all`` is set
-by the flush command and by the idle timeout, and held until the lane is
-empty, with no slot in use and no line in the eviction input. A flush that
-meets an eviction at its start or end therefore drains that line and then
-ends. While either is set the drain takes the oldest closed slot, or, with
+by the flush command and by the idle timeout, and held until no slot is in
+use and no allocation is in progress (the cycle of ``alloc_valid`` and the
+cycle after it), so the slot of every line accepted on ``cache_evict`` is
+counted before it ends. A flush that meets an eviction at its start or end
+therefore drains that line and then ends. While either is set the drain takes the oldest closed slot, or, with
 none closed, closes the lowest numbered open slot at or after a rotating
 pointer. The drain gets ``drain_slot`` with its region, valid, pending and
 format bits; it reports each line sent (``drain_line_done``, line index) once
 ``mc_write`` has accepted its last beat, which clears that valid bit if it is
-still set. A draining slot with no valid line, no line in the drain's
+still set. The drain takes up to two slots ahead of its walk into a queue,
+and a slot taken while the drain is idle and the queue empty starts at once. A draining slot with no valid line, no line in the drain's
 buffer and no fetch read held on it (``fetch_hold_valid``,
 ``fetch_hold_slot``) is freed. A slot whose lines have all been evicted
 again into a newer slot holds no valid line, but it stays in use, and counts
@@ -402,14 +405,17 @@ Directory to drain: ``drain_start``, ``drain_slot[5:0]``,
 live bits of the slot being read, every cycle); back: ``drain_line_done``,
 ``drain_line_slot[5:0]``, ``drain_line_index[2:0]``, ``drain_busy`` (any line
 in the drain's buffers or on ``mc_write``), ``drain_busy_slot[5:0]`` (slot
-of the oldest such line) and ``drain_walk_done`` (the last valid line of the
-slot has been read). The directory may pick the next slot after
-``drain_walk_done``, keeps up to 8 slots taken oldest first, and frees only
+of the oldest such line) and ``drain_walk_done`` (combinational, high in the
+cycle in which the walk reads its last valid line or finds none left). The
+directory keeps up to 8 slots taken oldest first, at most two of them queued,
+starts the next queued slot at the edge that ends the ``drain_walk_done``
+cycle, and frees only
 the oldest, once it is fully read and holds no valid or pending line, no
 fetch read and no line still in the drain. A slot is freed in the cycle after
 it is found empty, and in the cycle of a free the next oldest is tested.
 
-Drain to store controller: ``dr_valid``, ``dr_pair``, ``dr_row[7:0]``;
+Drain to store controller: ``dr_valid``, ``dr_pair``, ``dr_row[7:0]``,
+``dr_low`` (at most one line read ahead of ``mc_write``);
 back: ``dr_ready``; data: ``dr_data_valid``, ``dr_data[511:0]`` (the read
 register of the drain, two edges after the grant).
 
