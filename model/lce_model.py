@@ -92,7 +92,7 @@ def compress(words, dict_entries=4, store_raw=False):
     size_bits = HEADER_BITS + payload_bits
     if size_bits <= SECTOR_BITS:
         return FORMAT_ONE, size_bits, header | (payload << HEADER_BITS)
-    if size_bits <= LINE_BITS:
+    if size_bits < LINE_BITS:
         return FORMAT_TWO, size_bits, header | (payload << HEADER_BITS)
     return FORMAT_RAW, LINE_BITS, join_words(words)
 
@@ -283,6 +283,14 @@ def self_test(count, seed):
     line = list(range(1, WORDS + 1))
     expect(compress(line, 8) == (FORMAT_RAW, LINE_BITS, join_words(line)), "raw image")
 
+    # A coded size of exactly 512 bits saves nothing, so the line is raw
+    line = list(range(1, WORDS)) + [0]
+    expect(compress(line, 4) == (FORMAT_RAW, LINE_BITS, join_words(line)), "512 coded bits stored raw")
+    line = [0] + list(range(1, WORDS))
+    expect(compress(line, 16) == (FORMAT_RAW, LINE_BITS, join_words(line)), "512 coded bits stored raw, zero first")
+    line = list(range(1, WORDS - 1)) + [0, 0]
+    expect(compress(line, 4)[:2] == (FORMAT_TWO, HEADER_BITS + WORD_BITS * 14), "480 coded bits stay format 2")
+
     # Forced raw coding stores the line itself. Its packed image marked as
     # format 0 would fill with the header and the value in words 0 and 1.
     line = [0x12345678] * WORDS
@@ -325,7 +333,7 @@ def self_test(count, seed):
             if line_format == FORMAT_ONE:
                 expect(size_bits <= SECTOR_BITS, f"format 1 size {label}")
             elif line_format == FORMAT_TWO:
-                expect(SECTOR_BITS < size_bits <= LINE_BITS, f"format 2 size {label}")
+                expect(SECTOR_BITS < size_bits < LINE_BITS, f"format 2 size {label}")
             else:
                 expect(image == join_words(line), f"raw image {label}")
             beats = sector_beats(line_format, image)
@@ -356,11 +364,10 @@ def self_test(count, seed):
 
         # size of a format 1 or 2 line follows from its code counts
         expect(HEADER_BITS + WORD_BITS * 7 in sizes, f"size 256 at DICT_ENTRIES={dict_entries}")
-        expect(HEADER_BITS + WORD_BITS * 15 in sizes, f"size 512 at DICT_ENTRIES={dict_entries}")
         reachable = {HEADER_BITS + WORD_BITS * literals + width * indexes
                      for literals in range(WORDS + 1) for indexes in range(WORDS - literals + 1)
                      if literals or not indexes}
-        expect(sizes >= {size for size in reachable if size <= LINE_BITS}, f"sizes missed at DICT_ENTRIES={dict_entries}")
+        expect(sizes >= {size for size in reachable if size < LINE_BITS}, f"sizes missed at DICT_ENTRIES={dict_entries}")
 
     # bits past one sector are dropped from a format 1 line
     line_format, _, image = compress([5] * WORDS, 8)

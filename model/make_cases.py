@@ -92,7 +92,7 @@ def corner_cases(randomizer, dict_entries):
                                               for number in range(length - dict_entries)])
         cases.append([values[number % dict_entries] for number in range(length)])
 
-        # repeats that miss the dictionary, 512 bits and raw
+        # repeats that miss the dictionary, 512 and 544 coded bits
         cases.append(values[:dict_entries] + [values[dict_entries]] * (length - dict_entries - 1) + [0])
         cases.append(values[:dict_entries] + [values[dict_entries]] * (length - dict_entries))
 
