@@ -2,8 +2,8 @@
 # tb_mend.patch : bench runs for the faults mended after release 1.2
 # ============================================================================
 diff -ruN a/tb/meknes_lce_tb.sv b/tb/meknes_lce_tb.sv
---- a/tb/meknes_lce_tb.sv	2026-12-22 04:47:48.419538023 +0000
-+++ b/tb/meknes_lce_tb.sv	2026-12-22 04:47:48.422976641 +0000
+--- a/tb/meknes_lce_tb.sv	2026-12-22 04:48:52.051283734 +0000
++++ b/tb/meknes_lce_tb.sv	2026-12-22 04:48:52.056026779 +0000
 @@ -347,7 +347,7 @@
        if (position <= 256) begin
          format = 2'd1;
@@ -74,7 +74,7 @@ diff -ruN a/tb/meknes_lce_tb.sv b/tb/meknes_lce_tb.sv
  
      finish_run("ring");
    endtask
-@@ -4833,6 +4838,675 @@
+@@ -4833,6 +4838,681 @@
    endtask
  
    // ==========================================================================
@@ -533,6 +533,7 @@ diff -ruN a/tb/meknes_lce_tb.sv b/tb/meknes_lce_tb.sv
 +  task automatic run_reset_write();
 +    int      points;
 +    int      failures;
++    int      lead_failures;
 +    bit      failed;
 +    realtime leads [5];
 +
@@ -541,7 +542,8 @@ diff -ruN a/tb/meknes_lce_tb.sv b/tb/meknes_lce_tb.sv
 +    leads    = '{0.0, 0.5, 1.0, 1.5, 2.0};
 +    points   = 0;
 +    failures = 0;
-+    foreach (leads[lead])
++    foreach (leads[lead]) begin
++      lead_failures = 0;
 +      for (int hold = 8; hold <= 16; hold++)
 +        for (int index = 0; index < 2; index++) begin
 +          if (index == 0)
@@ -549,12 +551,16 @@ diff -ruN a/tb/meknes_lce_tb.sv b/tb/meknes_lce_tb.sv
 +          else
 +            reset_write(leads[lead], hold, REG_WATERMARK, 32'h0000_0310, WATERMARK_RESET, 32'h7F7F, failed);
 +          points++;
-+          failures += failed;
++          failures      += failed;
++          lead_failures += failed;
 +
 +          // A write carried out after the reset is undone by another
 +          if (failed)
 +            core_reset(6);
 +        end
++      $display("reset_write: pin low %0.1f ns before the data word's edge for 8 to 16 edges, %0d of 18 writes answered or left wrongly",
++               leads[lead], lead_failures);
++    end
 +    $display("reset_write: %0d ring writes met a core reset at their data word, %0d answered or left wrongly",
 +             points, failures);
 +    register_check(REG_CODING, 32'h0, 32'hFFFF_FFFF, "reset_write CODING");
@@ -750,7 +756,7 @@ diff -ruN a/tb/meknes_lce_tb.sv b/tb/meknes_lce_tb.sv
    // Run selection
    // ==========================================================================
  
-@@ -4880,16 +5554,16 @@
+@@ -4880,16 +5560,16 @@
    // runs 1, 10, 9 and 3.
    initial begin wait (run_selected == 1);  run_workload();     end_run(); end
    initial begin wait (run_selected == 2);  run_latency();      end_run(); end
