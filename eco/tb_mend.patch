@@ -2,8 +2,17 @@
 # tb_mend.patch : bench runs for the faults mended after release 1.2
 # ============================================================================
 diff -ruN a/tb/meknes_lce_tb.sv b/tb/meknes_lce_tb.sv
---- a/tb/meknes_lce_tb.sv	2026-12-22 04:48:52.051283734 +0000
-+++ b/tb/meknes_lce_tb.sv	2026-12-22 04:48:52.056026779 +0000
+--- a/tb/meknes_lce_tb.sv	2026-12-22 05:02:28.795510935 +0000
++++ b/tb/meknes_lce_tb.sv	2026-12-22 05:02:28.799370173 +0000
+@@ -16,7 +16,7 @@
+   localparam int    FETCH_IDS           = 64;
+   localparam int    SLOTS               = 64;
+   localparam int    WB_DEPTH            = 7;
+-  localparam int    FILL_DEPTH          = 6;
++  localparam int    FILL_DEPTH          = 8;
+   localparam int    HIGH_WATERMARK      = 48;
+   localparam int    HIT_LATENCY_LIMIT   = 8;
+   localparam int    RESET_SETTLE_EDGES  = 3;
 @@ -347,7 +347,7 @@
        if (position <= 256) begin
          format = 2'd1;
@@ -28,7 +37,38 @@ diff -ruN a/tb/meknes_lce_tb.sv b/tb/meknes_lce_tb.sv
      line[32*9 +: 32] = values[3];
      patterns.push_back(line);
      formats.push_back(2'd0);
-@@ -3221,7 +3222,7 @@
+@@ -2094,6 +2095,20 @@
+   // held hit was accepted.
+   bit [26:0] held_hit_addr;
+ 
++  // With cache_fill_ready held low, FILL_DEPTH hits take every fill credit
++  // and one more is looked up and waits, so FILL_DEPTH + 1 fetches are taken.
++  task automatic fill_credit_wait(int accepted_before, string label);
++    int waited;
++    waited = 0;
++    while (fetches_accepted < accepted_before + FILL_DEPTH + 1 && waited < 400) begin
++      @(posedge core_clk);
++      waited++;
++    end
++    if (fetches_accepted < accepted_before + FILL_DEPTH + 1)
++      report_error($sformatf("%s: %0d fetches taken with the fills held, FILL_DEPTH %0d gives %0d",
++                             label, fetches_accepted - accepted_before, FILL_DEPTH, FILL_DEPTH + 1));
++  endtask
++
+   task automatic hold_hit(bit [26:0] filler, bit [26:0] held, output longint fetched, output int fills_before);
+     int accepted_before;
+     fill_hold       = 1'b1;
+@@ -2104,8 +2119,7 @@
+       fetch_line(filler);
+     fetch_line(held);
+     fetch_line(filler);
+-    while (fetches_accepted < accepted_before + FILL_DEPTH + 1)
+-      @(posedge core_clk);
++    fill_credit_wait(accepted_before, "ordering held hit");
+     fetched = last_fetch_edge;
+   endtask
+ 
+@@ -3221,7 +3235,7 @@
      int        drained_before;
      int        outcome;
      int        last_outcome;
@@ -37,7 +77,7 @@ diff -ruN a/tb/meknes_lce_tb.sv b/tb/meknes_lce_tb.sv
      int        waited;
      longint    flush_write_edge;
  
-@@ -3350,12 +3351,13 @@
+@@ -3350,12 +3364,13 @@
  
      // A flush whose last slot is freed around the next line's beat 0, with
      // beat 1 held back. The line is drained by the flush (outcome 0), or
@@ -56,7 +96,7 @@ diff -ruN a/tb/meknes_lce_tb.sv b/tb/meknes_lce_tb.sv
      for (int delay = 0; delay < 24 && last_outcome < 2; delay++) begin
        wait_edges(1);
        core_reset(6);
-@@ -3386,11 +3388,14 @@
+@@ -3386,11 +3401,14 @@
          report_error($sformatf("ring: beat 0 %0d edges after the last write of a flush gives outcome %0d after outcome %0d",
                                 evict_beat0_edge - flush_write_edge, outcome, last_outcome));
        if (outcome == 1)
@@ -74,7 +114,28 @@ diff -ruN a/tb/meknes_lce_tb.sv b/tb/meknes_lce_tb.sv
  
      finish_run("ring");
    endtask
-@@ -4833,6 +4838,681 @@
+@@ -3402,6 +3420,7 @@
+   task automatic run_backpressure();
+     bit [26:0] addr;
+     int        started_before;
++    int        accepted_before;
+     int        refused;
+ 
+     watchdog_edges = 30000;
+@@ -3416,10 +3435,10 @@
+     wait_quiet("backpressure held row line");
+     wait_edges(12);
+     fill_hold = 1'b1;
++    accepted_before = fetches_accepted;
+     for (int fetch = 0; fetch <= FILL_DEPTH; fetch++)
+       fetch_line(addr);
+-    while (fetch_queue.size() > 0 || cache_fetch_valid)
+-      @(posedge core_clk);
++    fill_credit_wait(accepted_before, "backpressure held row");
+     wait_edges(20);
+     started_before = evictions_started;
+     evict_line(addr, line_codec::random_line(LINE_RAW));
+@@ -4833,6 +4852,681 @@
    endtask
  
    // ==========================================================================
@@ -756,7 +817,7 @@ diff -ruN a/tb/meknes_lce_tb.sv b/tb/meknes_lce_tb.sv
    // Run selection
    // ==========================================================================
  
-@@ -4880,16 +5560,16 @@
+@@ -4880,16 +5574,16 @@
    // runs 1, 10, 9 and 3.
    initial begin wait (run_selected == 1);  run_workload();     end_run(); end
    initial begin wait (run_selected == 2);  run_latency();      end_run(); end
@@ -771,11 +832,10 @@ diff -ruN a/tb/meknes_lce_tb.sv b/tb/meknes_lce_tb.sv
 -  initial begin wait (run_selected == 8);  run_returns();      end_run(); end
 +  initial begin wait (run_selected == 8);  run_returns();      run_miss_wait();    end_run(); end
    initial begin wait (run_selected == 9);  run_ring();         run_ring_traffic(); run_coding_register(); end_run(); end
--  initial begin wait (run_selected == 10); run_backpressure(); run_coding_toggle();   end_run(); end
+   initial begin wait (run_selected == 10); run_backpressure(); run_coding_toggle();   end_run(); end
 -  initial begin wait (run_selected == 11); run_same_line();    run_slot_reuse();   end_run(); end
 -  initial begin wait (run_selected == 12); run_drain_rate();   run_stride();       end_run(); end
-+  initial begin wait (run_selected == 10); run_backpressure(); run_coding_toggle(); run_flush_end(); end_run(); end
-+  initial begin wait (run_selected == 11); run_same_line();    run_slot_reuse();   run_idle_lowered(); end_run(); end
++  initial begin wait (run_selected == 11); run_same_line();    run_slot_reuse();   run_flush_end();    run_idle_lowered(); end_run(); end
 +  initial begin wait (run_selected == 12); run_drain_rate();   run_stride();       run_drain_burst(); run_fetch_mix(); end_run(); end
    initial begin wait (run_selected == 13); run_store_raw();       end_run(); end
    initial begin wait (run_selected == 14); run_coding_toggle();   end_run(); end
