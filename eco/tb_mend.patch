@@ -2,8 +2,8 @@
 # tb_mend.patch : bench runs for the faults mended after release 1.2
 # ============================================================================
 diff -ruN a/tb/meknes_lce_tb.sv b/tb/meknes_lce_tb.sv
---- a/tb/meknes_lce_tb.sv	2026-12-22 05:02:28.795510935 +0000
-+++ b/tb/meknes_lce_tb.sv	2026-12-22 05:02:28.799370173 +0000
+--- a/tb/meknes_lce_tb.sv	2026-12-22 05:17:32.461505261 +0000
++++ b/tb/meknes_lce_tb.sv	2026-12-22 05:17:32.465494549 +0000
 @@ -16,7 +16,7 @@
    localparam int    FETCH_IDS           = 64;
    localparam int    SLOTS               = 64;
@@ -135,7 +135,7 @@ diff -ruN a/tb/meknes_lce_tb.sv b/tb/meknes_lce_tb.sv
      wait_edges(20);
      started_before = evictions_started;
      evict_line(addr, line_codec::random_line(LINE_RAW));
-@@ -4833,6 +4852,681 @@
+@@ -4833,6 +4852,684 @@
    endtask
  
    // ==========================================================================
@@ -488,7 +488,8 @@ diff -ruN a/tb/meknes_lce_tb.sv b/tb/meknes_lce_tb.sv
 +  // ==========================================================================
 +
 +  // Longest wait from the fetch of a miss to beat 0 of its fill while hits
-+  // keep coming behind it
++  // keep coming behind it. It is held at 120 cycles until the interface,
++  // section 4.2, gives its figure.
 +  localparam int MISS_FILL_BOUND = 120;
 +
 +  task automatic miss_wait(int hits_after, bit [26:0] cold_base, string label);
@@ -735,8 +736,8 @@ diff -ruN a/tb/meknes_lce_tb.sv b/tb/meknes_lce_tb.sv
 +  // Run: idle_lowered
 +  // ==========================================================================
 +
-+  // Edges from the response to the write that leaves the lane idle longer
-+  // than IDLE_TIMEOUT to the first mc_write beat
++  // Most cycles from the response to the write that puts IDLE_TIMEOUT below
++  // the idle time until the line has left on mc_write
 +  localparam int IDLE_DRAIN_BOUND = 100;
 +
 +  // Case 1: the timeout lowered below the idle time with the timeout on.
@@ -789,8 +790,10 @@ diff -ruN a/tb/meknes_lce_tb.sv b/tb/meknes_lce_tb.sv
 +    end
 +    if (lines_drained == drained_before)
 +      report_error($sformatf("%s: no line on mc_write %0d cycles after the write's response", label, IDLE_DRAIN_BOUND));
++    else if (write_last_edge <= answered_edge)
++      $display("%s: line written %0d cycles before the write's response came back", label, answered_edge - write_last_edge);
 +    else
-+      $display("%s: last mc_write beat %0d cycles after the write's response", label, write_last_edge - answered_edge);
++      $display("%s: line written %0d cycles after the write's response came back", label, write_last_edge - answered_edge);
 +    flush_untimed(label);
 +  endtask
 +
@@ -817,7 +820,7 @@ diff -ruN a/tb/meknes_lce_tb.sv b/tb/meknes_lce_tb.sv
    // Run selection
    // ==========================================================================
  
-@@ -4880,16 +5574,16 @@
+@@ -4880,16 +5577,16 @@
    // runs 1, 10, 9 and 3.
    initial begin wait (run_selected == 1);  run_workload();     end_run(); end
    initial begin wait (run_selected == 2);  run_latency();      end_run(); end
