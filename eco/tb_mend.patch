@@ -488,9 +488,9 @@ diff -ruN a/tb/meknes_lce_tb.sv b/tb/meknes_lce_tb.sv
 +  // ==========================================================================
 +
 +  // Longest wait from the fetch of a miss to beat 0 of its fill while hits
-+  // keep coming behind it. It is held at 120 cycles until the interface,
-+  // section 4.2, gives its figure.
-+  localparam int MISS_FILL_BOUND = 120;
++  // keep coming behind it: the interface's 26 edges after the return's last
++  // beat, plus the read's issue and this run's 30-cycle return, rounded up.
++  localparam int MISS_FILL_BOUND = 64;
 +
 +  task automatic miss_wait(int hits_after, bit [26:0] cold_base, string label);
 +    int worst;
