@@ -83,6 +83,7 @@ var
   alloc_ok     : boolean;
   alloc_last   : boolean;
   drain_urgent : boolean;
+  store_high   : boolean;
   drain_all    : boolean;
 
   -- store and write path
@@ -210,6 +211,7 @@ begin
   alloc_ok     := true;
   alloc_last   := false;
   drain_urgent := false;
+  store_high   := false;
   drain_all    := false;
 
   undefine compress;
@@ -365,8 +367,10 @@ begin
     drain_pair := pair_of(drain_slot, line_of(slot[drain_slot].region, drain_walk));
   end;
 
-  -- pair arbiters: fetch read, then write, then drain. A hit with no
-  -- write ahead of it holds the write of its row until its grant.
+  -- pair arbiters: fetch read, then write, then drain, and the drain ahead
+  -- of the write while the slots in use stand at the high mark. The drain
+  -- here holds one line at most, so it is always low. A hit with no write
+  -- ahead of it holds the write of its row until its grant.
   read_grant := credit;
   if read_grant then
     read_pair := pair_of(fetch_slot, fetch_line);
@@ -387,7 +391,7 @@ begin
     if read_grant & read_pair = drain_pair then
       drain_grant := false;
     elsif write_grant & write_pair = drain_pair then
-      if drain_urgent then
+      if store_high then
         write_grant := false;
       else
         drain_grant := false;
@@ -679,6 +683,7 @@ begin
   elsif in_use <= LOW_MARK then
     drain_urgent := false;
   end;
+  store_high := in_use >= HIGH_MARK;
   if flush then
     drain_all := true;
   elsif in_use = 0 then
