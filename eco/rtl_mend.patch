@@ -2,8 +2,8 @@
 # rtl_mend.patch : function mends of release 1.3
 # ============================================================================
 diff -ru a/rtl/lce_decompressor.v b/rtl/lce_decompressor.v
---- a/rtl/lce_decompressor.v	2026-12-22 05:17:39.552325817 +0000
-+++ b/rtl/lce_decompressor.v	2026-12-22 05:17:39.563147206 +0000
+--- a/rtl/lce_decompressor.v	2026-12-22 05:47:13.764092103 +0000
++++ b/rtl/lce_decompressor.v	2026-12-22 05:47:13.772534076 +0000
 @@ -4,7 +4,7 @@
  
  module lce_decompressor #(
@@ -14,9 +14,17 @@ diff -ru a/rtl/lce_decompressor.v b/rtl/lce_decompressor.v
      input  wire         clk,
      input  wire         reset,
 diff -ru a/rtl/lce_directory.v b/rtl/lce_directory.v
---- a/rtl/lce_directory.v	2026-12-22 05:17:39.552400942 +0000
-+++ b/rtl/lce_directory.v	2026-12-22 05:17:39.560407046 +0000
-@@ -287,14 +287,19 @@
+--- a/rtl/lce_directory.v	2026-12-22 05:47:13.764169198 +0000
++++ b/rtl/lce_directory.v	2026-12-22 05:47:13.772573801 +0000
+@@ -50,6 +50,7 @@
+     input  wire        evict_activity,
+     output reg  [6:0]  slots_in_use,
+     output reg         drain_urgent,
++    output reg         store_high,
+     output reg         drain_all
+ );
+ 
+@@ -287,14 +288,19 @@
      // Drain selection and free
      // ========================================================================
  
@@ -38,7 +46,7 @@ diff -ru a/rtl/lce_directory.v b/rtl/lce_directory.v
      reg  [5:0]  rotate;
      reg  [5:0]  taken_slot [0:TAKEN-1];
      reg  [2:0]  taken_head;
-@@ -323,9 +328,9 @@
+@@ -323,9 +329,9 @@
  
      // Above the high watermark the drain takes slots only while those it
      // has not taken stay above the low watermark.
@@ -50,7 +58,7 @@ diff -ru a/rtl/lce_directory.v b/rtl/lce_directory.v
      wire        select_close = select_want && close_ready;
      wire        select_open  = select_want && !close_ready && |slot_open;
      wire        select       = select_close || select_open;
-@@ -350,8 +355,9 @@
+@@ -350,8 +356,9 @@
  
      wire [5:0]  candidate_slot = slot_release ? second_slot : oldest_slot;
      wire [3:0]  candidate_rank = slot_release ? 4'd2 : 4'd1;
@@ -62,7 +70,7 @@ diff -ru a/rtl/lce_directory.v b/rtl/lce_directory.v
      wire        candidate_busy = drain_busy && drain_busy_slot == candidate_slot;
      wire        hold_match     = fetch_hold_valid && fetch_hold_slot == candidate_slot;
      wire        empty_now      = candidate_read && slot_empty[candidate_slot]
-@@ -452,6 +458,37 @@
+@@ -452,6 +459,37 @@
      // Drain slot
      // ========================================================================
  
@@ -100,7 +108,7 @@ diff -ru a/rtl/lce_directory.v b/rtl/lce_directory.v
      always @(posedge clk) begin
          if (reset) begin
              drain_active <= 1'b0;
-@@ -462,11 +499,11 @@
+@@ -462,11 +500,11 @@
              release_ready <= 1'b0;
          end else begin
              release_ready <= empty_now;
@@ -116,7 +124,7 @@ diff -ru a/rtl/lce_directory.v b/rtl/lce_directory.v
              end else if (drain_walk_done) begin
                  drain_active <= 1'b0;
              end
-@@ -515,8 +552,9 @@
+@@ -515,8 +553,9 @@
      end
  
      // An allocation chosen in the cycle that the drain takes its slot is
@@ -128,7 +136,25 @@ diff -ru a/rtl/lce_directory.v b/rtl/lce_directory.v
      wire [7:0]  race_bit = (apply && alloc_slot == drain_slot) ? apply_bit : 8'd0;
  
      assign drain_region       = live_region;
-@@ -564,8 +602,15 @@
+@@ -543,14 +582,17 @@
+         end
+     end
+ 
++    // Store level for the pair arbiters
+     always @(posedge clk) begin
+         if (reset) begin
+             slots_in_use <= 7'd0;
+             alloc_ok     <= 1'b0;
+             drain_urgent <= 1'b0;
++            store_high   <= 1'b0;
+         end else begin
+             slots_in_use <= in_use_next;
+             alloc_ok     <= in_use_next + {6'd0, alloc_valid} <= 7'd62;
++            store_high   <= in_use_next >= watermark_high;
+             if (slots_in_use >= watermark_high)
+                 drain_urgent <= 1'b1;
+             else if (slots_in_use <= watermark_low)
+@@ -564,8 +606,15 @@
  
      reg  [15:0] idle_count;
  
@@ -146,7 +172,7 @@ diff -ru a/rtl/lce_directory.v b/rtl/lce_directory.v
  
      always @(posedge clk) begin
          if (reset) begin
-@@ -574,11 +619,11 @@
+@@ -574,11 +623,11 @@
          end else begin
              if (evict_activity)
                  idle_count <= 16'd0;
@@ -161,8 +187,8 @@ diff -ru a/rtl/lce_directory.v b/rtl/lce_directory.v
          end
      end
 diff -ru a/rtl/lce_drain.v b/rtl/lce_drain.v
---- a/rtl/lce_drain.v	2026-12-22 05:17:39.552445760 +0000
-+++ b/rtl/lce_drain.v	2026-12-22 05:17:39.560772945 +0000
+--- a/rtl/lce_drain.v	2026-12-22 05:47:13.764225941 +0000
++++ b/rtl/lce_drain.v	2026-12-22 05:47:13.771826643 +0000
 @@ -19,11 +19,12 @@
      output wire [2:0]   drain_line_index,
      output wire         drain_busy,
@@ -452,8 +478,8 @@ diff -ru a/rtl/lce_drain.v b/rtl/lce_drain.v
                               : flight2 ? flight_slot2
                               : flight_slot1;
 diff -ru a/rtl/lce_fetch.v b/rtl/lce_fetch.v
---- a/rtl/lce_fetch.v	2026-12-22 05:17:39.552518567 +0000
-+++ b/rtl/lce_fetch.v	2026-12-22 05:17:39.563450804 +0000
+--- a/rtl/lce_fetch.v	2026-12-22 05:47:13.764301579 +0000
++++ b/rtl/lce_fetch.v	2026-12-22 05:47:13.771867257 +0000
 @@ -40,6 +40,8 @@
      input  wire        rd_ready,
  
@@ -495,8 +521,8 @@ diff -ru a/rtl/lce_fetch.v b/rtl/lce_fetch.v
      assign rd_row                  = read_row;
      assign rd_id                   = read_id;
 diff -ru a/rtl/lce_length_scan.v b/rtl/lce_length_scan.v
---- a/rtl/lce_length_scan.v	2026-12-22 05:17:39.552288723 +0000
-+++ b/rtl/lce_length_scan.v	2026-12-22 05:17:39.558249826 +0000
+--- a/rtl/lce_length_scan.v	2026-12-22 05:47:13.764056091 +0000
++++ b/rtl/lce_length_scan.v	2026-12-22 05:47:13.771955273 +0000
 @@ -85,9 +85,10 @@
          // payload length behind the header
          plen = {na, 5'd0} + nb * INDEX_BITS;
@@ -511,8 +537,8 @@ diff -ru a/rtl/lce_length_scan.v b/rtl/lce_length_scan.v
          format_c = raw ? 2'd0 : fmt1 ? 2'd1 : 2'd2;
  
 diff -ru a/rtl/lce_return_input.v b/rtl/lce_return_input.v
---- a/rtl/lce_return_input.v	2026-12-22 05:17:39.552853226 +0000
-+++ b/rtl/lce_return_input.v	2026-12-22 05:17:39.563648052 +0000
+--- a/rtl/lce_return_input.v	2026-12-22 05:47:13.764630610 +0000
++++ b/rtl/lce_return_input.v	2026-12-22 05:47:13.771754354 +0000
 @@ -23,6 +23,7 @@
      input  wire         fill_credit_store_wants,
      input  wire         fill_credit_take_store,
@@ -557,8 +583,8 @@ diff -ru a/rtl/lce_return_input.v b/rtl/lce_return_input.v
              pending       <= line_present & ~commit;
          end
 diff -ru a/rtl/lce_ring_node.v b/rtl/lce_ring_node.v
---- a/rtl/lce_ring_node.v	2026-12-22 05:17:39.552892590 +0000
-+++ b/rtl/lce_ring_node.v	2026-12-22 05:17:39.558483845 +0000
+--- a/rtl/lce_ring_node.v	2026-12-22 05:47:13.764776062 +0000
++++ b/rtl/lce_ring_node.v	2026-12-22 05:47:13.772204624 +0000
 @@ -106,6 +106,7 @@
      wire        request_core;
      wire        acknowledge_ring;
@@ -607,8 +633,17 @@ diff -ru a/rtl/lce_ring_node.v b/rtl/lce_ring_node.v
          end
      end
 diff -ru a/rtl/lce_store_ctrl.v b/rtl/lce_store_ctrl.v
---- a/rtl/lce_store_ctrl.v	2026-12-22 05:17:39.553004162 +0000
-+++ b/rtl/lce_store_ctrl.v	2026-12-22 05:17:39.561053278 +0000
+--- a/rtl/lce_store_ctrl.v	2026-12-22 05:47:13.764964139 +0000
++++ b/rtl/lce_store_ctrl.v	2026-12-22 05:47:13.772243000 +0000
+@@ -21,7 +21,7 @@
+     output reg  [5:0]   wr_slot,
+     output reg  [2:0]   wr_line,
+     output reg  [1:0]   wr_format,
+-    input  wire         drain_urgent,
++    input  wire         store_high,
+ 
+     input  wire         rd_valid,
+     input  wire         rd_pair,
 @@ -42,6 +42,7 @@
      input  wire         dr_valid,
      input  wire         dr_pair,
@@ -617,27 +652,31 @@ diff -ru a/rtl/lce_store_ctrl.v b/rtl/lce_store_ctrl.v
      output wire         dr_ready,
      output reg          dr_data_valid,
      output reg  [511:0] dr_data,
-@@ -136,14 +137,17 @@
+@@ -136,14 +137,21 @@
      // Pair arbiters
      // ========================================================================
  
 -    // Fetch read, then write, then drain. While drain_urgent is high the
 -    // drain takes a pair that the write also wants.
-+    // Fetch read, then write, then drain. While drain_urgent is high and
-+    // the drain holds at most one line ahead of mc_write, the drain takes a
-+    // pair that the write also wants.
++    // Fetch read, then write, then drain. While the slots in use stand at or
++    // above the high watermark and the drain holds at most one line ahead of
++    // mc_write, the drain takes a pair that the write also wants. Below the
++    // high watermark the write keeps its pair even while the drain is
++    // urgent, because a write held for more than a few cycles spends the
++    // eviction credits and refuses beat 0, whereas the drain there only has
++    // to keep pace with the evictions.
      // A fetch hit holds its pair and row until its grant, so the head waits
      // while it would write that row. A pair and row name one line of one
      // slot.
      wire       head_held = fetch_hold_write && fetch_hold_pair == head_pair
                             && fetch_hold_row == head_row;
  
-+    wire       drain_first = drain_urgent && dr_low;
++    wire       drain_first = store_high && dr_low;
 +
      wire [1:0] fetch_want;
      wire [1:0] write_want;
      wire [1:0] drain_want;
-@@ -159,9 +163,9 @@
+@@ -159,9 +167,9 @@
              assign drain_want[p]  = dr_valid && dr_pair == p;
              assign fetch_grant[p] = fetch_want[p];
              assign write_grant[p] = write_want[p] && !fetch_want[p]
@@ -650,8 +689,8 @@ diff -ru a/rtl/lce_store_ctrl.v b/rtl/lce_store_ctrl.v
      endgenerate
  
 diff -ru a/rtl/meknes_lce.v b/rtl/meknes_lce.v
---- a/rtl/meknes_lce.v	2026-12-22 05:17:39.552778492 +0000
-+++ b/rtl/meknes_lce.v	2026-12-22 05:17:39.563838964 +0000
+--- a/rtl/meknes_lce.v	2026-12-22 05:47:13.764552333 +0000
++++ b/rtl/meknes_lce.v	2026-12-22 05:47:13.772349911 +0000
 @@ -135,6 +135,7 @@
      wire         fill_credit_take_store;
      wire         fill_credit_take_return;
@@ -668,7 +707,32 @@ diff -ru a/rtl/meknes_lce.v b/rtl/meknes_lce.v
      wire         dr_ready;
      wire         dr_data_valid;
      wire [511:0] dr_data;
-@@ -334,6 +336,7 @@
+@@ -194,6 +196,7 @@
+     wire         status_empty;
+     wire [6:0]   slots_in_use;
+     wire         drain_urgent;
++    wire         store_high;
+     wire         drain_all;
+ 
+     wire         evict_idle;
+@@ -299,6 +302,7 @@
+         .evict_activity     (event_evict),
+         .slots_in_use       (slots_in_use),
+         .drain_urgent       (drain_urgent),
++        .store_high         (store_high),
+         .drain_all          (drain_all)
+     );
+ 
+@@ -317,7 +321,7 @@
+         .wr_slot           (wr_slot),
+         .wr_line           (wr_line),
+         .wr_format         (wr_format),
+-        .drain_urgent      (drain_urgent),
++        .store_high        (store_high),
+         .rd_valid          (rd_valid),
+         .rd_pair           (rd_pair),
+         .rd_row            (rd_row),
+@@ -334,6 +338,7 @@
          .dr_valid          (dr_valid),
          .dr_pair           (dr_pair),
          .dr_row            (dr_row),
@@ -676,7 +740,7 @@ diff -ru a/rtl/meknes_lce.v b/rtl/meknes_lce.v
          .dr_ready          (dr_ready),
          .dr_data_valid     (dr_data_valid),
          .dr_data           (dr_data),
-@@ -380,6 +383,7 @@
+@@ -380,6 +385,7 @@
          .dr_valid           (dr_valid),
          .dr_pair            (dr_pair),
          .dr_row             (dr_row),
@@ -684,7 +748,7 @@ diff -ru a/rtl/meknes_lce.v b/rtl/meknes_lce.v
          .dr_ready           (dr_ready),
          .dr_data_valid      (dr_data_valid),
          .dr_data            (dr_data),
-@@ -428,6 +432,8 @@
+@@ -428,6 +434,8 @@
          .rd_format               (rd_format),
          .rd_ready                (rd_ready),
          .fill_credit_ok          (fill_credit_ok),
@@ -693,7 +757,7 @@ diff -ru a/rtl/meknes_lce.v b/rtl/meknes_lce.v
          .fill_credit_take_store  (fill_credit_take_store),
          .fill_credit_store_wants (fill_credit_store_wants),
          .mc_read_valid           (mc_read_valid),
-@@ -460,6 +466,7 @@
+@@ -460,6 +468,7 @@
          .fill_credit_store_wants (fill_credit_store_wants),
          .fill_credit_take_store  (fill_credit_take_store),
          .fill_credit_take_return (fill_credit_take_return),
