@@ -319,9 +319,9 @@ these rules is reported in Meknes-LCE ordering model.
    new copy, a fetch of any other line of the region is served from the
    closed slot, and the closed slot drains without the rewritten line.
 9. Requests that meet on one bank pair in one cycle are served in the order
-   fetch read, write, drain. While the drain is urgent, from the cycle the
-   slots in use reach the high watermark until they fall to the low
-   watermark, the drain goes ahead of the write and the fetch read stays
+   fetch read, write, drain. While the slots in use are at or above the
+   high watermark and the drain holds at most one line ahead of
+   ``mc_write``, the drain goes ahead of the write and the fetch read stays
    first. Requests on different pairs proceed in the same cycle. A hit
    delayed by contention delays its fill by the same number of cycles.
 10. A fetch id may be reused only after the last beat of its fill has been

@@ -325,8 +325,9 @@ following:
 * The drain sends a line in one transfer and holds one line at a time. Beats,
   the drain's read pipeline and its line buffer are not modelled, so
   ``drain_busy`` names one slot. The RTL reads up to four lines ahead, and
-  under ``drain_urgent`` takes a pair from a write only while it holds at
-  most one line, which the model's drain always does.
+  with the slots in use at or above the high watermark takes a pair from a
+  write only while it holds at most one line, which the model's drain always
+  does.
 * With 2 slots the pipeline model takes at most two slots for the drain:
   one walked and waiting for its free and one being read, or one being read
   and one queued. Its queue holds one slot, against two in the RTL, which

@@ -179,9 +179,13 @@ A run of lines on one pair is absorbed by the write buffer and by the drain's
 use of the other pair, so strided streams and scattered evictions keep two
 cycles a line in both directions at once.
 
-Bank priority is fetch read, then write, then drain. While the drain is urgent
-(section 3.4) and holds at most one line ahead of ``mc_write``, the drain
-goes ahead of the write, and the fetch read stays first.
+Bank priority is fetch read, then write, then drain. While the slots in use
+are at or above the high watermark (section 3.4) and the drain holds at most
+one line ahead of ``mc_write``, the drain goes ahead of the write, and the
+fetch read stays first. Below the high watermark the write keeps its pair,
+because a write held back for more than a few cycles runs out of eviction
+credits, while a drain below that level only has to keep pace with the
+evictions.
 
 3.3 Directory
 -------------

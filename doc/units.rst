@@ -115,12 +115,16 @@ its stage register loads the line.
 
 The write buffer is a FIFO of ``WB_DEPTH`` lines fed by the compressor. Seven
 lines keep one eviction every two cycles when a write loses its pair to a
-fetch read and to the urgent drain in the same stretch; six lost one cycle
-in 900 in the sustained workload. Every
-cycle the arbiter of each pair grants one access in this order: fetch read,
-then write, then drain. When ``drain_urgent`` is high (slots in use at or
-above the high watermark) and the drain holds at most one line ahead of
-``mc_write`` (``dr_low``), the drain wins over the write. A write clears the
+fetch read and to the drain in the same stretch; six lost one cycle in 900
+in the sustained workload. Every cycle the arbiter of each pair grants one
+access in this order: fetch read, then write, then drain. When the slots in
+use stand at or above the high watermark (``store_high``) and the drain
+holds at most one line ahead of ``mc_write`` (``dr_low``), the drain wins
+over the write. Below the high watermark the write keeps its pair even while
+``drain_urgent`` is high. Scattered evictions hold the store just above the
+low watermark, where the drain can take no slot ahead and is always low, and
+a write that lost every other cycle there to the drain and the rest to fetch
+reads spent the eviction credits and refused beat 0. A write clears the
 line's pending bit (``wr_done``, ``wr_slot``, ``wr_addr``) and pulses
 ``wb_release``. The head of the write buffer only may be written, into the
 pair that its address selects.
@@ -158,7 +162,9 @@ the same cycle is seen by the lookup as a pending hit (eviction first).
 Write completion (``wr_done``): clears the pending bit and records the format.
 
 Drain side: ``drain_urgent`` is set when the slots in use reach the high
-watermark and held until they fall to the low watermark. ``drain_all`` is set
+watermark and held until they fall to the low watermark. ``store_high`` is
+a register that is high exactly while the slots in use are at or above the
+high watermark, for the pair arbiters. ``drain_all`` is set
 by the flush command and by the idle timeout, and held until no slot is in
 use and no allocation is in progress (the cycle of ``alloc_valid`` and the
 cycle after it), so the slot of every line accepted on ``cache_evict`` is
