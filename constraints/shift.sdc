@@ -26,9 +26,8 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # ----------------------------------------------------------------------------
 # Test pins
 # ----------------------------------------------------------------------------
-# Shift holds scan enable high, so every register loads from its chain.
-set_case_analysis 1 [get_ports scan_en]
-# Scan mode holds the reset synchronizers bypassed.
+# Scan mode holds the reset synchronizers bypassed. Scan enable is timed
+# from its port below.
 set_case_analysis 1 [get_ports scan_mode]
 
 # ----------------------------------------------------------------------------
@@ -65,6 +64,23 @@ set_input_delay  {*}$ring_outside -max 2000 [get_ports {scan_in[16]}]
 set_input_delay  {*}$ring_outside -min 0    [get_ports {scan_in[16]}]
 set_output_delay {*}$ring_outside -max 2000 [get_ports {scan_out[16]}]
 set_output_delay {*}$ring_outside -min 0    [get_ports {scan_out[16]}]
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+# In launch off capture, scan_en falls after the last shift pulse and must
+# reach every scan flip-flop and clock gate test enable before the launch
+# pulse. It has the scan data pins' outside and is timed against both
+# clocks, because it reaches the registers of both.
+set_input_delay  {*}$core_outside -max 2000 [get_ports scan_en]
+set_input_delay  {*}$core_outside -min 0    [get_ports scan_en]
+set_input_delay  {*}$ring_outside -max 2000 -add_delay [get_ports scan_en]
+set_input_delay  {*}$ring_outside -min 0    -add_delay [get_ports scan_en]
+# The tester's scan_en edge counts from the clock whose registers take it,
+# so the delay against ring_clk does not bind core_clk's registers.
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+# Same, the delay against core_clk and ring_clk's registers.
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
 
 # ----------------------------------------------------------------------------
 # Functional ports
