@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] rules.tcl]
 
 read_views {SS FF}
 read_db $build/3_place.odb
-read_sdc $::env(FLOW_SDC)
+read_modes {SS FF}
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
@@ -42,8 +42,8 @@ clock_tree_synthesis \
 # Port budgets follow the tree
 # ----------------------------------------------------------------------------
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+read_modes {SS FF}
+propagate_clocks
 estimate_parasitics -placement
 report_clock_skew
 
@@ -62,14 +62,13 @@ repair_timing -hold -hold_margin $hold_margin_cts {*}$hold_options
 repairs_log hold
 detailed_placement
 check_placement -verbose
-if {$grade ne "8533"} {
-    check_clock_vt
-}
+check_clock_vt
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+report_checks -from [get_ports scan_en] -path_delay min -scenes {shift_SS shift_FF} -digits 1
 report_clock_skew
 report_design_area
 

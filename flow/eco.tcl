@@ -13,8 +13,8 @@ if {[info exists ::env(FLOW_ECO_START)]} {
 }
 read_db $start
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+read_modes {SS TT FF}
+propagate_clocks
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
@@ -38,11 +38,11 @@ set hold_margin       5
 set sram_hold_extra   {FF 20 SS 31 TT 8}
 set hold_uncertainty  8
 
-# A new grade repairs only the endpoints below 2 ps over the margin, and to
-# that figure, because routing the repaired nets again took up to 2.3 ps
-# of hold at FF from endpoints that had just met it.
+# Repair to the margin alone aims 2 ps past it, because routing the
+# repaired nets again took up to 2.3 ps of hold at FF from endpoints that
+# had just met it.
 set hold_target $hold_margin
-if {$grade ne "8533"} {
+if {$hold_policy eq "margin"} {
     set hold_target [expr {$hold_margin + 2}]
 }
 
@@ -81,6 +81,9 @@ proc eco_report {label} {
         puts $out "worst hold $corner [format %.1f [worst_slack_at $corner min]]"
         puts $out "worst SRAM input hold $corner [format %.1f [worst_slack_at $corner min $sram_data]]"
     }
+    foreach corner {SS TT FF} {
+        puts $out "worst shift hold $corner [format %.1f [worst_slack_at shift_$corner min]]"
+    }
     close $out
     report_checks -corner SS -path_delay max -fields {slew cap} -digits 1 >> $file
     foreach corner {SS TT FF} {
@@ -88,7 +91,7 @@ proc eco_report {label} {
         report_checks -corner $corner -path_delay min -to $sram_data -fields {slew cap} -digits 1 >> $file
     }
     puts "eco $label:"
-    puts [exec head -7 $file]
+    puts [exec head -10 $file]
 }
 
 # Misses of the margins, keyed by item. The SRAM clock's extra uncertainty
@@ -111,6 +114,10 @@ proc margin_misses {} {
         if {$slack < $wanted} {
             dict set misses sram_hold_$corner "SRAM input hold $corner $slack below $wanted"
         }
+        set slack [worst_slack_at shift_$corner min]
+        if {$slack < $hold_margin} {
+            dict set misses shift_hold_$corner "shift hold $corner $slack below $hold_margin"
+        }
     }
     set_clock_uncertainty -hold [expr {$hold_uncertainty + [dict get $sram_hold_extra FF]}] $sram_clock
     return $misses
@@ -122,6 +129,7 @@ proc extract {spef} {
     write_spef $spef
     foreach corner {SS TT FF} {
         read_spef -corner $corner $spef
+        read_spef -corner shift_$corner $spef
     }
 }
 

@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] scan.tcl]
 
 read_views SS
 read_db $build/2_floorplan.odb
-read_sdc $::env(FLOW_SDC)
+read_modes SS
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
@@ -33,6 +33,7 @@ stitch_scan_chains
 # and driver of the specification see one known cell. The scan ports are
 # joined above, so they get theirs too.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+buffer_scan_enable
 
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -incremental
 write_db $build/3_1_global.odb
@@ -57,6 +58,7 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -digits 1
+report_checks -from [get_ports scan_en] -path_delay max -scenes shift_SS -digits 1
 report_design_area
 
 write_db      $build/3_place.odb

@@ -9,8 +9,8 @@ source [file join [file dirname [info script]] rules.tcl]
 read_views {SS FF}
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+read_modes {SS FF}
+propagate_clocks
 source $platform/setRC.tcl
 set_dont_use $dont_use
 

@@ -70,6 +70,22 @@ proc swap_scan_flops {} {
 }
 
 # ----------------------------------------------------------------------------
+# Scan enable port buffer
+# ----------------------------------------------------------------------------
+# The port buffers leave out ports that a mode holds by case analysis, as
+# the functional mode holds scan_en, so scan_en gets its buffer here.
+proc buffer_scan_enable {} {
+    set net   [[ord::get_db_block] findNet scan_en]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] getName] eq "BUFx2_ASAP7_75t_L"} {
+        puts "scan: scan_en already has a port buffer"
+        return
+    }
+    insert_buffer -net scan_en -buffer_cell BUFx2_ASAP7_75t_L -buffer_name scan_en_input -net_name scan_en_buffered
+    puts "scan: scan_en buffered at its port, ahead of [llength $loads] loads"
+}
+
+# ----------------------------------------------------------------------------
 # Clock of a register
 # ----------------------------------------------------------------------------
 # Follows the clock pin back through buffers, inverters and clock gates to a

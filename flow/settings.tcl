@@ -62,17 +62,28 @@ if {$slvt ne "none"} {
                        DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL
 }
 
-# The released grade pads hold to 20 ps at the clock tree and route stages,
-# which left every FF endpoint at 14 ps or more. A new grade repairs only the
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+# pad, as release 1.0 did, takes every endpoint to 20 ps at the clock tree
+# and route stages, which left every FF endpoint at 14 ps or more and
+# 18,000 buffers for release 1.2 to take back. margin repairs only the
 # endpoints below the specification's 5 ps.
-if {$grade eq "8533"} {
-    set hold_margin_cts   20
-    set hold_margin_route 20
-    set hold_options      {}
-} else {
-    set hold_margin_cts   5
-    set hold_margin_route 5
-    set hold_options      {-hold_missed_only}
+set hold_policy  [expr {[info exists ::env(FLOW_HOLD)] ? $::env(FLOW_HOLD) : "pad"}]
+switch $hold_policy {
+    pad {
+        set hold_margin_cts   20
+        set hold_margin_route 20
+        set hold_options      {}
+    }
+    margin {
+        set hold_margin_cts   5
+        set hold_margin_route 5
+        set hold_options      {-hold_missed_only}
+    }
+    default {
+        error "hold policy '$hold_policy' is neither pad nor margin"
+    }
 }
 
 # Clock tree cells are LVT in every grade, because a tree of mixed Vt moves
@@ -111,6 +122,38 @@ proc read_views {corners} {
         foreach lib [corner_libs $corner] {
             read_liberty -corner $corner $lib
         }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Shift mode
+# ----------------------------------------------------------------------------
+# The functional constraints hold scan_en at 0, and the shift mode times it
+# from its port. Stages that buffer or repair read both modes, so that
+# scan_en gets a port buffer, a tree and hold repair. Scenes of the shift
+# mode are named shift_CORNER beside the functional ones.
+# A session of one corner has a single scene, which the first scene defined
+# would take over, so the functional mode gets one of its own first.
+proc read_modes {corners} {
+    read_sdc -mode func $::env(FLOW_SDC)
+    read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
+    set scenes [lmap scene [get_scenes] {get_name $scene}]
+    if {"shift_[lindex $corners 0]" ni $scenes} {
+        if {[llength $corners] == 1} {
+            define_scene $corners -mode func -liberty [corner_libs $corners]
+        }
+        foreach corner $corners {
+            define_scene shift_$corner -mode shift -liberty [corner_libs $corner]
+        }
+    }
+    set_mode func
+    puts "modes: [lmap scene [get_scenes] {get_name $scene}]"
+}
+
+proc propagate_clocks {} {
+    foreach mode {shift func} {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
     }
 }
 
