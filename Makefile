@@ -25,25 +25,33 @@ ROUTE_TCL     := $(CTS_TCL) flow/route.tcl tools/hooks/pre_route.tcl
 ECO_TCL       := $(FLOORPLAN_TCL) flow/repairs.tcl flow/eco.tcl tools/hooks/pre_route.tcl
 
 # ----------------------------------------------------------------------------
-# Speed grade
+# Release and speed grade
 # ----------------------------------------------------------------------------
-# The released grade (8533, core clock 937.5 ps) builds in build/ as it
-# always has. Another grade synthesizes release 1.1's function into a folder
-# of its own, and each of its constraints is its own SDC followed by the
-# mode's, which then takes the grade's core period.
+# The released grade (8533, core clock 937.5 ps) lays out release 1.3, the
+# mended copy of the sources, in build/r13. Another grade synthesizes
+# release 1.1's function into a folder of its own, and each of its
+# constraints is its own SDC followed by the mode's, which then takes the
+# grade's core period.
 RELEASED_GRADE := 8533
 GRADE          ?= $(RELEASED_GRADE)
 SYNTH_VTS      ?= LVT
 SLVT           ?= $(if $(filter $(RELEASED_GRADE),$(GRADE)),none,slack)
 
+# Hold repair: "margin" repairs only the endpoints below the specification's
+# 5 ps, "pad" pads every endpoint to 20 ps at the clock tree and route
+# stages, as release 1.0 did.
+HOLD           ?= margin
+
 ifeq ($(GRADE),$(RELEASED_GRADE))
-SYNTH_DIR  := $(BUILD)/synth
-FLOW_DIR   := $(BUILD)/flow
-STAMPS     := $(BUILD)/stamps
-SYNTH_RTL  := $(RTL)
-GRADE_DEPS :=
-SIGNOFF_NAME := $(DESIGN)
-EARLY_DIR  := $(BUILD)/signoff_early
+R13_DIR    := $(BUILD)/r13
+SYNTH_DIR  := $(R13_DIR)/synth
+FLOW_DIR   := $(R13_DIR)/flow
+STAMPS     := $(R13_DIR)/stamps
+SYNTH_RTL  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design_r13.json"))["files"]))')
+GRADE_DEPS := $(R13_DIR)/sources.done
+SIGNOFF_NAME := $(DESIGN)_r13
+DESIGN_JSON  := eco/design_r13.json
+EARLY_DIR  := $(R13_DIR)/signoff_early
 else
 GRADE_SDC  := constraints/grade_$(GRADE).sdc
 ifeq ($(wildcard $(GRADE_SDC)),)
@@ -59,17 +67,18 @@ SHIFT_SDC  := $(GRADE_DIR)/constraints/shift.sdc
 GRADE_DEPS := $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/eco1/sources.done
 GRADE_HASHED  = $(SYNTH_LIBS)
 SIGNOFF_NAME := $(DESIGN)_$(GRADE)
+DESIGN_JSON  := eco/design.json
 EARLY_DIR  := $(GRADE_DIR)/signoff_early
 
 $(GRADE_DIR)/constraints/%.sdc: $(GRADE_SDC) constraints/%.sdc
 	@mkdir -p $(@D)
 	cat $^ > $@
 
-# The release targets below read and write the released grade's folders.
-RELEASE_GOALS := eco% eco2% equiv-eco% views% signoff signoff-1.% signoff-ci% picture pin-table insertion \
-                 hold-table power-breakdown rerouted-nets removal-bound reset-bound test ci ci-function ci-layout
+# The release targets below read and write release 1.3's folders.
+RELEASE_GOALS := views% signoff signoff-ci% picture pin-table insertion r13-sources \
+                 test ci ci-function ci-layout bench-ring-pair
 ifneq ($(filter $(RELEASE_GOALS),$(MAKECMDGOALS)),)
-$(error $(filter $(RELEASE_GOALS),$(MAKECMDGOALS)) build the released grade; leave GRADE unset)
+$(error $(filter $(RELEASE_GOALS),$(MAKECMDGOALS)) build release 1.3; leave GRADE unset)
 endif
 endif
 
@@ -81,12 +90,13 @@ export FLOW_SHIFT_SDC   := $(abspath $(SHIFT_SDC))
 export PLACE_DENSITY    ?= 0.62
 export FLOW_GRADE       := $(GRADE)
 export FLOW_SLVT        := $(SLVT)
+export FLOW_HOLD        := $(HOLD)
 export TMPDIR           := /tmp
 
 
-.PHONY: all test ci ci-function ci-layout ci-grade signoff-1.2 synth floorplan place cts route spef gds picture views signoff model signoff-ci early equiv clean FORCE \
+.PHONY: all test ci ci-function ci-layout ci-grade synth floorplan place cts route spef gds picture views signoff model signoff-ci early equiv clean FORCE \
         pin-table insertion paths modes signoff-grade
-all: place
+all: route gds
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -103,10 +113,10 @@ $(STAMPS)/$(1).sha: $(3) FORCE
 endef
 
 $(eval $(call stamp,floorplan,$(SYNTH_DIR)/$(DESIGN).v $(FUNC_SDC) $(FLOORPLAN_TCL),$(SYNTH_DIR)/$(DESIGN).v))
-$(eval $(call stamp,place,$(FLOW_DIR)/2_floorplan.odb $(FUNC_SDC) $(PLACE_TCL),$(FLOW_DIR)/2_floorplan.odb))
-$(eval $(call stamp,cts,$(FLOW_DIR)/3_place.odb $(FUNC_SDC) $(CTS_TCL),$(FLOW_DIR)/3_place.odb))
-$(eval $(call stamp,route,$(FLOW_DIR)/4_cts.odb $(FUNC_SDC) $(ROUTE_TCL),$(FLOW_DIR)/4_cts.odb))
-$(eval $(call stamp,eco,$(FLOW_DIR)/5_route.odb $(FUNC_SDC) $(ECO_TCL),$(FLOW_DIR)/5_route.odb))
+$(eval $(call stamp,place,$(FLOW_DIR)/2_floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) $(PLACE_TCL),$(FLOW_DIR)/2_floorplan.odb))
+$(eval $(call stamp,cts,$(FLOW_DIR)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(CTS_TCL),$(FLOW_DIR)/3_place.odb))
+$(eval $(call stamp,route,$(FLOW_DIR)/4_cts.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_TCL),$(FLOW_DIR)/4_cts.odb))
+$(eval $(call stamp,eco,$(FLOW_DIR)/5_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(ECO_TCL),$(FLOW_DIR)/5_route.odb))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -140,6 +150,7 @@ endef
 
 synth: $(SYNTH_DIR)/$(DESIGN).v
 $(SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/synth.sha
+	$(if $(GRADE_DIR),,$(TRIAL_NOTE))
 	$(call synthesize,$(SYNTH_DIR),$(SYNTH_RTL))
 
 # ----------------------------------------------------------------------------
@@ -214,18 +225,15 @@ gds: $(FLOW_DIR)/6_final.gds
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
 	$(call merge_gds,$(FLOW_DIR))
 
-# The release ECOs keep their stamps beside the released grade's.
-STAMPS := $(BUILD)/stamps
-include eco/eco.mk
-include eco/eco2.mk
+# The patched copies keep their stamps in the build folder's own.
+include eco/sources.mk
 
-# The README's picture of the released layout: placement only, cells
-# coloured by unit
-picture: $(ECO2_FLOW_DIR)/6_final.def flow/picture.py
-	$(KLAYOUT_PYTHON) flow/picture.py --def $(ECO2_FLOW_DIR)/6_final.def --out doc/layout.png \
+# The README's picture of the layout: placement only, cells coloured by unit
+picture: $(FLOW_DIR)/6_final.def flow/picture.py
+	$(KLAYOUT_PYTHON) flow/picture.py --def $(FLOW_DIR)/6_final.def --out doc/layout.png \
 	    --lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	          $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x64.lef \
-	    > $(ECO2_FLOW_DIR)/6_picture.log 2>&1 || { tail -20 $(ECO2_FLOW_DIR)/6_picture.log; exit 1; }
+	    > $(FLOW_DIR)/6_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/6_picture.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -247,11 +255,11 @@ picture: $(ECO2_FLOW_DIR)/6_final.def flow/picture.py
 # it on their layer, a minimum spacing (0.024 um) wider than the pin on each
 # side. The rule report is kept whatever it finds, and views-check judges its
 # counts.
-# Release 1.2's views come from the recovered database, with an SDC of the
+# Release 1.3's views come from its routed database, with an SDC of the
 # capture mode beside those of func and shift. The SDC sessions of a corner
 # run side by side, one a mode and each at THREADS.
-VIEW_FLOW_DIR := $(ECO2_FLOW_DIR)
-VIEW_CONFIG  := $(DESIGN)_$(ECO2)
+VIEW_FLOW_DIR := $(FLOW_DIR)
+VIEW_CONFIG  := $(SIGNOFF_NAME)
 VIEW_DIR     := $(BUILD)/views
 VIEW_LOGS    := $(BUILD)/views_logs
 VIEW_CORNERS := SS TT FF
@@ -363,23 +371,10 @@ define sign_off
 	  exit $$(( status | failed ))
 endef
 
-# Release 1.2 is release 1.1's database with the hold buffer recovery, and
-# release 1.1 is release 1.0's with the store_raw ECO. make signoff signs off
-# release 1.2 and then the 9600 grade, each run whatever the other gave.
-signoff:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-1.2 || status=1; \
-	$(MAKE) --no-print-directory GRADE=$(CI_GRADE) signoff-grade || status=1; \
-	exit $$status
-
-signoff-1.2: $(ECO2_FLOW_DIR)/6_final.gds $(ECO2_FLOW_DIR)/6_final.spef $(ECO_SYNTH_DIR)/$(DESIGN).v
-	$(call sign_off,$(DESIGN)_$(ECO2),$(ECO2_FLOW_DIR),eco/design.json)
-
-signoff-1.1: $(ECO_FLOW_DIR)/6_final.gds $(ECO_FLOW_DIR)/6_final.spef $(ECO_SYNTH_DIR)/$(DESIGN).v
-	$(call sign_off,$(DESIGN)_$(ECO),$(ECO_FLOW_DIR),eco/design.json)
-
-signoff-1.0: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.spef
-	$(call sign_off,$(DESIGN),$(FLOW_DIR),design.json)
+# make signoff signs off release 1.3; releases 1.0 to 1.2 and their ECOs
+# are built and signed off at commit 41d24a0 (README, section 6).
+signoff: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.spef $(SYNTH_DIR)/$(DESIGN).v
+	$(call sign_off,$(SIGNOFF_NAME),$(FLOW_DIR),$(DESIGN_JSON))
 
 # A speed grade alone, with its own configuration: make GRADE=9600 signoff-grade
 signoff-grade: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.spef
@@ -394,8 +389,9 @@ signoff-grade: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.spef
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-signoff-ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_ci
+# Sign-off's function groups on release 1.3's configuration
+signoff-ci: $(R13_DIR)/sources.done
+	signoff run signoff/$(DESIGN)_r13.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_ci
 
 early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/$(SIGNOFF_NAME).toml --early $(FLOW_DIR)/3_place.def --out $(EARLY_DIR)
@@ -407,26 +403,34 @@ include checks/views.mk
 include tb/bench.mk
 include tools/equiv.mk
 
-# The simulations, the released grade's layout checks and the 9600 grade's
-# flow through placement run side by side, each in order.
+# The two-lane ring bench runs on release 1.3's RTL and patched bench.
+bench-ring-pair: private RTL = $(R13_RTL)
+bench-ring-pair: private RING_PAIR_TB = $(R13_DIR)/tb/lce_tb_ring_master.sv $(R13_DIR)/tb/lce_tb_ring_pair.sv
+bench-ring-pair: $(R13_DIR)/sources.done
+
+# The proof against the RTL reads the sources that were synthesized.
+equiv-rtl: private RTL = $(SYNTH_RTL)
+
+# The simulations, release 1.3's flow through placement with its checks and
+# the 9600 grade's flow through placement run side by side, each in order.
 CI_GRADE   := 9600
 CI_THREADS := $(shell echo $$(( $(THREADS) > 8 ? 4 : ($(THREADS) + 1) / 2 )))
 
 test ci:
-	$(MAKE) --no-print-directory eco-sources
+	$(MAKE) --no-print-directory r13-sources eco-sources
 	$(MAKE) --no-print-directory -j3 ci-function ci-layout ci-grade
 
 ci-function:
-	$(MAKE) --no-print-directory -j1 signoff-ci signoff-ci-eco signoff-ci-eco2 bench-ring-pair
+	$(MAKE) --no-print-directory -j1 signoff-ci bench-ring-pair
 
 ci-layout:
 	$(MAKE) --no-print-directory -j1 place check-floorplan check-floorplan-selftest early equiv
 
 ci-grade: $(BUILD)/eco1/sources.done
 	$(MAKE) --no-print-directory -j1 GRADE=$(CI_GRADE) THREADS=$(CI_THREADS) place early equiv \
-	    EQUIV_DIR=$(BUILD)/$(CI_GRADE)/equiv EQUIV_LIBS="$(GRADE_EQUIV_LIBS)" RTL="$(ECO_RTL)"
+	    EQUIV_DIR=$(BUILD)/$(CI_GRADE)/equiv EQUIV_LIBS="$(GRADE_EQUIV_LIBS)"
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/stamps
+	rm -rf $(R13_DIR) $(BUILD)/stamps
 
 FORCE:

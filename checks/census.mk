@@ -2,7 +2,7 @@
 # census.mk : starting figures of the 833.3 ps grade
 # ============================================================================
 
-CENSUS_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)_$(ECO2)
+CENSUS_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)_eco2
 CENSUS_DB      ?= $(CENSUS_SIGNOFF)/layout/final.odb
 CENSUS_DIR     ?= $(BUILD)/census
 CENSUS_PERIOD  ?= 833.3
