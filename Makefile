@@ -95,7 +95,7 @@ export TMPDIR           := /tmp
 
 
 .PHONY: all test ci ci-function ci-layout ci-grade synth floorplan place cts route spef gds picture views signoff model signoff-ci early equiv clean FORCE \
-        pin-table insertion paths modes signoff-grade
+        pin-table insertion paths modes signoff-grade footprint
 all: route gds
 
 # ----------------------------------------------------------------------------
@@ -234,6 +234,13 @@ picture: $(FLOW_DIR)/6_final.def flow/picture.py
 	    --lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	          $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x64.lef \
 	    > $(FLOW_DIR)/6_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/6_picture.log; exit 1; }
+
+# Release 1.2's footprint, against which sign-off freezes release 1.3 and
+# the 9600 grade: its routed DEF is built at commit 41d24a0 (make eco2).
+FOOTPRINT_DEF ?= $(BUILD)/eco2/flow/6_final.def
+footprint:
+	$(PYTHON) flow/footprint.py --def $(FOOTPRINT_DEF) --out signoff/footprint_1.2.def \
+	    --command "make footprint FOOTPRINT_DEF=$(FOOTPRINT_DEF)"
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -61,9 +61,10 @@ workload = "+test=workload +seed=3 +period_ns=0.8333"
 # Release 1.2 database
 # ----------------------------------------------------------------------------
 # The chip places either grade in one site from one LEF abstract, so the
-# outline, pins and power straps are release 1.2's.
+# outline, pins and power straps are release 1.2's, read from the footprint
+# that flow/footprint.py keeps of its routed DEF.
 [frozen]
-start  = "$build/eco2/flow/6_final.def"
+start  = "signoff/footprint_1.2.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 layers = ["M8", "M9"]
 reason = "a new layout of release 1.1's function in release 1.2's site, pins and power grid"
