@@ -76,11 +76,13 @@ set_input_delay  {*}$core_outside -max 2000 [get_ports scan_en]
 set_input_delay  {*}$core_outside -min 0    [get_ports scan_en]
 set_input_delay  {*}$ring_outside -max 2000 -add_delay [get_ports scan_en]
 set_input_delay  {*}$ring_outside -min 0    -add_delay [get_ports scan_en]
-# The tester's scan_en edge counts from the clock whose registers take it,
-# so the delay against ring_clk does not bind core_clk's registers.
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+# The delay against ring_clk would meet core_clk's registers as a crossing
+# under the handshake's one core period below. The core_clk delay times
+# those registers, so this pairing is bounded to the shift period alone,
+# with no hold check, as every crossing is.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 # Same, the delay against core_clk and ring_clk's registers.
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
 
 # ----------------------------------------------------------------------------
 # Functional ports
