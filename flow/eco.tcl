@@ -202,10 +202,10 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# A cell that grew in place can reach into the padding of a locked
-# neighbour, which the locked pass leaves (run 044). A second pass with
-# every cell free moves only what is still illegal, and the nets of what it
-# moves are routed again below.
+# The locked pass left a locked hold buffer inside a neighbour's padding in
+# run 044, which the placement check refused. A second pass with every cell
+# free moves only what is still illegal, and the nets of what it moves are
+# routed again below.
 detailed_placement
 
 # Wires of every net on a new, resized or moved cell are routed again.
