@@ -436,8 +436,8 @@ Mode        ``scan_mode``  ``scan_en``  Timing
 ==========  =============  ===========  =====================================
 functional  0              0            ``core_clk`` 937.5 ps, ``ring_clk``
                                         10 ns
-shift       1              1            both clocks 10 ns, 2 ns outside on
-                                        every port
+shift       1              1, timed     both clocks 10 ns, 2 ns outside on
+                                        every port, ``scan_en`` included
 capture     1              0            ``core_clk`` 937.5 ps, ``ring_clk``
                                         10 ns, functional port budgets,
                                         both resets held high
@@ -448,6 +448,44 @@ register shifts. ``scan_mode`` bypasses the reset synchronizers, so the
 tester controls the resets from the ports and holds both high while it
 shifts. No chain ends on the first stage of a synchronizer. The SRAMs are
 not on the chains.
+
+``scan_en`` is timed from its port in the shift mode alone, against both
+clocks, each at the registers that it clocks. It falls after the last shift
+pulse and must reach the ``SE`` pin of every scan flip-flop (21,014 in
+release 1.1's function) and the test enable of every clock gate before the
+launch pulse, and rises again after the capture pulse before the first
+shift pulse. The block gives it a port buffer and a buffer tree of its own.
+The chip's test must let at least the settle time below pass from a
+``scan_en`` edge at the block's port to the next clock pulse, counted, as
+every port budget is (section 9), from the mean arrival of that clock at
+the block's registers. The settle time is the 10 ns shift period less the
+2 ns outside and less sign-off's worst setup slack of the ``scan_en``
+paths in the shift mode, so it holds the tree's delay, the setup of the
+flip-flops and clock gates, and the 28 ps setup uncertainty. The table
+below gives it at each corner, read from sign-off's slack check
+(``signoff run signoff/meknes_lce_r13.toml --only slack,electrical``, the
+shift mode's ``sta.tsv``) on run 044's routed trial, which laid out release
+1.1's function through release 1.3's flow. Sign-off timed 21,118 ``scan_en``
+endpoints there: the ``SE`` pins of 21,014 flip-flops and the test enables
+of the clock gates.
+
+======  =================  ==================================  ===========
+Corner  Worst setup slack  Endpoint                            Settle time
+======  =================  ==================================  ===========
+SS      +7,403.9 ps        ``u_decompressor.u_fill_buffer.``   596.1 ps
+                           ``g_entry[3].u_gate_entry.u_icg``
+TT      +7,554.1 ps        the same clock gate                 445.9 ps
+FF      +7,633.0 ps        the same clock gate                 367.0 ps
+======  =================  ==================================  ===========
+
+The chip's test must therefore allow at least 596.1 ps, the slow corner's
+figure, between a ``scan_en`` edge at the port and the next clock pulse. A
+clock gate binds, because its clock pin sits earlier on the tree than the
+flip-flops, whose worst figure is 545.2 ps at SS. Release 1.3's own figure
+comes from its sign-off, and replaces this one. The ``scan_en`` edge must
+also leave the port no earlier than the mean clock arrival of the pulse
+that it follows, as the minimum delay of every port requires (section 9).
+Sign-off's worst ``scan_en`` hold slack in the same run is +16.4 ps (FF).
 
 Capture is timed at speed, launch off capture, at the functional periods
 and uncertainty, so one mode covers transition and stuck-at patterns. The
@@ -505,7 +543,10 @@ every port, shift mode                   both      2 ns          7.972 ns
 The inside figure is the period less the outside delay and the 28 ps setup
 uncertainty. The reset ports are asynchronous and bounded to one core period
 (937.5 ps) from the port to their synchronizer, with no hold check.
-``scan_en`` and ``scan_mode`` are static in each mode.
+``scan_mode`` is static in each mode, and ``scan_en`` is held low in the
+functional and capture modes. In the shift mode ``scan_en`` has the scan
+data pins' 2 ns outside against each clock, and its settle time before a
+clock pulse is given in section 8.
 
 ``make views`` writes the hand-off views into ``build/views`` from the
 signed-off database. The table below lists them.
