@@ -141,124 +141,128 @@ set_clock_uncertainty -hold [expr {$hold_uncertainty + [dict get $sram_hold_extr
 # Repair
 # ----------------------------------------------------------------------------
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-remove_fillers
-global_route -start_incremental
-
-# A functional change enters here, so that its cells count as new and its
-# paths are repaired with the rest.
-if {[info exists ::env(FLOW_ECO_EDIT)]} {
-    source $::env(FLOW_ECO_EDIT)
-}
-
-# Each repair step's new and resized cells are listed, so that a later
-# stage can tell the hold repair's cells from the slew and load repair's.
 source [file join [file dirname [info script]] repairs.tcl]
 repairs_start $build/6_eco_repairs.tsv
 
-# Setup and hold are repaired only where a margin is missed, because the
-# hold repair also pads endpoints that already meet theirs.
-set misses [margin_misses]
-set repair_setup [dict exists $misses setup_SS]
-set repair_hold [expr {[llength [dict keys $misses *hold*]] > 0}]
-puts "eco repairs: setup $repair_setup, hold $repair_hold"
-if {$repair_setup} {
-    repair_timing -setup -setup_margin $setup_margin
-    repairs_log setup
-}
-if {$repair_hold} {
-    repair_timing -hold -hold_margin $hold_target {*}$hold_options
-    repairs_log hold
-}
+# Routing the repaired nets again can take margin back, as one SRAM input
+# net that lost a detour did in run 044 (9 ps of hold at FF), so a round
+# that ends with a missed margin is followed by another, up to three.
+for {set round 1} {$round <= 3} {incr round} {
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
 
-# Hold buffers that drive long wires broke the slew limit at SS in sign-off
-# (run 020). The new wires are only estimated here, so slew and load are
-# mended with a margin, and hold is repaired again where that sped a path up.
-repair_design -slew_margin 20 -cap_margin 20
-repairs_log slew_load
-if {$repair_hold} {
-    repair_timing -hold -hold_margin $hold_target {*}$hold_options
-    repairs_log hold_again
-}
+    remove_fillers
+    global_route -start_incremental
 
-# Only new and resized cells move when placement is legalized.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+    # A functional change enters here, so that its cells count as new and its
+    # paths are repaired with the rest.
+    if {$round == 1 && [info exists ::env(FLOW_ECO_EDIT)]} {
+        source $::env(FLOW_ECO_EDIT)
+    }
+
+    # Setup and hold are repaired only where a margin is missed, because the
+    # hold repair also pads endpoints that already meet theirs.
+    set misses [margin_misses]
+    set repair_setup [dict exists $misses setup_SS]
+    set repair_hold [expr {[llength [dict keys $misses *hold*]] > 0}]
+    puts "eco round $round repairs: setup $repair_setup, hold $repair_hold"
+    if {$repair_setup} {
+        repair_timing -setup -setup_margin $setup_margin
+        repairs_log setup
+    }
+    if {$repair_hold} {
+        repair_timing -hold -hold_margin $hold_target {*}$hold_options
+        repairs_log hold
+    }
+
+    # Hold buffers that drive long wires broke the slew limit at SS in sign-off
+    # (run 020). The new wires are only estimated here, so slew and load are
+    # mended with a margin, and hold is repaired again where that sped a path up.
+    repair_design -slew_margin 20 -cap_margin 20
+    repairs_log slew_load
+    if {$repair_hold} {
+        repair_timing -hold -hold_margin $hold_target {*}$hold_options
+        repairs_log hold_again
+    }
+
+    # Only new and resized cells move when placement is legalized.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
         }
     }
-}
-apply_padding
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-# The locked pass left a locked hold buffer inside a neighbour's padding in
-# run 044, which the placement check refused. A second pass with every cell
-# free moves only what is still illegal, and the nets of what it moves are
-# routed again below.
-detailed_placement
-
-# Wires of every net on a new, resized or moved cell are routed again.
-set touched [dict create]
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        continue
+    apply_padding
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set touched [$net getName] $net
+
+    # The locked pass left a locked hold buffer inside a neighbour's padding in
+    # run 044, which the placement check refused. A second pass with every cell
+    # free moves only what is still illegal, and the nets of what it moves are
+    # routed again below.
+    detailed_placement
+
+    # Wires of every net on a new, resized or moved cell are routed again.
+    set touched [dict create]
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            continue
+        }
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set touched [$net getName] $net
+        }
     }
-}
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
+    puts "eco round $round: $changed cells new or changed, [dict size $touched] nets to route again"
+    global_route -end_incremental -congestion_report_file $build/6_1_eco_congestion.rpt
+
+    # Detailed route
+    detailed_route -output_drc $build/6_1_eco_drc.rpt -verbose 1
+
+    # Filler
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+
+    extract $build/6_1_eco_after.spef
+    eco_report after
+    report_check_types -max_slew -max_capacitance -violators > $build/6_eco_electrical.rpt
+
+    # Misses after the round
+    set misses [margin_misses]
+    set electrical [llength [regexp -all -inline {\(VIOLATED\)} [exec cat $build/6_eco_electrical.rpt]]]
+    if {$electrical > 0} {
+        dict set misses electrical "$electrical slew or capacitance violations"
+    }
+    if {[dict size $misses] == 0} {
+        break
+    }
+    puts "eco round $round: [dict size $misses] margins missed"
 }
-puts "eco: $changed cells new or changed, [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $build/6_1_eco_congestion.rpt
-
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-detailed_route -output_drc $build/6_1_eco_drc.rpt -verbose 1
-
-# ----------------------------------------------------------------------------
-# Filler
-# ----------------------------------------------------------------------------
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-extract $build/6_1_eco_after.spef
-eco_report after
-report_check_types -max_slew -max_capacitance -violators > $build/6_eco_electrical.rpt
 
 # ----------------------------------------------------------------------------
 # Margin check
 # ----------------------------------------------------------------------------
 # A missed margin stops the stage unless the project's pending list holds
 # it under repair:ITEM, with its figure and cause.
-set misses [margin_misses]
-set electrical [llength [regexp -all -inline {\(VIOLATED\)} [exec cat $build/6_eco_electrical.rpt]]]
-if {$electrical > 0} {
-    dict set misses electrical "$electrical slew or capacitance violations"
-}
-
 set pending {}
 set pending_file [file join [file dirname [info script]] .. tb pending]
 if {[file exists $pending_file]} {
