@@ -68,6 +68,10 @@ Run  Netlist and change          Stage        WNS (ps)  TNS (ps)  Hold      Over
                                  (partial)
 043  run 040, LEF, power and    sign-off     n/r       n/r       n/r       n/r       n/r    n/r
      IR drop                     (partial)
+044  release 1.3's path with     placement    -3.8      -3.8      n/a       n/a       n/a    25,514
+     release 1.1's function
+044  same, one trial route       routing      +44.0     0         +5.8      n/r       0      n/r
+     (SRAM hold missed)
 ===  ==========================  ===========  ========  ========  ========  ========  =====  ===========
 
 Run 019 is the first run of the post-route ECO stage, on run 014's routed
@@ -135,6 +139,11 @@ Run 042 is sign-off's timing group, its early run and the project's own
 checks on run 040's databases; its slack is sign-off's, with hold at FF.
 Run 043 compares the grade's LEF abstract with release 1.2's and runs
 sign-off's power and IR checks alone on the grade's database.
+Run 044 took release 1.1's function through release 1.3's flow at four
+threads, before the mends existed. Its placement row is at SS with ideal
+clocks; its routing row is the post-route repair's reading on the flow's
+extraction, with hold at FF, from a database that the stage kept aside
+because it missed the SRAM input hold margin at FF (+21.6 ps against 25).
 
 ``runs/signoff.csv`` is generated: sign-off writes it with the figures of a
 whole run made by ``make signoff``, which passes ``--record``, and it is
