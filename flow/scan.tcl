@@ -72,8 +72,9 @@ proc swap_scan_flops {} {
 # ----------------------------------------------------------------------------
 # Scan enable port buffer
 # ----------------------------------------------------------------------------
-# The port buffers leave out ports that a mode holds by case analysis, as
-# the functional mode holds scan_en, so scan_en gets its buffer here.
+# The port buffers leave out a port that case analysis holds in every mode.
+# With the shift mode read, scan_en is free there and gets one; should it
+# not, it is given one here.
 proc buffer_scan_enable {} {
     set net   [[ord::get_db_block] findNet scan_en]
     set loads [$net getITerms]
