@@ -183,6 +183,9 @@ pin moved 0.768 um north failed it (``-D build=build/frozen_bad``):
            fail pins: 1 changes: scan_en (was M4 0.0 72.432 0.192 72.456, is M4 0.0 73.2 0.192 73.224)
 
 The pin order item still passed, since the move kept the pins' order.
+The trial's own routed DEF passed the same check, 6 of 6 items (``-D
+build=build/r13_trial``), so release 1.3's path keeps release 1.2's
+outline, pins, pin order and M8 and M9 straps.
 
 5. Early sign-off again
 =======================
