@@ -85,20 +85,13 @@ mode adds to that count was not traced. After the tree ``scan_en``'s worst
 hold in the shift mode was +6.8 ps at FF on the flow's estimate, from the
 port buffer through two stages.
 
-The post-route repair stopped twice. The first time its legalization,
-which locks every unchanged cell, left a clock tree stage hold buffer
+The post-route repair stopped twice. The first time its legalization, which
+locks every unchanged cell, left a clock tree stage hold buffer
 (``hold13344``) inside a neighbour's padding, and the placement check
-refused it (which neighbour was not traced):
-
-::
-
-   [WARNING DPL-0011] Padding check failed (1).
-    hold13344
-   [ERROR DPL-0033] detailed placement checks failed during check placement.
-
-The stage now legalizes a second time with every cell free (0.1 um at
-most was moved), and was run again on the same routed database. The
-second time it met every margin on the flow's extraction but one, and
+reported that one padding fault and stopped the stage (which neighbour was
+not traced). The stage now legalizes a second time with every cell free
+(0.1 um at most was moved), and was run again on the same routed database.
+The second time it met every margin on the flow's extraction but one, and
 kept its database as ``6_eco_missed.odb``:
 
 ::
