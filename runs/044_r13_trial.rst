@@ -157,6 +157,11 @@ before the reference register of the port budgets, 62.6 ps of setup and
 the 28 ps uncertainty. The integration notes (section
 8) give the SS figure as the settle time that the chip's test must allow.
 
+The project's scan shift check (``make check-scan`` on the trial's routed
+netlist) passed 18 of 18 items: every one of the 21,014 flip-flops is on a
+chain, and each of the 17 chains returned its pattern after its length in
+shift cycles with ``scan_en`` held high through its new tree.
+
 4. Frozen footprint
 ===================
 
@@ -222,5 +227,8 @@ it fails at the missing patches until the mends land.
 
 No whole sign-off was run, and release 1.3's own layout was not built,
 since its mends had not landed. The trial's GDS, parasitics file and
-views, the project's own checks on its routed database, its equivalence
-proofs and the bench on its netlist were not run.
+views, the project's own checks on its routed database but the scan shift
+check, its equivalence proofs and the bench on its netlist were not run.
+The post-route stage's new shift-mode hold item has not been seen to fail
+on its own, since the functional hold misses of the same run triggered the
+repair too.
