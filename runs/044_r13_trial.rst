@@ -27,6 +27,7 @@ Every step ran at four threads, on a machine that other work shared:
        -D build=build/r13_trial --out build/r13_trial/signoff_slack
    signoff run signoff/meknes_lce_r13.toml --only frozen -D layout=eco2 \
        --out build/signoff_frozen_rel12
+   make check-scan SCAN_NETLIST=build/r13_trial/r13/flow/6_final.v WITHOUT_MENDS=1
 
 Each sign-off run held the project's sign-off lock. The figures below are
 of release 1.1's function and stand for release 1.3's only until its own
