@@ -661,9 +661,11 @@ compressible traffic and fewer power-down periods. Index 11 now answers
 with status 0, and indices 12 to 255 remain outside the map.
 
 The bit changes the coding of new lines only. A line whose beat 0 is
-accepted on ``cache_evict`` at or after the edge at which the write's
-response word leaves on ``ring_out`` is coded with the new value, and a line
-accepted earlier may be coded with either. Every line is returned by a fetch
+accepted on ``cache_evict`` at or after the edge at which the first word of
+the write's response leaves on ``ring_out`` is coded with the new value, a
+line whose beat 1 is accepted before the write's command word reaches the
+node is coded with the old value, and a line between the two may be coded
+with either. Every line is returned by a fetch
 exactly as it was evicted, whichever value coded it (Meknes-LCE interface,
 section 5).
 
