@@ -15,7 +15,6 @@ import klayout.lay as lay
 
 # Units by instance name prefix, first match wins
 UNITS = [
-    ("ECO cells, 1.1 and 1.2",         "#00ff00", ["eco1_", "u_regfile.store_raw", "hold_back"]),
     ("Eviction input",                 "#e6194b", ["u_evict_input."]),
     ("Match array, classifier",        "#f58231", ["u_compressor.u_match.", "u_compressor.u_class."]),
     ("Length scan, packer",            "#ffd700", ["u_compressor."]),
@@ -28,7 +27,6 @@ UNITS = [
     ("Dictionary resolve, fill",       "#800000", ["u_decompressor."]),
     ("Ring node, registers, resets",   "#469990", ["u_ring_node.", "u_regfile.", "u_ring_reset.", "u_core_reset."]),
 ]
-ECO_UNIT = 0
 CLOCK_TREE = ("Clock tree",            "#000000", ["clkbuf_", "clkload"])
 UNASSIGNED = ("No unit found",         "#a9a9a9", [])
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
@@ -123,8 +121,7 @@ def assign_units(cells, nets, macros):
         for member in members:
             neighbours.setdefault(member, []).extend(members)
 
-    # The ECO's cells sit among cells of the release and give them no unit.
-    queue = deque(name for name, value in unit.items() if value not in ("clock", ECO_UNIT))
+    queue = deque(name for name, value in unit.items() if value != "clock")
     while queue:
         name = queue.popleft()
         for other in neighbours.get(name, []):
