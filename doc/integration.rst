@@ -248,7 +248,7 @@ The block's timing was closed with each clock port driven by
 -------------------
 
 The table below gives the clock's arrival at the clock pins, from its edge at
-the block's clock pin, on the routed database of release 1.0 with parasitics
+the block's clock pin, on the routed database of release 1.3 with parasitics
 extracted by the kit's rules. Each arrival is taken midway between its
 early and late values, so the 5% derates cancel. Port registers are those
 that take a cache or memory controller input or drive such an output, and for
@@ -257,36 +257,32 @@ that take a cache or memory controller input or drive such an output, and for
 ======  ==========  ==============  ======  ========  =========  ========
 Corner  Clock       Clock pins      Pins    Min (ps)  Mean (ps)  Max (ps)
 ======  ==========  ==============  ======  ========  =========  ========
-SS      core_clk    registers       20,891  295.5     305.9      315.4
-SS      core_clk    SRAMs           16      299.7     304.6      307.2
-SS      core_clk    port registers  2,252   298.8     305.3      312.3
-SS      ring_clk    registers       122     68.5      69.3       69.7
-SS      ring_clk    port registers  72      68.9      69.4       69.7
-TT      core_clk    registers       20,891  218.7     228.0      236.8
-TT      core_clk    SRAMs           16      222.9     229.0      232.5
-TT      core_clk    port registers  2,252   221.9     227.8      235.5
-TT      ring_clk    registers       122     49.6      50.3       50.8
-TT      ring_clk    port registers  72      50.1      50.4       50.8
-FF      core_clk    registers       20,891  175.1     183.9      193.2
-FF      core_clk    SRAMs           16      178.9     185.7      189.7
-FF      core_clk    port registers  2,252   178.2     183.9      192.3
-FF      ring_clk    registers       122     39.2      40.0       40.5
-FF      ring_clk    port registers  72      39.8      40.2       40.5
+SS      core_clk    registers       23,053  303.3     314.3      323.6
+SS      core_clk    SRAMs           16      307.5     313.8      317.6
+SS      core_clk    port registers  2,233   307.3     314.3      322.4
+SS      ring_clk    registers       122     64.9      65.7       66.4
+SS      ring_clk    port registers  72      65.2      65.9       66.4
+TT      core_clk    registers       23,053  222.8     233.0      241.8
+TT      core_clk    SRAMs           16      229.5     234.7      239.5
+TT      core_clk    port registers  2,233   225.2     232.6      239.5
+TT      ring_clk    registers       122     47.1      48.1       48.8
+TT      ring_clk    port registers  72      47.5      48.3       48.8
+FF      core_clk    registers       23,053  176.3     187.0      195.2
+FF      core_clk    SRAMs           16      185.2     189.7      195.1
+FF      core_clk    port registers  2,233   179.0     186.4      194.1
+FF      ring_clk    registers       122     37.5      38.5       39.3
+FF      ring_clk    port registers  72      37.9      38.7       39.3
 ======  ==========  ==============  ======  ========  =========  ========
 
 The figures come from ``make insertion`` (``flow/insertion.tcl``), which
-loads one corner a session, on the layout that commit f19ff00 builds and
-run 020 rebuilt. Run 021's layout differs from it only by the ECO's slew
-repair of five cells and the hold buffers that followed. On the earlier layout of run 018, sign-off's clocks check
-gave mean ``core_clk`` arrivals 1.3 to 1.6 ps later than the same script,
-and its ``ring_clk`` means to within 0.1 ps, in both modes.
+loads one corner a session, on the layout of run 046.
 
 5.3 Balancing
 -------------
 
 The port budgets of section 9 count from the mean arrival of ``core_clk`` at
-the block's registers, not from its clock pin. That mean is 305.9 ps at SS,
-228.0 ps at TT and 183.9 ps at FF after the edge at the clock pin. The chip
+the block's registers, not from its clock pin. That mean is 314.3 ps at SS,
+233.0 ps at TT and 187.0 ps at FF after the edge at the clock pin. The chip
 must therefore clock its own registers on the cache and memory controller
 channels that much later than the block's clock pin. Whatever the chip's
 tree differs from this at a corner is skew that comes out of the chip's
@@ -294,8 +290,8 @@ share of the cycle (375 ps or 470 ps) on setup, and out of the zero minimum
 delay of section 9 on hold. The port registers lie within 9 ps of the mean
 at every corner, and the specification allows 25 ps.
 
-``ring_clk`` has 5 ns outside the block on every ring port, so its 39 to
-70 ps of insertion needs no balancing beyond that budget.
+``ring_clk`` has 5 ns outside the block on every ring port, so its 38 to
+66 ps of insertion needs no balancing beyond that budget.
 
 6. Resets
 =========
