@@ -2,8 +2,8 @@
 # tb_mend.patch : bench runs for the faults mended after release 1.2
 # ============================================================================
 diff -ruN a/tb/meknes_lce_tb.sv b/tb/meknes_lce_tb.sv
---- a/tb/meknes_lce_tb.sv	2026-12-22 05:17:32.461505261 +0000
-+++ b/tb/meknes_lce_tb.sv	2026-12-22 05:17:32.465494549 +0000
+--- a/tb/meknes_lce_tb.sv	2026-12-22 06:34:48.002581734 +0000
++++ b/tb/meknes_lce_tb.sv	2026-12-22 06:34:48.018569292 +0000
 @@ -16,7 +16,7 @@
    localparam int    FETCH_IDS           = 64;
    localparam int    SLOTS               = 64;
@@ -135,7 +135,7 @@ diff -ruN a/tb/meknes_lce_tb.sv b/tb/meknes_lce_tb.sv
      wait_edges(20);
      started_before = evictions_started;
      evict_line(addr, line_codec::random_line(LINE_RAW));
-@@ -4833,6 +4852,684 @@
+@@ -4833,6 +4852,754 @@
    endtask
  
    // ==========================================================================
@@ -709,6 +709,71 @@ diff -ruN a/tb/meknes_lce_tb.sv b/tb/meknes_lce_tb.sv
 +    flush_ends(label);
 +  endtask
 +
++  // Beat 1 is held long enough for a CONTROL read after beat 0
++  localparam int FLUSH_HOLD_EDGES = 400;
++
++  // Case c: as case a, with beat 1 of the later line held back while
++  // CONTROL is read. A flush that drains the later line has taken it, so
++  // the flush bit must still read 1 while that line waits in the eviction
++  // input. A flush that has already ended must leave the line in the store.
++  task automatic flush_end_held(int offset, int number);
++    bit [26:0] held;
++    bit [26:0] late;
++    bit [31:0] control;
++    longint    release_edge;
++    longint    held_last_edge;
++    bit        read_in_time;
++    bit        drained;
++    int        waited;
++    string     label;
++
++    held = 27'(27'h1F0_0000 + number * 64);
++    late = 27'(27'h1F8_0000 + number * 64);
++    evict_line(held, line_codec::random_line(LINE_RAW));
++    wait_quiet("flush_end held line");
++    wait_edges(12);
++    write_hold = 1'b1;
++    register_write(REG_CONTROL, 32'h1);
++    waited = 0;
++    while (mc_write_valid !== 1'b1 && waited < 400) begin
++      @(posedge core_clk);
++      waited++;
++    end
++    if (mc_write_valid !== 1'b1)
++      report_error("flush_end: the held line never offered on mc_write");
++    wait_edges(4);
++
++    // Release the held line
++    @(posedge core_clk);
++    #(core_period_ns / 8.0);
++    release_edge = edge_count;
++    write_hold   = 1'b0;
++    evict_line(late, line_codec::random_line(LINE_SMALL), 3 + offset, 1'b0, FLUSH_HOLD_EDGES);
++
++    // Read the flush bit between the beats
++    while (!evict_second_beat)
++      @(posedge core_clk);
++    register_read(REG_CONTROL, control);
++    read_in_time   = evict_second_beat && edge_count < evict_beat0_edge + FLUSH_HOLD_EDGES;
++    held_last_edge = write_last_edge;
++    label = $sformatf("flush_end case c, beat 0 %0d edges after the held line's last beat, beat 1 %0d edges later",
++                      evict_beat0_edge - held_last_edge, FLUSH_HOLD_EDGES);
++    if (held_last_edge != release_edge + 3 || evict_beat0_edge != release_edge + 3 + offset)
++      report_error($sformatf("%s: planned offset %0d, last beat at edge %0d, beat 0 at edge %0d",
++                             label, offset, held_last_edge, evict_beat0_edge));
++    if (!read_in_time)
++      report_error($sformatf("%s: the CONTROL read ended after beat 1", label));
++
++    while (evict_queue.size() > 0 || evict_second_beat)
++      @(posedge core_clk);
++    wait_edges(300);
++    drained = writes_of_line.exists(late);
++    if (!control[0] && drained)
++      report_error($sformatf("%s: CONTROL read %h between the beats, so the flush had ended, yet it drained the line",
++                             label, control));
++    flush_ends(label);
++  endtask
++
 +  task automatic run_flush_end();
 +    int errors_before;
 +
@@ -727,6 +792,11 @@ diff -ruN a/tb/meknes_lce_tb.sv b/tb/meknes_lce_tb.sv
 +    for (int delay = 30; delay <= 70; delay++)
 +      flush_end_landing(delay, delay);
 +    $display("flush_end case b: beat 0 at 30 to 70 edges after the flush's command word, %s", case_result(errors_before));
++
++    errors_before = error_count;
++    for (int offset = -1; offset <= 5; offset++)
++      flush_end_held(offset, offset + 1);
++    $display("flush_end case c: beat 0 at -1 to 5 edges after a flush's last beat, beat 1 held, %s", case_result(errors_before));
 +
 +    register_write(REG_CONTROL, CONTROL_RESET);
 +    finish_run("flush_end");
@@ -820,7 +890,7 @@ diff -ruN a/tb/meknes_lce_tb.sv b/tb/meknes_lce_tb.sv
    // Run selection
    // ==========================================================================
  
-@@ -4880,16 +5577,16 @@
+@@ -4880,16 +5647,16 @@
    // runs 1, 10, 9 and 3.
    initial begin wait (run_selected == 1);  run_workload();     end_run(); end
    initial begin wait (run_selected == 2);  run_latency();      end_run(); end
