@@ -142,7 +142,6 @@ set_clock_uncertainty -hold [expr {$hold_uncertainty + [dict get $sram_hold_extr
 # ----------------------------------------------------------------------------
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] repairs.tcl]
-repairs_start $build/6_eco_repairs.tsv
 
 # Routing the repaired nets again can take margin back, as one SRAM input
 # net that lost a detour did in run 044 (9 ps of hold at FF), so a round
@@ -155,6 +154,12 @@ for {set round 1} {$round <= 3} {incr round} {
 
     remove_fillers
     global_route -start_incremental
+
+    # Each repair step's new and resized cells are listed, so that a later
+    # stage can tell the hold repair's cells from the slew and load repair's.
+    if {$round == 1} {
+        repairs_start $build/6_eco_repairs.tsv
+    }
 
     # A functional change enters here, so that its cells count as new and its
     # paths are repaired with the rest.

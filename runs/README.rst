@@ -64,9 +64,9 @@ Run  Netlist and change          Stage        WNS (ps)  TNS (ps)  Hold      Over
 040  9600 grade, SLVT by slack   routing      +22.2     0         +6.0      0         0      26,924
 041  releases 1.0 to 1.2, clean  routing      n/r       n/r       n/r       n/r       n/r    n/r
      clone of the grade branch
-042  run 040, sign-off's timing   sign-off     +16.5     0         +4.5      n/r       n/r    n/r
+042  run 040, sign-off's timing  sign-off     +16.5     0         +4.5      n/r       n/r    n/r
                                  (partial)
-043  run 040, LEF, power and    sign-off     n/r       n/r       n/r       n/r       n/r    n/r
+043  run 040, LEF, power and     sign-off     n/r       n/r       n/r       n/r       n/r    n/r
      IR drop                     (partial)
 044  release 1.3's path with     placement    -3.8      -3.8      n/a       n/a       n/a    25,514
      release 1.1's function
