@@ -73,6 +73,16 @@ to     = ["u_ring_reset.u_sync.stage1"]
 modes  = ["func"]
 reason = "the ring reset port enters a two-flop synchronizer on ring_clk"
 
+# With scan_mode high the reset synchronizers are bypassed, and the shift
+# mode leaves scan_en free, so both reset ports reach the registers' reset
+# logic directly. The tester holds them steady while it shifts, and the
+# shift constraints bound them to one shift period.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "reset ports held steady by the tester while it shifts, with the synchronizers bypassed"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring_node.request", "u_ring_node.acknowledge", "u_ring_node.core_ready"]

@@ -27,3 +27,11 @@ start  = "signoff/footprint_1.2.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 layers = ["M8", "M9"]
 reason = "a new layout of the mended function in release 1.2's site, pins and power grid"
+
+# ----------------------------------------------------------------------------
+# Crossings of the mended ring node
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.u_core_ready_sync.stage2"]
+reason = "the core's ready flag, synchronized into ring_clk, returns to core_clk through a two-flop synchronizer"
