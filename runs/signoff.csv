@@ -47,3 +47,19 @@ meknes_lce_eco2,setup_slack_ns,0.055109
 meknes_lce_eco2,synth_cells,76803
 meknes_lce_eco2,timed_endpoints,131795
 meknes_lce_eco2,wire_length_um,1.08655e+06
+meknes_lce_r13,bench_evict_cycles_per_line,2
+meknes_lce_r13,bench_fetch_cycles_per_line,2
+meknes_lce_r13,bench_hit_latency_cycles,8
+meknes_lce_r13,cell_area_um2,16577
+meknes_lce_r13,core_area_um2,69727.7
+meknes_lce_r13,die_area_um2,70873.1
+meknes_lce_r13,excepted_endpoints,74253
+meknes_lce_r13,exceptions,25
+meknes_lce_r13,hold_slack_ns,0.004558
+meknes_lce_r13,max_delays_ns,10.9375
+meknes_lce_r13,period_ns,0.9375
+meknes_lce_r13,power_mw,130.841
+meknes_lce_r13,setup_slack_ns,0.053281
+meknes_lce_r13,synth_cells,80082
+meknes_lce_r13,timed_endpoints,168055
+meknes_lce_r13,wire_length_um,1.11419e+06
