@@ -287,6 +287,12 @@ def read_sdc_text(items, path, committed, label):
     except OSError as error:
         items.add("sdc", label, False, f"cannot read: {error}")
         return
+    # The committed SDC may name a number by a variable that it sets itself
+    # ("set core_period 937.5"); the written SDC gives numbers only. Each
+    # such variable is put back as its number, and any other stays as
+    # written, so that the comparisons below miss on it.
+    values = dict(re.findall(r"^\s*set\s+(\w+)\s+(-?\d+(?:\.\d+)?)\s*$", source, re.M))
+    source = re.sub(r"\$\{?(\w+)\}?", lambda m: values.get(m.group(1), m.group(0)), source)
     commands = [line for line in text.splitlines() if not line.lstrip().startswith("#")]
     body = "\n".join(commands)
     findings = []
@@ -315,8 +321,11 @@ def read_sdc_text(items, path, committed, label):
         counts = {name: len(re.findall(rf"^\s*{name}\b", sdc, re.M)) for name in EXCEPTIONS}
         counts["ignore_clock_latency"] = len(re.findall(r"-ignore_clock_latency", sdc))
         joined = sdc.replace("\\\n", " ")
-        counts["max_delays"] = sorted(float(re.search(r"(?<![\w\[.])(\d+(?:\.\d+)?)(?![\w\].])", line).group(1))
-                                      for line in re.findall(r"^\s*set_max_delay\b(.*)$", joined, re.M))
+        delays = []
+        for line in re.findall(r"^\s*set_max_delay\b(.*)$", joined, re.M):
+            found = re.search(r"(?<![\w\[.$])(\d+(?:\.\d+)?)(?![\w\].])", line)
+            delays.append(float(found.group(1)) if found else f"unread: {line.strip()}")
+        counts["max_delays"] = sorted(delays, key=str)
         return counts
     written, wanted = exceptions(body), exceptions(re.sub(r"#.*", "", source))
     if written != wanted:
