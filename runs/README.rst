@@ -72,6 +72,13 @@ Run  Netlist and change          Stage        WNS (ps)  TNS (ps)  Hold      Over
      release 1.1's function
 044  same, one trial route       routing      +44.0     0         +5.8      n/r       0      n/r
      (SRAM hold missed)
+045  release 1.3's mends on the  bench        n/a       n/a       n/a       n/a       n/a    n/a
+     bench, both functions
+046  release 1.3, mended RTL     placement    -7.4      -29.6     n/a       n/a       n/a    26,485
+046  same                        clock tree   +48.1     0         +4.5      n/a       n/a    27,794
+046  same, post-route repair     routing      +45.1     0         +7.1 FF   n/r       0      n/r
+     in two rounds
+046  same, whole sign-off        sign-off     +53.3     0         +4.6 FF   n/r       0      27,813
 ===  ==========================  ===========  ========  ========  ========  ========  =====  ===========
 
 Run 019 is the first run of the post-route ECO stage, on run 014's routed
@@ -144,6 +151,12 @@ threads, before the mends existed. Its placement row is at SS with ideal
 clocks; its routing row is the post-route repair's reading on the flow's
 extraction, with hold at FF, from a database that the stage kept aside
 because it missed the SRAM input hold margin at FF (+21.6 ps against 25).
+
+Run 045 ran the bench of release 1.3 on release 1.2's function and on
+release 1.3's, and is not a layout run. Run 046 laid out release 1.3 and
+signed it off whole; its placement row is at SS with ideal clocks, its
+routing row the post-route repair's reading on the flow's extraction, and
+its sign-off row sign-off's own slack and cell area with the macros.
 
 ``runs/signoff.csv`` is generated: sign-off writes it with the figures of a
 whole run made by ``make signoff``, which passes ``--record``, and it is
