@@ -346,28 +346,28 @@ gate out. A chip run must therefore bound its own path from the reset source
 to each reset pin of the block as the table below gives. The bound is the
 flat slack of the path to the bypass gate at SS with the port driver of
 section 9, which is the least of the three corners, rounded down. The
-figures are those of the release 1.1 layout (run 027). For another layout,
-``make reset-bound`` times the hand-off netlist and SPEF flat under the
-functional SDC of each corner and prints both bounds. On the views of
-release 1.2 it gave the same bounds (875.313 and 907.893 ps at SS, runs 032
-and 034, and 875.337 and 907.893 ps on run 036's database, run 037).
+figures are those of release 1.3's layout (``make reset-bound`` on its
+views, run 046, where sign-off's functional slack at SS gave the same two
+figures). For another layout, ``make reset-bound`` times the hand-off
+netlist and SPEF flat under the functional SDC of each corner and prints
+both bounds.
 
 ==============  ==========================  ===================================
-Reset           Chip path to the pin, max   Block path to the bypass gate, SS
-==============  ==========================  ===================================
-``core_rst_n``  875 ps                      62.3 ps (``_077530_/A``)
-``ring_rst_n``  907 ps                      29.6 ps (``_095727_/A2``)
+``core_rst_n``  760 ps                      177.5 ps (``_122869_/A``)
+``ring_rst_n``  909 ps                      28.4 ps (synchronizer's first
+                                            stage; the bypass gate
+                                            ``_081081_/A2`` 27.5 ps)
 ==============  ==========================  ===================================
 
-The bound of ``core_rst_n`` was 882 ps on release 1.0. The ECO of release
-1.1 added a load on the port's input buffer, the reset select of
-``CODING``, which slowed the buffer by about 7 ps.
+The bound of ``core_rst_n`` is 115 ps tighter than release 1.2's (875 ps):
+in release 1.3's new layout the path from the port to its bypass gate takes
+177.5 ps at SS, against 62.3 ps in release 1.2.
 
-Without this bound a chip run can accept a ``core_rst_n`` path up to 215 ps
+Without this bound a chip run can accept a ``core_rst_n`` path up to 248 ps
 too long at SS, since the model's arc of ``core_rst_n`` has that much more
 slack than the bypass gate. The arc of ``ring_rst_n`` has less slack than
-its bypass gate path at every corner (0.2 ps less at SS), so for that reset
-the bound only restates what the arc gives.
+its flat paths at every corner (0.7 ps less at SS), so for that reset the
+bound only restates what the arc gives.
 
 7. Register ring
 ================
@@ -410,21 +410,19 @@ Every flip-flop is on one of 17 chains. Chains 0 to 15 shift on
 ``core_clk`` and chain 16 on ``ring_clk``, so no chain crosses a domain.
 The scan flip-flops invert from ``SI`` to ``QN``, so a chain of odd length
 returns its data inverted. The table below gives the chains of the routed
-netlist of release 1.1 as the scan shift check traced and shifted them in
-run 026. The ``CODING`` flip-flop of release 1.1 entered chain 2, which is
-one longer than in release 1.0 and now returns its data inverted.
+netlist of release 1.3 as the scan shift check traced and shifted them in
+run 046.
 
 ==================  ========  ==========  ==========
 Chains              Clock     Length      Polarity
 ==================  ========  ==========  ==========
-0, 1 and 3 to 14    core_clk  1,306       true
-2                   core_clk  1,307       inverted
-15                  core_clk  1,301       inverted
+0 to 14             core_clk  1,441       inverted
+15                  core_clk  1,438       true
 16                  ring_clk  122         true
 ==================  ========  ==========  ==========
 
 The tester shifts at 100 MHz on both clocks, so a load of the longest chain
-takes 1,307 cycles (13.07 us). The test pins are held as the table below
+takes 1,441 cycles (14.41 us). The test pins are held as the table below
 gives in each mode.
 
 ==========  =============  ===========  =====================================
@@ -447,8 +445,8 @@ not on the chains.
 
 ``scan_en`` is timed from its port in the shift mode alone, against both
 clocks, each at the registers that it clocks. It falls after the last shift
-pulse and must reach the ``SE`` pin of every scan flip-flop (21,014 in
-release 1.1's function) and the test enable of every clock gate before the
+pulse and must reach the ``SE`` pin of every scan flip-flop (23,175 in
+release 1.3) and the test enable of every clock gate before the
 launch pulse, and rises again after the capture pulse before the first
 shift pulse. The block gives it a port buffer and a buffer tree of its own.
 The chip's test must let at least the settle time below pass from a
@@ -458,30 +456,28 @@ the block's registers. The settle time is the 10 ns shift period less the
 2 ns outside and less sign-off's worst setup slack of the ``scan_en``
 paths in the shift mode, so it holds the tree's delay, the setup of the
 flip-flops and clock gates, and the 28 ps setup uncertainty. The table
-below gives it at each corner, read from sign-off's slack check
-(``signoff run signoff/meknes_lce_r13.toml --only slack,electrical``, the
-shift mode's ``sta.tsv``) on run 044's routed trial, which laid out release
-1.1's function through release 1.3's flow. Sign-off timed 21,118 ``scan_en``
-endpoints there: the ``SE`` pins of 21,014 flip-flops and the test enables
-of the clock gates.
+below gives it at each corner, read from the shift mode's slack table of
+release 1.3's whole sign-off (run 046). Sign-off timed 23,283 ``scan_en``
+endpoints there: the ``SE`` pins of the 23,175 flip-flops and the test
+enables of 108 clock gates.
 
 ======  =================  ==================================  ===========
 Corner  Worst setup slack  Endpoint                            Settle time
 ======  =================  ==================================  ===========
-SS      +7,403.9 ps        ``u_decompressor.u_fill_buffer.``   596.1 ps
-                           ``g_entry[3].u_gate_entry.u_icg``
-TT      +7,554.1 ps        the same clock gate                 445.9 ps
-FF      +7,633.0 ps        the same clock gate                 367.0 ps
+SS      +7,398.1 ps        ``u_compressor.u_pack.``            601.9 ps
+                           ``u_gate_pack_a.u_icg``
+TT      +7,559.0 ps        ``u_decompressor.u_fill_buffer.``   441.0 ps
+                           ``u_gate_lower.u_icg``
+FF      +7,645.3 ps        the same clock gate as at TT        354.7 ps
 ======  =================  ==================================  ===========
 
-The chip's test must therefore allow at least 596.1 ps, the slow corner's
+The chip's test must therefore allow at least 601.9 ps, the slow corner's
 figure, between a ``scan_en`` edge at the port and the next clock pulse. A
 clock gate binds, because its clock pin sits earlier on the tree than the
-flip-flops, whose worst figure is 545.2 ps at SS. Release 1.3's own figure
-comes from its sign-off, and replaces this one. The ``scan_en`` edge must
+flip-flops, whose worst figure is 560.9 ps at SS. The ``scan_en`` edge must
 also leave the port no earlier than the mean clock arrival of the pulse
 that it follows, as the minimum delay of every port requires (section 9).
-Sign-off's worst ``scan_en`` hold slack in the same run is +16.4 ps (FF).
+Sign-off's worst ``scan_en`` hold slack in the same run is +11.6 ps (FF).
 
 Capture is timed at speed, launch off capture, at the functional periods
 and uncertainty, so one mode covers transition and stuck-at patterns. The
@@ -499,15 +495,15 @@ must keep two rules that the capture constraints rest on:
   about 135 ps early. The crossings are therefore those of the functional
   mode.
 
-The table below gives sign-off's worst capture slack of release 1.2 (run
-036), which equals that of the functional mode at every corner.
+The table below gives sign-off's worst capture slack of release 1.3 (run
+046), which equals that of the functional mode at every corner.
 
 ======  ==========  ==========  =============================  ============================
 Corner  Setup       Hold        Worst input port, setup        Worst output port, setup
 ======  ==========  ==========  =============================  ============================
-SS      +55.1 ps    +14.1 ps    ``mc_write_ready`` +57.0 ps    ``scan_out[8]`` +173.0 ps
-TT      +165.2 ps   +8.5 ps     ``mc_write_ready`` +165.2 ps   ``scan_out[8]`` +252.7 ps
-FF      +225.2 ps   +3.6 ps     ``mc_write_ready`` +225.2 ps   ``scan_out[8]`` +299.3 ps
+SS      +53.3 ps    +9.4 ps     ``mc_write_ready`` +69.8 ps    ``scan_out[8]`` +159.7 ps
+TT      +173.5 ps   +10.2 ps    ``mc_write_ready`` +173.5 ps   ``scan_out[8]`` +244.4 ps
+FF      +229.9 ps   +4.6 ps     ``mc_write_ready`` +229.9 ps   ``scan_out[15]`` +294.4 ps
 ======  ==========  ==========  =============================  ============================
 
 9. Port timing
@@ -586,39 +582,42 @@ slews of pins held by ``scan_mode`` into gates that output paths share, which
 the router does not, and the largest move was 3.77 ps, on the fall arc of
 ``mc_write_valid`` at SS.
 
-``make views-check`` reads each view back with the tool that would use it
-(run 017). The SDC with the netlist and SPEF reproduced sign-off's worst
-setup and hold in both modes at every corner to within 0.1 ps, the LEF and
-each model linked as one placed instance with all 1,282 pins and 2,558 arcs,
-and the GDS has one top cell on the 266.22 um box.
+``make views-check`` reads each view back with the tool that would use it.
+On release 1.3's views (run 046) the SDC with the netlist and SPEF
+reproduced sign-off's worst setup and hold in all three modes at every
+corner to within 0.0005 ps, the LEF and each model linked as one placed
+instance with all 1,282 pins and 2,558 arcs, a chip route reached all
+1,282 pins and crossed the block on reserved M6 and M7 tracks with no DRC
+marker, and the GDS has one top cell on the 266.22 um box with nothing in
+the notch.
 
 Each model was also timed against flat timing of the netlist and SPEF at
 every port, with the same clocks, derates, drivers and loads, and with the
 port budgets above counted from the clock port. The table below gives the
-range of the differences on the views of release 1.1 (run 027), model slack
+range of the differences on the views of release 1.3 (run 046), model slack
 less flat slack, at every output and at every input but ``core_rst_n``,
 against a bound of 2 ps.
 
 ======  ==================  ==================  ===========  =====================
 Corner  Outputs             Inputs              Over 2 ps    ``core_rst_n`` setup
 ======  ==================  ==================  ===========  =====================
-SS      -1.11 to -0.14 ps   -6.58 to -0.04 ps   29 slacks    +214.6 ps
-TT      -1.12 to -0.16 ps   -6.67 to -0.04 ps   30 slacks    +156.1 ps
-FF      -1.18 to -0.15 ps   -6.25 to -0.11 ps   30 slacks    +122.5 ps
+SS      -1.67 to -0.38 ps   -7.03 to +2.33 ps   11 slacks    +248.5 ps
+TT      -1.17 to -0.32 ps   -7.03 to +2.10 ps   14 slacks    +176.8 ps
+FF      -1.08 to -0.26 ps   -6.59 to +2.04 ps   13 slacks    +136.8 ps
 ======  ==================  ==================  ===========  =====================
 
-No slack of a model is above flat timing but that of ``core_rst_n``, whose
-missing path section 6 gives the chip. The inputs over the bound are all
-pessimistic. They are the hold of 26 or 27 inputs on port nets of 3.8 to
-12.6 fF, by up to 6.7 ps, where the early side sees the net lumped, and the
-setup of three or four of the same inputs, by up to 3.1 ps, where the chip's
-driver into the lumped load is slower than into the RC net. A chip run
-applies its derates to the model as to any other cell, because the model's
-delay arcs carry none and its setup and hold arcs already include the
-block's. The models cover the functional mode only, and they leave out the
-exceptions of the clock crossings, so a chip run may find them tight there.
-The models of release 1.0, written without these steps, differed by up to
-8.95 ps and gave the hold of two inputs up to 2.4 ps high (run 023).
+Two slacks of each model are above flat timing: that of ``core_rst_n``,
+whose missing path section 6 gives the chip, and the setup of
+``cache_fill_ready``, by 2.0 to 2.3 ps, whose cause is not traced; a chip
+run should take 2.5 ps off that input's model setup slack. The other inputs
+over the bound are pessimistic: the hold of eight to eleven inputs by up to
+7.0 ps, where the early side sees the port net lumped, and the setup of
+``cache_evict_valid`` and ``mc_write_ready`` by about 2.1 to 2.3 ps. A
+chip run applies its derates to the model as to any other cell, because the
+model's delay arcs carry none and its setup and hold arcs already include
+the block's. The models cover the functional mode only, and they leave out
+the exceptions of the clock crossings, so a chip run may find them tight
+there.
 
 10. Estimates
 =============

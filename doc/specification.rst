@@ -92,7 +92,7 @@ Format  Coded size       Sectors  Stored as
 ======  ===============  =======  ==========================================
 1       up to 256 bits   1        header and payload, unused bits zero
 2       257 to 511 bits  2        header and payload, unused bits zero
-0       512 bits or more 2        the 512 bits of the line unchanged (raw)
+0       512 bits and up  2        the 512 bits of the line unchanged (raw)
 3       never written    none     an error when it arrives on a return
 ======  ===============  =======  ==========================================
 
@@ -394,8 +394,8 @@ first cycle after it, are given in Meknes-LCE interface, section 8.
 
 Every register is on one of 17 scan chains. Chains 0 to 15 are clocked by
 ``core_clk`` and chain 16 by ``ring_clk``, so no chain crosses a clock
-domain. With about 21,000 flip-flops, the core chains are up to 1,306
-flip-flops long and a load takes about 13 us at 100 MHz. No chain
+domain. With about 23,200 flip-flops, the core chains are up to 1,441
+flip-flops long and a load takes about 14.4 us at 100 MHz. No chain
 ends on the first stage of a synchronizer, so that no scan output is driven
 straight from a flip-flop that samples an asynchronous signal. The SRAM
 macros are not on the chains. The scan ports stand in the RTL with

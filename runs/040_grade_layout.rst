@@ -2,9 +2,9 @@
 .. 040_grade_layout.rst : first complete layout of the 9600 grade
 .. ===========================================================================
 
-===============================================
+================================================
 Run 040: first complete layout of the 9600 grade
-===============================================
+================================================
 
 Run 040 took the 9600 grade from LVT synthesis at 833.3 ps through the
 clock tree, routing and the post-route repair on release 1.2's floorplan,
@@ -45,16 +45,16 @@ is on the flow's extraction of the routed database. Cells are the kit
 instances with a Vt flavour (fill, tap and decap not counted), and hold
 buffers are those that each stage's hold step added.
 
-=============  ========  =======  ===================  ======  ======  =====  ========  ========  ===
-Stage          WNS (ps)  TNS      Hold (ps)            Cells   SLVT    Area   Hold      Overflow  DRC
-                         (ps)                                          (um2)  buffers
-=============  ========  =======  ===================  ======  ======  =====  ========  ========  ===
-Placement      +17.7     0        n/a                  82,970  0.0%    25,541 0         n/a       n/a
-Clock tree     -4.2      -4.2     +5.0                 95,446  5.3%    26,695 10,002    n/a       n/a
-Route          +9.8      0        +5.1                 n/r     n/r     n/r    452       0         0
-Post-route     +22.2     0        SS +14.8, TT +10.2,  97,917  4.9%    26,924 1,968     0         0
+=============  ========  =======  ===================  ======  ======  ======  ========  ========  ===
+Stage          WNS (ps)  TNS      Hold (ps)            Cells   SLVT    Area    Hold      Overflow  DRC
+                         (ps)                                          (um2)   buffers
+=============  ========  =======  ===================  ======  ======  ======  ========  ========  ===
+Placement      +17.7     0        n/a                  82,970  0.0%    25,541  0         n/a       n/a
+Clock tree     -4.2      -4.2     +5.0                 95,446  5.3%    26,695  10,002    n/a       n/a
+Route          +9.8      0        +5.1                 n/r     n/r     n/r     452       0         0
+Post-route     +22.2     0        SS +14.8, TT +10.2,  97,917  4.9%    26,924  1,968     0         0
                                   FF +6.0
-=============  ========  =======  ===================  ======  ======  =====  ========  ========  ===
+=============  ========  =======  ===================  ======  ======  ======  ========  ========  ===
 
 At placement the LVT repair alone reached +29.0 ps before legalization,
 above the 20 ps margin, so no SLVT was given there. After the clock tree
@@ -133,12 +133,12 @@ The table below gives the spread of hold at FF in ``func`` over the
 OpenROAD's extraction (``6_final.spef``), beside release 1.1's of run 028
 on its own such extraction.
 
-=============  ======  =====  ===  =====  =====  =====  ======  ======  ======
-Database       Worst   <0     0-5  5-10   10-15  15-20  20-30   30-50   >=50
-=============  ======  =====  ===  =====  =====  =====  ======  ======  ======
-Release 1.1    +13.2   0      0    0      2      579    20,267  14,819  8,259
-Run 040        +4.3    0      2    2,160  8,982  10,260 8,034   6,406   8,082
-=============  ======  =====  ===  =====  =====  =====  ======  ======  ======
+=============  ======  =====  ===  =====  =====  ======  ======  ======  ======
+Database       Worst   <0     0-5  5-10   10-15  15-20   20-30   30-50   >=50
+=============  ======  =====  ===  =====  =====  ======  ======  ======  ======
+Release 1.1    +13.2   0      0    0      2      579     20,267  14,819  8,259
+Run 040        +4.3    0      2    2,160  8,982  10,260  8,034   6,406   8,082
+=============  ======  =====  ===  =====  =====  ======  ======  ======  ======
 
 On this extraction two register endpoints read +4.3 ps, below the 5 ps
 that the flow's own extraction holds (+6.0 ps). The specification sets the

@@ -2,9 +2,9 @@
 .. 042_grade_checks.rst : sign-off's timing and the project's checks on run 040
 .. ===========================================================================
 
-==========================================================
+===========================================================
 Run 042: sign-off's timing and own checks of the 9600 grade
-==========================================================
+===========================================================
 
 Run 042 judged run 040's databases with the grade's sign-off configuration
 (``signoff/meknes_lce_9600.toml``, commit bfce805) and ran the project's

@@ -48,8 +48,8 @@ F2/F4  the drain read only with at most one line    reads run up to four lines a
        the write's pair                             a write's pair only at the high watermark and
                                                     with at most one line ahead of ``mc_write``
 F3/F7  six fill credits did not cover a return's    eight credits; once a store read has taken a
-       longer loop, and the last free credit always credit while a return waited, the next free
-       went to a waiting store read                 credit is owed to the return
+       longer loop, and the last free credit        credit while a return waited, the next free
+       always went to a waiting store read          credit is owed to the return
 G26    ``fmt2`` was set at a payload of at most     ``fmt2`` below 480 bits of payload, so a
        480 bits, so 512 coded bits went format 2    line of 512 coded bits or more goes raw
 =====  ===========================================  ==============================================
