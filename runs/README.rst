@@ -79,6 +79,8 @@ Run  Netlist and change          Stage        WNS (ps)  TNS (ps)  Hold      Over
 046  same, post-route repair     routing      +45.1     0         +7.1 FF   n/r       0      n/r
      in two rounds
 046  same, whole sign-off        sign-off     +53.3     0         +4.6 FF   n/r       0      27,813
+047  release run of 1.3, clean   sign-off     +53.3     0         +4.6 FF   n/r       0      27,813
+     clone of e66ed40
 ===  ==========================  ===========  ========  ========  ========  ========  =====  ===========
 
 Run 019 is the first run of the post-route ECO stage, on run 014's routed
@@ -157,6 +159,7 @@ release 1.3's, and is not a layout run. Run 046 laid out release 1.3 and
 signed it off whole; its placement row is at SS with ideal clocks, its
 routing row the post-route repair's reading on the flow's extraction, and
 its sign-off row sign-off's own slack and cell area with the macros.
+Run 047 repeated run 046 from a clean clone with the release bars.
 
 ``runs/signoff.csv`` is generated: sign-off writes it with the figures of a
 whole run made by ``make signoff``, which passes ``--record``, and it is
