@@ -403,10 +403,12 @@ of traffic, and of an access in the first cycle after it.
 3. A ring access taken while the core is in reset, or whose handshake with
    the core was in progress when the core reset began, is answered with
    status 1. It has no lasting effect, since the core reset restores every
-   register. The node sees every core reset, however short, for at least two
-   ``ring_clk`` periods, starting 2 or 3 ``ring_clk`` edges after the core
-   enters reset, and an access taken in that time is answered with status 1
-   and has no effect, even when the core reset has already ended.
+   register. The node sees every core reset, however short, that begins at
+   least five ``ring_clk`` periods after the previous one ended. It sees it
+   for at least two ``ring_clk`` periods, starting 1 or 2 ``ring_clk`` edges
+   after the core enters reset, and an access taken in that time is answered
+   with status 1 and has no effect, even when the core reset has already
+   ended.
 4. A ring reset leaves the core, its traffic, the store and every register
    unchanged, ``CODING`` included. Frames in the node are lost, and an access
    in progress may or may not have reached the registers and gets no

@@ -254,7 +254,10 @@ keeps a ready flag that its reset clears. The flag is synchronized into
 ``ring_clk``, where it tells the ring side that the core can answer, and from
 there back into ``core_clk``. It sets again only when that returned copy and
 the request are both low, so the ring side sees every core reset, however
-short, as the flag low for at least two ``ring_clk`` periods. The core side
+short, that begins at least five ``ring_clk`` periods after the previous one
+ended, as the flag low for at least two ``ring_clk`` periods. Two resets
+closer together can be seen as one low period of the flag, which then ends
+two ``ring_clk`` edges after the flag sets after the second. The core side
 carries out a request only while the returned copy is high, so an access
 answered with status 1 never reaches the registers. While the flag is
 low a taken frame gets an error response at once. A ring reset returns the handshake to idle on both
