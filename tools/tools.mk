@@ -31,6 +31,9 @@ export FLOW_PRE_ROUTE_HOOK = $(abspath tools/hooks/pre_route.tcl)
 SIMULATE    = $(SIM_TOOL) sim
 SIM_FLAGS   = --timescale 1ns/1ps
 
+# A parameter of the bench's top: $(call SIM_PARAMETER,NAME,VALUE)
+SIM_PARAMETER = -G $(1)=$(2)
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
