@@ -155,15 +155,15 @@ models (rumur 2025.02.02, 4 threads, limit 300 s per model).
 ==============  ==========  ============  ========
 Model           States      Rules fired   Time
 ==============  ==========  ============  ========
-lce_messages    6,208,400   21,100,096    123 s
-lce_pipeline    735,808     4,834,112     216 s
+lce_messages    6,208,400   21,100,096    96 s
+lce_pipeline    801,856     5,418,048     181 s
 ==============  ==========  ============  ========
 
 Both report no error. The pipeline model spends most of its time on the
-liveness check, which runs on one thread, and has 84 s of margin to the
-limit. Both runs were made after the drain's slot queue was added to the
-pipeline model, beside other jobs. The messages model is unchanged by it,
-since it drains one slot at a time.
+liveness check, which runs on one thread, and has 119 s of margin to the
+limit. Both runs were made after the drain's choice of line and the bank
+priority of release 1.4 were brought into the pipeline model, beside other
+jobs. The messages model is unchanged by them, since it has no pairs.
 
 5. Counterexamples
 ==================
@@ -171,7 +171,7 @@ since it drains one slot at a time.
 Each broken rule below is set by a switch of the model and gives the error in
 the last column in ``make model-faults`` (messages model M, pipeline model P).
 That target passes only when every run stops on an error. The whole target
-took 96 s on the models with the drain's slot queue, and every counterexample
+took 48 s on the models of release 1.4, and every counterexample
 was at most 11 steps long, counting the reset.
 
 ====================  ======  ====  =========================================
@@ -324,10 +324,10 @@ following:
   counterpart.
 * The drain sends a line in one transfer and holds one line at a time. Beats,
   the drain's read pipeline and its line buffer are not modelled, so
-  ``drain_busy`` names one slot. The RTL reads up to four lines ahead, and
-  with the slots in use at or above the high watermark takes a pair from a
-  write only while it holds at most one line, which the model's drain always
-  does.
+  ``drain_busy`` names one slot. The RTL reads up to four lines ahead and
+  takes a pair from a write while it holds fewer lines ahead than there are
+  free eviction credits. The model counts neither, so a write wins a
+  contested pair, and a stall gives that pair to the drain in any cycle.
 * With 2 slots the pipeline model takes at most two slots for the drain:
   one walked and waiting for its free and one being read, or one being read
   and one queued. Its queue holds one slot, against two in the RTL, which
@@ -336,15 +336,17 @@ following:
   slots not taken is made from the current state, where the RTL registers
   it.
 * The model starts a slot taken by an idle drain at the same edge, as the
-  RTL does. The model's walk steps over one line a cycle, where the RTL skips
-  every line that is no longer valid in one cycle.
+  RTL does. The drain offers both lines of its slot, each on its own pair,
+  and reads the lower one whose pair no fetch read or write takes, as the
+  RTL does with the lowest unread line on each pair. Lines that are no
+  longer valid are passed over at once, as in the RTL.
 * The model frees the oldest slot in the cycle in which it is found empty.
   The RTL frees it one cycle later, and tests the next oldest in the cycle of
   a free. A slot that is fully read and empty takes no allocation, lookup hit
   or drain read, so it is still empty when it is freed.
 * A line's pair is its low address bit with the slot number standing for the
   slot's flip bit, so each line of the model meets both pairs. The RTL takes
-  the flip bit from the order in which slots are opened.
+  the flip bit from the pair of the line allocated before the slot opens.
 * The messages model drains one slot at a time. The overlap of rule 6 and the
   slot of rule 4 are checked in the pipeline model only.
 * A fill credit is an input of each cycle, and the fetch unit has one fetch

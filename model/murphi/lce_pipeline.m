@@ -42,7 +42,6 @@ type
   Slot       : 0 .. SLOTS - 1;
   Region     : 0 .. REGIONS - 1;
   Index      : 0 .. REGION_LINES - 1;
-  Walk       : 0 .. REGION_LINES;
   Line       : 0 .. LINE_COUNT - 1;
   Choice     : 0 .. LINE_COUNT;
   Value      : 0 .. VALUES - 1;
@@ -83,7 +82,6 @@ var
   alloc_ok     : boolean;
   alloc_last   : boolean;
   drain_urgent : boolean;
-  store_high   : boolean;
   drain_all    : boolean;
 
   -- store and write path
@@ -97,7 +95,7 @@ var
   -- drain
   drain_on     : boolean;
   drain_slot   : Slot;
-  drain_walk   : Walk;
+  drain_left   : array [Index] of boolean;
   buffer_on    : boolean;
   buffer_index : Index;
   buffer_line  : Line;
@@ -211,7 +209,6 @@ begin
   alloc_ok     := true;
   alloc_last   := false;
   drain_urgent := false;
-  store_high   := false;
   drain_all    := false;
 
   undefine compress;
@@ -222,7 +219,7 @@ begin
 
   drain_on     := false;
   undefine drain_slot;
-  undefine drain_walk;
+  undefine drain_left;
   buffer_on    := false;
   undefine buffer_index;
   undefine buffer_line;
@@ -253,7 +250,8 @@ end;
 
 -- evict and lookup: a line, or LINE_COUNT for none. Fetches are made to
 -- region 0 only, since the two regions are symmetric. A stall stands for a
--- store read of another fetch id taking the pair of the write buffer head.
+-- store read of another fetch id, or the drain, taking the pair of the
+-- write buffer head.
 ruleset evict : Choice; lookup : Choice; credit : boolean; stall : boolean;
         mc_ready : boolean; mc_return : boolean; flush : boolean do
 rule "cycle"
@@ -276,10 +274,11 @@ var
   hit_pending  : boolean;
   write_pair   : Pair;
   drain_pair   : Pair;
+  drain_index  : Index;
+  drain_can    : array [Index] of boolean;
   read_pair    : Pair;
   read_grant   : boolean;
   write_grant  : boolean;
-  drain_want   : boolean;
   drain_grant  : boolean;
   head         : Write;
   select_on    : boolean;
@@ -299,7 +298,7 @@ var
   held         : boolean;
   written      : boolean;
   unwritten    : Count;
-  drain_skip   : boolean;
+  drain_more   : boolean;
   taken        : InUse;
 begin
 
@@ -357,20 +356,20 @@ begin
     end;
   end;
 
-  -- drain request
-  drain_want := drain_on & (!buffer_on | mc_ready) & drain_walk < REGION_LINES;
-  drain_skip := false;
-  if drain_want then
-    drain_skip := !slot[drain_slot].valid[drain_walk];
-    drain_want := slot[drain_slot].valid[drain_walk]
-                & (FAULT_DRAIN_PENDING | !slot[drain_slot].pending[drain_walk]);
-    drain_pair := pair_of(drain_slot, line_of(slot[drain_slot].region, drain_walk));
+  -- drain request: every valid and written line of the walked slot that is
+  -- still unread. The two lines of a region lie on different pairs, and the
+  -- drain offers both.
+  for i : Index do
+    drain_can[i] := drain_on & (!buffer_on | mc_ready) & drain_left[i]
+                  & slot[drain_slot].valid[i]
+                  & (FAULT_DRAIN_PENDING | !slot[drain_slot].pending[i]);
   end;
 
-  -- pair arbiters: fetch read, then write, then drain, and the drain ahead
-  -- of the write while the slots in use stand at the high mark. The drain
-  -- here holds one line at most, so it is always low. A hit with no write
-  -- ahead of it holds the write of its row until its grant.
+  -- pair arbiters: fetch read first. On a pair that the write and the drain
+  -- both want, either can go next in the RTL, by their lines ahead and
+  -- credits: the write wins here, and a stall gives the pair to the drain.
+  -- A hit with no write ahead of it holds the write of its row until its
+  -- grant.
   read_grant := credit;
   if read_grant then
     read_pair := pair_of(fetch_slot, fetch_line);
@@ -386,15 +385,16 @@ begin
       write_grant := false;
     end;
   end;
-  drain_grant := drain_want;
-  if drain_grant then
-    if read_grant & read_pair = drain_pair then
-      drain_grant := false;
-    elsif write_grant & write_pair = drain_pair then
-      if store_high then
-        write_grant := false;
-      else
-        drain_grant := false;
+  -- The drain takes the lowest of its lines whose pair no read or write
+  -- takes.
+  drain_grant := false;
+  for i : Index do
+    if drain_can[i] & !drain_grant then
+      drain_pair := pair_of(drain_slot, line_of(slot[drain_slot].region, i));
+      if !(read_grant & read_pair = drain_pair)
+         & !(write_grant & write_pair = drain_pair) then
+        drain_grant := true;
+        drain_index := i;
       end;
     end;
   end;
@@ -435,9 +435,15 @@ begin
   -- The walk ends in the cycle of its last read, or when it finds no line
   -- left, and the walked slot waits as the tail for its free. With the tail
   -- still held, the walk waits at its end.
-  walk_end := drain_on
-            & (drain_walk = REGION_LINES
-               | (drain_walk = REGION_LINES - 1 & (drain_grant | drain_skip)));
+  drain_more := false;
+  if drain_on then
+    for i : Index do
+      if drain_left[i] & slot[drain_slot].valid[i] & !(drain_grant & i = drain_index) then
+        drain_more := true;
+      end;
+    end;
+  end;
+  walk_end := drain_on & !drain_more;
   to_tail := walk_end & (!tail_on | free_on);
   from_queue := queue_on & (!drain_on | to_tail);
 
@@ -524,20 +530,18 @@ begin
 
   -- drain read into the buffer
   if drain_grant then
-    if sram[drain_slot][drain_walk] != slot[drain_slot].format[drain_walk] then
+    if sram[drain_slot][drain_index] != slot[drain_slot].format[drain_index] then
       error "drain read data of another write than its format";
     end;
     buffer_on := true;
     buffer_slot := drain_slot;
-    buffer_index := drain_walk;
-    buffer_line := line_of(slot[drain_slot].region, drain_walk);
-    buffer_value := sram[drain_slot][drain_walk];
+    buffer_index := drain_index;
+    buffer_line := line_of(slot[drain_slot].region, drain_index);
+    buffer_value := sram[drain_slot][drain_index];
     if FAULT_EARLY_CLEAR then
-      slot[drain_slot].valid[drain_walk] := false;
+      slot[drain_slot].valid[drain_index] := false;
     end;
-    drain_walk := drain_walk + 1;
-  elsif drain_skip then
-    drain_walk := drain_walk + 1;
+    drain_left[drain_index] := false;
   end;
 
   -- free
@@ -561,12 +565,14 @@ begin
     tail_slot := drain_slot;
     drain_on := false;
     undefine drain_slot;
-    undefine drain_walk;
+    undefine drain_left;
   end;
   if from_queue then
     drain_on := true;
     drain_slot := queue_slot;
-    drain_walk := 0;
+    for i : Index do
+      drain_left[i] := true;
+    end;
     queue_on := false;
     undefine queue_slot;
   end;
@@ -669,7 +675,9 @@ begin
     if direct then
       drain_on := true;
       drain_slot := select_slot;
-      drain_walk := 0;
+      for i : Index do
+        drain_left[i] := true;
+      end;
     else
       queue_on := true;
       queue_slot := select_slot;
@@ -683,7 +691,6 @@ begin
   elsif in_use <= LOW_MARK then
     drain_urgent := false;
   end;
-  store_high := in_use >= HIGH_MARK;
   if flush then
     drain_all := true;
   elsif in_use = 0 then
