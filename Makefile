@@ -13,6 +13,7 @@ LIB_DIR    := $(PLATFORM)/lib/NLDM
 PYTHON     ?= python3
 
 RTL        := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_R14  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design_r14.json"))["bench"]["files"]))')
 BENCH      := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 SIM_MODELS := tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v
 FUNC_SDC   := constraints/func.sdc
@@ -27,8 +28,8 @@ ECO_TCL       := $(FLOORPLAN_TCL) flow/repairs.tcl flow/eco.tcl tools/hooks/pre_
 # ----------------------------------------------------------------------------
 # Release and speed grade
 # ----------------------------------------------------------------------------
-# The released grade (8533, core clock 937.5 ps) lays out release 1.3, the
-# mended copy of the sources, in build/r13. Another grade synthesizes
+# The released grade (8533, core clock 937.5 ps) lays out release 1.4, the
+# mended copy of the sources, in build/r14. Another grade synthesizes
 # release 1.1's function into a folder of its own, and each of its
 # constraints is its own SDC followed by the mode's, which then takes the
 # grade's core period.
@@ -43,15 +44,15 @@ SLVT           ?= $(if $(filter $(RELEASED_GRADE),$(GRADE)),none,slack)
 HOLD           ?= margin
 
 ifeq ($(GRADE),$(RELEASED_GRADE))
-R13_DIR    := $(BUILD)/r13
-SYNTH_DIR  := $(R13_DIR)/synth
-FLOW_DIR   := $(R13_DIR)/flow
-STAMPS     := $(R13_DIR)/stamps
-SYNTH_RTL  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design_r13.json"))["files"]))')
-GRADE_DEPS := $(R13_DIR)/sources.done
-SIGNOFF_NAME := $(DESIGN)_r13
-DESIGN_JSON  := eco/design_r13.json
-EARLY_DIR  := $(R13_DIR)/signoff_early
+R14_DIR    := $(BUILD)/r14
+SYNTH_DIR  := $(R14_DIR)/synth
+FLOW_DIR   := $(R14_DIR)/flow
+STAMPS     := $(R14_DIR)/stamps
+SYNTH_RTL  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design_r14.json"))["files"]))')
+GRADE_DEPS := $(R14_DIR)/sources.done
+SIGNOFF_NAME := $(DESIGN)_r14
+DESIGN_JSON  := eco/design_r14.json
+EARLY_DIR  := $(R14_DIR)/signoff_early
 else
 GRADE_SDC  := constraints/grade_$(GRADE).sdc
 ifeq ($(wildcard $(GRADE_SDC)),)
@@ -74,11 +75,11 @@ $(GRADE_DIR)/constraints/%.sdc: $(GRADE_SDC) constraints/%.sdc
 	@mkdir -p $(@D)
 	cat $^ > $@
 
-# The release targets below read and write release 1.3's folders.
-RELEASE_GOALS := views% signoff signoff-ci% picture pin-table insertion r13-sources \
+# The release targets below read and write release 1.4's folders.
+RELEASE_GOALS := views% signoff signoff-ci% picture pin-table insertion r14-sources \
                  test ci ci-function ci-layout bench-ring-pair
 ifneq ($(filter $(RELEASE_GOALS),$(MAKECMDGOALS)),)
-$(error $(filter $(RELEASE_GOALS),$(MAKECMDGOALS)) build release 1.3; leave GRADE unset)
+$(error $(filter $(RELEASE_GOALS),$(MAKECMDGOALS)) build release 1.4; leave GRADE unset)
 endif
 endif
 
@@ -94,8 +95,8 @@ export FLOW_HOLD        := $(HOLD)
 export TMPDIR           := /tmp
 
 
-.PHONY: all test ci ci-function ci-layout ci-grade synth floorplan place cts route spef gds picture views signoff model signoff-ci early equiv clean FORCE \
-        pin-table insertion paths modes signoff-grade footprint
+.PHONY: all test ci ci-function ci-layout ci-grade bench-dict16 bench-misses synth floorplan place cts route spef gds picture views signoff model signoff-ci early equiv clean FORCE \
+        pin-table pair-split pair-split-selftest insertion paths modes signoff-grade footprint
 all: route gds
 
 # ----------------------------------------------------------------------------
@@ -235,7 +236,7 @@ picture: $(FLOW_DIR)/6_final.def flow/picture.py
 	          $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x64.lef \
 	    > $(FLOW_DIR)/6_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/6_picture.log; exit 1; }
 
-# Release 1.2's footprint, against which sign-off freezes release 1.3 and
+# Release 1.2's footprint, against which sign-off freezes release 1.4 and
 # the 9600 grade: its routed DEF is built at commit 41d24a0 (make eco2).
 FOOTPRINT_DEF ?= $(BUILD)/eco2/flow/6_final.def
 footprint:
@@ -262,7 +263,7 @@ footprint:
 # it on their layer, a minimum spacing (0.024 um) wider than the pin on each
 # side. The rule report is kept whatever it finds, and views-check judges its
 # counts.
-# Release 1.3's views come from its routed database, with an SDC of the
+# Release 1.4's views come from its routed database, with an SDC of the
 # capture mode beside those of func and shift. The SDC sessions of a corner
 # run side by side, one a mode and each at THREADS.
 VIEW_FLOW_DIR := $(FLOW_DIR)
@@ -345,6 +346,13 @@ views: $(VIEW_FLOW_DIR)/6_final.odb $(VIEW_FLOW_DIR)/6_final.def $(VIEW_FLOW_DIR
 pin-table: $(FLOW_DIR)/6_final.def flow/pin_table.py
 	$(PYTHON) flow/pin_table.py --def $(FLOW_DIR)/6_final.def --doc doc/integration.rst
 
+# Bank pair split of strided streams, for the specification's section 3.2
+pair-split: checks/pair_split.py
+	$(PYTHON) checks/pair_split.py --out doc/pair_split.rst
+
+pair-split-selftest: checks/pair_split.py
+	$(PYTHON) checks/pair_split.py --selftest
+
 # Clock insertion delay on the extracted routed database, a session a corner
 INSERTION_DIR := $(BUILD)/insertion
 insertion: $(FLOW_DIR)/6_final.odb flow/insertion.tcl
@@ -378,8 +386,9 @@ define sign_off
 	  exit $$(( status | failed ))
 endef
 
-# make signoff signs off release 1.3; releases 1.0 to 1.2 and their ECOs
-# are built and signed off at commit 41d24a0 (README, section 6).
+# make signoff signs off release 1.4. Releases 1.0 to 1.2 and their ECOs
+# are built and signed off at commit 41d24a0, and release 1.3 at its tag
+# v1.3 (README, section 6).
 signoff: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.spef $(SYNTH_DIR)/$(DESIGN).v
 	$(call sign_off,$(SIGNOFF_NAME),$(FLOW_DIR),$(DESIGN_JSON))
 
@@ -396,9 +405,9 @@ signoff-grade: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.spef
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# Sign-off's function groups on release 1.3's configuration
-signoff-ci: $(R13_DIR)/sources.done
-	signoff run signoff/$(DESIGN)_r13.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_ci
+# Sign-off's function groups on release 1.4's configuration
+signoff-ci: $(R14_DIR)/sources.done
+	signoff run signoff/$(DESIGN)_r14.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_ci
 
 early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/$(SIGNOFF_NAME).toml --early $(FLOW_DIR)/3_place.def --out $(EARLY_DIR)
@@ -410,25 +419,54 @@ include checks/views.mk
 include tb/bench.mk
 include tools/equiv.mk
 
-# The two-lane ring bench runs on release 1.3's RTL and patched bench.
-bench-ring-pair: private RTL = $(R13_RTL)
-bench-ring-pair: private RING_PAIR_TB = $(R13_DIR)/tb/lce_tb_ring_master.sv $(R13_DIR)/tb/lce_tb_ring_pair.sv
-bench-ring-pair: $(R13_DIR)/sources.done
+# The two-lane ring bench runs on release 1.4's RTL and patched bench.
+bench-ring-pair: private RTL = $(R14_RTL)
+bench-ring-pair: private RING_PAIR_TB = $(R14_DIR)/tb/lce_tb_ring_master.sv $(R14_DIR)/tb/lce_tb_ring_pair.sv
+bench-ring-pair: $(R14_DIR)/sources.done
+
+# The rate runs with the largest dictionary, outside sign-off, whose bench
+# keeps the lane's default of 4 entries
+DICT_BENCH_DIR := $(BUILD)/bench_dict16
+bench-dict16: $(R14_DIR)/sources.done
+	@mkdir -p $(DICT_BENCH_DIR)
+	@ln -sfn $(abspath tests) $(DICT_BENCH_DIR)/tests
+	@status=0; \
+	cd $(DICT_BENCH_DIR) && $(SIMULATE) $(SIM_FLAGS) $(abspath $(R14_RTL) $(SIM_MODELS) $(BENCH_R14)) \
+	  --top meknes_lce_tb $(call SIM_PARAMETER,DICT_ENTRIES,16) +test=rates +seed=3 > run.log 2>&1 || status=$$?; \
+	grep -E "^fetch_mix|^pair_rate|^BENCH" run.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' run.log; then \
+	  echo "bench-dict16: failed (exit status $$status), see $(DICT_BENCH_DIR)/run.log"; exit 1; \
+	fi
+
+# The bench's run of the one rate check that the lane misses, outside
+# sign-off and CI. It fails for as long as the miss stands (tb/pending).
+MISS_BENCH_DIR := $(BUILD)/bench_misses
+bench-misses: $(R14_DIR)/sources.done
+	@mkdir -p $(MISS_BENCH_DIR)
+	@ln -sfn $(abspath tests) $(MISS_BENCH_DIR)/tests
+	@status=0; \
+	for seed in 1 2 3 4; do \
+	  (cd $(MISS_BENCH_DIR) && $(SIMULATE) $(SIM_FLAGS) $(abspath $(R14_RTL) $(SIM_MODELS) $(BENCH_R14)) \
+	    --top meknes_lce_tb +test=pair_miss +seed=$$seed > run.$$seed.log 2>&1) || status=1; \
+	  grep -q '^BENCH PASS' $(MISS_BENCH_DIR)/run.$$seed.log || status=1; \
+	  echo "seed $$seed: $$(grep -E 'cycles a line|^BENCH' $(MISS_BENCH_DIR)/run.$$seed.log | tr '\n' ' ')"; \
+	done; \
+	exit $$status
 
 # The proof against the RTL reads the sources that were synthesized.
 equiv-rtl: private RTL = $(SYNTH_RTL)
 
-# The simulations, release 1.3's flow through placement with its checks and
+# The simulations, release 1.4's flow through placement with its checks and
 # the 9600 grade's flow through placement run side by side, each in order.
 CI_GRADE   := 9600
 CI_THREADS := $(shell echo $$(( $(THREADS) > 8 ? 4 : ($(THREADS) + 1) / 2 )))
 
 test ci:
-	$(MAKE) --no-print-directory r13-sources eco-sources
+	$(MAKE) --no-print-directory r14-sources eco-sources
 	$(MAKE) --no-print-directory -j3 ci-function ci-layout ci-grade
 
 ci-function:
-	$(MAKE) --no-print-directory -j1 signoff-ci bench-ring-pair
+	$(MAKE) --no-print-directory -j1 signoff-ci bench-ring-pair bench-dict16 pair-split-selftest
 
 ci-layout:
 	$(MAKE) --no-print-directory -j1 place check-floorplan check-floorplan-selftest early equiv
@@ -438,6 +476,6 @@ ci-grade: $(BUILD)/eco1/sources.done
 	    EQUIV_DIR=$(BUILD)/$(CI_GRADE)/equiv EQUIV_LIBS="$(GRADE_EQUIV_LIBS)"
 
 clean:
-	rm -rf $(R13_DIR) $(BUILD)/stamps
+	rm -rf $(R14_DIR) $(BUILD)/stamps
 
 FORCE:

@@ -2,26 +2,28 @@
 # sources.mk : patched copies of the frozen sources
 # ============================================================================
 
-R13_DIR        := $(BUILD)/r13
-R13_RTL        := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design_r13.json"))["files"]))')
+R14_DIR        := $(BUILD)/r14
+R14_RTL        := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design_r14.json"))["files"]))')
 ECO_DIR        := $(BUILD)/eco1
 ECO_RTL        := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 
 RELEASE11_PATCHES := eco/rtl.patch eco/tb.patch eco/tb_ring_pair.patch
-MENDS             := eco/rtl_mend.patch eco/tb_mend.patch
+RATE_MEND         := eco/rtl_rate.patch
 
 # Each RTL patch goes in before the bench patches, and each mend after the
-# patch that it builds on.
-R13_PATCHES := eco/rtl.patch eco/rtl_mend.patch eco/tb.patch eco/tb_ring_pair.patch eco/tb_mend.patch
+# patch that it builds on. Release 1.3 is the same list without the two rate
+# patches, and builds at its own tag.
+R14_PATCHES := eco/rtl.patch eco/rtl_mend.patch eco/rtl_rate.patch \
+               eco/tb.patch eco/tb_ring_pair.patch eco/tb_mend.patch eco/tb_rate.patch
 
-# WITHOUT_MENDS=1 takes release 1.1's function through release 1.3's path,
-# so that the layout can be tried before the mends exist.
-ifneq ($(WITHOUT_MENDS),)
-R13_PATCHES := $(RELEASE11_PATCHES)
-TRIAL_NOTE  := @echo "release 1.3 trial: WITHOUT_MENDS is set, so $(R13_DIR) holds release 1.1's function, without $(MENDS)"
+# WITHOUT_RATE=1 puts release 1.3's function under release 1.4's bench, so
+# that the bench's rate runs can be seen to fail without the mend.
+ifneq ($(WITHOUT_RATE),)
+R14_PATCHES := $(filter-out $(RATE_MEND),$(R14_PATCHES))
+TRIAL_NOTE  := @echo "WITHOUT_RATE is set, so $(R14_DIR) holds release 1.3's function, without $(RATE_MEND)"
 endif
 
-.PHONY: r13-sources eco-sources
+.PHONY: r14-sources eco-sources
 
 # ----------------------------------------------------------------------------
 # Copy and patch
@@ -34,7 +36,7 @@ define patched_copy
 $(eval $(call stamp,$(3),$(FROZEN_SOURCES) $(wildcard $(2)) $(SOURCE_NOTE),$(SOURCE_NOTE)))
 $(1)/sources.done: $(STAMPS)/$(3).sha
 	@for patch in $(2); do \
-	  test -f $$$$patch || { echo "$$$$patch is missing; WITHOUT_MENDS=1 builds release 1.1's function instead"; exit 1; }; \
+	  test -f $$$$patch || { echo "$$$$patch is missing"; exit 1; }; \
 	done
 	rm -rf $(1)/rtl $(1)/tb
 	@mkdir -p $(1)
@@ -48,23 +50,23 @@ endef
 
 # The mends' presence is part of the copy's stamp, so that switching
 # WITHOUT_MENDS on or off copies again.
-SOURCE_NOTE := $(R13_DIR)/patches
+SOURCE_NOTE := $(R14_DIR)/patches
 $(SOURCE_NOTE): FORCE
 	@mkdir -p $(@D)
-	@echo "$(R13_PATCHES)" > $@.new
+	@echo "$(R14_PATCHES)" > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
 STAMPS_NOW := $(STAMPS)
 STAMPS     := $(BUILD)/stamps
-$(eval $(call patched_copy,$(R13_DIR),$(R13_PATCHES),r13_sources,$(TRIAL_NOTE)))
+$(eval $(call patched_copy,$(R14_DIR),$(R14_PATCHES),r14_sources,$(TRIAL_NOTE)))
 SOURCE_NOTE :=
 $(eval $(call patched_copy,$(ECO_DIR),$(RELEASE11_PATCHES),eco_sources))
 STAMPS     := $(STAMPS_NOW)
 
-r13-sources: $(R13_DIR)/sources.done
+r14-sources: $(R14_DIR)/sources.done
 
 eco-sources: $(ECO_DIR)/sources.done
 
-$(R13_RTL): $(R13_DIR)/sources.done
+$(R14_RTL): $(R14_DIR)/sources.done
 $(ECO_RTL): $(ECO_DIR)/sources.done
