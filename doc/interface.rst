@@ -155,11 +155,18 @@ one after the other with no beat of another fill between them. Fills of hits
 keep the order of their fetches among themselves, and so do fills of misses.
 A fill of a hit can overtake a fill of an earlier miss, and a fill of a miss
 can delay the fills of later hits. A hit overtakes a miss only while the
-miss's return waits for a fill credit, and later hits cannot hold that return
-back. While ``cache_fill_ready`` is high, the first fill transfer of a miss
-comes no later than the 26th edge after the last beat of its return, however
-many fetches follow it. ``cache_fill_id`` names the fetch that a fill
-answers.
+miss's return is refused at ``mc_return`` for want of a fill credit. While
+``cache_fill_ready`` is high, the first beat of a return is taken no later
+than the 140th edge after it is first offered, and the first fill transfer of
+a miss comes no later than the 22nd edge after the last beat of its return.
+Neither bound depends on the fetches that follow the miss. ``cache_fill_id``
+names the fetch that a fill answers.
+
+The lane takes one fetch every two cycles for any mix of hits and misses
+whose returns start up to 116 cycles after ``mc_read`` accepts the read,
+provided that no return is refused for 64 store reads. Such a refusal needs a
+run of 64 hits without a miss or an idle fetch slot while a return waits, and
+each return then served ahead of the hits costs one fetch slot.
 
 The fill buffer holds ``FILL_DEPTH`` (8) lines. While ``cache_fill_ready`` is low
 the buffer fills, then store reads stop and ``mc_return_ready`` goes low, and
@@ -186,8 +193,9 @@ The lane relies on the memory controller for the rules below.
   otherwise.
 
 The lane samples ``mc_return_id`` and ``mc_return_format`` on the first beat
-of a return only. ``mc_return_ready`` is low while no fill credit is held for
-the return.
+of a return only. ``mc_return_ready`` is high for the first beat of a return
+only while a fill credit is held for it, or while no read is outstanding, when
+the return is unexpected and dropped.
 
 5. Registers
 ============
@@ -318,12 +326,13 @@ these rules is reported in Meknes-LCE ordering model.
    copy in the closed slot becomes invalid. A fetch of the line returns the
    new copy, a fetch of any other line of the region is served from the
    closed slot, and the closed slot drains without the rewritten line.
-9. Requests that meet on one bank pair in one cycle are served in the order
-   fetch read, write, drain. While the slots in use are at or above the
-   high watermark and the drain holds at most one line ahead of
-   ``mc_write``, the drain goes ahead of the write and the fetch read stays
-   first. Requests on different pairs proceed in the same cycle. A hit
-   delayed by contention delays its fill by the same number of cycles.
+9. Requests that meet on one bank pair in one cycle are served fetch read
+   first. Between a write and a drain read, the drain goes first while it
+   holds fewer lines ahead of ``mc_write`` than there are free eviction
+   credits, and the write goes first otherwise. Requests on different pairs
+   proceed in the same cycle, and the drain reads a line on a pair that no
+   other request wants before one on a contested pair. A hit delayed by
+   contention delays its fill by the same number of cycles.
 10. A fetch id may be reused only after the last beat of its fill has been
     transferred. The lane does not check this. If the cache reuses an id
     early, each fetch still gets one fill with its own data, but the two

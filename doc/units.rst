@@ -25,8 +25,9 @@ both high, and the port register that captures it drives the transfer during
 Line addresses are 27 bits (``addr[26:0]``). The region of a line is
 ``addr[26:3]`` and its index in the region is ``addr[2:0]``. The bank pair of
 a line is the XOR of ``addr[2:0]`` and the flip bit of its slot, which the
-directory sets opposite to that of the slot opened before. The row of a line
-in its pair is ``{slot[5:0], addr[2:1]}``.
+directory sets so that the line that opens the slot goes to the pair
+opposite to the line allocated before it. The row of a line in its pair is
+``{slot[5:0], addr[2:1]}``.
 
 ``DICT_ENTRIES`` (default 4, set by the first synthesis) is a parameter of the top and of every unit that
 needs it. ``INDEX_BITS`` is 2 for up to 4 entries, 3 for up to 8 and 4 for up
@@ -117,14 +118,14 @@ The write buffer is a FIFO of ``WB_DEPTH`` lines fed by the compressor. Seven
 lines keep one eviction every two cycles when a write loses its pair to a
 fetch read and to the drain in the same stretch; six lost one cycle in 900
 in the sustained workload. Every cycle the arbiter of each pair grants one
-access in this order: fetch read, then write, then drain. When the slots in
-use stand at or above the high watermark (``store_high``) and the drain
-holds at most one line ahead of ``mc_write`` (``dr_low``), the drain wins
-over the write. Below the high watermark the write keeps its pair even while
-``drain_urgent`` is high. Scattered evictions hold the store just above the
-low watermark, where the drain can take no slot ahead and is always low, and
-a write that lost every other cycle there to the drain and the rest to fetch
-reads spent the eviction credits and refused beat 0. A write clears the
+access. The fetch read goes first. On a pair that the write and the drain
+both want, the drain goes next when it holds fewer lines ahead of
+``mc_write`` (``dr_lines``) than there are free eviction credits
+(``evict_credits``), and the write otherwise. The drain offers the lowest
+unread line of its slot on each pair, and takes a pair that no fetch read or
+write wants before one that it wins from the write, and the pair of the
+slot's lowest line before the other. At most one drain read is granted in a
+cycle. A write clears the
 line's pending bit (``wr_done``, ``wr_slot``, ``wr_addr``) and pulses
 ``wb_release``. The head of the write buffer only may be written, into the
 pair that its address selects.
@@ -146,8 +147,9 @@ pending bit and a format (2 bits).
 Allocation (from the eviction input, in the cycle of ``alloc_valid``):
 
 * If an open slot holds the region, the line goes there; otherwise the lowest
-  numbered free slot is opened for the region, with the flip bit opposite to
-  that of the slot opened before it.
+  numbered free slot is opened for the region, with the flip bit that puts
+  the line on the pair opposite to the line allocated before it (register
+  ``last_pair``, the pair of every allocated line).
 * The line's valid and pending bits are set in that slot, and its valid bit
   is cleared in every other slot of the region.
 * A slot whose 8 lines are all valid is closed and queued for the drain in
@@ -162,9 +164,7 @@ the same cycle is seen by the lookup as a pending hit (eviction first).
 Write completion (``wr_done``): clears the pending bit and records the format.
 
 Drain side: ``drain_urgent`` is set when the slots in use reach the high
-watermark and held until they fall to the low watermark. ``store_high`` is
-a register that is high exactly while the slots in use are at or above the
-high watermark, for the pair arbiters. ``drain_all`` is set
+watermark and held until they fall to the low watermark. ``drain_all`` is set
 by the flush command and by the idle timeout, and held until no slot is in
 use and no allocation is in progress (the cycle of ``alloc_valid`` and the
 cycle after it), so the slot of every line accepted on ``cache_evict`` is
@@ -213,7 +213,8 @@ Checks: tracker empty (beats dropped, error ``return_unexpected``), id
 differs from the tracker's (``return_id``), format 3 (``return_format``),
 wrong beat count (``return_framing``). The line is delivered under the
 tracker's id. For format 3 or a wrong beat count every word is delivered as
-zero. ``mc_return_ready`` is low while no fill credit is held for the line.
+zero. ``mc_return_ready`` is high for a first beat only while a fill credit
+is held for the return, or while the fetch unit reports no read outstanding.
 
 5.3 Decompressor and fill
 -------------------------
@@ -232,11 +233,11 @@ then at the eighth edge.
 Fill credits: the fill buffer holds ``FILL_DEPTH`` lines (default 8). A store
 hit holds its credit for about ten cycles, from the grant to the acceptance
 of its beat 1, so five credits are the least that keep one hit every two
-cycles. The sixth covers the registered credit count, and the last two cover
-the longer loop of a return when misses are mixed in. A store
-read or a return line takes a credit before it enters, and a line's credit
-returns when its beat 1 is accepted on ``cache_fill``. Beat 0 carries words 0
-to 7, beat 1 words 8 to 15 with ``last`` high.
+cycles. A store read takes a credit at its grant, and the return input takes
+one ahead of each return that is due, while four or more are free, and
+spends it on the first beat. A line's credit returns when its beat 1 is
+accepted on ``cache_fill``. Beat 0 carries words 0 to 7, beat 1 words 8 to 15
+with ``last`` high.
 
 6. Ring and registers
 =====================
@@ -361,7 +362,8 @@ passes on to the length scan as an input of the same name.
 Compressor to store controller: ``packed_valid``, ``packed_data[511:0]``,
 ``packed_format[1:0]``, ``packed_addr[26:0]``, ``packed_slot[5:0]``.
 
-Store controller to eviction input: ``wb_release``.
+Store controller to eviction input: ``wb_release``; back:
+``evict_credits[2:0]`` (the free eviction credits, register).
 Directory to store controller: ``slot_flips[63:0]``, the flip bit of every
 slot, from which the write takes its pair by ``packed_slot``.
 Store controller to directory: ``wr_done``, ``wr_slot[5:0]``,
@@ -386,22 +388,22 @@ Store controller to decompressor: ``store_line_valid``,
 grant edge).
 
 Fill credits, decompressor to fetch unit and return input:
-``fill_credit_ok`` (at least one credit free, register), with
-``fill_credit_take_store`` (pulse at a store grant) and
-``fill_credit_take_return`` (pulse when a return's first beat passes the
-tracker check). Both may pulse in one cycle only if two credits are free;
-the decompressor reports ``fill_credit_two`` for that. The fetch unit shows
-its request as ``fill_credit_store_wants`` (its ``rd_valid``, or a fetch in
-its register that did not miss). The return input leaves the last credit to
-it until a store read has been granted while a return waited, and then
-raises ``fill_credit_return_owed`` (register) and takes the next free credit.
-While ``fill_credit_return_owed`` is high the fetch unit neither requests a
-read nor keeps its port open on the last credit, and it reads
-``fill_credit_two`` for that.
+``fill_credit_ok``, ``fill_credit_two`` and ``fill_credit_four`` (at least
+one, two and four credits free, registers), with ``fill_credit_take_store``
+(pulse at a store grant) and ``fill_credit_take_return`` (pulse when the
+return input takes its credit ahead). The fetch unit shows
+``fill_credit_store_wants`` (a hit's read request, or a fetch in its register
+that did not miss). A return refused while 64 store reads are granted raises
+``fill_credit_return_owed`` until its credit is taken, as does every return
+after it until four credits are free, and takes the next free credit unless a
+store read wants the last one. While it is high the
+fetch unit takes no new hit on the last credit.
 
 Return tracker, fetch unit to return input: ``tracker_valid`` (not empty),
-``tracker_id[5:0]`` (head), and back ``tracker_pop`` (pulse in the cycle
-after a return's first beat is captured). The tracker holds 64 ids.
+``tracker_more`` (two or more entries, register), ``tracker_idle`` (empty,
+and no read waiting or being looked up), ``tracker_id[5:0]`` (head), and back
+``tracker_pop`` (pulse in the cycle after a return's first beat is captured).
+The tracker holds 64 ids.
 
 Return input to decompressor: ``return_line_valid``,
 ``return_line_data[511:0]``, ``return_line_id[5:0]``,
@@ -423,10 +425,13 @@ the oldest, once it is fully read and holds no valid or pending line, no
 fetch read and no line still in the drain. A slot is freed in the cycle after
 it is found empty, and in the cycle of a free the next oldest is tested.
 
-Drain to store controller: ``dr_valid``, ``dr_pair``, ``dr_row[7:0]``,
-``dr_low`` (at most one line read ahead of ``mc_write``);
-back: ``dr_ready``; data: ``dr_data_valid``, ``dr_data[511:0]`` (the read
-register of the drain, two edges after the grant).
+Drain to store controller: ``dr_valid[1:0]`` (the lowest unread line of the
+slot on pair p can be read), ``dr_row_0[7:0]`` and ``dr_row_1[7:0]`` (their
+rows), ``dr_pair`` (the pair of the slot's lowest unread line) and
+``dr_lines[2:0]`` (lines read ahead of ``mc_write``: in flight, in the read
+register and in the buffer); back: ``dr_ready[1:0]``, at most one bit high;
+data: ``dr_data_valid``, ``dr_data[511:0]`` (the read register of the drain,
+two edges after the grant).
 
 Store controller to store, for pair p in 0 and 1: ``pair_ce[p]``,
 ``pair_we[p]``, ``pair_row_p[7:0]``, ``pair_wdata_p[511:0]``,
