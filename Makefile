@@ -425,13 +425,21 @@ bench-ring-pair: private RING_PAIR_TB = $(R14_DIR)/tb/lce_tb_ring_master.sv $(R1
 bench-ring-pair: $(R14_DIR)/sources.done
 
 # The rate runs with the largest dictionary, outside sign-off, whose bench
-# keeps the lane's default of 4 entries
+# keeps the lane's default of 4 entries. The copy of the top takes 16 as its
+# default, since sign-off refuses a bench that overrides the design's
+# parameters, and the bench's own model is set to match.
 DICT_BENCH_DIR := $(BUILD)/bench_dict16
+DICT_BENCH_RTL  = $(patsubst $(R14_DIR)/rtl/%,$(DICT_BENCH_DIR)/rtl/%,$(R14_RTL))
 bench-dict16: $(R14_DIR)/sources.done
-	@mkdir -p $(DICT_BENCH_DIR)
+	@rm -rf $(DICT_BENCH_DIR)/rtl
+	@mkdir -p $(DICT_BENCH_DIR)/rtl
+	@cp $(R14_RTL) $(DICT_BENCH_DIR)/rtl/
+	@sed -i 's/^    parameter DICT_ENTRIES = 4$$/    parameter DICT_ENTRIES = 16/' $(DICT_BENCH_DIR)/rtl/meknes_lce.v
+	@grep -q '^    parameter DICT_ENTRIES = 16$$' $(DICT_BENCH_DIR)/rtl/meknes_lce.v \
+	  || { echo "bench-dict16: the top's DICT_ENTRIES default was not found"; exit 1; }
 	@ln -sfn $(abspath tests) $(DICT_BENCH_DIR)/tests
 	@status=0; \
-	cd $(DICT_BENCH_DIR) && $(SIMULATE) $(SIM_FLAGS) $(abspath $(R14_RTL) $(SIM_MODELS) $(BENCH_R14)) \
+	cd $(DICT_BENCH_DIR) && $(SIMULATE) $(SIM_FLAGS) $(abspath $(DICT_BENCH_RTL) $(SIM_MODELS) $(BENCH_R14)) \
 	  --top meknes_lce_tb $(call SIM_PARAMETER,DICT_ENTRIES,16) +test=rates +seed=3 > run.log 2>&1 || status=$$?; \
 	grep -E "^fetch_mix|^pair_rate|^BENCH" run.log; \
 	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' run.log; then \

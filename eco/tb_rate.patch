@@ -13,15 +13,6 @@ diff -ruN a/tb/meknes_lce_tb.sv b/tb/meknes_lce_tb.sv
    localparam int    INDEX_BITS          = DICT_ENTRIES <= 4 ? 2 : DICT_ENTRIES <= 8 ? 3 : 4;
    localparam real   RING_PERIOD_NS      = 10.0;
    localparam int    FETCH_IDS           = 64;
-@@ -209,7 +209,7 @@
-   assign #(INPUT_DELAY_NS) dut_scan_mode          = scan_mode;
-   assign #(INPUT_DELAY_NS) dut_scan_in            = scan_in;
- 
--  meknes_lce dut (
-+  meknes_lce #(.DICT_ENTRIES(DICT_ENTRIES)) dut (
-     .core_clk          (core_clk),
-     .core_rst_n        (dut_core_rst_n),
-     .ring_clk          (ring_clk),
 @@ -5050,7 +5050,7 @@
    localparam int FETCH_MIX_COUNT = 500;
  
