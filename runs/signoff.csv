@@ -63,3 +63,19 @@ meknes_lce_r13,setup_slack_ns,0.053281
 meknes_lce_r13,synth_cells,80082
 meknes_lce_r13,timed_endpoints,168055
 meknes_lce_r13,wire_length_um,1.11419e+06
+meknes_lce_r14,bench_evict_cycles_per_line,2
+meknes_lce_r14,bench_fetch_cycles_per_line,2
+meknes_lce_r14,bench_hit_latency_cycles,8
+meknes_lce_r14,cell_area_um2,16471.1
+meknes_lce_r14,core_area_um2,69727.7
+meknes_lce_r14,die_area_um2,70873.1
+meknes_lce_r14,excepted_endpoints,74290
+meknes_lce_r14,exceptions,25
+meknes_lce_r14,hold_slack_ns,0.002317
+meknes_lce_r14,max_delays_ns,10.9375
+meknes_lce_r14,period_ns,0.9375
+meknes_lce_r14,power_mw,130.814
+meknes_lce_r14,setup_slack_ns,0.05058
+meknes_lce_r14,synth_cells,80532
+meknes_lce_r14,timed_endpoints,168105
+meknes_lce_r14,wire_length_um,1.12364e+06
