@@ -126,3 +126,15 @@ were read in a timing session of their own on the views (141.8 ps to the
 bypass gate ``_081452_/A`` and 37.5 ps to the ring synchronizer's first
 stage). ``make insertion`` gave the clock arrivals of the integration
 notes, section 5.2.
+
+``make views-check`` took 13 minutes at four threads beside the release run
+and passed 38 of 41 items: the written SDC reproduced sign-off's worst
+setup and hold in all three modes at every corner to within 0.0004 ps, the
+LEF and each model linked with 1,282 pins and 2,558 arcs, a chip route
+reached every pin and crossed on the reserved tracks with no DRC marker,
+and the GDS and rule report were clean. The three misses are the model
+items, as for every earlier release: at each corner ``core_rst_n``'s model
+setup is above flat timing (+235.3, +164.2 and +124.6 ps at SS, TT and FF),
+and 21, 30 and 28 other slacks are below it by more than 2 ps (hold by up
+to 5.95 ps). The setup of ``cache_fill_ready``, which release 1.3's models
+gave 2.0 to 2.3 ps above flat timing, is no longer above it.

@@ -81,6 +81,13 @@ Run  Netlist and change          Stage        WNS (ps)  TNS (ps)  Hold      Over
 046  same, whole sign-off        sign-off     +53.3     0         +4.6 FF   n/r       0      27,813
 047  release run of 1.3, clean   sign-off     +53.3     0         +4.6 FF   n/r       0      27,813
      clone of e66ed40
+048  release 1.4's mends on the  bench        n/a       n/a       n/a       n/a       n/a    n/a
+     bench, both functions
+049  release 1.4, rate mends     placement    +2.6      0         n/a       n/a       n/a    26,526
+049  same                        clock tree   +32.4     0         +5.0      n/a       n/a    27,690
+049  same, post-route repair     routing      +40.1     0         +7.0 FF   n/r       0      n/r
+     in one round
+049  same, whole sign-off        sign-off     +50.6     0         +2.3 FF   n/r       0      27,707
 ===  ==========================  ===========  ========  ========  ========  ========  =====  ===========
 
 Run 019 is the first run of the post-route ECO stage, on run 014's routed
@@ -160,6 +167,9 @@ signed it off whole; its placement row is at SS with ideal clocks, its
 routing row the post-route repair's reading on the flow's extraction, and
 its sign-off row sign-off's own slack and cell area with the macros.
 Run 047 repeated run 046 from a clean clone with the release bars.
+Run 048 ran the bench of release 1.4 on release 1.3's function and on
+release 1.4's, and is not a layout run. Run 049 laid out release 1.4 and
+signed it off whole, with its rows read as run 046's.
 
 ``runs/signoff.csv`` is generated: sign-off writes it with the figures of a
 whole run made by ``make signoff``, which passes ``--record``, and it is
