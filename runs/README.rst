@@ -88,6 +88,8 @@ Run  Netlist and change          Stage        WNS (ps)  TNS (ps)  Hold      Over
 049  same, post-route repair     routing      +40.1     0         +7.0 FF   n/r       0      n/r
      in one round
 049  same, whole sign-off        sign-off     +50.6     0         +2.3 FF   n/r       0      27,707
+050  release run of 1.4, clean   sign-off     +50.6     0         +2.3 FF   n/r       0      27,707
+     clone of a711dfd
 ===  ==========================  ===========  ========  ========  ========  ========  =====  ===========
 
 Run 019 is the first run of the post-route ECO stage, on run 014's routed
@@ -169,7 +171,8 @@ its sign-off row sign-off's own slack and cell area with the macros.
 Run 047 repeated run 046 from a clean clone with the release bars.
 Run 048 ran the bench of release 1.4 on release 1.3's function and on
 release 1.4's, and is not a layout run. Run 049 laid out release 1.4 and
-signed it off whole, with its rows read as run 046's.
+signed it off whole, with its rows read as run 046's. Run 050 repeated
+run 049 from a clean clone with the release bars.
 
 ``runs/signoff.csv`` is generated: sign-off writes it with the figures of a
 whole run made by ``make signoff``, which passes ``--record``, and it is
