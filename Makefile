@@ -13,7 +13,7 @@ LIB_DIR    := $(PLATFORM)/lib/NLDM
 PYTHON     ?= python3
 
 RTL        := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH_R14  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design_r14.json"))["bench"]["files"]))')
+BENCH_R15  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design_r15.json"))["bench"]["files"]))')
 BENCH      := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 SIM_MODELS := tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v
 FUNC_SDC   := constraints/func.sdc
@@ -28,8 +28,8 @@ ECO_TCL       := $(FLOORPLAN_TCL) flow/repairs.tcl flow/eco.tcl tools/hooks/pre_
 # ----------------------------------------------------------------------------
 # Release and speed grade
 # ----------------------------------------------------------------------------
-# The released grade (8533, core clock 937.5 ps) lays out release 1.4, the
-# mended copy of the sources, in build/r14. Another grade synthesizes
+# The released grade (8533, core clock 937.5 ps) lays out release 1.5, the
+# mended copy of the sources, in build/r15. Another grade synthesizes
 # release 1.1's function into a folder of its own, and each of its
 # constraints is its own SDC followed by the mode's, which then takes the
 # grade's core period.
@@ -44,15 +44,15 @@ SLVT           ?= $(if $(filter $(RELEASED_GRADE),$(GRADE)),none,slack)
 HOLD           ?= margin
 
 ifeq ($(GRADE),$(RELEASED_GRADE))
-R14_DIR    := $(BUILD)/r14
-SYNTH_DIR  := $(R14_DIR)/synth
-FLOW_DIR   := $(R14_DIR)/flow
-STAMPS     := $(R14_DIR)/stamps
-SYNTH_RTL  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design_r14.json"))["files"]))')
-GRADE_DEPS := $(R14_DIR)/sources.done
-SIGNOFF_NAME := $(DESIGN)_r14
-DESIGN_JSON  := eco/design_r14.json
-EARLY_DIR  := $(R14_DIR)/signoff_early
+R15_DIR    := $(BUILD)/r15
+SYNTH_DIR  := $(R15_DIR)/synth
+FLOW_DIR   := $(R15_DIR)/flow
+STAMPS     := $(R15_DIR)/stamps
+SYNTH_RTL  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design_r15.json"))["files"]))')
+GRADE_DEPS := $(R15_DIR)/sources.done
+SIGNOFF_NAME := $(DESIGN)_r15
+DESIGN_JSON  := eco/design_r15.json
+EARLY_DIR  := $(R15_DIR)/signoff_early
 else
 GRADE_SDC  := constraints/grade_$(GRADE).sdc
 ifeq ($(wildcard $(GRADE_SDC)),)
@@ -75,11 +75,11 @@ $(GRADE_DIR)/constraints/%.sdc: $(GRADE_SDC) constraints/%.sdc
 	@mkdir -p $(@D)
 	cat $^ > $@
 
-# The release targets below read and write release 1.4's folders.
-RELEASE_GOALS := views% signoff signoff-ci% picture pin-table insertion r14-sources \
+# The release targets below read and write release 1.5's folders.
+RELEASE_GOALS := views% signoff signoff-ci% picture pin-table insertion r15-sources \
                  test ci ci-function ci-layout bench-ring-pair
 ifneq ($(filter $(RELEASE_GOALS),$(MAKECMDGOALS)),)
-$(error $(filter $(RELEASE_GOALS),$(MAKECMDGOALS)) build release 1.4; leave GRADE unset)
+$(error $(filter $(RELEASE_GOALS),$(MAKECMDGOALS)) build release 1.5; leave GRADE unset)
 endif
 endif
 
@@ -95,7 +95,7 @@ export FLOW_HOLD        := $(HOLD)
 export TMPDIR           := /tmp
 
 
-.PHONY: all test ci ci-function ci-layout ci-grade bench-dict16 bench-misses synth floorplan place cts route spef gds picture views signoff model signoff-ci early equiv clean FORCE \
+.PHONY: all test ci ci-function ci-layout ci-grade bench-dict16 synth floorplan place cts route spef gds picture views signoff model signoff-ci early equiv clean FORCE \
         pin-table pair-split pair-split-selftest insertion paths modes signoff-grade footprint
 all: route gds
 
@@ -236,7 +236,7 @@ picture: $(FLOW_DIR)/6_final.def flow/picture.py
 	          $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x64.lef \
 	    > $(FLOW_DIR)/6_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/6_picture.log; exit 1; }
 
-# Release 1.2's footprint, against which sign-off freezes release 1.4 and
+# Release 1.2's footprint, against which sign-off freezes release 1.5 and
 # the 9600 grade: its routed DEF is built at commit 41d24a0 (make eco2).
 FOOTPRINT_DEF ?= $(BUILD)/eco2/flow/6_final.def
 footprint:
@@ -263,7 +263,7 @@ footprint:
 # it on their layer, a minimum spacing (0.024 um) wider than the pin on each
 # side. The rule report is kept whatever it finds, and views-check judges its
 # counts.
-# Release 1.4's views come from its routed database, with an SDC of the
+# Release 1.5's views come from its routed database, with an SDC of the
 # capture mode beside those of func and shift. The SDC sessions of a corner
 # run side by side, one a mode and each at THREADS.
 VIEW_FLOW_DIR := $(FLOW_DIR)
@@ -386,9 +386,9 @@ define sign_off
 	  exit $$(( status | failed ))
 endef
 
-# make signoff signs off release 1.4. Releases 1.0 to 1.2 and their ECOs
-# are built and signed off at commit 41d24a0, and release 1.3 at its tag
-# v1.3 (README, section 6).
+# make signoff signs off release 1.5. Releases 1.0 to 1.2 and their ECOs
+# are built and signed off at commit 41d24a0, and releases 1.3 and 1.4 at
+# their tags v1.3 and v1.4 (README, section 6).
 signoff: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.spef $(SYNTH_DIR)/$(DESIGN).v
 	$(call sign_off,$(SIGNOFF_NAME),$(FLOW_DIR),$(DESIGN_JSON))
 
@@ -405,9 +405,9 @@ signoff-grade: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.spef
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# Sign-off's function groups on release 1.4's configuration
-signoff-ci: $(R14_DIR)/sources.done
-	signoff run signoff/$(DESIGN)_r14.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_ci
+# Sign-off's function groups on release 1.5's configuration
+signoff-ci: $(R15_DIR)/sources.done
+	signoff run signoff/$(DESIGN)_r15.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_ci
 
 early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/$(SIGNOFF_NAME).toml --early $(FLOW_DIR)/3_place.def --out $(EARLY_DIR)
@@ -419,58 +419,47 @@ include checks/views.mk
 include tb/bench.mk
 include tools/equiv.mk
 
-# The two-lane ring bench runs on release 1.4's RTL and patched bench.
-bench-ring-pair: private RTL = $(R14_RTL)
-bench-ring-pair: private RING_PAIR_TB = $(R14_DIR)/tb/lce_tb_ring_master.sv $(R14_DIR)/tb/lce_tb_ring_pair.sv
-bench-ring-pair: $(R14_DIR)/sources.done
+# The two-lane ring bench runs on release 1.5's RTL and patched bench.
+bench-ring-pair: private RTL = $(R15_RTL)
+bench-ring-pair: private RING_PAIR_TB = $(R15_DIR)/tb/lce_tb_ring_master.sv $(R15_DIR)/tb/lce_tb_ring_pair.sv
+bench-ring-pair: $(R15_DIR)/sources.done
 
-# The rate runs with the largest dictionary, outside sign-off, whose bench
+# The rate and return runs with the largest dictionary, outside sign-off, whose bench
 # keeps the lane's default of 4 entries. The copy of the top takes 16 as its
 # default, since sign-off refuses a bench that overrides the design's
 # parameters, and the bench's own model is set to match.
 DICT_BENCH_DIR := $(BUILD)/bench_dict16
-DICT_BENCH_RTL  = $(patsubst $(R14_DIR)/rtl/%,$(DICT_BENCH_DIR)/rtl/%,$(R14_RTL))
-bench-dict16: $(R14_DIR)/sources.done
+DICT_BENCH_RTL  = $(patsubst $(R15_DIR)/rtl/%,$(DICT_BENCH_DIR)/rtl/%,$(R15_RTL))
+bench-dict16: $(R15_DIR)/sources.done
 	@rm -rf $(DICT_BENCH_DIR)/rtl
 	@mkdir -p $(DICT_BENCH_DIR)/rtl
-	@cp $(R14_RTL) $(DICT_BENCH_DIR)/rtl/
+	@cp $(R15_RTL) $(DICT_BENCH_DIR)/rtl/
 	@sed -i 's/^    parameter DICT_ENTRIES = 4$$/    parameter DICT_ENTRIES = 16/' $(DICT_BENCH_DIR)/rtl/meknes_lce.v
 	@grep -q '^    parameter DICT_ENTRIES = 16$$' $(DICT_BENCH_DIR)/rtl/meknes_lce.v \
 	  || { echo "bench-dict16: the top's DICT_ENTRIES default was not found"; exit 1; }
 	@ln -sfn $(abspath tests) $(DICT_BENCH_DIR)/tests
-	@status=0; \
-	cd $(DICT_BENCH_DIR) && $(SIMULATE) $(SIM_FLAGS) $(abspath $(DICT_BENCH_RTL) $(SIM_MODELS) $(BENCH_R14)) \
-	  --top meknes_lce_tb $(call SIM_PARAMETER,DICT_ENTRIES,16) +test=rates +seed=3 > run.log 2>&1 || status=$$?; \
-	grep -E "^fetch_mix|^pair_rate|^BENCH" run.log; \
-	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' run.log; then \
-	  echo "bench-dict16: failed (exit status $$status), see $(DICT_BENCH_DIR)/run.log"; exit 1; \
-	fi
-
-# The bench's run of the one rate check that the lane misses, outside
-# sign-off and CI. It fails for as long as the miss stands (tb/pending).
-MISS_BENCH_DIR := $(BUILD)/bench_misses
-bench-misses: $(R14_DIR)/sources.done
-	@mkdir -p $(MISS_BENCH_DIR)
-	@ln -sfn $(abspath tests) $(MISS_BENCH_DIR)/tests
-	@status=0; \
-	for seed in 1 2 3 4; do \
-	  (cd $(MISS_BENCH_DIR) && $(SIMULATE) $(SIM_FLAGS) $(abspath $(R14_RTL) $(SIM_MODELS) $(BENCH_R14)) \
-	    --top meknes_lce_tb +test=pair_miss +seed=$$seed > run.$$seed.log 2>&1) || status=1; \
-	  grep -q '^BENCH PASS' $(MISS_BENCH_DIR)/run.$$seed.log || status=1; \
-	  echo "seed $$seed: $$(grep -E 'cycles a line|^BENCH' $(MISS_BENCH_DIR)/run.$$seed.log | tr '\n' ' ')"; \
+	@failed=0; \
+	for run in rates returns; do \
+	  status=0; \
+	  (cd $(DICT_BENCH_DIR) && $(SIMULATE) $(SIM_FLAGS) $(abspath $(DICT_BENCH_RTL) $(SIM_MODELS) $(BENCH_R15)) \
+	    --top meknes_lce_tb $(call SIM_PARAMETER,DICT_ENTRIES,16) +test=$$run +seed=3 > $$run.log 2>&1) || status=$$?; \
+	  grep -E "^fetch_mix|^fetch_rate.*a fetch|^pair_rate|^stride_rate|^BENCH" $(DICT_BENCH_DIR)/$$run.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(DICT_BENCH_DIR)/$$run.log; then \
+	    echo "bench-dict16: $$run failed (exit status $$status), see $(DICT_BENCH_DIR)/$$run.log"; failed=1; \
+	  fi; \
 	done; \
-	exit $$status
+	exit $$failed
 
 # The proof against the RTL reads the sources that were synthesized.
 equiv-rtl: private RTL = $(SYNTH_RTL)
 
-# The simulations, release 1.4's flow through placement with its checks and
+# The simulations, release 1.5's flow through placement with its checks and
 # the 9600 grade's flow through placement run side by side, each in order.
 CI_GRADE   := 9600
 CI_THREADS := $(shell echo $$(( $(THREADS) > 8 ? 4 : ($(THREADS) + 1) / 2 )))
 
 test ci:
-	$(MAKE) --no-print-directory r14-sources eco-sources
+	$(MAKE) --no-print-directory r15-sources eco-sources
 	$(MAKE) --no-print-directory -j3 ci-function ci-layout ci-grade
 
 ci-function:
@@ -484,6 +473,6 @@ ci-grade: $(BUILD)/eco1/sources.done
 	    EQUIV_DIR=$(BUILD)/$(CI_GRADE)/equiv EQUIV_LIBS="$(GRADE_EQUIV_LIBS)"
 
 clean:
-	rm -rf $(R14_DIR) $(BUILD)/stamps
+	rm -rf $(R15_DIR) $(BUILD)/stamps
 
 FORCE:

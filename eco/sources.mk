@@ -2,28 +2,29 @@
 # sources.mk : patched copies of the frozen sources
 # ============================================================================
 
-R14_DIR        := $(BUILD)/r14
-R14_RTL        := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design_r14.json"))["files"]))')
+R15_DIR        := $(BUILD)/r15
+R15_RTL        := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design_r15.json"))["files"]))')
 ECO_DIR        := $(BUILD)/eco1
 ECO_RTL        := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 
 RELEASE11_PATCHES := eco/rtl.patch eco/tb.patch eco/tb_ring_pair.patch
-RATE_MEND         := eco/rtl_rate.patch
+QUEUE_MEND        := eco/rtl_queue.patch
 
 # Each RTL patch goes in before the bench patches, and each mend after the
-# patch that it builds on. Release 1.3 is the same list without the two rate
-# patches, and builds at its own tag.
-R14_PATCHES := eco/rtl.patch eco/rtl_mend.patch eco/rtl_rate.patch \
-               eco/tb.patch eco/tb_ring_pair.patch eco/tb_mend.patch eco/tb_rate.patch
+# patch that it builds on. Releases 1.3 and 1.4 are the same list without
+# the later patches, and build at their own tags.
+R15_PATCHES := eco/rtl.patch eco/rtl_mend.patch eco/rtl_rate.patch eco/rtl_queue.patch \
+               eco/tb.patch eco/tb_ring_pair.patch eco/tb_mend.patch eco/tb_rate.patch \
+               eco/tb_queue.patch
 
-# WITHOUT_RATE=1 puts release 1.3's function under release 1.4's bench, so
-# that the bench's rate runs can be seen to fail without the mend.
-ifneq ($(WITHOUT_RATE),)
-R14_PATCHES := $(filter-out $(RATE_MEND),$(R14_PATCHES))
-TRIAL_NOTE  := @echo "WITHOUT_RATE is set, so $(R14_DIR) holds release 1.3's function, without $(RATE_MEND)"
+# WITHOUT_QUEUE=1 puts release 1.4's function under release 1.5's bench, so
+# that the bench's new runs can be seen to fail without the mend.
+ifneq ($(WITHOUT_QUEUE),)
+R15_PATCHES := $(filter-out $(QUEUE_MEND),$(R15_PATCHES))
+TRIAL_NOTE  := @echo "WITHOUT_QUEUE is set, so $(R15_DIR) holds release 1.4's function, without $(QUEUE_MEND)"
 endif
 
-.PHONY: r14-sources eco-sources
+.PHONY: r15-sources eco-sources
 
 # ----------------------------------------------------------------------------
 # Copy and patch
@@ -49,24 +50,24 @@ $(1)/sources.done: $(STAMPS)/$(3).sha
 endef
 
 # The mends' presence is part of the copy's stamp, so that switching
-# WITHOUT_MENDS on or off copies again.
-SOURCE_NOTE := $(R14_DIR)/patches
+# WITHOUT_QUEUE on or off copies again.
+SOURCE_NOTE := $(R15_DIR)/patches
 $(SOURCE_NOTE): FORCE
 	@mkdir -p $(@D)
-	@echo "$(R14_PATCHES)" > $@.new
+	@echo "$(R15_PATCHES)" > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
 STAMPS_NOW := $(STAMPS)
 STAMPS     := $(BUILD)/stamps
-$(eval $(call patched_copy,$(R14_DIR),$(R14_PATCHES),r14_sources,$(TRIAL_NOTE)))
+$(eval $(call patched_copy,$(R15_DIR),$(R15_PATCHES),r15_sources,$(TRIAL_NOTE)))
 SOURCE_NOTE :=
 $(eval $(call patched_copy,$(ECO_DIR),$(RELEASE11_PATCHES),eco_sources))
 STAMPS     := $(STAMPS_NOW)
 
-r14-sources: $(R14_DIR)/sources.done
+r15-sources: $(R15_DIR)/sources.done
 
 eco-sources: $(ECO_DIR)/sources.done
 
-$(R14_RTL): $(R14_DIR)/sources.done
+$(R15_RTL): $(R15_DIR)/sources.done
 $(ECO_RTL): $(ECO_DIR)/sources.done
