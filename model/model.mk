@@ -13,7 +13,7 @@ MESSAGES_FAULTS := PENDING_BIT NO_ROW_HOLD RELOOKUP MISS_RELOOKUP \
                    DRAIN_PENDING EARLY_CLEAR
 PIPELINE_FAULTS := PENDING_BIT FREE_PENDING FREE_BUSY DONE_SLOT NO_ROW_HOLD \
                    RELOOKUP MISS_RELOOKUP DRAIN_PENDING KEEP_OLD_COPY \
-                   EARLY_CLEAR LOOKUP_FIRST
+                   EARLY_CLEAR LOOKUP_FIRST HEAD_HOLD
 
 .PHONY: model model-faults
 
@@ -22,10 +22,26 @@ PIPELINE_FAULTS := PENDING_BIT FREE_PENDING FREE_BUSY DONE_SLOT NO_ROW_HOLD \
 # ----------------------------------------------------------------------------
 # A verifier stops with a non-zero status on an error, and a run past the
 # limit is killed, so either fails the target.
-model: $(addprefix $(MODEL_BUILD)/,$(addsuffix .log,$(MODELS)))
+model: $(addprefix $(MODEL_BUILD)/,$(addsuffix .log,$(MODELS) lce_pipeline_live))
 
-$(MODEL_BUILD)/%.log: $(MODEL_DIR)/%.m
+# The pipeline model with a read queue of two hits runs past the limit with
+# its liveness property, so it is checked in two runs: every invariant with
+# the queue of two, and the liveness property with a queue of one.
+$(MODEL_BUILD)/lce_pipeline.m: $(MODEL_DIR)/lce_pipeline.m
 	@mkdir -p $(MODEL_BUILD)
+	sed '/^liveness /,$$d' $< > $@
+	@! grep -q '^liveness' $@
+
+$(MODEL_BUILD)/lce_pipeline_live.m: $(MODEL_DIR)/lce_pipeline.m
+	@mkdir -p $(MODEL_BUILD)
+	sed 's/^\(  QUEUE *\): 2;/\1: 1;/' $< > $@
+	@grep -q '^  QUEUE *: 1;' $@ && grep -q '^liveness' $@
+
+$(MODEL_BUILD)/lce_messages.m: $(MODEL_DIR)/lce_messages.m
+	@mkdir -p $(MODEL_BUILD)
+	cp $< $@
+
+$(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.m
 	rumur --threads $(MODEL_THREADS) $< -o $(MODEL_BUILD)/$*.c
 	cc -O2 -mcx16 -o $(MODEL_BUILD)/$* $(MODEL_BUILD)/$*.c -lpthread
 	timeout $(MODEL_LIMIT) $(MODEL_BUILD)/$* > $@.run 2>&1 \

@@ -17,6 +17,7 @@ const
   LINE_COUNT   : 4;
   VALUES       : 2;
   CREDITS      : 2;
+  QUEUE        : 2;
   HIGH_MARK    : 2;
   LOW_MARK     : 1;
 
@@ -33,6 +34,7 @@ const
   FAULT_KEEP_OLD_COPY : false;
   FAULT_EARLY_CLEAR   : false;
   FAULT_LOOKUP_FIRST  : false;
+  FAULT_HEAD_HOLD     : false;
 
 -- ============================================================================
 -- Types
@@ -47,9 +49,10 @@ type
   Value      : 0 .. VALUES - 1;
   Pair       : 0 .. 1;
   Count      : 0 .. CREDITS;
+  Queued     : 0 .. QUEUE;
   InUse      : 0 .. SLOTS;
   SlotState  : enum { FREE, OPEN, CLOSED, DRAINING };
-  FetchState : enum { F_IDLE, F_LOOKUP, F_READ, F_MISS };
+  FetchState : enum { F_IDLE, F_LOOKUP, F_HELD, F_MISS };
 
   -- format stands for the line format: it holds the value of the write that
   -- completed, so data read under the format of another write is detected
@@ -59,6 +62,15 @@ type
     valid   : array [Index] of boolean;
     pending : array [Index] of boolean;
     format  : array [Index] of Value;
+  end;
+
+  -- a hit in the read queue: its line in region 0, its slot, the format
+  -- of its lookup and the values that its lookup allows
+  Read : record
+    index   : Index;
+    slot    : Slot;
+    format  : Value;
+    allowed : array [Value] of boolean;
   end;
 
   Write : record
@@ -105,8 +117,11 @@ var
   tail_slot    : Slot;
   queue_on     : boolean;
   queue_slot   : Slot;
+  queue_read   : array [Index] of boolean;
 
-  -- fetch unit
+  -- fetch unit: the lookup register, which keeps a miss until its return
+  -- and a hit until its writes ahead are done and the queue has room, and
+  -- the read queue
   fetch        : FetchState;
   fetch_line   : Line;
   fetch_slot   : Slot;
@@ -114,6 +129,8 @@ var
   fetch_format : Value;
   fetch_ahead  : Count;
   allowed      : array [Value] of boolean;
+  queue        : array [0 .. QUEUE - 1] of Read;
+  queued       : Queued;
 
   -- memory and ghost history
   dram         : array [Line] of Value;
@@ -180,6 +197,25 @@ begin
        | (exists k : 0 .. CREDITS - 1 do k < wb_count & wb[k].line = l end);
 end;
 
+-- a slot that a queued or held hit has yet to read
+function read_holds_slot(s : Slot) : boolean;
+begin
+  return (fetch = F_HELD & fetch_slot = s)
+       | (exists k : 0 .. QUEUE - 1 do
+            k < queued & (k = 0 | !FAULT_HEAD_HOLD) & queue[k].slot = s
+          end);
+end;
+
+-- the line of a queued hit, or of a held hit whose writes ahead are done
+function read_holds_line(s : Slot; i : Index) : boolean;
+begin
+  return (fetch = F_HELD & fetch_ahead = 0 & fetch_slot = s & fetch_index = i)
+       | (exists k : 0 .. QUEUE - 1 do
+            k < queued & (k = 0 | !FAULT_HEAD_HOLD)
+            & queue[k].slot = s & queue[k].index = i
+          end);
+end;
+
 function quiet(l : Line) : boolean;
 begin
   return !(exists s : Slot do holds(s, l) end)
@@ -229,6 +265,7 @@ begin
   undefine tail_slot;
   queue_on     := false;
   undefine queue_slot;
+  undefine queue_read;
 
   fetch        := F_IDLE;
   undefine fetch_line;
@@ -237,6 +274,8 @@ begin
   undefine fetch_format;
   undefine fetch_ahead;
   undefine allowed;
+  undefine queue;
+  queued       := 0;
 
   for l : Line do
     dram[l]   := 0;
@@ -251,13 +290,17 @@ end;
 -- evict and lookup: a line, or LINE_COUNT for none. Fetches are made to
 -- region 0 only, since the two regions are symmetric. A stall stands for a
 -- store read of another fetch id, or the drain, taking the pair of the
--- write buffer head.
+-- write buffer head. credit grants the read at the head of the queue, in
+-- any cycle, which covers every order of fills and returns. No fetch is
+-- looked up while the queue is full, which keeps the run short; the RTL's
+-- queue is deep enough never to be full, and a hit that finds it full
+-- waits in the lookup register as a pending hit does.
 ruleset evict : Choice; lookup : Choice; credit : boolean; stall : boolean;
         mc_ready : boolean; mc_return : boolean; flush : boolean do
 rule "cycle"
   (evict = LINE_COUNT | (credits > 0 & alloc_ok & !alloc_last))
-  & (lookup = LINE_COUNT | (fetch = F_IDLE & lookup < REGION_LINES))
-  & (!credit | (fetch = F_READ & fetch_ahead = 0))
+  & (lookup = LINE_COUNT | (fetch = F_IDLE & lookup < REGION_LINES & queued < QUEUE))
+  & (!credit | queued > 0)
   & (!stall | wb_count > 0)
   & (!mc_ready | buffer_on)
   & (!mc_return | fetch = F_MISS)
@@ -275,7 +318,11 @@ var
   write_pair   : Pair;
   drain_pair   : Pair;
   drain_index  : Index;
+  drain_ahead  : boolean;
+  read_slot    : Slot;
   drain_can    : array [Index] of boolean;
+  ahead_can    : array [Index] of boolean;
+  walk_on_pair : array [Pair] of boolean;
   read_pair    : Pair;
   read_grant   : boolean;
   write_grant  : boolean;
@@ -291,7 +338,6 @@ var
   free_slot    : Slot;
   line_done    : boolean;
   busy         : boolean;
-  fetch_hold   : boolean;
   in_use       : InUse;
   looked       : boolean;
   first        : boolean;
@@ -300,6 +346,9 @@ var
   unwritten    : Count;
   drain_more   : boolean;
   taken        : InUse;
+  room         : boolean;
+  enter        : boolean;
+  entry        : Read;
 begin
 
   -- allocation target
@@ -356,38 +405,57 @@ begin
     end;
   end;
 
+  -- the queue takes a hit only with room at the start of the cycle
+  room := queued < QUEUE;
+
   -- drain request: every valid and written line of the walked slot that is
   -- still unread. The two lines of a region lie on different pairs, and the
-  -- drain offers both.
+  -- drain offers both. On a pair where the walked slot has no such line it
+  -- offers the unread line of the queued slot there.
+  for p : Pair do
+    walk_on_pair[p] := false;
+  end;
   for i : Index do
     drain_can[i] := drain_on & (!buffer_on | mc_ready) & drain_left[i]
                   & slot[drain_slot].valid[i]
                   & (FAULT_DRAIN_PENDING | !slot[drain_slot].pending[i]);
+    if drain_can[i] then
+      walk_on_pair[pair_of(drain_slot, line_of(slot[drain_slot].region, i))] := true;
+    end;
+  end;
+  for i : Index do
+    ahead_can[i] := drain_on & queue_on & (!buffer_on | mc_ready) & !queue_read[i]
+                  & slot[queue_slot].valid[i]
+                  & (FAULT_DRAIN_PENDING | !slot[queue_slot].pending[i]);
+    if ahead_can[i] then
+      ahead_can[i] := !walk_on_pair[pair_of(queue_slot, line_of(slot[queue_slot].region, i))];
+    end;
   end;
 
   -- pair arbiters: fetch read first. On a pair that the write and the drain
-  -- both want, either can go next in the RTL, by their lines ahead and
-  -- credits: the write wins here, and a stall gives the pair to the drain.
+  -- both want, either can go next in the RTL, by their lines ahead, the
+  -- credits and whether the drain is behind: the write wins here, and a
+  -- stall gives the pair to the drain.
   -- A hit with no write ahead of it holds the write of its row until its
   -- grant.
   read_grant := credit;
   if read_grant then
-    read_pair := pair_of(fetch_slot, fetch_line);
+    read_pair := pair_of(queue[0].slot, line_of(0, queue[0].index));
   end;
   write_grant := wb_count > 0;
   held := false;
   if write_grant then
     head := wb[0];
     write_pair := pair_of(head.slot, head.line);
-    held := !FAULT_NO_ROW_HOLD & fetch = F_READ & fetch_ahead = 0
-          & head.slot = fetch_slot & head.index = fetch_index;
+    held := !FAULT_NO_ROW_HOLD & read_holds_line(head.slot, head.index);
     if stall | held | (read_grant & read_pair = write_pair) then
       write_grant := false;
     end;
   end;
   -- The drain takes the lowest of its lines whose pair no read or write
-  -- takes.
+  -- takes, those of the walked slot first.
   drain_grant := false;
+  drain_ahead := false;
   for i : Index do
     if drain_can[i] & !drain_grant then
       drain_pair := pair_of(drain_slot, line_of(slot[drain_slot].region, i));
@@ -398,17 +466,29 @@ begin
       end;
     end;
   end;
+  for i : Index do
+    if ahead_can[i] & !drain_grant then
+      drain_pair := pair_of(queue_slot, line_of(slot[queue_slot].region, i));
+      if !(read_grant & read_pair = drain_pair)
+         & !(write_grant & write_pair = drain_pair) then
+        drain_grant := true;
+        drain_ahead := true;
+        drain_index := i;
+      end;
+    end;
+  end;
 
   -- free and drain selection, from the registers of this cycle. A slot is
   -- taken ahead into the queue while another is walked, and the slot
   -- walked before, the oldest taken, is the only one that can be freed.
-  fetch_hold := fetch = F_READ;
+  -- The slot of the line in the buffer is compared with it, whether the
+  -- line was read in the walk or ahead of it.
   free_on := false;
   if tail_on then
     busy := !FAULT_FREE_BUSY & buffer_on & buffer_slot = tail_slot;
     free_on := !busy & !slot_valid(tail_slot)
              & (FAULT_FREE_PENDING | !slot_pending(tail_slot))
-             & !(fetch_hold & fetch_slot = tail_slot);
+             & !read_holds_slot(tail_slot);
     free_slot := tail_slot;
   end;
   taken := 0;
@@ -438,7 +518,8 @@ begin
   drain_more := false;
   if drain_on then
     for i : Index do
-      if drain_left[i] & slot[drain_slot].valid[i] & !(drain_grant & i = drain_index) then
+      if drain_left[i] & slot[drain_slot].valid[i]
+         & !(drain_grant & !drain_ahead & i = drain_index) then
         drain_more := true;
       end;
     end;
@@ -459,7 +540,7 @@ begin
       slot[head.slot].pending[head.index] := false;
     end;
     slot[head.slot].format[head.index] := head.value;
-    if fetch = F_READ then
+    if fetch = F_HELD then
       if fetch_ahead > 0 then
         fetch_ahead := fetch_ahead - 1;
       end;
@@ -478,21 +559,23 @@ begin
     credits := credits + 1;
   end;
 
-  -- fetch read from the store
+  -- fetch read from the store, at the head of the queue. A queued hit
+  -- keeps the format of its lookup, since no write of its row can follow.
   if read_grant then
-    if sram[fetch_slot][fetch_index] != fetch_format then
+    if sram[queue[0].slot][queue[0].index] != queue[0].format then
       error "store read returned data of another write than its format";
     end;
-    if !allowed[sram[fetch_slot][fetch_index]] then
+    if !queue[0].allowed[sram[queue[0].slot][queue[0].index]] then
       error "store read returned another line than the newest at its lookup";
     end;
-    fetch := F_IDLE;
-    undefine fetch_line;
-    undefine fetch_slot;
-    undefine fetch_index;
-    undefine fetch_format;
-    undefine fetch_ahead;
-    undefine allowed;
+    for k : 0 .. QUEUE - 1 do
+      if k + 1 < queued then
+        queue[k] := queue[k + 1];
+      else
+        undefine queue[k];
+      end;
+    end;
+    queued := queued - 1;
   end;
 
   -- return of a miss
@@ -528,20 +611,30 @@ begin
     undefine buffer_value;
   end;
 
-  -- drain read into the buffer
+  -- drain read into the buffer, from the walked slot or the queued one.
+  -- A line read ahead is recorded so that the walk of its slot skips it.
   if drain_grant then
-    if sram[drain_slot][drain_index] != slot[drain_slot].format[drain_index] then
+    if drain_ahead then
+      read_slot := queue_slot;
+    else
+      read_slot := drain_slot;
+    end;
+    if sram[read_slot][drain_index] != slot[read_slot].format[drain_index] then
       error "drain read data of another write than its format";
     end;
     buffer_on := true;
-    buffer_slot := drain_slot;
+    buffer_slot := read_slot;
     buffer_index := drain_index;
-    buffer_line := line_of(slot[drain_slot].region, drain_index);
-    buffer_value := sram[drain_slot][drain_index];
+    buffer_line := line_of(slot[read_slot].region, drain_index);
+    buffer_value := sram[read_slot][drain_index];
     if FAULT_EARLY_CLEAR then
-      slot[drain_slot].valid[drain_index] := false;
+      slot[read_slot].valid[drain_index] := false;
     end;
-    drain_left[drain_index] := false;
+    if drain_ahead then
+      queue_read[drain_index] := true;
+    else
+      drain_left[drain_index] := false;
+    end;
   end;
 
   -- free
@@ -571,10 +664,11 @@ begin
     drain_on := true;
     drain_slot := queue_slot;
     for i : Index do
-      drain_left[i] := true;
+      drain_left[i] := !queue_read[i];
     end;
     queue_on := false;
     undefine queue_slot;
+    undefine queue_read;
   end;
 
   -- lookup result. A hit keeps its slot and line, and a pending hit waits
@@ -591,7 +685,7 @@ begin
       if evict != LINE_COUNT then unwritten := unwritten + 1; end;
       written := write_grant & head.slot = hit_slot
                & head.index = index_of(fetch_line);
-      fetch := F_READ;
+      fetch := F_HELD;
       fetch_slot := hit_slot;
       fetch_index := index_of(fetch_line);
       if written then
@@ -607,6 +701,26 @@ begin
         fetch_ahead := 0;
       end;
     end;
+  end;
+
+  -- A hit enters the queue behind the others once its writes ahead are
+  -- done, if the queue had room at the start of the cycle. A lookup moves
+  -- its hit at the same edge.
+  enter := fetch = F_HELD & fetch_ahead = 0 & room;
+  if enter then
+    entry.index := fetch_index;
+    entry.slot := fetch_slot;
+    entry.format := fetch_format;
+    entry.allowed := allowed;
+    queue[queued] := entry;
+    queued := queued + 1;
+    fetch := F_IDLE;
+    undefine fetch_line;
+    undefine fetch_slot;
+    undefine fetch_index;
+    undefine fetch_format;
+    undefine fetch_ahead;
+    undefine allowed;
   end;
 
   -- write buffer takes the compressed line
@@ -681,6 +795,9 @@ begin
     else
       queue_on := true;
       queue_slot := select_slot;
+      for i : Index do
+        queue_read[i] := false;
+      end;
     end;
   end;
 
@@ -726,5 +843,5 @@ invariant "a line absent from the store is newest in memory"
   end;
 
 liveness "the store can always drain to empty"
-  fetch = F_IDLE & wb_count = 0 & !compress_on & !drain_on & !tail_on & !queue_on
+  fetch = F_IDLE & queued = 0 & wb_count = 0 & !compress_on & !drain_on & !tail_on & !queue_on
   & (forall s : Slot do slot[s].state = FREE end);
