@@ -140,37 +140,37 @@ must therefore not wait for an eviction to be taken.
 
 The lane takes at most one fetch every two cycles. Fetches are looked up one
 at a time in the order they are accepted, and ``cache_fetch_ready`` stays low
-while the fetch being looked up waits (rule 2 of section 7, a busy store read
-or ``mc_read`` register, or 64 outstanding misses). A hit is served from the
-store. Its first fill transfer is at the tenth edge after the fetch transfer
-when no other access wants its bank pair, no fill of another fetch holds
-``cache_fill`` at that edge and ``cache_fill_ready`` is high. At most
-``FILL_DEPTH`` - 1 fills can be ahead of it and each delays it by up to two
-cycles, so with no bank contention and ``cache_fill_ready`` high its first
-fill transfer comes no later than the 24th edge. A miss is sent to
-``mc_read`` with the fetch's address and id.
+while the fetch being looked up waits (rule 2 of section 7, a busy
+``mc_read`` register, 64 outstanding misses, or a full read queue, which rule
+10 rules out). A hit is served from the store, and waits for its store read
+in a queue of 57 hits in lookup order. Its first fill transfer is at the
+tenth edge after the fetch transfer when no other access wants its bank
+pair, no fill of another fetch is ahead of it and ``cache_fill_ready`` is
+high. A miss is sent to ``mc_read`` with the fetch's address and id.
 
 Each fill is two beats with the same ``cache_fill_id`` on both, transferred
 one after the other with no beat of another fill between them. Fills of hits
 keep the order of their fetches among themselves, and so do fills of misses.
-A fill of a hit can overtake a fill of an earlier miss, and a fill of a miss
-can delay the fills of later hits. A hit overtakes a miss only while the
-miss's return is refused at ``mc_return`` for want of a fill credit. While
-``cache_fill_ready`` is high, the first beat of a return is taken no later
-than the 140th edge after it is first offered, and the first fill transfer of
-a miss comes no later than the 22nd edge after the last beat of its return.
-Neither bound depends on the fetches that follow the miss. ``cache_fill_id``
-names the fetch that a fill answers.
+Between the two, fills leave oldest first among those that are ready: a fill
+of a hit goes ahead of a fill of an earlier miss only when the hit's store
+read is granted before the miss's return has arrived, and a fill of a miss
+can delay the fills of later hits. ``cache_fill_id`` names the fetch that a
+fill answers.
+
+While ``cache_fill_ready`` is high and the cache keeps rule 10, the first
+beat of a return is taken no later than the 121st edge after it is first
+offered, the first fill transfer of a miss comes no later than the 22nd edge
+after the last beat of its return, and the first fill transfer of a hit comes
+no later than the 136th edge after its fetch transfer. None of these depends
+on the fetches that follow.
 
 The lane takes one fetch every two cycles for any mix of hits and misses
-whose returns start up to 116 cycles after ``mc_read`` accepts the read,
-provided that no return is refused for 64 store reads. Such a refusal needs a
-run of 64 hits without a miss or an idle fetch slot while a return waits, and
-each return then served ahead of the hits costs one fetch slot.
+whose returns start up to 116 cycles after ``mc_read`` accepts the read.
 
 The fill buffer holds ``FILL_DEPTH`` (8) lines. While ``cache_fill_ready`` is low
-the buffer fills, then store reads stop and ``mc_return_ready`` goes low, and
-the fetch channel stalls behind them. No data is lost or reordered by
+the buffer fills, then store reads stop and ``mc_return_ready`` goes low, the
+read queue takes the hits that follow, and the fetch channel stalls once the
+queue is full or 64 misses are outstanding. No data is lost or reordered by
 backpressure on any channel.
 
 4.3 Memory controller
@@ -312,8 +312,9 @@ these rules is reported in Meknes-LCE ordering model.
    returns its data. The line stays pending until its last accepted eviction
    is written.
 5. A drain that reaches a pending line waits for its store write and sends
-   the new data. Other lines of the region may be sent first, so the order of
-   lines within a burst is free.
+   the new data. Other lines of the region, and lines of the next region that
+   the drain has taken, may be sent first or between them, so the order of
+   lines on ``mc_write`` is free within and across those two regions.
 6. A fetch of a line under drain hits in the store until ``mc_write`` accepts
    the line's last beat, and then misses. Its read is then ordered after that
    write by the memory controller, so the fetch returns the drained data in
@@ -329,15 +330,18 @@ these rules is reported in Meknes-LCE ordering model.
 9. Requests that meet on one bank pair in one cycle are served fetch read
    first. Between a write and a drain read, the drain goes first while it
    holds fewer lines ahead of ``mc_write`` than there are free eviction
-   credits, and the write goes first otherwise. Requests on different pairs
-   proceed in the same cycle, and the drain reads a line on a pair that no
+   credits and it is behind, and the write goes first otherwise. The drain
+   is behind while a slot that it has taken waits in its queue and the slots
+   that it has not taken are above the low watermark, or while it drains
+   every slot. Requests on different pairs proceed in the same cycle, and the drain reads a line on a pair that no
    other request wants before one on a contested pair. A hit delayed by
    contention delays its fill by the same number of cycles.
 10. A fetch id may be reused only after the last beat of its fill has been
     transferred. The lane does not check this. If the cache reuses an id
     early, each fetch still gets one fill with its own data, but the two
     fills carry the same id and their order is free, because a hit can
-    overtake a miss.
+    overtake a miss. The bounds and the fetch rate of section 4.2 assume
+    this rule.
 11. Returns are framed by ``mc_return_last`` alone, and the first beat of each
     return takes the oldest entry of the return tracker. A return is
     delivered as a fill under the tracker's id, and every malformed return is

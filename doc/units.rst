@@ -121,10 +121,11 @@ in the sustained workload. Every cycle the arbiter of each pair grants one
 access. The fetch read goes first. On a pair that the write and the drain
 both want, the drain goes next when it holds fewer lines ahead of
 ``mc_write`` (``dr_lines``) than there are free eviction credits
-(``evict_credits``), and the write otherwise. The drain offers the lowest
-unread line of its slot on each pair, and takes a pair that no fetch read or
-write wants before one that it wins from the write, and the pair of the
-slot's lowest line before the other. At most one drain read is granted in a
+(``evict_credits``) and the directory reports it behind (``dr_behind``), and
+the write otherwise. The drain offers on each pair the lowest unread line of
+its walked slot, or of its queued slot where the walked one has none there,
+and takes a pair that no fetch read or write wants before one that it wins
+from the write, and the pair of ``dr_pair`` before the other. At most one drain read is granted in a
 cycle. A write clears the
 line's pending bit (``wr_done``, ``wr_slot``, ``wr_addr``) and pulses
 ``wb_release``. The head of the write buffer only may be written, into the
@@ -176,8 +177,7 @@ format bits; it reports each line sent (``drain_line_done``, line index) once
 ``mc_write`` has accepted its last beat, which clears that valid bit if it is
 still set. The drain takes up to two slots ahead of its walk into a queue,
 and a slot taken while the drain is idle and the queue empty starts at once. A draining slot with no valid line, no line in the drain's
-buffer and no fetch read held on it (``fetch_hold_valid``,
-``fetch_hold_slot``) is freed. A slot whose lines have all been evicted
+buffer and no fetch read held on it (``candidate_held``) is freed. A slot whose lines have all been evicted
 again into a newer slot holds no valid line, but it stays in use, and counts
 in ``STATUS``, until the drain takes and frees it.
 
@@ -190,15 +190,20 @@ in ``STATUS``, until the drain takes and frees it.
 ``cache_fetch_ready`` is a register. A fetch is looked up in the cycle after
 its transfer, and that first lookup settles it. A miss stays a miss: it
 issues ``mc_read`` (registered port) when the port register is free and
-pushes its id onto the return tracker, a FIFO in command order. A hit keeps
-its slot, row, pair and format, holds its slot against freeing and its row
-against writes (``fetch_hold_write``, ``fetch_hold_pair``,
-``fetch_hold_row``), and requests a store read (``rd_valid``, ``rd_pair``,
-``rd_row``, ``rd_id``, ``rd_format``) once a fill credit is free for it. A pending
-hit also waits until every eviction accepted up to its lookup has been
-written, counting write completions, and takes its format from the last
-write to its line. A later eviction of the line can therefore never reach
-the fetch.
+pushes its id onto the return tracker, a FIFO in command order. A hit goes
+into the read queue (57 entries in lookup order: the read register at its
+head, a stage register and a ring of 55) with its slot, row, pair, format, id
+and the count of misses looked up before it. The head requests a store read
+(``rd_valid``, ``rd_pair``, ``rd_row``, ``rd_id``, ``rd_format``) when a fill
+credit is free for it. Every entry holds its slot against freeing
+(``candidate_held`` for the directory's ``candidate_slot``) and its pair and
+row against writes (``write_head_held`` for the store controller's
+``write_head_pair`` and ``write_head_row``). A pending hit waits in the fetch
+register, with the port closed, until every eviction accepted up to its
+lookup has been written, counting write completions, and takes its format
+from the last write to its line. A later eviction of the line can therefore
+never reach the fetch. The port closes for a hit only then, or when the
+queue is full, which the cache's use of its ids rules out.
 
 With no contention, the store read is issued (the macro address register
 loads) at the second edge after the fetch transfer: the lookup runs in cycle
@@ -234,8 +239,9 @@ Fill credits: the fill buffer holds ``FILL_DEPTH`` lines (default 8). A store
 hit holds its credit for about ten cycles, from the grant to the acceptance
 of its beat 1, so five credits are the least that keep one hit every two
 cycles. A store read takes a credit at its grant, and the return input takes
-one ahead of each return that is due, while four or more are free, and
-spends it on the first beat. A line's credit returns when its beat 1 is
+one ahead of each return that is due and spends it on the first beat. With
+one credit free it goes to the older of the head of the read queue and the
+next return, and with two free both take one. A line's credit returns when its beat 1 is
 accepted on ``cache_fill``. Beat 0 carries words 0 to 7, beat 1 words 8 to 15
 with ``last`` high.
 
@@ -371,11 +377,14 @@ Store controller to directory: ``wr_done``, ``wr_slot[5:0]``,
 
 Fetch unit to directory: ``lookup_valid``, ``lookup_addr[26:0]``; back
 (combinational): ``lookup_hit``, ``lookup_pending``, ``lookup_slot[5:0]``,
-``lookup_format[1:0]``, ``lookup_flip``. Also ``fetch_hold_valid``, ``fetch_hold_slot[5:0]``.
-The fetch unit also reads ``alloc_valid`` and the write completions
-(``wr_done``, ``wr_slot``, ``wr_line``, ``wr_format``), and drives
-``fetch_hold_write``, ``fetch_hold_pair`` and ``fetch_hold_row[7:0]`` to the
-store controller.
+``lookup_format[1:0]``, ``lookup_flip``. Also ``candidate_slot[5:0]`` (the
+slot that the directory tests for a free) and back ``candidate_held``
+(combinational, a queued or waiting hit reads that slot). The fetch unit also
+reads ``alloc_valid`` and the write completions (``wr_done``, ``wr_slot``,
+``wr_line``, ``wr_format``), and from the store controller
+``write_head_pair`` and ``write_head_row[7:0]`` (the write at the head of the
+write buffer), to which it answers ``write_head_held`` (combinational, a hit
+with its writes done holds that row).
 
 Fetch unit to store controller: ``rd_valid``, ``rd_pair``, ``rd_row[7:0]``,
 ``rd_id[5:0]``, ``rd_format[1:0]``; back: ``rd_ready`` (grant, the macro
@@ -388,16 +397,13 @@ Store controller to decompressor: ``store_line_valid``,
 grant edge).
 
 Fill credits, decompressor to fetch unit and return input:
-``fill_credit_ok``, ``fill_credit_two`` and ``fill_credit_four`` (at least
-one, two and four credits free, registers), with ``fill_credit_take_store``
-(pulse at a store grant) and ``fill_credit_take_return`` (pulse when the
-return input takes its credit ahead). The fetch unit shows
-``fill_credit_store_wants`` (a hit's read request, or a fetch in its register
-that did not miss). A return refused while 64 store reads are granted raises
-``fill_credit_return_owed`` until its credit is taken, as does every return
-after it until four credits are free, and takes the next free credit unless a
-store read wants the last one. While it is high the
-fetch unit takes no new hit on the last credit.
+``fill_credit_ok`` and ``fill_credit_two`` (at least one and two credits
+free, registers), with ``fill_credit_take_store`` (pulse at a store grant) and
+``fill_credit_take_return`` (pulse when the return input takes its credit
+ahead). The fetch unit shows ``fill_credit_hit_first`` (the head of the read
+queue waits and is older than the next return), and the return input shows
+``fill_credit_return_wait`` (a return is due and holds no credit). With one
+credit free it goes to the older, and with two both take one.
 
 Return tracker, fetch unit to return input: ``tracker_valid`` (not empty),
 ``tracker_more`` (two or more entries, register), ``tracker_idle`` (empty,
@@ -413,21 +419,30 @@ Return input to decompressor: ``return_line_valid``,
 Directory to drain: ``drain_start``, ``drain_slot[5:0]``,
 ``drain_region[23:0]``, ``drain_valid_bits[7:0]``,
 ``drain_pending_bits[7:0]``, ``drain_formats[15:0]``, ``drain_flip`` (the
-live bits of the slot being read, every cycle); back: ``drain_line_done``,
-``drain_line_slot[5:0]``, ``drain_line_index[2:0]``, ``drain_busy`` (any line
-in the drain's buffers or on ``mc_write``), ``drain_busy_slot[5:0]`` (slot
-of the oldest such line) and ``drain_walk_done`` (combinational, high in the
-cycle in which the walk reads its last valid line or finds none left). The
-directory keeps up to 8 slots taken oldest first, at most two of them queued,
-starts the next queued slot at the edge that ends the ``drain_walk_done``
-cycle, and frees only
-the oldest, once it is fully read and holds no valid or pending line, no
-fetch read and no line still in the drain. A slot is freed in the cycle after
+live bits of the slot being walked, every cycle), the same bits of the first
+queued slot (``ahead_slot[5:0]``, ``ahead_region[23:0]``,
+``ahead_valid_bits[7:0]``, ``ahead_pending_bits[7:0]``,
+``ahead_formats[15:0]``, ``ahead_flip``) and ``candidate_slot[5:0]``; back:
+``drain_line_done``, ``drain_line_slot[5:0]``, ``drain_line_index[2:0]``,
+``candidate_busy`` (a line of the candidate slot is in the read pipeline,
+the read register, the buffer or on ``mc_write``, compared stage by stage)
+and ``drain_walk_done`` (combinational, high in the cycle in which the walk
+reads its last valid line or finds none left). The drain records the lines
+that it reads early from the queued slot, and that slot's walk skips them.
+The directory keeps up to 8 slots taken oldest first, at most two of them
+queued, starts the next queued slot at the edge that ends the
+``drain_walk_done`` cycle, and frees only the oldest, once it is fully read
+and holds no valid or pending line, no fetch read and no line still in the
+drain. Directory to store controller: ``drain_behind`` (register terms: a
+queued slot waits and the slots not taken are above the low watermark, or
+every slot is being drained). A slot is freed in the cycle after
 it is found empty, and in the cycle of a free the next oldest is tested.
 
-Drain to store controller: ``dr_valid[1:0]`` (the lowest unread line of the
-slot on pair p can be read), ``dr_row_0[7:0]`` and ``dr_row_1[7:0]`` (their
-rows), ``dr_pair`` (the pair of the slot's lowest unread line) and
+Drain to store controller: ``dr_valid[1:0]`` (a line can be read on pair p,
+of the walked slot or else of the queued slot), ``dr_row_0[7:0]`` and
+``dr_row_1[7:0]`` (their rows), ``dr_pair`` (the pair of the walked slot's
+lowest unread line, or of the queued slot's when the walked slot has none
+left) and
 ``dr_lines[2:0]`` (lines read ahead of ``mc_write``: in flight, in the read
 register and in the buffer); back: ``dr_ready[1:0]``, at most one bit high;
 data: ``dr_data_valid``, ``dr_data[511:0]`` (the read register of the drain,
