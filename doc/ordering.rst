@@ -16,9 +16,10 @@ store only once ``mc_write`` has accepted it. Two Murphi models check these
 rules: a message model, in which every agent acts on one message at a time in
 any order, and a pipeline model, which steps the directory, write buffer, pair
 arbiters, drain and fetch unit cycle by cycle with their tables. Both describe
-the RTL as built, with a fetch settled at its first lookup and a drain that
-takes slots ahead of its walk and starts the next walk before the last slot
-is freed. ``make model`` runs both,
+the RTL as built, with a fetch settled at its first lookup, hits that wait
+for their store reads in a queue, and a drain that takes slots ahead of its
+walk, reads from the first of them beside the walked slot and starts the
+next walk before the last slot is freed. ``make model`` runs both,
 and ``make model-faults`` runs each model once for every broken rule listed
 in section 5.
 
@@ -53,14 +54,18 @@ Rule  Statement
       reads its last valid line (``drain_walk_done``). Slots taken are kept
       oldest first, and only the oldest is freed, once it is fully read and
       has no valid or pending line, no line in the drain and no fetch read
-      held on it.
-7     The first lookup settles a fetch. A miss stays a miss. A hit, pending
-      or not, keeps its slot, row, pair and format, and holds writes to that
-      row until its read is granted. A pending hit also waits until every
+      held on it. Where the walked slot has no line to read on a pair, the
+      drain reads the first queued slot's line there, and that slot's walk
+      skips the lines read early. A line in the drain is found by the slot
+      tag of its stage.
+7     The first lookup settles a fetch. A miss stays a miss. A hit keeps
+      its slot, row, pair and format in a read queue, and every entry holds
+      its slot against a free and writes to its row until its read is
+      granted. A pending hit waits in the lookup register until every
       allocation up to its lookup has been written, and takes its format
-      from the last write to its line. ``rd_valid`` is raised only with a
-      fill credit held, and the arbiter grants a fetch read in the cycle it
-      is requested.
+      from the last write to its line, before it enters the queue.
+      ``rd_valid`` is raised only with a fill credit held, and the arbiter
+      grants a fetch read in the cycle it is requested.
 8     The directory applies an allocation to its table one cycle after
       ``alloc_valid``. A lookup of the same line in either cycle is a pending
       hit, and allocations are at least two cycles apart.
@@ -75,14 +80,17 @@ second lookup can find an eviction accepted after the fetch, so a fetch could
 return a line newer than its own order allowed. The row hold now keeps a newer
 write of the line out of the row that the hit will read, however long it
 waits. The write count makes a pending hit wait for the last write of its
-line up to the lookup without a second lookup.
+line up to the lookup without a second lookup. With many hits waiting, each
+entry of the read queue holds its own slot and row, so that no write or free
+can reach a line that a queued hit will still read.
 
 Rule 6 lets the drain read one slot while the slot before it still has lines
 on their way to ``mc_write``, and a slot of one line can be walked in every
-cycle. A slot in the queue is already draining, so no allocation reaches it. Freeing only the oldest slot taken keeps the
-free in walk order, so the slot whose line is the drain's oldest is the one
-tested against ``drain_busy``. Rule 4 then needs the slot named with the line,
-since the slot being read is by then another one.
+cycle. A slot in the queue is already draining, so no allocation reaches it,
+and the drain may read it early. Lines of the walked and the queued slot then
+reach the drain in any order, so the free test compares the oldest slot with
+the slot tag of every stage of the drain. Rule 4 needs the slot named with
+the line, since the slot being read is by then another one.
 
 3. Outcome where requests meet on one line
 ==========================================
@@ -119,8 +127,10 @@ Eviction while the line is in the drain        The older value reaches
 4.1 Size and properties
 -----------------------
 
-Both models use 2 slots, 2 regions of 2 lines, 2 data values and one fetch
-id, the smallest size at which requests collide on a line, a slot and a pair.
+Both models use 2 slots, 2 regions of 2 lines and 2 data values, the
+smallest size at which requests collide on a line, a slot and a pair. The
+messages model has one fetch id, and the pipeline model a read queue of two
+hits behind its lookup register.
 A line's format is modelled as the value of the write that completed, so a
 read of one write's data under another write's format is detected. Idle
 fields are undefined.
@@ -140,7 +150,9 @@ Data        A store read returns the value that was newest at the fetch's
 Order       A line that is in no slot, write or drain stage holds its newest
             value in memory.
 Progress    From every reachable state the store can drain to empty with the
-            fetch done (a liveness property), with no deadlock.
+            fetch done (a liveness property), with no deadlock. The
+            pipeline model checks it with a read queue of one hit (section
+            4.2).
 Messages    A write completion for a line that is not pending, a line done
             for a line the drain did not send and a memory return with no read
             outstanding are errors.
@@ -150,29 +162,31 @@ Messages    A write completion for a line that is not pending, a line done
 --------
 
 The table gives the run of ``make model`` made for this revision of the
-models (rumur 2025.02.02, 4 threads, limit 300 s per model).
+models (rumur 2025.02.02, 4 threads, limit 300 s per run).
 
-==============  ==========  ============  ========
-Model           States      Rules fired   Time
-==============  ==========  ============  ========
-lce_messages    6,208,400   21,100,096    96 s
-lce_pipeline    801,856     5,418,048     181 s
-==============  ==========  ============  ========
+================  ==========  ============  ========
+Model             States      Rules fired   Time
+================  ==========  ============  ========
+lce_messages      6,208,400   21,100,096    99 s
+lce_pipeline      1,134,336   9,199,616     67 s
+lce_pipeline,     815,104     5,481,152     189 s
+queue of one
+================  ==========  ============  ========
 
-Both report no error. The pipeline model spends most of its time on the
-liveness check, which runs on one thread, and has 119 s of margin to the
-limit. Both runs were made after the drain's choice of line and the bank
-priority of release 1.4 were brought into the pipeline model, beside other
-jobs. The messages model is unchanged by them, since it has no pairs.
+Each reports no error. With the read queue of two hits the pipeline model
+took 327 s with its liveness property, which runs on one thread, so
+``make model`` checks it in two runs from the same source: every invariant
+with the queue of two and the liveness property removed, and the liveness
+property with the queue of one. The messages model is unchanged by release
+1.5, since it has no read queue or drain lookahead.
 
 5. Counterexamples
 ==================
 
 Each broken rule below is set by a switch of the model and gives the error in
 the last column in ``make model-faults`` (messages model M, pipeline model P).
-That target passes only when every run stops on an error. The whole target
-took 48 s on the models of release 1.4, and every counterexample
-was at most 11 steps long, counting the reset.
+That target passes only when every run stops on an error, which all 18 did
+on the models of release 1.5, in 46 s.
 
 ====================  ======  ====  =========================================
 Switch                Models  Rule  Error
@@ -185,7 +199,8 @@ Switch                Models  Rule  Error
 ``DONE_SLOT``         P       4     a line absent from the store is not
                                     newest in memory
 ``NO_ROW_HOLD``       M, P    7     store read returned another line than
-                                    the newest at its lookup
+                                    the newest at its lookup (M), or data
+                                    of another write than its format (P)
 ``RELOOKUP``          M, P    7     store read returned another line than
                                     the newest at its lookup
 ``MISS_RELOOKUP``     M, P    7     store read returned another line than
@@ -194,6 +209,7 @@ Switch                Models  Rule  Error
 ``KEEP_OLD_COPY``     P       3     one live copy of a line
 ``EARLY_CLEAR``       M, P    4     memory return delivered a stale line
 ``LOOKUP_FIRST``      P       1     memory return delivered a stale line
+``HEAD_HOLD``         P       6, 7  store read of a row never written
 ====================  ======  ====  =========================================
 
 The table says what each switch breaks.
@@ -218,10 +234,16 @@ Switch             Broken rule
 ``EARLY_CLEAR``    The valid bit is cleared at the drain read.
 ``LOOKUP_FIRST``   A lookup in the cycle of an allocation of its line is taken
                    before the allocation.
+``HEAD_HOLD``      Only the head of the read queue holds its slot against a
+                   free and its row against writes.
 =================  ===========================================================
 
-Rule 6 also keeps a slot with a fetch read held on it from being freed. That
-check has no switch yet, so the models do not show what breaks without it.
+Rule 6 also keeps a slot with a fetch read held on it from being freed. Only
+the switch ``HEAD_HOLD`` breaks it, for the entries behind the head, which
+frees the slot of a queued hit. The drain's stage-by-stage free test has no
+switch: breaking it needs a third slot, for a line evicted again while both
+the walked and the queued slot are taken, which the two-slot model cannot
+reach. The bench's ``slot_free`` run covers it.
 
 6. Ordering cases for the top-level testbench
 =============================================
@@ -323,11 +345,17 @@ following:
   that covers the cycle between that write's grant and its ``wr_done`` has no
   counterpart.
 * The drain sends a line in one transfer and holds one line at a time. Beats,
-  the drain's read pipeline and its line buffer are not modelled, so
-  ``drain_busy`` names one slot. The RTL reads up to four lines ahead and
-  takes a pair from a write while it holds fewer lines ahead than there are
-  free eviction credits. The model counts neither, so a write wins a
-  contested pair, and a stall gives that pair to the drain in any cycle.
+  the drain's read pipeline and its line buffer are not modelled, so the
+  free test compares one buffered line's slot. The RTL reads up to four
+  lines ahead and takes a pair from a write while it holds fewer lines ahead
+  than there are free eviction credits and is behind. The model counts
+  neither, so a write wins a contested pair, and a stall gives that pair to
+  the drain in any cycle.
+* The read queue holds two hits, against 57 in the RTL, and no lookup is
+  made while it is full, which the RTL's queue never is while the cache
+  keeps its ids. Which of a queued hit and a return is served first is a
+  free choice of each cycle, so the oldest-first rule of the fill order is
+  not modelled and every order of grants is covered.
 * With 2 slots the pipeline model takes at most two slots for the drain:
   one walked and waiting for its free and one being read, or one being read
   and one queued. Its queue holds one slot, against two in the RTL, which
@@ -338,7 +366,8 @@ following:
 * The model starts a slot taken by an idle drain at the same edge, as the
   RTL does. The drain offers both lines of its slot, each on its own pair,
   and reads the lower one whose pair no fetch read or write takes, as the
-  RTL does with the lowest unread line on each pair. Lines that are no
+  RTL does with the lowest unread line on each pair. On a pair where the
+  walked slot has no line to read it offers the queued slot's line there. Lines that are no
   longer valid are passed over at once, as in the RTL.
 * The model frees the oldest slot in the cycle in which it is found empty.
   The RTL frees it one cycle later, and tests the next oldest in the cycle of
@@ -349,9 +378,9 @@ following:
   the flip bit from the pair of the line allocated before the slot opens.
 * The messages model drains one slot at a time. The overlap of rule 6 and the
   slot of rule 4 are checked in the pipeline model only.
-* A fill credit is an input of each cycle, and the fetch unit has one fetch
-  id. The second fetch behind a waiting miss (case O8) is modelled by a miss
-  that waits for its return any number of cycles.
+* A fill credit is an input of each cycle, and the lookup register holds one
+  fetch. The second fetch behind a waiting miss (case O8) is modelled by a
+  miss that waits for its return any number of cycles.
 * Fetches go to one region only, because the two regions are symmetric.
 * Two data values repeat after two evictions of one line, so a value stale
   by exactly two writes would not be seen.
