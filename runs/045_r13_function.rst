@@ -10,13 +10,14 @@ Run 045 ran the twelve entries of the bench of release 1.3 (``tb/`` with
 ``eco/tb.patch``, ``eco/tb_ring_pair.patch`` and ``eco/tb_mend.patch``) on
 two copies of the RTL, at seed 3 in the simulator, on commit 2b0278d:
 release 1.2's function (``rtl/`` with ``eco/rtl.patch``) and release 1.3's
-(with ``eco/rtl_mend.patch`` after it). Each entry was run as sign-off
-runs it, with the plusargs of ``eco/design_r13.json``:
+(with ``eco/rtl_mend.patch`` after it). Each entry was run as sign-off runs
+it, with the plusargs of ``eco/design_r13.json`` (``SIMULATE`` and
+``SIM_FLAGS`` as the tools' make include sets them):
 
 ::
 
    make r13-sources
-   poppy sim --timescale 1ns/1ps <files of eco/design.json or eco/design_r13.json> \
+   $(SIMULATE) $(SIM_FLAGS) <files of eco/design.json or eco/design_r13.json> \
        tb/models/*.v build/r13/tb/lce_tb_ring_master.sv build/r13/tb/meknes_lce_tb.sv \
        --top meknes_lce_tb +test=ENTRY +seed=3
 

@@ -13,12 +13,13 @@ function (``rtl/`` with ``eco/rtl.patch`` and ``eco/rtl_mend.patch``, which
 ``make r14-sources WITHOUT_RATE=1`` builds) and release 1.4's (with
 ``eco/rtl_rate.patch`` after them). The runs ``rates``, ``returns`` and
 ``pair_miss`` ran at seeds 1 to 4 on both, and every other entry of
-``eco/design_r14.json`` at seed 3 on release 1.4:
+``eco/design_r14.json`` at seed 3 on release 1.4 (``SIMULATE`` and
+``SIM_FLAGS`` as the tools' make include sets them):
 
 ::
 
    make r14-sources
-   poppy sim --timescale 1ns/1ps <files of eco/design_r14.json> tb/models/*.v \
+   $(SIMULATE) $(SIM_FLAGS) <files of eco/design_r14.json> tb/models/*.v \
        build/r14/tb/lce_tb_ring_master.sv build/r14/tb/meknes_lce_tb.sv \
        --top meknes_lce_tb +test=ENTRY +seed=N
 
