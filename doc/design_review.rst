@@ -416,6 +416,51 @@ review's S1 to S6.
        grade is judged by group against it.
      - the grade's power breakdown by group beside release 1.2's
 
+The change of release 1.5, which serves hits from a read queue with fills
+oldest first and lets the drain read from its queued slot (Meknes-LCE lane
+specification, sections 3.2 and 4.2), was reviewed after it was written,
+against the specification, the interface and the unit boundaries, with its
+RTL patch and the record of its bench runs. Twenty-three cases were worked
+through the patched RTL, with every entry of the bench at seeds 1 and 2 and
+six probe runs in a copy of the bench that the project does not keep.
+Twenty-one held, and two showed documents that stated more than the RTL
+does. Both were fixed in the documents, and the RTL is unchanged. They are
+listed below as 5.R1 and 5.R2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 5.R1
+     - A fetch and beat 0 of its line at one edge, with the line's beat 1
+       held for 120 edges, gave the first fill 137 edges after the fetch,
+       against the interface's bound of 136 from the fetch. A hit whose
+       lookup follows beat 0 of another line, held for 150 edges before its
+       beat 1, filled 166 edges after its fetch.
+     - medium
+     - A hit on a pending line counts its bound from the store write that
+       it waits for, which the cache can delay without limit, and the
+       fetch port stays closed while it waits, beside the rate statement
+       (interface, section 4.2; specification, section 4.2).
+     - the probe runs of the review only; no bench run checks the hit
+       bound (README, open items)
+   * - 5.R2
+     - During a flush with no slot in the drain's queue, the write won
+       contested pairs while the drain held fewer lines than there were
+       free eviction credits, where the documents gave them to the drain.
+       Order, data and the ports' rates were unchanged.
+     - low
+     - The documents state the RTL's rule: the drain is behind only while
+       a slot waits in its queue (specification, section 3.2; interface,
+       section 7, rule 9; unit boundaries).
+     - a probe run with a monitor of the arbiter, not kept; ``stride_rate``
+       and ``pair_miss`` measure the rule as the RTL has it (run 051)
+
 2. Status
 =========
 
@@ -536,4 +581,10 @@ C6       Sign-off's frozen check with ``logic`` passed 10 of 10 items, and
          on the grade's first layout at 833.3 ps read 34.7 mW of standard
          cells, 55.8 mW of SRAM views and 48 mW added, 138.5 mW in all,
          beside release 1.2's 129.5 mW (run 043)
+5.R1     Documents corrected. The probe runs reached 137, 166 and 217 edges
+         from the fetch for hits that waited for a held beat 1, and 18 with
+         the beats back to back. The bench does not check the 136-edge bound
+5.R2     Documents corrected. The probe's monitor saw the write granted on a
+         contested pair during a flush at three edges of one run, with no
+         change at the ports; every bench entry passed at seeds 1 and 2
 =======  ===================================================================

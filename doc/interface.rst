@@ -131,8 +131,10 @@ all 64 slots can be in use. ``cache_evict_ready`` is therefore low when the
 store is close to full and while the write buffer is full, for example while
 ``mc_write_ready`` is held low.
 
-``cache_evict_ready`` is also low while a hit that waits for a fill credit
-holds the store write of its line (section 7, rule 3). ``cache_fill_ready``
+A hit waiting in the read queue holds the store write of a later eviction
+of its line until its own store read (section 7, rule 3), less than 128
+cycles after its fetch. The write buffer then fills, and
+``cache_evict_ready`` falls once its 7 credits are spent. ``cache_fill_ready``
 must therefore not wait for an eviction to be taken.
 
 4.2 Fetch and fill
@@ -162,10 +164,16 @@ beat of a return is taken no later than the 121st edge after it is first
 offered, the first fill transfer of a miss comes no later than the 22nd edge
 after the last beat of its return, and the first fill transfer of a hit comes
 no later than the 136th edge after its fetch transfer. None of these depends
-on the fetches that follow.
+on the fetches that follow. A hit on a line whose eviction is not yet
+written (section 7, rule 2) counts its bound from that store write instead
+of its fetch. The write follows the line's last beat, which the cache may
+hold back, so the lane sets no bound from the fetch for such a hit.
 
 The lane takes one fetch every two cycles for any mix of hits and misses
 whose returns start up to 116 cycles after ``mc_read`` accepts the read.
+A fetch that waits under rule 2 of section 7 keeps ``cache_fetch_ready`` low
+until the store write, about 10 edges when the line's beats come back to
+back, and the fetches behind it wait too.
 
 The fill buffer holds ``FILL_DEPTH`` (8) lines. While ``cache_fill_ready`` is low
 the buffer fills, then store reads stop and ``mc_return_ready`` goes low, the
@@ -331,10 +339,12 @@ these rules is reported in Meknes-LCE ordering model.
    first. Between a write and a drain read, the drain goes first while it
    holds fewer lines ahead of ``mc_write`` than there are free eviction
    credits and it is behind, and the write goes first otherwise. The drain
-   is behind while a slot that it has taken waits in its queue and the slots
-   that it has not taken are above the low watermark, or while it drains
-   every slot. Requests on different pairs proceed in the same cycle, and the drain reads a line on a pair that no
-   other request wants before one on a contested pair. A hit delayed by
+   is behind only while a slot that it has taken waits in its queue, and
+   then while the slots that it has not taken are above the low watermark
+   or while it drains every slot. During a flush with no slot in its queue
+   the write goes first. Requests on different pairs proceed in the same
+   cycle, and the drain reads a line on a pair that no other request wants
+   before one on a contested pair. A hit delayed by
    contention delays its fill by the same number of cycles.
 10. A fetch id may be reused only after the last beat of its fill has been
     transferred. The lane does not check this. If the cache reuses an id

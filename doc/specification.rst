@@ -191,10 +191,11 @@ be granted within 2L - 2 cycles to keep two-beat lines on the port in every
 cycle. An eviction credit returns two cycles after its write is granted, so
 c free credits last 2c - 2 cycles before a beat 0 is refused. The drain
 therefore goes first when L is less than c while it is behind, and the write
-goes first otherwise. The drain is behind while a slot that it has taken
-waits in its queue and the slots that it has not taken are above the low
-watermark, or while it drains every slot for the flush command or the idle
-timeout. At the low watermark the drain takes each slot as it opens, so its
+goes first otherwise. The drain is behind only while a slot that it has
+taken waits in its queue, and then while the slots that it has not taken are
+above the low watermark or while it drains every slot for the flush command
+or the idle timeout. With no slot in its queue the write goes first, during
+a flush too. At the low watermark the drain takes each slot as it opens, so its
 pace is set by the evictions and not by ``mc_write``, and a read that the
 write delays costs neither direction's rate, while a beat 0 refused for want
 of a credit costs the eviction rate. A drain that falls two slots behind
@@ -402,9 +403,13 @@ Bound                                    Edges       Reason
 Return's first beat after first offered  121         2 x 55 older hits, plus 11
 Miss's first fill after last return      22          7 lines ahead of it at most
 beat
-Hit's first fill after its fetch         136         10, plus 2 for each of 63 fetches
-                                                     ahead of it
+Hit's first fill after its fetch, or     136         10, plus 2 for each of 63 fetches
+after the store write that it waits for              ahead of it
 =======================================  ==========  ==================================
+
+A hit on a pending line counts its bound from the store write that it waits
+for, since the cache may hold back the line's last beat and the write
+follows it. The lane sets no bound from the fetch for such a hit.
 
 The fetch rate of one every two cycles holds for every mix of hits and misses
 whose returns start up to 116 cycles after their read. The fill port is
@@ -412,6 +417,9 @@ work-conserving, so the fetches outstanding grow only across an idle fill
 slot, which happens only while every outstanding fetch is a miss whose line
 has not yet returned. A fetch id is then outstanding for about 12 cycles more
 than its return latency, and the 64 ids cover 128 cycles at the fetch rate.
+A fetch of a pending line closes the fetch port until its store write, about
+10 edges when the line's beats come back to back, and the fetches behind it
+wait too.
 
 4.3 Returns
 -----------

@@ -125,8 +125,8 @@ both want, the drain goes next when it holds fewer lines ahead of
 the write otherwise. The drain offers on each pair the lowest unread line of
 its walked slot, or of its queued slot where the walked one has none there,
 and takes a pair that no fetch read or write wants before one that it wins
-from the write, and the pair of ``dr_pair`` before the other. At most one drain read is granted in a
-cycle. A write clears the
+from the write, and the pair of ``dr_pair`` before the other. At most one
+drain read is granted in a cycle. A write clears the
 line's pending bit (``wr_done``, ``wr_slot``, ``wr_addr``) and pulses
 ``wb_release``. The head of the write buffer only may be written, into the
 pair that its address selects.
@@ -434,8 +434,8 @@ queued, starts the next queued slot at the edge that ends the
 ``drain_walk_done`` cycle, and frees only the oldest, once it is fully read
 and holds no valid or pending line, no fetch read and no line still in the
 drain. Directory to store controller: ``drain_behind`` (register terms: a
-queued slot waits and the slots not taken are above the low watermark, or
-every slot is being drained). A slot is freed in the cycle after
+queued slot waits, and either the slots not taken are above the low
+watermark or every slot is being drained). A slot is freed in the cycle after
 it is found empty, and in the cycle of a free the next oldest is tested.
 
 Drain to store controller: ``dr_valid[1:0]`` (a line can be read on pair p,
