@@ -23,7 +23,7 @@ FLOORPLAN_TCL := flow/settings.tcl flow/outline.tcl flow/rules.tcl flow/floorpla
 PLACE_TCL     := $(FLOORPLAN_TCL) flow/scan.tcl flow/place.tcl
 CTS_TCL       := $(PLACE_TCL) flow/repairs.tcl flow/cts.tcl
 ROUTE_TCL     := $(CTS_TCL) flow/route.tcl tools/hooks/pre_route.tcl
-ECO_TCL       := $(FLOORPLAN_TCL) flow/repairs.tcl flow/eco.tcl tools/hooks/pre_route.tcl
+ECO_TCL       := $(FLOORPLAN_TCL) flow/repairs.tcl flow/port_buffers.tcl flow/eco.tcl tools/hooks/pre_route.tcl
 
 # ----------------------------------------------------------------------------
 # Release and speed grade

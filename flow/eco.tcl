@@ -142,6 +142,8 @@ set_clock_uncertainty -hold [expr {$hold_uncertainty + [dict get $sram_hold_extr
 # ----------------------------------------------------------------------------
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] repairs.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
+set port_skips [port_buffer_skips]
 
 # Routing the repaired nets again can take margin back, as one SRAM input
 # net that lost a detour did in run 044 (9 ps of hold at FF), so a round
@@ -165,6 +167,20 @@ for {set round 1} {$round <= 3} {incr round} {
     # paths are repaired with the rest.
     if {$round == 1 && [info exists ::env(FLOW_ECO_EDIT)]} {
         source $::env(FLOW_ECO_EDIT)
+    }
+
+    # Timing repair after the clock tree can join logic to a port's net
+    # beside its buffer (cache_evict_valid in run 052). Such a port gets a
+    # buffer again, and the repairs below leave every port net alone.
+    if {$round == 1} {
+        buffer_ports_again $port_skips BUFx2_ASAP7_75t_L
+        repairs_log port_buffers
+        foreach bterm [$block getBTerms] {
+            set net [$bterm getNet]
+            if {[$bterm getName] ni $port_skips && [$net getSigType] ni {POWER GROUND}} {
+                set_dont_touch [get_nets [$net getName]]
+            }
+        }
     }
 
     # Setup and hold are repaired only where a margin is missed, because the
@@ -261,6 +277,17 @@ for {set round 1} {$round <= 3} {incr round} {
         break
     }
     puts "eco round $round: [dict size $misses] margins missed"
+}
+
+set faults [unbuffered_ports $port_skips]
+if {[llength $faults] > 0} {
+    dict set misses port_buffers "[llength $faults] ports without a buffer: [lmap bterm $faults {$bterm getName}]"
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net isDoNotTouch]} {
+        unset_dont_touch [get_nets [$net getName]]
+    }
 }
 
 # ----------------------------------------------------------------------------
