@@ -79,3 +79,19 @@ meknes_lce_r14,setup_slack_ns,0.05058
 meknes_lce_r14,synth_cells,80532
 meknes_lce_r14,timed_endpoints,168105
 meknes_lce_r14,wire_length_um,1.12364e+06
+meknes_lce_r15,bench_evict_cycles_per_line,2
+meknes_lce_r15,bench_fetch_cycles_per_line,2
+meknes_lce_r15,bench_hit_latency_cycles,8
+meknes_lce_r15,cell_area_um2,18054
+meknes_lce_r15,core_area_um2,69727.7
+meknes_lce_r15,die_area_um2,70873.1
+meknes_lce_r15,excepted_endpoints,79450
+meknes_lce_r15,exceptions,25
+meknes_lce_r15,hold_slack_ns,0.003814
+meknes_lce_r15,max_delays_ns,10.9375
+meknes_lce_r15,period_ns,0.9375
+meknes_lce_r15,power_mw,132.868
+meknes_lce_r15,setup_slack_ns,0.052258
+meknes_lce_r15,synth_cells,87260
+meknes_lce_r15,timed_endpoints,178982
+meknes_lce_r15,wire_length_um,1.22187e+06
