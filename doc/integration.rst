@@ -223,11 +223,11 @@ below holds the block's last figures and the share left to the chip at
 =====  ===========  ============  ======  =============================
 Rail   Limit        Block's drop  Run     Left for the chip's grid
 =====  ===========  ============  ======  =============================
-VDD    3% (21 mV)   1.59%         021     1.41% (9.9 mV)
-VSS    3% (21 mV)   1.73%         021     1.27% (8.9 mV)
+VDD    3% (21 mV)   1.59%         053     1.41% (9.9 mV)
+VSS    3% (21 mV)   1.73%         053     1.27% (8.9 mV)
 =====  ===========  ============  ======  =============================
 
-The block's figures were taken at the workload's power at TT (129.4 mW),
+The block's figures were taken at the workload's power at TT (132.9 mW),
 with 3 mW for each SRAM as the specification gives (section 10).
 
 5. Clocks
@@ -248,7 +248,7 @@ The block's timing was closed with each clock port driven by
 -------------------
 
 The table below gives the clock's arrival at the clock pins, from its edge at
-the block's clock pin, on the routed database of release 1.4 with parasitics
+the block's clock pin, on the routed database of release 1.5 with parasitics
 extracted by the kit's rules. Each arrival is taken midway between its
 early and late values, so the 5% derates cancel. Port registers are those
 that take a cache or memory controller input or drive such an output, and for
@@ -257,37 +257,37 @@ that take a cache or memory controller input or drive such an output, and for
 ======  ==========  ==============  ======  ========  =========  ========
 Corner  Clock       Clock pins      Pins    Min (ps)  Mean (ps)  Max (ps)
 ======  ==========  ==============  ======  ========  =========  ========
-SS      core_clk    registers       23,060  307.0     319.6      330.4
-SS      core_clk    SRAMs           16      312.0     318.1      326.8
-SS      core_clk    port registers  2,236   313.5     320.6      326.2
-SS      ring_clk    registers       122     63.7      64.4       65.0
-SS      ring_clk    port registers  72      63.9      64.5       65.0
-TT      core_clk    registers       23,060  228.6     237.7      248.7
-TT      core_clk    SRAMs           16      232.0     237.4      245.7
-TT      core_clk    port registers  2,236   229.8     238.0      244.2
-TT      ring_clk    registers       122     46.3      47.0       47.5
-TT      ring_clk    port registers  72      46.6      47.1       47.5
-FF      core_clk    registers       23,060  181.7     191.0      201.8
-FF      core_clk    SRAMs           16      184.2     190.9      199.3
-FF      core_clk    port registers  2,236   181.7     190.9      198.2
-FF      ring_clk    registers       122     36.9      37.6       38.1
-FF      ring_clk    port registers  72      37.2      37.7       38.1
+SS      core_clk    registers       24,582  292.7     302.6      316.5
+SS      core_clk    SRAMs           16      294.2     306.5      318.2
+SS      core_clk    port registers  2,234   293.8     304.1      314.1
+SS      ring_clk    registers       122     64.4      64.8       65.2
+SS      ring_clk    port registers  72      64.4      64.8       65.2
+TT      core_clk    registers       24,582  215.6     224.0      235.8
+TT      core_clk    SRAMs           16      216.3     228.2      240.5
+TT      core_clk    port registers  2,234   217.3     225.2      233.4
+TT      ring_clk    registers       122     46.8      47.2       47.7
+TT      ring_clk    port registers  72      46.9      47.3       47.7
+FF      core_clk    registers       24,582  171.9     179.9      190.7
+FF      core_clk    SRAMs           16      172.4     184.0      196.5
+FF      core_clk    port registers  2,234   173.7     180.8      188.0
+FF      ring_clk    registers       122     37.3      37.8       38.2
+FF      ring_clk    port registers  72      37.4      37.8       38.2
 ======  ==========  ==============  ======  ========  =========  ========
 
 The figures come from ``make insertion`` (``flow/insertion.tcl``), which
-loads one corner a session, on the layout of run 049.
+loads one corner a session, on the layout of run 053.
 
 5.3 Balancing
 -------------
 
 The port budgets of section 9 count from the mean arrival of ``core_clk`` at
-the block's registers, not from its clock pin. That mean is 319.6 ps at SS,
-237.7 ps at TT and 191.0 ps at FF after the edge at the clock pin. The chip
+the block's registers, not from its clock pin. That mean is 302.6 ps at SS,
+224.0 ps at TT and 179.9 ps at FF after the edge at the clock pin. The chip
 must therefore clock its own registers on the cache and memory controller
 channels that much later than the block's clock pin. Whatever the chip's
 tree differs from this at a corner is skew that comes out of the chip's
 share of the cycle (375 ps or 470 ps) on setup, and out of the zero minimum
-delay of section 9 on hold. The port registers lie within 10 ps of the mean
+delay of section 9 on hold. The port registers lie within 12 ps of the mean
 at every corner, and the specification allows 25 ps.
 
 ``ring_clk`` has 5 ns outside the block on every ring port, so its 37 to
@@ -346,23 +346,23 @@ gate out. A chip run must therefore bound its own path from the reset source
 to each reset pin of the block as the table below gives. The bound is the
 flat slack of the path to the bypass gate at SS with the port driver of
 section 9, which is the least of the three corners, rounded down. The
-figures are those of release 1.4's layout (``make reset-bound`` on its
-views, run 049). For another layout, ``make reset-bound`` times the hand-off
+figures are those of release 1.5's layout (``make reset-bound`` on its
+views, run 053). For another layout, ``make reset-bound`` times the hand-off
 netlist and SPEF flat under the functional SDC of each corner and prints
 both bounds.
 
 ==============  ==========================  ===================================
-``core_rst_n``  795 ps                      141.8 ps (``_081452_/A``)
-``ring_rst_n``  907 ps                      37.5 ps (synchronizer's first
+``core_rst_n``  775 ps                      162.2 ps (``_131851_/B``)
+``ring_rst_n``  908 ps                      37.2 ps (synchronizer's first
                                             stage; the bypass gate
-                                            ``_081473_/A2`` 27.6 ps)
+                                            ``_088270_/A3`` 27.3 ps)
 ==============  ==========================  ===================================
 
-The bound of ``core_rst_n`` is 80 ps tighter than release 1.2's (875 ps):
-in release 1.4's layout the path from the port to its bypass gate takes
-141.8 ps at SS, against 62.3 ps in release 1.2.
+The bound of ``core_rst_n`` is 100 ps tighter than release 1.2's (875 ps):
+in release 1.5's layout the path from the port to its bypass gate takes
+162.2 ps at SS, against 141.8 ps in release 1.4 and 62.3 ps in release 1.2.
 
-Without this bound a chip run can accept a ``core_rst_n`` path up to 235 ps
+Without this bound a chip run can accept a ``core_rst_n`` path up to 242 ps
 too long at SS, since the model's arc of ``core_rst_n`` has that much more
 slack than the bypass gate. The arc of ``ring_rst_n`` has less slack than
 its flat paths at every corner (0.5 ps less at SS), so for that reset the
@@ -409,19 +409,19 @@ Every flip-flop is on one of 17 chains. Chains 0 to 15 shift on
 ``core_clk`` and chain 16 on ``ring_clk``, so no chain crosses a domain.
 The scan flip-flops invert from ``SI`` to ``QN``, so a chain of odd length
 returns its data inverted. The table below gives the chains of the routed
-netlist of release 1.4 as the scan shift check traced and shifted them in
-run 049.
+netlist of release 1.5 as the scan shift check traced and shifted them in
+run 053.
 
 ==================  ========  ==========  ==========
 Chains              Clock     Length      Polarity
 ==================  ========  ==========  ==========
-0 to 14             core_clk  1,442       true
-15                  core_clk  1,430       true
+0 to 14             core_clk  1,537       inverted
+15                  core_clk  1,527       inverted
 16                  ring_clk  122         true
 ==================  ========  ==========  ==========
 
 The tester shifts at 100 MHz on both clocks, so a load of the longest chain
-takes 1,442 cycles (14.42 us). The test pins are held as the table below
+takes 1,537 cycles (15.37 us). The test pins are held as the table below
 gives in each mode.
 
 ==========  =============  ===========  =====================================
@@ -444,8 +444,8 @@ not on the chains.
 
 ``scan_en`` is timed from its port in the shift mode alone, against both
 clocks, each at the registers that it clocks. It falls after the last shift
-pulse and must reach the ``SE`` pin of every scan flip-flop (23,182 in
-release 1.4) and the test enable of every clock gate before the
+pulse and must reach the ``SE`` pin of every scan flip-flop (24,704 in
+release 1.5) and the test enable of every clock gate before the
 launch pulse, and rises again after the capture pulse before the first
 shift pulse. The block gives it a port buffer and a buffer tree of its own.
 The chip's test must let at least the settle time below pass from a
@@ -456,26 +456,27 @@ the block's registers. The settle time is the 10 ns shift period less the
 paths in the shift mode, so it holds the tree's delay, the setup of the
 flip-flops and clock gates, and the 28 ps setup uncertainty. The table
 below gives it at each corner, read from the shift mode's slack table of
-release 1.4's whole sign-off (run 049). Sign-off timed 23,290 ``scan_en``
-endpoints there: the ``SE`` pins of the 23,182 flip-flops and the test
-enables of 108 clock gates.
+release 1.5's whole sign-off (run 053). Sign-off timed 24,868 ``scan_en``
+endpoints there: the ``SE`` pins of the 24,704 flip-flops and the test
+enables of 164 clock gates.
 
 ======  =================  ==================================  ===========
 Corner  Worst setup slack  Endpoint                            Settle time
 ======  =================  ==================================  ===========
-SS      +7,154.8 ps        ``u_compressor.u_match.``           845.2 ps
-                           ``u_gate_match.u_icg``
-TT      +7,376.1 ps        the same clock gate                 623.9 ps
-FF      +7,498.3 ps        the same clock gate                 501.7 ps
+SS      +7,357.8 ps        ``u_decompressor.``                 642.2 ps
+                           ``u_header_decode.``
+                           ``u_gate_header.u_icg``
+TT      +7,535.3 ps        the same clock gate                 464.7 ps
+FF      +7,632.3 ps        the same clock gate                 367.7 ps
 ======  =================  ==================================  ===========
 
-The chip's test must therefore allow at least 845.2 ps, the slow corner's
+The chip's test must therefore allow at least 642.2 ps, the slow corner's
 figure, between a ``scan_en`` edge at the port and the next clock pulse. A
 clock gate binds, because its clock pin sits earlier on the tree than the
-flip-flops, whose worst figure is 825.0 ps at SS. The ``scan_en`` edge must
+flip-flops, whose worst figure is 575.1 ps at SS. The ``scan_en`` edge must
 also leave the port no earlier than the mean clock arrival of the pulse
 that it follows, as the minimum delay of every port requires (section 9).
-Sign-off's worst ``scan_en`` hold slack in the same run is +16.6 ps (FF).
+Sign-off's worst ``scan_en`` hold slack in the same run is +12.1 ps (FF).
 
 Capture is timed at speed, launch off capture, at the functional periods
 and uncertainty, so one mode covers transition and stuck-at patterns. The
@@ -488,20 +489,21 @@ must keep two rules that the capture constraints rest on:
   gate enables directly, and no crossing scheme covers it.
 * A capture pulses ``core_clk`` or ``ring_clk``, never both on one tester
   pulse, or it masks the registers of the other domain. At FF ``ring_clk``
-  reaches its registers at about 40 ps and ``core_clk`` its own at 175 to
-  197 ps, so a shared pulse would capture ring-to-core paths shorter than
-  about 135 ps early. The crossings are therefore those of the functional
+  reaches its registers at about 38 ps and ``core_clk`` its own at 172 to
+  191 ps, so a shared pulse would capture ring-to-core paths shorter than
+  about 134 ps early. The crossings are therefore those of the functional
   mode.
 
-The table below gives sign-off's worst capture slack of release 1.4 (run
-049), which equals that of the functional mode at every corner.
+The table below gives sign-off's worst capture slack of release 1.5 (run
+053), which equals that of the functional mode at every corner.
 
 ======  ==========  ==========  =============================  ============================
 Corner  Setup       Hold        Worst input port, setup        Worst output port, setup
 ======  ==========  ==========  =============================  ============================
-SS      +50.6 ps    +2.5 ps     ``mc_write_ready`` +53.0 ps    ``scan_out[5]`` +109.9 ps
-TT      +165.0 ps   +7.8 ps     ``mc_write_ready`` +165.0 ps   ``scan_out[5]`` +204.3 ps
-FF      +224.0 ps   +2.3 ps     ``mc_write_ready`` +224.0 ps   ``scan_out[5]`` +258.2 ps
+SS      +52.3 ps    +12.6 ps    ``mc_write_ready`` +76.7 ps    ``scan_out[15]`` +171.2 ps
+TT      +177.5 ps   +8.7 ps     ``mc_write_ready`` +177.5 ps   ``scan_out[0]`` +250.5 ps
+FF      +233.6 ps   +3.8 ps     ``mc_write_ready`` +233.6 ps   ``mc_write_data[91]``
+                                                               +286.4 ps
 ======  ==========  ==========  =============================  ============================
 
 9. Port timing
@@ -577,13 +579,13 @@ output arcs are then held to the arrivals that sign-off's timer gives at
 clock slews from 0 to 40 ps: each late table is raised, and each early one
 lowered, by the most that it missed them by. Sign-off's timer passes the
 slews of pins held by ``scan_mode`` into gates that output paths share, which
-the router does not, and the largest move was 3.77 ps, on the fall arc of
-``mc_write_valid`` at SS.
+the router does not, and the largest move on release 1.5's views was 3.68
+ps, on the fall arc of ``mc_return_ready`` at SS (run 053).
 
 ``make views-check`` reads each view back with the tool that would use it.
-On release 1.4's views (run 049) the SDC with the netlist and SPEF
+On release 1.5's views (run 053) the SDC with the netlist and SPEF
 reproduced sign-off's worst setup and hold in all three modes at every
-corner to within 0.0004 ps, the LEF and each model linked as one placed
+corner to within 0.0005 ps, the LEF and each model linked as one placed
 instance with all 1,282 pins and 2,558 arcs, a chip route reached all
 1,282 pins and crossed the block on reserved M6 and M7 tracks with no DRC
 marker, and the GDS has one top cell on the 266.22 um box with nothing in
@@ -592,23 +594,25 @@ the notch.
 Each model was also timed against flat timing of the netlist and SPEF at
 every port, with the same clocks, derates, drivers and loads, and with the
 port budgets above counted from the clock port. The table below gives the
-range of the differences on the views of release 1.4 (run 049), model slack
+range of the differences on the views of release 1.5 (run 053), model slack
 less flat slack, at every output and at every input but ``core_rst_n``,
 against a bound of 2 ps.
 
 ======  ==================  ==================  ===========  =====================
 Corner  Outputs             Inputs              Over 2 ps    ``core_rst_n`` setup
 ======  ==================  ==================  ===========  =====================
-SS      -1.22 to -0.38 ps   -5.95 to -0.08 ps   21 slacks    +235.3 ps
-TT      -0.82 to -0.31 ps   -5.53 to -0.24 ps   30 slacks    +164.2 ps
-FF      -0.90 to -0.25 ps   -5.37 to -0.26 ps   28 slacks    +124.6 ps
+SS      -1.01 to -0.29 ps   -11.47 to -0.00 ps  20 slacks    +242.1 ps
+TT      -0.75 to -0.19 ps   -11.23 to -0.08 ps  20 slacks    +174.2 ps
+FF      -0.71 to -0.18 ps   -11.18 to -0.13 ps  20 slacks    +136.1 ps
 ======  ==================  ==================  ===========  =====================
 
 One slack of each model is above flat timing, that of ``core_rst_n``,
 whose missing path section 6 gives the chip. The inputs over the bound are
-pessimistic: the hold of 19 to 26 inputs by up to 6.0 ps, most of them
-``scan_in`` and ``mc_return_data`` bits, where the early side sees the port
-net lumped, and the setup of two ``scan_in`` bits by up to 2.9 ps. A
+pessimistic: the hold of 19 inputs by up to 11.5 ps, most of them
+``cache_evict_data`` bits, where the early side sees the port net lumped,
+and the setup of ``cache_fetch_valid`` by up to 7.0 ps. The net of
+``cache_fetch_valid`` runs about 80 um from its pin to its first cell and
+gives the largest difference of both kinds. A
 chip run applies its derates to the model as to any other cell, because the
 model's delay arcs carry none and its setup and hold arcs already include
 the block's. The models cover the functional mode only, and they leave out
@@ -623,7 +627,7 @@ derate on the SRAMs' cell delays. Paths into and out of the SRAMs are
 therefore estimates, among them the store read path and hold at the SRAM
 inputs, to which the post-route ECO gives extra margin for the typical view
 (Meknes-LCE lane specification, section 9). Power takes 3 mW for each SRAM from
-the specification, so the power of run 021 (129.4 mW at TT) and the IR drop
+the specification, so the power of run 053 (132.9 mW at TT) and the IR drop
 of section 4.3 are estimates as well.
 
 The kit has no drawn layout of the SRAM, so the block's GDS holds it as an

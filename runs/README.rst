@@ -90,6 +90,18 @@ Run  Netlist and change          Stage        WNS (ps)  TNS (ps)  Hold      Over
 049  same, whole sign-off        sign-off     +50.6     0         +2.3 FF   n/r       0      27,707
 050  release run of 1.4, clean   sign-off     +50.6     0         +2.3 FF   n/r       0      27,707
      clone of a711dfd
+051  release 1.5's mends on the  bench        n/a       n/a       n/a       n/a       n/a    n/a
+     bench, both functions
+052  release 1.5, fill order     placement    -14.8     -31.9     n/a       n/a       n/a    27,848
+     and drain mends
+052  same                        clock tree   +43.4     0         +5.0      n/a       n/a    29,252
+052  same, post-route repair     routing      +42.1     0         +6.6 FF   n/r       0      n/r
+     in one round
+052  same, whole sign-off        sign-off     +52.3     0         +4.0 FF   n/r       0      29,290
+     (port buffer missed)
+053  run 052's route with the    routing      +42.1     0         +6.3 FF   n/r       0      n/r
+     port buffer put back
+053  same, whole sign-off        sign-off     +52.3     0         +3.8 FF   n/r       0      29,290
 ===  ==========================  ===========  ========  ========  ========  ========  =====  ===========
 
 Run 019 is the first run of the post-route ECO stage, on run 014's routed
