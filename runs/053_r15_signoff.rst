@@ -92,11 +92,17 @@ frozen                         ports, pins, pin order, outline, M8 and M9: 0
 crossings                      13 of 13 items
 =============================  ==================================================
 
-Mutant 25, the reset value of one slot's flip bit, which survived on
-release 1.4 and was taken by reasoning to change no output, was caught on
-release 1.5 by the ``ring_reset`` entry. How release 1.5's function lets
-that value reach the ports was not traced. Sign-off proved one other mutant
-equivalent (13, a register bit of the length scan held at 1). The shift mode timed 24,868
+Mutant 25, which survived on release 1.4, was caught on release 1.5 by the
+``ring_reset`` entry. It was traced after this run in copies of the RTL and
+bench. The mutant holds slot 3's flip bit at 1 out of reset (the value
+written outside reset, not the reset value that run 049's record took it
+for). In the failing draw a line opened slot 3 and was fetched in the next
+cycle, so the fetch took pair 0 from the lookup's bypass while the store
+write took pair 1 from the stored bit, and the fill returned zeros
+(``cache_fill id 25 line 0900038``, edge 8489). In the simulator the same
+mutant fails 4 of 48 runs of release 1.4's bench at seeds 1 to 4, so its
+survival there came from sign-off's single draw. Sign-off proved one other
+mutant equivalent (13, a register bit of the length scan held at 1). The shift mode timed 24,868
 ``scan_en`` endpoints (the ``SE`` pins of the 24,704 flip-flops and the
 test enables of 164 clock gates). Its worst setup slack is +7,357.8 ps at
 SS, +7,535.3 at TT and +7,632.3 at FF, all at the clock gate of the header
