@@ -148,5 +148,5 @@ to its first cell, an inverter that the clock tree stage's repair put in
 place of a buffer that placement's repair had already set about 90 um from
 the pin.
 
-Not run for this record: the release run from a clean clone (run 054) and
-``make views-model-check-selftest``.
+Not run for this record: ``make views-model-check-selftest``. The release
+run from a clean clone is run 054.

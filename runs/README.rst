@@ -102,6 +102,8 @@ Run  Netlist and change          Stage        WNS (ps)  TNS (ps)  Hold      Over
 053  run 052's route with the    routing      +42.1     0         +6.3 FF   n/r       0      n/r
      port buffer put back
 053  same, whole sign-off        sign-off     +52.3     0         +3.8 FF   n/r       0      29,290
+054  release run of 1.5, clean   sign-off     +52.3     0         +3.8 FF   n/r       0      29,290
+     clone of cdb01e1
 ===  ==========================  ===========  ========  ========  ========  ========  =====  ===========
 
 Run 019 is the first run of the post-route ECO stage, on run 014's routed
